@@ -1,0 +1,544 @@
+Roscoff-WIC specification
+=========================
+
+Roscoff-WIC compresses the 12-bit pixel stream of a spacecraft camera tile by
+tile and sends the coded tiles out on a four-bit stream link. Pixels enter on
+the west edge and are written into a ping-pong strip buffer of four
+2048x64 SRAMs. Identical coder lanes each take one 16x16 tile, run a
+three-level integer 9/7 wavelet on it in their own 64x64 SRAM and code it by
+set partitioning into a byte budget. A packer puts the coded tiles, in raster
+order, into a 512x32 two-port output memory, and the link transmitter sends
+them back out on the west edge. Configuration and status sit behind an SPI
+slave. The chip is built in IHP SG13G2 for 85 MHz and sits in a 64-lead
+ceramic quad flat pack.
+
+The coder follows "VLSI Implementation of a Modified Efficient SPIHT Encoder"
+(Huang, Su and Kuo), section 2, with the changes that section 6 of this
+document writes out. The ports, registers, stream format and link protocol
+are in the interface document (doc/interface.rst). The reference model in
+model/ is built from this text.
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Levels and units
+-------------------
+
+The lane is hardened once and placed as a macro at the top.
+
+========== ========== ============================================== ==================
+Level      Top module Holds                                          Own cells, planned
+========== ========== ============================================== ==================
+wic_chip   wic_chip   64 pads, pixel receiver, strip writer, read    7,000
+                      select, four strip SRAMs, packer, output SRAM,
+                      link transmitter, SPI slave, configuration,
+                      reset and test control, the lanes as macros
+wic_lane   wic_lane   tile loader, wavelet, significance tables,     6,000
+                      coder, bit packer, one 64x64 SRAM, four scan
+                      segments
+========== ========== ============================================== ==================
+
+``NUM_LANES`` is a parameter of the package ``wic_pkg``. It may be 3 to 5 and
+is 4. Lane instances take no parameter override. A lane codes 256 pixels in
+at most 4,096 cycles whatever the count, so the chip sustains NUM_LANES/16
+pixels a cycle, and four lanes give the required 21.25 Mpixel/s.
+
+======================= ========= ============================================
+Unit                    Clock     Job
+======================= ========= ============================================
+``pix_rx``              pix_clk   DDR capture, pixel forming, frame and line
+                                  markers, write side of the pixel FIFO
+``pix_fifo``            both      8-entry FIFO with Gray pointers
+``strip_wr``            sys_clk   columns, rows, packing, strip open and close,
+                                  descriptors, line length check, overrun
+``strip_rd``            sys_clk   tile order, lane grant, strip reads, buffer
+                                  and bank select, buffer release
+``wic_lane``            sys_clk   section 5 and 6
+``packer``              sys_clk   lane words into slots, headers, published
+                                  count, frame done
+``lnk_tx``              lnk_clk   nibble transmitter, forwarded clock
+``spi_slave``           spi_sclk  SPI mode 0 framing, register handshake
+``wic_cfg``             sys_clk   registers, status, interrupt, soft resets
+``wic_rst``             each      reset synchronisers, test-mode bypass
+======================= ========= ============================================
+
+2. Clocks, modes and resets
+---------------------------
+
+============ ====================== ============ ================================
+Clock        Source                 func period  Registers
+============ ====================== ============ ================================
+sys_clk      pad S07                11.764 ns    everything but the three below
+pix_clk      pad W04                47.058 ns    ``pix_rx``, FIFO write side
+             (fastest)
+lnk_clk      pad N03                20.0 ns      ``lnk_tx``, output SRAM port B
+lnk_fclk     generated on pad W14   20.0 ns      none (forwarded clock)
+spi_sclk     pad N06                100.0 ns     ``spi_slave``
+============ ====================== ============ ================================
+
+The four input clocks are mutually asynchronous. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps. lnk_fclk is lnk_clk forwarded
+without inversion (section 8).
+
+There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift``
+both are 1 and sys_clk runs at 40 ns (25 MHz). In test mode a static clock
+mux in each of the pixel, link and SPI domains selects sys_clk, and the
+reset synchronisers are bypassed, so every flop resets straight from
+sys_rst_n. The chip has full scan in four chains and gates the clocks of the
+lane phases and of idle top units with ``sg13g2_slgcp_1`` cells behind the
+``wic_clkgate`` wrapper, whose test enable is scan_en.
+
+Resets
+~~~~~~
+
+sys_rst_n is asserted asynchronously and released through a two-stage
+synchroniser in each domain. It resets every domain. Two register bits of
+``CTRL`` reset one domain alone, and hold it in reset while they are set.
+While a domain is in reset its port takes nothing: pixels are ignored and
+lnk_valid is low.
+
+============= =================================================================
+Reset         Effect
+============= =================================================================
+sys_rst_n     Every register. Tile count, buffer parity, frame number and all
+              status start at zero. The configuration takes its reset values.
+CTRL.PIX_RST  The pixel receiver and both sides of the pixel FIFO are cleared.
+              The strip writer discards the open strip, clears its row and
+              column counts and keeps its buffer parity, so the next strip is
+              written into the buffer that the discarded one had. Closed
+              strips are coded and sent as usual. The frame that was cut raises
+              no frame done. On release the receiver waits for the next rising
+              edge of pix_fval and ignores the rest of the frame in progress.
+CTRL.LNK_RST  The link transmitter stops, lnk_valid falls, and the nibble and
+              word position are cleared. The published and sent tile counts
+              are kept. On release the transmitter sends the tile it was
+              sending again from its first word.
+spi_cs_n high The SPI bit counter and shift register are reset asynchronously
+              while spi_cs_n is high or sys_rst_n is low, since spi_sclk does
+              not run outside a transfer. The register handshake is reset by
+              sys_rst_n alone.
+============= =================================================================
+
+A write to CTRL takes effect in the sys_clk domain at most 12 sys_clk cycles
+after the rising edge of spi_cs_n that ends it. A domain reset is released
+two cycles of that domain's clock later. So a rising edge of pix_fval that
+is sampled 4 pix_clk cycles or more after the releasing write ends starts a
+frame, and the link sends its first nibble at most 8 lnk_clk cycles after the
+release if lnk_ready is high.
+
+3. Pixel receiver and FIFO
+--------------------------
+
+The camera launches pix_d on both edges of pix_clk. On each rising edge
+``pix_rx`` samples pix_d as pixel bits 5 to 0, together with pix_lval and
+pix_fval. On the falling edge that follows it samples pix_d as bits 11 to 6.
+The kit has no falling-edge flop, so the falling-edge flops are clocked by
+an inverted branch of pix_clk (``wic_clkinv``). A pixel is valid when
+pix_lval and pix_fval were both high at its rising edge.
+
+The receiver turns the port into a stream of FIFO entries of 14 bits, a tag
+and 12 data bits, at most one for each pix_clk cycle:
+
+===== ============ =========================================================
+Tag   Name         When
+===== ============ =========================================================
+0     pixel        a valid pixel, data is the pixel
+1     line end     pix_lval falls while pix_fval is high
+2     frame start  pix_fval rises
+3     frame end    pix_fval falls (a line end is implied)
+===== ============ =========================================================
+
+A frame start is seen only when the receiver saw pix_fval low before, so
+after a reset the frame in progress is ignored. The FIFO has eight entries
+and Gray-coded pointers crossing through two-stage synchronisers. It is
+written at most once per pix_clk cycle and read once per sys_clk cycle, so it
+can only overflow if pix_clk runs faster than sys_clk/2. An entry that finds
+the FIFO full is dropped and sets ``STATUS.FIFO_OVF``.
+
+4. Strip buffer
+---------------
+
+Layout
+~~~~~~
+
+The strip buffer holds two strips of 16 rows of up to 1,024 pixels. Buffer
+p (0 or 1) is two SRAMs, bank b = row bit 3, instances ``u_strip_p<p>b<b>``.
+A 64-bit strip word holds four pixels of one row, pixel k (k = column mod 4)
+in bits 16k+11 to 16k, with bits 16k+15 to 16k+12 zero. The word of row r
+and column x is at address {r[2:0], x[9:2]} of SRAM (p, r[3]).
+
+Writer
+~~~~~~
+
+``strip_wr`` reads one FIFO entry a cycle. It counts columns and rows, packs
+four pixels into a word and writes the word when the fourth pixel arrives.
+
+A strip is opened by the first pixel of its first row. It is written into
+buffer p, the buffer parity, which starts at 0 after sys_rst_n, toggles each
+time a strip is closed, and is never reset at a frame start. At the opening
+the writer latches the strip's descriptor fields that are known then:
+
+============ ====== ===========================================================
+Field        Bits   Source
+============ ====== ===========================================================
+tiles        6      ``WIDTH`` + 1 tiles (width / 16), at the opening
+budget       8      ``BUDGET`` clamped to 16 to 248, at the opening
+frame        8      frame number, counted from 0 after sys_rst_n at each frame
+                    start, modulo 256
+strip        8      strip number within the frame, from 0, counting
+                    discarded strips, modulo 256
+rows         5      valid rows, 1 to 16, at the closing
+last         1      1 if the frame ends with this strip, at the closing
+============ ====== ===========================================================
+
+A strip is closed, and handed to read select, in three cases:
+
+- its 16th row has ended and the first pixel of the next row arrives. The
+  strip has 16 rows and is not the last. The arriving pixel opens the next
+  strip.
+- the frame ends (frame end entry, or a frame start while a strip is open)
+  after at least one row of it has started. rows is the number of rows that
+  started, and last is 1.
+- a pixel reset, which discards it instead (section 2).
+
+A full strip is not released when its 16th row ends, because only the fall
+of pix_fval or the start of another row tells whether it was the last. A
+frame of 32 lines therefore closes its second strip at the fall of pix_fval,
+with last = 1, however long pix_fval stays high after the last pixel.
+
+Every closed strip is read by read select with its own descriptor. Read
+select, the lanes, the header and frame done take a tile's settings from its
+strip's descriptor, never from the live registers, so configuration takes
+effect at the next strip opened.
+
+Line length. Each line end compares the column count with 16 x tiles. A
+difference sets ``STATUS.LINE_LEN``. Pixels past the configured width are
+dropped. The words of a short line that were not written keep their old
+contents, so the tiles of that strip are coded from undefined pixels; they
+are still sent, and software is expected to reset the pixel receiver.
+
+Overrun. A buffer is free once read select has loaded every tile of the
+strip in it. When a strip must be opened and buffer p is not free, the
+writer discards the whole incoming strip: it writes none of its pixels, sets
+``STATUS.OVERRUN``, counts it in ``DROPS`` and in the strip number, and does
+not toggle the parity. The next strip tries buffer p again. If the discarded
+strip was the last of its frame, that frame raises no frame done. No buffer
+is ever written while read select still has unloaded tiles in it.
+
+Padding. A strip with fewer than 16 valid rows is padded on read: read select
+repeats the last valid row for rows rows..15. The writer never fills the rest
+of the buffer.
+
+Blanking. At the full rate a padded strip still costs a full strip of lane
+time. A frame whose height H is not a multiple of 16 therefore needs
+(16 - H mod 16) mod 16 lines of blanking after it before the next frame, at
+the width of the following frame. With less, the next frame can overrun.
+
+Read select
+~~~~~~~~~~~
+
+``strip_rd`` hands complete tiles to the lanes in raster order: the tiles of
+each closed strip from column 0, and the strips in the order they closed.
+Tile t counts every tile handed out since sys_rst_n, across frames, and goes
+to output slot t mod 8. Tile t is granted to the lowest-numbered idle lane
+only while its slot is free, that is while fewer than eight tiles are
+granted and not yet sent (t - sent < 8). At the grant read select gives the
+lane its budget and gives the packer the tile's header fields and last-tile
+flag (the last tile of a strip whose last field is 1).
+
+One lane loads at a time. The loading lane pulls words with sd_pull, and
+each pull reads one strip word; the data reaches the lane on sd_data in the
+next cycle with sd_valid. The 64 words of tile column c go in row order,
+four words a row: row r, word k (k = 0 to 3) is address {r'[2:0], 4c+k} of
+SRAM (p, r'[3]), where r' = min(r, rows - 1).
+
+The strip read is fixed at one cycle: the SRAM clock edge that takes the
+address is followed, one cycle later, by the edge at which the lane's
+capture flops take the data, through the buffer mux and the bank mux. The
+mux selects are registered beside the address, so they are settled before
+the data arrives.
+
+Once all tiles of a strip are loaded the buffer is free.
+
+5. Lane
+-------
+
+A lane owns one tile at a time and goes through the phases below. Its 64x64
+SRAM ``u_tile`` holds the tile.
+
+========================= ====================================== ==============
+Phase                     Work                                    Cycles, at most
+========================= ====================================== ==============
+Load                      64 strip reads into 64 interleaved words 160
+Wavelet                   three levels of rows then columns        1,200
+Significance              D and L maxima of every node             100
+Coding                    passes until the budget is spent         2,450
+Close                     last word, status                        50
+Margin                                                             136
+Total                                                              4,096
+========================= ====================================== ==============
+
+The tile cycles are counted from the cycle in which the lane is granted a
+tile (sd_start) to the cycle in which it reports the end (st_done), so they
+include the wait for the first strip read. ``TILE_CYCLES`` holds
+the most that any lane spent on one tile.
+
+Interleaved layout
+~~~~~~~~~~~~~~~~~~
+
+The coefficient of row y and column x of the tile (0 to 15 each) has the
+address {y3 x3 y2 x2 y1 x1 y0 x0}. Address bits 7 to 2 are the SRAM word,
+and bits 1 to 0 the slot. Slot s holds a 16-bit two's complement
+coefficient in bits 16s+15 to 16s. A word holds a 2x2 block (y0, x0).
+
+Load
+~~~~
+
+Each pixel p becomes the coefficient p - 2048 (level shift). The four pixels
+of strip word (r, k) have y = r and x = 4k to 4k+3, and go to two tile words,
+so the loader pairs rows 2m and 2m+1 in a small buffer and writes eight tile
+words for every row pair.
+
+Wavelet
+~~~~~~~
+
+Three levels run in place. Level j (1, 2, 3) works on the LL region of size
+S = 16, 8, 4 at the top-left corner: first one row pass for each row y < S,
+then one column pass for each column x < S. A pass takes the S samples
+x[0..S-1] of its line, splits them into s[n] = x[2n] and d[n] = x[2n+1]
+(n = 0 to S/2-1), and runs four lifting steps, each over all n before the
+next:
+
+=========== ====================================================================
+Step        Operation
+=========== ====================================================================
+predict 1   d[n] += (-203 x (s[n] + s[n+1]) + 64) >> 7
+update 1    s[n] += (-217 x (d[n-1] + d[n]) + 2048) >> 12
+predict 2   d[n] += (113 x (s[n] + s[n+1]) + 64) >> 7
+update 2    s[n] += (1817 x (d[n-1] + d[n]) + 2048) >> 12
+=========== ====================================================================
+
+>> is an arithmetic shift (floor division). At the ends the signal is
+extended symmetrically: s[S/2] = s[S/2-1] and d[-1] = d[0]. The constants are
+the 9/7 lifting factors -1.586134, -0.052980, 0.882911 and 0.443507 in fixed
+point. No scaling step follows. The pass writes s[n] back to position n and
+d[n] to position S/2 + n of its line, so low outputs go to the lower half of
+the LL region and high outputs to the upper half (Mallat layout).
+
+A row pair (2m, 2m+1) of the LL region fills exactly S/2 words, 8, 4 or 2 at
+levels 1, 2 and 3, and so does a column pair, so the wavelet reads a line
+pair into a two-line buffer, lifts both lines and writes the pair back.
+Intermediate sums are wide enough never to wrap, and every result is stored
+in 16 bits. The model shows that no coefficient of any 12-bit tile leaves 16
+bits (model/check_range.py, section 9).
+
+Tree
+~~~~
+
+After the wavelet, word 0 holds LL3. Node i (1 to 63) has as children the
+four coefficients of word i, 4i to 4i+3, which are its four children in the
+next finer subband. Node 0 has no children (its word is LL3 itself). Nodes 1
+to 15 also have grandchildren. The roots H are coefficients 0 to 3.
+
+For node i, D(i) is the set of all descendants and L(i) = D(i) minus the
+children. The significance unit computes, for each node, the highest bit set
+in the OR of the magnitudes over D(i) and over L(i). Sn(G) is 1 when some
+magnitude in G is at least 2^n.
+
+6. Coding
+---------
+
+The coder keeps three flag tables: LIP(i) and LSP(i) for the 256
+coefficients and LIS(i) for the 64 nodes, with the values 0, A and B. The
+magnitude of coefficient i is m(i) = |c(i)| and its sign bit s(i) is 1 when
+c(i) < 0.
+
+The top plane N is the highest bit set in the largest magnitude of the tile,
+or 0 when every magnitude is 0 or 1. At the start LIP = {0, 1, 2, 3},
+LIS(1), LIS(2) and LIS(3) are A, and everything else is 0. Then, for
+n = N down to 0:
+
+1. LIP pass. For i = 0 to the highest i with LIP(i) = 1: if LIP(i), send
+   Sn(i) = (m(i) >= 2^n); if that is 1, send s(i), clear LIP(i) and set LSP(i).
+2. LIS pass. For i = 1 upward while i is at most the highest i with
+   LIS(i) nonzero, that limit read live:
+
+   - if LIS(i) = A: send Sn(D(i)). If that is 1, then for each child j = 4i to
+     4i+3 in order send Sn(j); if that is 1 send s(j) and set LSP(j), else set
+     LIP(j). Then, if i is at most 15, LIS(i) becomes B and is tested as B at
+     once, in the same visit; otherwise LIS(i) becomes 0.
+   - if LIS(i) = B: send Sn(L(i)). If that is 1, LIS(4i) to LIS(4i+3) become A
+     and LIS(i) becomes 0.
+
+   The children of a split have higher indices than their parent, so they
+   are tested later in the same pass.
+3. Refinement pass. For i = 0 to 255: if LSP(i) and m(i) >= 2^(n+1), send
+   bit n of m(i).
+
+The condition m(i) >= 2^(n+1) is exactly "became significant in an earlier
+plane": a coefficient with m(i) >= 2^(n+1) makes all its ancestors'
+sets significant at plane n+1, and each of them is split in that plane's LIS
+pass, so the coefficient was tested by then.
+
+Coding stops when 8 x budget bits have been sent, in the middle of a pass if
+need be, or after plane 0. The payload is the sent bits, most significant
+first in 32-bit words, the last word padded with zeros. Its length in bytes
+is min(budget, ceil(bits / 8)), and it takes ceil(bytes / 4) words, at most 62.
+
+Differences from the paper. Section 2.2 of the paper is not followed as
+printed. It sets a new significant pixel's LSP flag from 2 to 1 in the
+refinement pass without sending anything, so the first refinement bit of a
+pixel is never sent and a lone 13 and a lone 9 code alike. It raises MaxLSP,
+MaxLIP and MaxLIS to the parent's index instead of the child's, and does not
+raise MaxLIS when a type B node splits. Here every limit is the highest
+entry in use, raised to the child's index, and the LIS limit is read live.
+The scan limits change only the cycle count, never the bits.
+
+Speed. The 1,984 bits of the largest budget must go out within 2,450 cycles,
+so the coder handles one word, four siblings, a cycle and skips runs of
+empty table entries (find-next over the flags). The model counts the cycles
+of this schedule for adversarial tiles (section 9).
+
+7. Packer and output memory
+---------------------------
+
+The output SRAM ``u_obuf`` holds eight slots of 64 words; slot s is words
+64s to 64s+63. Tile t uses slot t mod 8: word 0 and 1 are its header
+(interface document, stream format) and words 2 onward its payload. The
+packer takes coded words from the lanes one a cycle, round robin, and writes
+each to the next payload word of its lane's slot. When a lane reports the
+end of a tile it writes the two header words and marks the slot complete.
+
+The published count P advances by one in a cycle when slot P mod 8 is
+complete, so it steps by at most one a cycle and in tile order, although
+lanes finish out of order. A 4-bit Gray copy of P crosses to lnk_clk. The
+transmitter's sent count S crosses back the same way. A slot is free when
+its tile has been sent.
+
+Frame done. Each slot keeps its tile's last-tile flag. When S passes a tile
+whose flag is set, sys_frame_done rises, ``STATUS.FRAME_DONE`` is set and
+``FRAMES`` counts up. sys_frame_done falls at the first frame start after it
+rose, but not before it has been high for 16 sys_clk cycles.
+
+8. Link transmitter
+-------------------
+
+``lnk_tx`` sends the published tiles in order, each from word 0 to its last
+payload word, eight nibbles a word, most significant nibble first. It reads
+a tile's length from its header. A nibble is launched on a rising edge of
+lnk_clk only if lnk_ready was high at the previous rising edge, so after the
+formatter lowers lnk_ready at most two more nibbles arrive.
+
+lnk_fclk is lnk_clk itself, driven out through a 30 mA pad from the same
+clock branch as the output flops. Data and valid change at least 2 ns after
+each rising edge of lnk_fclk at the pins and are sampled by the formatter on
+the next rising edge, a full period later, so setup does not depend on the
+duty cycle of lnk_clk. The constraints hold this with a 2 ns hold
+requirement, which the layout meets with delay cells on the data paths.
+
+9. Reference model and its checks
+---------------------------------
+
+model/wic_model.py is bit exact from the pixel port to the link's words. It
+takes a scenario (frames with their width, budget, height and blanking, and
+pixel resets) and gives the tiles that the link sends, in order. It carries a
+decoder, and every tile it codes is decoded again: a tile whose coding ended
+after plane 0 must decode to its exact coefficients, and any other must
+decode to coefficients whose known bit planes equal the originals. Its checks
+are listed in model/README.rst:
+
+- no coefficient leaves 16 bits, over adversarial tiles and random ones;
+- every coefficient's parent by address is its parent by subband;
+- the lane cycle estimate for noise, one bright pixel, checkerboards and
+  full-scale steps at the largest budget stays within 4,096;
+- a frame whose height is not a multiple of 16, followed by the stated
+  blanking, causes no overrun at the full rate.
+
+10. Floorplan
+-------------
+
+The die is square and is fixed at RTL freeze from 53% utilisation, counted as
+the top's standard cells, the top's SRAMs and the lanes' outlines over the
+chip's core. The pads are outside the core.
+
+==================================== ============ =====================
+Item                                 Estimate     Source
+==================================== ============ =====================
+Top standard cells                   0.13 mm2     7,000 cells
+Strip SRAMs, 4 x 784.48 x 626.70 um  1.97 mm2     datasheet
+Output SRAM, 685.49 x 219.77 um      0.15 mm2     datasheet
+Lanes, 4 x about 810 x 420 um        1.36 mm2     SRAM width plus ring,
+                                                  65% density inside
+Sum                                  3.61 mm2
+Core at 53%                          6.8 mm2      2.61 mm square
+Die                                  3.37 mm      0.38 mm a side for pad,
+                                                  bond pad and seal ring
+==================================== ============ =====================
+
+The ring needs only 16 x 80 um plus two corners of 180 um, 1.64 mm of edge
+a side.
+
+- Strip block, south-west: two rows of two strip SRAMs with one horizontal
+  channel of about 150 um. The upper row (p0b0 west, p0b1 east) stands in R0
+  with its pins facing down, the lower row (p1b0, p1b1) in MX with its pins
+  facing up, so both buffers' bit i of a bank meet at one x. The buffer mux
+  sits in the channel beside each bit, with the write bus and the addresses.
+  The block is about 1.57 x 1.40 mm.
+- ``pix_rx`` and ``strip_wr`` at the channel's west end, beside pads W01 to
+  W09.
+- The lanes stacked east of the strip block and centred on the channel's
+  east end, where the bank mux sits. Each lane's 64 strip-data pins lie on
+  its west edge beside their capture flops, and its coded-word and status
+  pins on its east edge, where a vertical channel carries them north to the
+  packer. The strip block, 40 um and a lane (0.81 mm) set the core's width.
+- North band: the output SRAM in the north-west with its pins facing south,
+  ``lnk_tx`` between it and pads W10 to W16, the packer between the output
+  SRAM and the lanes' north end, SPI and configuration under pads N06 to N10.
+- SRAM halos of at least 40 um, soft blockages in narrow channels, macros on
+  the manufacturing grid.
+
+Strip-read budget
+~~~~~~~~~~~~~~~~~
+
+The strip read is the chip's critical path: from the SRAM clock through both
+muxes to a lane's capture flop in one cycle at the slow corner.
+
+============================================ ======
+Item                                         ns
+============================================ ======
+2048x64 clock to read data, 5% derate        9.55
+Buffer and bank mux                          0.45
+Wire to the farthest lane pin, about 2.6 mm  0.60
+Lane pin to flop, scan flop setup            0.30
+Setup uncertainty                            0.35
+Total, against 11.764                        11.25
+============================================ ======
+
+The 0.51 ns left must also cover clock skew, so the strip SRAMs' clock pins
+are reached early (useful skew), as far as their address and write paths
+allow. The capture flops have no mux in front of them: they are clock gated
+by the load strobe.
+
+11. Power
+---------
+
+A core ring on TopMetal1 and TopMetal2 is fed by the 8 VDD and 8 VSS pads.
+The grid has Metal1 followpins, TopMetal1 and TopMetal2 straps, and Metal5
+straps across each SRAM's Metal4 supply pins. A lane's supply pins are on
+TopMetal1, and the top joins them from TopMetal2. The 3% static IR limit is
+shared: 2% at the top, to every cell and lane pin, and 1% inside a lane. No
+decap cells are used as fill, because they break rule M1.b.
+
+12. Test
+--------
+
+Full scan in four chains, scan_in[k] to scan_out[k], shifted at 25 MHz. Each
+lane has four scan segments, so chain k holds a quarter of the top's flops
+and segment k of every lane, and the chains stay within 10% of each other
+for any lane count. The lane's RTL declares scan_in[3:0], scan_out[3:0],
+scan_en and test_mode, with scan_out tied low until the layout stitches the
+segments. No memory is in a chain. Scan flops are swapped after the
+floorplan and chains are stitched by location after global placement, with
+lockup latches where a chain changes clock branch, and no chain ends on a
+synchroniser's first stage.
