@@ -1,0 +1,13 @@
+// Inverted clock branch for falling-edge capture
+
+module wic_clkinv (
+  input  logic clk,
+  output logic clk_n
+);
+
+  sg13g2_inv_2 u_cell (
+    .A (clk),
+    .Y (clk_n)
+  );
+
+endmodule
