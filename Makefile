@@ -1,0 +1,63 @@
+# Roscoff-WIC: model, benches, both levels of layout and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath .)
+BUILD ?= build
+PYTHON ?= python3
+
+# Tool command lines, shared stamps, then each level's flow
+include tools/tools.mk
+include tools/sim.mk
+include flow/common.mk
+include flow/wic_lane/flow.mk
+include flow/wic_chip/flow.mk
+
+.PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff
+
+help:
+	@echo "make model        reference model checks"
+	@echo "make cases        regenerate tests/cases from the model"
+	@echo "make cases-check  the committed cases equal a fresh generation"
+	@echo "make bench        both testbenches on the RTL"
+	@echo "make ci           what CI runs on every landing"
+	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
+
+# Reference model
+model:
+	$(PYTHON) model/check_range.py
+	$(PYTHON) model/check_tree.py
+	$(PYTHON) model/check_roundtrip.py
+	$(PYTHON) model/cycles.py
+	$(PYTHON) model/check_blanking.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+# Testbenches on the RTL
+bench: bench-lane bench-chip
+
+bench-lane:
+	$(call run_bench,wic_lane_tb,designs/wic_lane.json)
+
+bench-chip:
+	$(call run_bench,wic_chip_tb,design.json)
+
+# Sign-off: constraints early at every level, then whole runs
+early: lane-early chip-early
+
+ci: model cases-check
+	signoff run signoff/wic_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/wic_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-chip
+	$(MAKE) ci-lane
+	$(MAKE) chip-early
+
+signoff: lane-signoff chip-signoff
