@@ -11,10 +11,6 @@ package wic_pkg;
   localparam logic [1:0] TAG_FRAME_START = 2'd2;
   localparam logic [1:0] TAG_FRAME_END   = 2'd3;
 
-  // Output memory: eight slots of 64 words
-  localparam int SLOT_BITS = 3;
-  localparam int WORD_BITS = 6;
-
   // Tile header
   localparam logic [15:0] SYNC_WORD = 16'hA5C3;
 
