@@ -6,10 +6,14 @@ package wic_pkg;
   parameter int NUM_LANES = 4;
 
   // Pixel FIFO entry tags
+  // The strip writer tests bit 1 for a frame start or end, so TAG_FRAME_END
+  // is kept only to complete the set.
   localparam logic [1:0] TAG_PIXEL       = 2'd0;
   localparam logic [1:0] TAG_LINE_END    = 2'd1;
   localparam logic [1:0] TAG_FRAME_START = 2'd2;
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [1:0] TAG_FRAME_END   = 2'd3;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Tile header
   localparam logic [15:0] SYNC_WORD = 16'hA5C3;
