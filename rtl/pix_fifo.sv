@@ -5,8 +5,8 @@
 // pix_clk and read on sys_clk only where the synchronised write pointer shows
 // them written, so the read mux needs no synchroniser of its own. An entry
 // that finds the FIFO full is dropped and flips a toggle, which reaches
-// sys_clk as the overflow pulse; the toggle waits for sys_clk to acknowledge
-// it before it flips again, so a burst of drops is never lost.
+// sys_clk as the overflow pulse. The toggle flips again only once sys_clk has
+// acknowledged it, so a burst of drops cannot cancel itself out.
 
 module pix_fifo (
   input  logic        wr_clk,

@@ -87,8 +87,8 @@ module pix_rx (
     end
   end
 
-  // Tags 0 pixel, 1 line end, 2 frame start, 3 frame end; the four cases
-  // exclude each other
+  // Tags 0 pixel, 1 line end, 2 frame start and 3 frame end, which exclude
+  // each other
   assign push        = frame_start | frame_end | pixel | line_end;
   assign entry[13]   = frame_start | frame_end;
   assign entry[12]   = line_end | frame_end;

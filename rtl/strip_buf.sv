@@ -1,10 +1,4 @@
-// Strip buffer
-//
-// Two buffers of two banks each, one 2048x64 SRAM per bank. The port of a
-// buffer goes to the writer in a cycle in which it writes that buffer and to
-// read select otherwise; the two never use the same buffer. Read data reaches
-// the lanes through the buffer mux and then the bank mux, with both selects
-// registered at the read so that they settle long before the data.
+// Strip buffer: the four strip SRAMs, their port select and the read muxes
 
 module strip_buf (
   input  logic        clk,
@@ -41,8 +35,8 @@ module strip_buf (
   logic [63:0] data_b1;
 
   // Port select
-  // wr_buf alone is not enough: during an overrun it names the buffer that
-  // read select is still reading, and the writer writes nothing.
+  // A buffer goes to the writer only while wr_en is high, because during an
+  // overrun wr_buf names the buffer that read select is still reading.
   assign write_p0   = wr_en & ~wr_buf;
   assign write_p1   = wr_en & wr_buf;
   assign address_p0 = write_p0 ? wr_addr : rd_addr;
@@ -100,7 +94,7 @@ module strip_buf (
     end
   end
 
-  // Buffer mux, then bank mux: the only logic on the strip read
+  // Buffer mux, then bank mux, and nothing else on the strip read
   assign data_b0 = select_buf ? data_p1b0 : data_p0b0;
   assign data_b1 = select_buf ? data_p1b1 : data_p0b1;
   assign rd_data = select_bank ? data_b1 : data_b0;

@@ -3,8 +3,8 @@
 // Closed strips are kept as one descriptor per buffer and read in the order
 // they closed, which alternates between the buffers. Tiles are granted in
 // column order to the lowest-numbered idle lane while the tile's output slot
-// is free, one load at a time; the loading lane then pulls the 64 words of
-// its tile, with rows past the strip's last valid row read as that row. A
+// is free, and one load at a time, in which the lane pulls the 64 words of
+// its tile. Rows past the strip's last valid row are read as that row, and a
 // buffer is released once the last tile of its strip has been loaded.
 
 module strip_rd

@@ -2,12 +2,11 @@
 //
 // The writer takes one pixel FIFO entry a cycle, counts columns and rows and
 // packs four pixels into each strip word, which goes into the buffer named by
-// the parity. A strip opens at the first pixel of its first row and latches
-// its descriptor there; it closes when the first pixel after its 16th row
-// arrives or when the frame ends, and only then is it handed to read select
-// and the parity toggled. A strip whose buffer is still being read is followed
-// row by row but never written (overrun), and a pixel reset drops the open
-// strip.
+// the parity. A strip opens at the first pixel of its first row, where it
+// latches its descriptor, and closes when the first pixel after its 16th row
+// arrives or the frame ends. Only then is it handed to read select and the
+// parity toggled. A strip whose buffer is still being read is followed row by
+// row but never written (overrun), and a pixel reset drops the open strip.
 
 module strip_wr
   import wic_pkg::TAG_PIXEL;
@@ -199,7 +198,7 @@ module strip_wr
   end
 
   // Line state and pixel packing
-  // Pixels past the width are dropped; the column stops on the last one.
+  // Pixels past the width are dropped, with the column held on the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_active <= 1'b0;
