@@ -63,7 +63,10 @@ and pix_fval high. Its bits 5 to 0 are on pix_d at that rising edge and its
 bits 11 to 6 at the falling edge that follows. Lines are at most 1,024
 pixels, in raster order. pix_lval must be low for at least one rising edge
 between lines and pix_fval for at least two between frames. A frame begins
-with the rise of pix_fval and ends with its fall.
+with the rise of pix_fval and ends with its fall. pix_fval must rise at least
+one rising edge of pix_clk before the first pixel of the frame, because a
+pixel in the cycle of the rise is dropped (the line then comes out one pixel
+short and sets LINE_LEN).
 
 The width is configured (``WIDTH``); the height is not, and any number of
 lines is allowed. At the full rate, one pixel each 4 sys_clk cycles, a frame

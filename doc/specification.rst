@@ -150,11 +150,21 @@ Tag   Name         When
 ===== ============ =========================================================
 
 A frame start is seen only when the receiver saw pix_fval low before, so
-after a reset the frame in progress is ignored. The FIFO has eight entries
-and Gray-coded pointers crossing through two-stage synchronisers. It is
-written at most once per pix_clk cycle and read once per sys_clk cycle, so it
-can only overflow if pix_clk runs faster than sys_clk/2. An entry that finds
-the FIFO full is dropped and sets ``STATUS.FIFO_OVF``.
+after a reset the frame in progress is ignored. The frame start takes the
+cycle in which pix_fval is first seen high, so a pixel in that cycle is
+dropped, and the interface asks the camera to raise pix_fval at least one
+cycle before the first pixel. A line end is sent when pix_lval falls after
+at least one valid pixel while pix_fval stays high. A frame end implies the
+line end, and a frame start during a line ends that line too. The data bits
+of entries other than pixels are not used.
+
+The FIFO has eight entries and Gray-coded pointers crossing through
+two-stage synchronisers. It is written at most once per pix_clk cycle and
+read once per sys_clk cycle, so it can only overflow if pix_clk runs faster
+than sys_clk. An entry that finds the FIFO full is dropped and sets
+``STATUS.FIFO_OVF``. The drop is signalled by a toggle that waits for its
+acknowledgement from the sys_clk side, so a burst of drops cannot cancel
+itself out.
 
 4. Strip buffer
 ---------------
@@ -259,7 +269,17 @@ capture flops take the data, through the buffer mux and the bank mux. The
 mux selects are registered beside the address, so they are settled before
 the data arrives.
 
-Once all tiles of a strip are loaded the buffer is free.
+Once all tiles of a strip are loaded the buffer is free. Read select frees
+it at the 64th pull of the strip's last tile, one cycle before that word's
+data leaves the SRAM, which the writer cannot reach within that cycle. The
+next grant waits until the current load has made its 64 pulls, and sd_start
+comes one cycle after the decision. A buffer's SRAM port is given to the
+writer only in a cycle in which it writes that buffer, so a discarded strip
+never locks read select out of the buffer it is still reading.
+
+A frame with no valid pixel opens no strip and sends no tile, and raises no
+frame done, but it uses up a frame number. A discarded strip's rows are still
+counted, so the strips after it keep their place in the frame.
 
 5. Lane
 -------
