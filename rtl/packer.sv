@@ -137,21 +137,28 @@ module packer
   assign take = |(cb_valid & cb_ready);
   assign candidates = cb_valid & ~cb_ready;
 
+  // First candidate above the last lane served, else the lowest candidate
+  logic          rr_found_above;
+  logic [LW-1:0] rr_pick_above;
+  logic [LW-1:0] rr_pick_lowest;
+
   always_comb begin
-    rr_found = 1'b0;
-    rr_pick  = rr_last;
-    for (int k = 1; k <= N; k++) begin
-      int index;
-      index = int'(rr_last) + k;
-      if (index >= N) begin
-        index = index - N;
-      end
-      if (!rr_found && candidates[index]) begin
-        rr_found = 1'b1;
-        rr_pick  = LW'(index);
+    rr_found_above = 1'b0;
+    rr_pick_above  = '0;
+    rr_pick_lowest = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        rr_pick_lowest = LW'(i);
+        if (LW'(i) > rr_last) begin
+          rr_found_above = 1'b1;
+          rr_pick_above  = LW'(i);
+        end
       end
     end
   end
+
+  assign rr_found = |candidates;
+  assign rr_pick  = rr_found_above ? rr_pick_above : rr_pick_lowest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,11 +166,12 @@ module packer
       ready_lane <= '0;
       rr_last    <= LW'(N - 1);
     end else begin
-      cb_ready <= '0;
+      for (int i = 0; i < N; i++) begin
+        cb_ready[i] <= rr_found && hdr_state_next == HDR_IDLE && rr_pick == LW'(i);
+      end
       if (rr_found && hdr_state_next == HDR_IDLE) begin
-        cb_ready[rr_pick] <= 1'b1;
-        ready_lane        <= rr_pick;
-        rr_last           <= rr_pick;
+        ready_lane <= rr_pick;
+        rr_last    <= rr_pick;
       end
     end
   end
@@ -401,12 +409,11 @@ module packer
 
   // Tile cycles
   // Each lane counts from its grant to its end of tile. The maximum is
-  // taken in two steps: lane pairs first, then against the register.
+  // taken in two steps: lane groups first, then against the register.
 
   logic [15:0] lane_cycles [N];
-  logic [15:0] ended_cycles [N];
-  logic [15:0] pair_max [2];
-  logic [15:0] pair_max_q [2];
+  logic [15:0] group_max [2];
+  logic [15:0] group_max_q [2];
   logic [15:0] stage_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -427,39 +434,44 @@ module packer
     end
   end
 
+  // Lanes are taken in two groups, even and odd. Within a group every pair
+  // of counts is compared beforehand, so that st_done only selects the
+  // winner and stays off the comparator path.
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      ended_cycles[i] = st_done[i] ? lane_cycles[i] : 16'd0;
-    end
-    pair_max[0] = '0;
-    pair_max[1] = '0;
-    for (int i = 0; i < N; i++) begin
-      if (i % 2 == 0) begin
-        if (ended_cycles[i] > pair_max[0]) begin
-          pair_max[0] = ended_cycles[i];
+    for (int g = 0; g < 2; g++) begin
+      group_max[g] = '0;
+      for (int i = g; i < N; i += 2) begin
+        logic wins;
+        wins = st_done[i];
+        for (int j = g; j < N; j += 2) begin
+          if (j < i && st_done[j] && lane_cycles[j] >= lane_cycles[i]) begin
+            wins = 1'b0;
+          end
+          if (j > i && st_done[j] && lane_cycles[j] > lane_cycles[i]) begin
+            wins = 1'b0;
+          end
         end
-      end else begin
-        if (ended_cycles[i] > pair_max[1]) begin
-          pair_max[1] = ended_cycles[i];
+        if (wins) begin
+          group_max[g] = group_max[g] | lane_cycles[i];
         end
       end
     end
   end
 
-  assign stage_max = (pair_max_q[0] > pair_max_q[1]) ? pair_max_q[0] : pair_max_q[1];
+  assign stage_max = (group_max_q[0] > group_max_q[1]) ? group_max_q[0] : group_max_q[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_max_q[0]   <= '0;
-      pair_max_q[1]   <= '0;
+      group_max_q[0]   <= '0;
+      group_max_q[1]   <= '0;
       tile_cycles_max <= '0;
     end else if (tile_cycles_clear) begin
-      pair_max_q[0]   <= '0;
-      pair_max_q[1]   <= '0;
+      group_max_q[0]   <= '0;
+      group_max_q[1]   <= '0;
       tile_cycles_max <= '0;
     end else begin
-      pair_max_q[0] <= pair_max[0];
-      pair_max_q[1] <= pair_max[1];
+      group_max_q[0] <= group_max[0];
+      group_max_q[1] <= group_max[1];
       if (stage_max > tile_cycles_max) begin
         tile_cycles_max <= stage_max;
       end

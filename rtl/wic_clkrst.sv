@@ -94,7 +94,7 @@ module wic_clkrst (
   // straight from spi_cs_n and the handshake from the reset pin, without a
   // synchroniser.
 
-  assign spi_rst_n           = test_mode ? sys_rst_n : (sys_rst_n && !spi_cs_n);
+  assign spi_rst_n           = sys_rst_n && (test_mode || !spi_cs_n);
   assign spi_handshake_rst_n = sys_rst_n;
 
 endmodule
