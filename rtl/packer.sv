@@ -1,9 +1,9 @@
 // Packer: lane payload words and tile headers into the output memory.
-// Each granted lane writes its coded words, one a cycle for all lanes in
-// round robin, into the payload of its tile's slot; when the lane ends the
-// tile, the two header words are written and the slot is marked complete.
-// Complete slots are published in tile order to the link transmitter, and
-// the sent count that comes back frees the slots and raises frame done.
+// The lanes' coded words are taken one a cycle in round robin and written to
+// the payload of each lane's slot. When a lane ends its tile, the two header
+// words are written and the slot is marked complete. Complete slots are
+// published to the link transmitter in tile order, and the sent count that
+// comes back is kept as sent_tiles and raises frame done.
 
 module packer
   import wic_pkg::*;
