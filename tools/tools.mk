@@ -1,0 +1,49 @@
+# Tool commands of the flows. Every other make file names a tool only by these variables.
+
+TOOL_THREADS ?= 4
+
+# Synthesis: tools/synth.tcl takes its inputs from SYN_ variables in the environment
+TOOL_SYNTH        ?= gatesyn
+TOOL_SYNTH_RUN     = $(TOOL_SYNTH) tools/synth.tcl
+TOOL_SYNTH_SUMMARY = grep -h -E 'FLOW-04[0-2]|PROOF-001'
+
+# Place and route: one Tcl session, or the stock flow (OpenROAD-flow-scripts) on the same
+# binary. The stock flow is called by its do- targets, which check no dates; the -o words
+# keep it from running its own synthesis should a date-driven target be named.
+# $(call TOOL_PNR_FLOW,RESULTS_DIR) TARGETS
+TOOL_PNR      ?= /usr/local/bin/laypnr
+TOOL_PNR_RUN   = $(TOOL_PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+TOOL_PNR_FLOW  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 OPENROAD_EXE=$(TOOL_PNR) NUM_CORES=$(TOOL_THREADS) \
+                 -o $(abspath $(1))/1_2_yosys.v -o $(abspath $(1))/1_2_yosys.sdc
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in
+# its working folder, so it runs in the real folder with its inputs in in/: ref.v (the RTL as
+# reference), netlist.v (the netlist without the ports that layout adds) and stages/ (from
+# synthesis). Registers pair by name; the scan enable is held off.
+# $(call TOOL_EQUIV_REFERENCE,TOP,LIBS,REMOVED_PORTS,OUT,SOURCES)
+# $(call TOOL_EQUIV_JOB,TOP,LIBS,CLOCK,HELD_INPUT) > job.yaml
+TOOL_EQUIV ?= eqcheck
+TOOL_EQUIV_REFERENCE = $(TOOL_SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) \
+                       $(addprefix --remove-port ,$(3)) -o $(4) $(5)
+TOOL_EQUIV_JOB = printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(eval) ,$(TOOL_COMMA) ,$(strip $(foreach lib,$(2),'$(abspath $(lib))')))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['$(3)']" \
+  "constants: {$(4): 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(TOOL_THREADS)" \
+  "budget_wall_s: 1200"
+TOOL_EQUIV_RUN = $(TOOL_EQUIV) --config
+
+# Simulation
+TOOL_SIM ?= poppy
+
+TOOL_COMMA := ,
