@@ -1,0 +1,22 @@
+# Timing view of the placed lane at one corner (LANE_CORNER), and at the slow corner its LEF.
+# One corner a session: with several loaded, every view takes the slow clock to output.
+
+set corner $env(LANE_CORNER)
+set libs(slow) $env(LANE_LIBS_SLOW)
+set libs(fast) $env(LANE_LIBS_FAST)
+set libs(typ) $env(LANE_LIBS_TYP)
+foreach lib $libs($corner) {
+  read_liberty $lib
+}
+read_db $env(LANE_ODB)
+
+# The layout flow's constraints without drivers, so that the top's drivers count once
+set lane_view 1
+read_sdc $env(LANE_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name wic_lane_$corner $env(LANE_ABSTRACT)/wic_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $env(LANE_ABSTRACT)/wic_lane.lef
+}

@@ -1,0 +1,62 @@
+# Coder lane on OpenROAD-flow-scripts
+
+LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANE_ROOT     := $(abspath $(LANE_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = wic_lane
+export DESIGN_NICKNAME = wic_lane
+export PLATFORM        = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LANE_ROOT)/build/wic_lane/synth/wic_lane.v
+export SDC_FILE            = $(LANE_ROOT)/constraints/wic_lane.sdc
+export LANE_SDC            = $(SDC_FILE)
+
+# Tile SRAM, in every corner
+LANE_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+export LANE_SRAM
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(LANE_SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan
+#
+# The tile SRAM (784.48 x 64.36 um) spans the lane, so it sets the width: 1,636 sites of
+# 0.48 um (785.28 um) of core and 12.48 um each side for the supply ring, 810.24 um in all.
+# Logic rows sit south of the SRAM and its 40 um halo. The planned 6,000 cells at the top's
+# 18.6 um2 a cell are 112,000 um2, about 127,000 with scan flops and 146,000 with the clock
+# tree and repair. At 65% that needs 225,000 um2, 75 rows of 785.28 x 3.78 um; with the SRAM
+# and halo (104.36 um) the core is 103 rows (389.34 um), which start on the row grid, and
+# the die is 420 um high.
+export DIE_AREA  = 0 0 810.24 420
+export CORE_AREA = 12.48 15.12 797.76 404.46
+export LANE_MACRO_HALO = 40
+export MACRO_PLACE_HALO = 40 40
+export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(LANE_FLOW_DIR)/rows.tcl
+export MAKE_TRACKS = $(LANE_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LANE_FLOW_DIR)/fastroute.tcl
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+
+# Pins: set by side before the pin placer, after a first global placement
+export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/pins.tcl
+
+# Scan: flops swapped after the floorplan, segments stitched after the first global placement
+export LANE_SCAN_SEGMENTS = 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree: the kit's fanout limit of 8 binds the leaves too
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+export SKIP_REPORT_METRICS = 1

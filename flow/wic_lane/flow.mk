@@ -1,0 +1,156 @@
+# Coder lane: synthesis, layout to placement, checks and views for the chip
+
+lane_default_goal := $(.DEFAULT_GOAL)
+
+LANE_BUILD   = build/wic_lane
+LANE_DESIGN  = designs/wic_lane.json
+LANE_RTL    ?= $(call design_files,$(LANE_DESIGN))
+LANE_SDC     = constraints/wic_lane.sdc
+LANE_MODES   = constraints/wic_lane_func.sdc constraints/wic_lane_shift.sdc
+LANE_CONFIG  = flow/wic_lane/config.mk
+LANE_SIGNOFF = signoff/wic_lane.toml
+LANE_SRAM    = RM_IHPSG13_1P_64x64_c2_bm_bist
+LANE_STAMPS  = $(LANE_BUILD)/stamps
+LANE_REPORTS = $(LANE_BUILD)/reports
+
+# Views of the placed lane for the chip
+LANE_LEF      = $(LANE_BUILD)/abstract/wic_lane.lef
+LANE_LIB_SLOW = $(LANE_BUILD)/abstract/wic_lane_slow.lib
+LANE_LIB_FAST = $(LANE_BUILD)/abstract/wic_lane_fast.lib
+LANE_LIB_TYP  = $(LANE_BUILD)/abstract/wic_lane_typ.lib
+
+LANE_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(FLOW_PLATFORM_DIR)/lef/$(LANE_SRAM).lef
+lane_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(FLOW_PLATFORM_DIR)/lib/$(LANE_SRAM)_$(2).lib
+LANE_LIBS_SLOW = $(call lane_libs,slow_1p08V_125C,slow_1p08V_125C)
+LANE_LIBS_FAST = $(call lane_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+LANE_LIBS_TYP  = $(call lane_libs,typ_1p20V_25C,typ_1p20V_25C)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-def lane-checks lane-equiv lane-early \
+        lane-abstract lane-reports ci-lane
+
+# Synthesis
+LANE_SYNTH   = $(LANE_BUILD)/synth
+LANE_NETLIST = $(LANE_SYNTH)/wic_lane.v
+LANE_SYNTH_SETTINGS = SYN_TOP=wic_lane SYN_SOURCES='$(LANE_RTL)' SYN_SDC=$(LANE_SDC) \
+  SYN_SDC_DIR=$(FLOW_SIGNOFF_DIR) SYN_LIBS='$(LANE_LIBS_SLOW)' SYN_LEFS='$(LANE_LEFS)' \
+  SYN_DONT_USE='$(FLOW_DONT_USE)' SYN_OUT=$(LANE_SYNTH)
+
+$(LANE_STAMPS)/synth.stamp: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
+$(LANE_STAMPS)/synth.stamp: STAMP_SETTINGS = $(LANE_SYNTH_SETTINGS)
+
+$(LANE_NETLIST): $(LANE_STAMPS)/synth.stamp
+	@test -n "$(LANE_RTL)" || { echo "lane: no RTL, $(LANE_DESIGN) lists none" >&2; exit 1; }
+	@echo "synthesis: wic_lane from $(words $(LANE_RTL)) files"
+	@rm -rf $(LANE_SYNTH) && mkdir -p $(LANE_SYNTH)
+	@$(LANE_SYNTH_SETTINGS) SYN_THREADS=$(TOOL_THREADS) $(TOOL_SYNTH_RUN) > $(LANE_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(LANE_SYNTH)/synth.log; exit 1; }
+	@$(LANE_SYNTH_SETTINGS) SYN_THREADS=$(TOOL_THREADS) SYN_BY_MODULE=1 $(TOOL_SYNTH_RUN) \
+	  > $(LANE_SYNTH)/by_module.log 2>&1 || { tail -20 $(LANE_SYNTH)/by_module.log; exit 1; }
+	@$(TOOL_SYNTH_SUMMARY) $(LANE_SYNTH)/synth.log
+	@awk '/^=== / { module = $$2 } / cells$$/ { printf "cells: %-24s %7d %11.1f um2\n", module, $$1, $$2 }' \
+	  $(LANE_SYNTH)/cells_by_module.rpt | tee $(LANE_SYNTH)/cells_by_module.txt
+
+lane-synth: $(LANE_NETLIST)
+
+# Layout on the stock flow, from the netlist to placement
+LANE_ORFS    = $(abspath $(LANE_BUILD)/orfs)
+LANE_RESULTS = $(LANE_ORFS)/results/ihp-sg13g2/wic_lane/base
+LANE_FLOW    = $(call TOOL_PNR_FLOW,$(LANE_RESULTS)) DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
+               WORK_HOME=$(LANE_ORFS)
+LANE_FLOORPLAN_HOOKS = $(addprefix flow/wic_lane/,floorplan.tcl scan_swap.tcl rows.tcl \
+                       tracks.tcl fastroute.tcl pdn.tcl)
+LANE_PLACE_HOOKS     = $(addprefix flow/wic_lane/,pins.tcl scan_stitch.tcl)
+
+$(LANE_STAMPS)/floorplan.stamp: $(LANE_NETLIST) $(LANE_SDC) $(LANE_CONFIG) $(LANE_FLOORPLAN_HOOKS)
+
+$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc &: $(LANE_STAMPS)/floorplan.stamp
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	@echo "layout: wic_lane floorplan"
+	@$(LANE_FLOW) do-1_synth do-floorplan > $(LANE_BUILD)/floorplan.log 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/floorplan.log; exit 1; }
+
+$(LANE_STAMPS)/place.stamp: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc \
+                            $(LANE_CONFIG) $(LANE_PLACE_HOOKS)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.stamp
+	@echo "layout: wic_lane placement"
+	@$(LANE_FLOW) do-place > $(LANE_BUILD)/place.log 2>&1 || { tail -30 $(LANE_BUILD)/place.log; exit 1; }
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+# Placed lane as DEF, and as a netlist without the scan outputs for the equivalence check
+LANE_PLACED_DEF = $(LANE_BUILD)/wic_lane_placed.def
+LANE_PLACED_V   = $(LANE_BUILD)/wic_lane_placed_equiv.v
+
+$(LANE_PLACED_DEF) $(LANE_PLACED_V) &: $(LANE_RESULTS)/3_place.odb flow/wic_lane/write_placed.tcl
+	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_DEF=$(LANE_PLACED_DEF) LANE_NETLIST=$(LANE_PLACED_V) \
+	  $(TOOL_PNR_RUN) flow/wic_lane/write_placed.tcl > $(LANE_BUILD)/write_placed.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/write_placed.log; exit 1; }
+
+lane-def: $(LANE_PLACED_DEF)
+
+# Timing and area at placement, slow and fast corners
+LANE_SESSION = LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_LEFS='$(LANE_LEFS)' \
+  LANE_LIBS_SLOW='$(LANE_LIBS_SLOW)' LANE_LIBS_FAST='$(LANE_LIBS_FAST)' \
+  LANE_LIBS_TYP='$(LANE_LIBS_TYP)' LANE_SRAM=$(LANE_SRAM) LANE_REPORTS=$(LANE_REPORTS) \
+  PLATFORM_DIR=$(FLOW_PLATFORM_DIR)
+
+lane-reports: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(LANE_REPORTS)
+	$(LANE_SESSION) $(TOOL_PNR_RUN) flow/wic_lane/report_place.tcl > $(LANE_REPORTS)/report_place.log 2>&1 \
+	  || { tail -20 $(LANE_REPORTS)/report_place.log; exit 1; }
+	@grep -h "^lane:" $(LANE_REPORTS)/report_place.log
+
+# Checks after placement: constraints that match nothing, unconstrained endpoints, the
+# macro's legality, supplies, and the floorplan and scan targets
+lane-checks: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(LANE_REPORTS)
+	@layout=1; for sdc in $(LANE_SDC) $(LANE_MODES); do \
+	  log=$(LANE_REPORTS)/check_$$(basename $$sdc .sdc).log; \
+	  $(LANE_SESSION) LANE_CHECK_SDC=$$sdc LANE_CHECK_LAYOUT=$$layout \
+	    $(TOOL_PNR_RUN) flow/wic_lane/check_place.tcl > $$log 2>&1; status=$$?; \
+	  grep -h "^check:" $$log; \
+	  [ $$status -eq 0 ] || { tail -5 $$log; exit 1; }; layout=0; \
+	done
+	$(LANE_SESSION) $(TOOL_PNR_RUN) scripts/check_floorplan.tcl > $(LANE_REPORTS)/check_floorplan.log 2>&1 \
+	  || { grep -h "^floorplan:" $(LANE_REPORTS)/check_floorplan.log; tail -5 $(LANE_REPORTS)/check_floorplan.log; exit 1; }
+	@grep -h "^floorplan:" $(LANE_REPORTS)/check_floorplan.log
+
+# Equivalence of the placed netlist with the RTL
+LANE_EQUIV = $(LANE_BUILD)/equiv
+
+lane-equiv: $(LANE_PLACED_V) $(LANE_NETLIST)
+	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in
+	cp -r $(LANE_SYNTH)/stages $(LANE_EQUIV)/in/stages
+	cp $(LANE_PLACED_V) $(LANE_EQUIV)/in/netlist.v
+	$(call TOOL_EQUIV_REFERENCE,wic_lane,$(LANE_LIBS_SLOW),scan_out,$(LANE_EQUIV)/in/ref.v,$(LANE_RTL)) \
+	  > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
+	$(call TOOL_EQUIV_JOB,wic_lane,$(LANE_LIBS_SLOW),clk,scan_en) > $(LANE_EQUIV)/job.yaml
+	cd $$(realpath $(LANE_EQUIV)) && $(TOOL_EQUIV_RUN) job.yaml > equiv.log 2>&1 \
+	  || { tail -30 equiv.log; exit 1; }
+	@tail -3 $(LANE_EQUIV)/equiv.log
+
+# Sign-off's early checks of constraints and placement
+lane-early: $(LANE_PLACED_DEF)
+	signoff run $(LANE_SIGNOFF) --early $(LANE_PLACED_DEF)
+
+# Timing views, one session a corner, from the constraints without drivers; LEF once
+$(LANE_STAMPS)/abstract.stamp: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/wic_lane/abstract.tcl
+
+$(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP) &: $(LANE_STAMPS)/abstract.stamp
+	mkdir -p $(dir $(LANE_LEF))
+	for corner in slow fast typ; do \
+	  $(LANE_SESSION) LANE_CORNER=$$corner LANE_SDC=$(LANE_SDC) LANE_ABSTRACT=$(dir $(LANE_LEF)) \
+	    $(TOOL_PNR_RUN) flow/wic_lane/abstract.tcl > $(dir $(LANE_LEF))/$$corner.log 2>&1 \
+	    || { tail -20 $(dir $(LANE_LEF))/$$corner.log; exit 1; }; \
+	done
+
+lane-abstract: $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP)
+
+ci-lane: lane-checks lane-reports lane-equiv lane-early
+
+.DEFAULT_GOAL := $(lane_default_goal)
