@@ -26,7 +26,7 @@ LANE_LIBS_SLOW = $(call lane_libs,slow_1p08V_125C,slow_1p08V_125C)
 LANE_LIBS_FAST = $(call lane_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 LANE_LIBS_TYP  = $(call lane_libs,typ_1p20V_25C,typ_1p20V_25C)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-def lane-checks lane-equiv lane-early \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-def lane-checks lane-equiv lane-early \
         lane-abstract lane-reports ci-lane
 
 # Synthesis
@@ -79,8 +79,16 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.stamp
 	@echo "layout: wic_lane placement"
 	@$(LANE_FLOW) do-place > $(LANE_BUILD)/place.log 2>&1 || { tail -30 $(LANE_BUILD)/place.log; exit 1; }
 
+$(LANE_STAMPS)/cts.stamp: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_CONFIG) \
+                          flow/wic_lane/cts.tcl flow/wic_lane/repair.tcl
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.stamp
+	@echo "layout: wic_lane clock tree and repair"
+	@$(LANE_FLOW) do-cts > $(LANE_BUILD)/cts.log 2>&1 || { tail -30 $(LANE_BUILD)/cts.log; exit 1; }
+
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
+lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Placed lane as DEF, and as a netlist without the scan outputs for the equivalence check
 LANE_PLACED_DEF = $(LANE_BUILD)/wic_lane_placed.def

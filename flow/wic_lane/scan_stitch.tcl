@@ -46,23 +46,41 @@ if {![dict size $branches]} {
   utl::error FLW 921 "no scan flops to stitch"
 }
 
-# Each branch is shared out to the segments by x, so every segment gets a quarter of it and
-# stays in its own strip of the lane. A segment runs its branches in turn, alternately
-# northwards and southwards, so that both ends lie near the south edge.
+# The segments take the branches in order of their centre along x, each segment up to its
+# share of the flops, so that a branch is split only where a segment fills up. A segment
+# runs its branches in turn, alternately northwards and southwards.
+set total 0
+set centred {}
+dict for {clock flops} $branches {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex $flop 1]
+  }
+  lappend centred [list $clock [expr {double($sum) / [llength $flops]}]]
+  incr total [llength $flops]
+}
 set chains [lrepeat $segments {}]
-set turn 0
-foreach clock [lsort [dict keys $branches]] {
+set turns [lrepeat $segments 0]
+set k 0
+set filled 0
+foreach item [lsort -real -index 1 [lsort -index 0 $centred]] {
+  set clock [lindex $item 0]
   set flops [lsort -integer -index 1 [dict get $branches $clock]]
-  set count [llength $flops]
-  for {set k 0} {$k < $segments} {incr k} {
-    set first [expr {$k * $count / $segments}]
-    set last [expr {($k + 1) * $count / $segments - 1}]
-    set part [scan_serpentine [lrange $flops $first $last] $band [expr {$turn % 2 == 0}]]
-    if {[llength $part]} {
-      lset chains $k [concat [lindex $chains $k] [list [list $clock $part]]]
+  while {[llength $flops]} {
+    set share [expr {($k + 1) * $total / $segments - $k * $total / $segments}]
+    set room [expr {$share - $filled}]
+    set part [lrange $flops 0 [expr {$room - 1}]]
+    set flops [lrange $flops $room end]
+    set turn [lindex $turns $k]
+    lset chains $k [concat [lindex $chains $k] \
+      [list [list $clock [scan_serpentine $part $band [expr {$turn % 2 == 0}]]]]]
+    lset turns $k [incr turn]
+    incr filled [llength $part]
+    if {$filled == $share && $k < $segments - 1} {
+      incr k
+      set filled 0
     }
   }
-  incr turn
 }
 
 set tie_master [$db findMaster sg13g2_tiehi]
