@@ -314,5 +314,35 @@ if {$longest == 0 || ($longest - $shortest) > $plan_balance * $longest} {
   pass "$plan_segments scan segments of $lengths flops hold all $scan_flops scan flops"
 }
 
+# The scan enable reaches every scan flop through a buffer tree within the kit's fanout of 8
+set port [$block findBTerm scan_en]
+set nets [expr {$port ne "NULL" && [$port getNet] ne "NULL" ? [list [$port getNet]] : {}}]
+set reached 0
+set widest 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL"} {
+      incr reached
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+if {$reached < $scan_flops || $widest > 8} {
+  miss "scan_en reaches $reached of $scan_flops scan flops, up to $widest loads on a net"
+} else {
+  pass "scan_en reaches all $reached scan flops through buffers, at most $widest loads a net"
+}
+
 puts "floorplan: $failures misses"
 exit [expr {$failures ? 1 : 0}]
