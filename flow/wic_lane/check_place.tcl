@@ -2,7 +2,8 @@
 # one mode (LANE_CHECK_SDC), and with LANE_CHECK_LAYOUT the tile SRAM's legality and the
 # supplies. Each miss prints a "check:" line and the run exits non-zero. A copy of the placed
 # lane with the SRAM moved off the grid into the rows and its VDDARRAY! pin cut, read with a
-# false path from a port that does not exist, failed all four of these checks.
+# false path from a port that does not exist, failed these checks, and constraints without
+# port delays failed on 1,272 unconstrained endpoints.
 
 set failures 0
 proc check_fail {text} {
@@ -41,11 +42,14 @@ foreach miss $::unmatched {
 }
 set report $env(LANE_REPORTS)/check_setup_[file rootname [file tail $sdc]].txt
 check_setup -verbose > $report
-if {[file size $report]} {
-  set channel [open $report]
-  check_fail "$sdc: [gets $channel]"
-  close $channel
-} elseif {![llength $::unmatched]} {
+set channel [open $report]
+foreach line [split [read $channel] \n] {
+  if {[string match Warning:* $line]} {
+    check_fail "$sdc: [string range $line 9 end]"
+  }
+}
+close $channel
+if {![file size $report] && ![llength $::unmatched]} {
   puts "check: $sdc: every name matches, every endpoint is constrained"
 }
 

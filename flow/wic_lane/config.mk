@@ -15,10 +15,13 @@ export LANE_SDC            = $(SDC_FILE)
 # Tile SRAM, in every corner
 LANE_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
 export LANE_SRAM
-export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(LANE_SRAM).lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LANE_SRAM).lef
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(PLATFORM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan
