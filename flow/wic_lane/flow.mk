@@ -119,10 +119,10 @@ lane-checks: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(LANE_REPORTS)
 	@layout=1; for sdc in $(LANE_SDC) $(LANE_MODES); do \
 	  log=$(LANE_REPORTS)/check_$$(basename $$sdc .sdc).log; \
-	  $(LANE_SESSION) LANE_CHECK_SDC=$$sdc LANE_CHECK_LAYOUT=$$layout \
-	    $(TOOL_PNR_RUN) flow/wic_lane/check_place.tcl > $$log 2>&1; status=$$?; \
-	  grep -h "^check:" $$log; \
-	  [ $$status -eq 0 ] || { tail -5 $$log; exit 1; }; layout=0; \
+	  if ! $(LANE_SESSION) LANE_CHECK_SDC=$$sdc LANE_CHECK_LAYOUT=$$layout \
+	      $(TOOL_PNR_RUN) flow/wic_lane/check_place.tcl > $$log 2>&1; then \
+	    grep -h "^check:" $$log || tail -5 $$log; exit 1; fi; \
+	  grep -h "^check:" $$log; layout=0; \
 	done
 	$(LANE_SESSION) $(TOOL_PNR_RUN) scripts/check_floorplan.tcl > $(LANE_REPORTS)/check_floorplan.log 2>&1 \
 	  || { grep -h "^floorplan:" $(LANE_REPORTS)/check_floorplan.log; tail -5 $(LANE_REPORTS)/check_floorplan.log; exit 1; }
