@@ -647,6 +647,29 @@ module wic_chip_tb;
       #(200.0);
   endtask
 
+  task automatic wait_tiles(input int count, input realtime timeout, input string what);
+    realtime limit = $realtime + timeout;
+    while (u_link.tiles < count && $realtime < limit)
+      #(500.0);
+    if (u_link.tiles < count)
+      fail($sformatf("%s: %0d tiles received after %0.0f ns, %0d expected", what, u_link.tiles, timeout, count));
+  endtask
+
+  // Waits for the tile that carries the last-tile flag of frame
+  task automatic wait_frame_end(input int frame, input int first, input realtime timeout, input string what);
+    realtime limit = $realtime + timeout;
+    bit found = 1'b0;
+    int checked = first;
+    while (!found && $realtime < limit) begin
+      #(500.0);
+      for (; checked < u_link.tiles; checked++)
+        if (u_link.header_log0[checked][15:8] == frame[7:0] && u_link.header_log1[checked][16])
+          found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("%s: no last tile of frame %0d within %0.0f ns", what, frame, timeout));
+  endtask
+
   task automatic expect_pin(input string what, input logic seen, input logic value);
     if (seen !== value)
       fail($sformatf("%s is %b, expected %b", what, seen, value));
@@ -722,6 +745,7 @@ module wic_chip_tb;
     #(300.0);
     expect_pin("sys_error after the clear", sys_error, 1'b0);
     expect_pin("spi_irq after the clear", spi_irq, 1'b0);
+    wait_tiles(4, 400000.0, "errors: two short frames");
     wait_link_idle(20000.0);
     if (u_link.tiles != 4)
       fail($sformatf("errors: %0d tiles from two frames of one strip of two tiles", u_link.tiles));
@@ -730,18 +754,20 @@ module wic_chip_tb;
     u_spi.expect_reg(REG_FRAMES, 16'd2, 16'hFFFF, "errors: FRAMES after two frames");
     u_spi.write(REG_STATUS, 16'h001F);
 
-    // Overrun: the link held off while twelve strips come
+    // Overrun: the link held off while eight strips come. Four strips fill
+    // the eight output slots, two more fill the strip buffers, and strip 6
+    // finds its buffer still unread.
     first = u_link.tiles;
     u_link.ready_mode = 2;
     fork
-      own_frame(32, 16 * 12, -1, 0, 300);
+      own_frame(32, 16 * 8, -1, 0, 300);
       begin
-        // lnk_ready comes back in strip 8
-        #(8.5 * 16 * 34 * PIX_PERIOD);
+        #(6.5 * 16 * 34 * PIX_PERIOD);
         u_link.ready_mode = 0;
       end
     join
-    wait_link_idle(100000.0);
+    wait_frame_end(2, first, 600000.0, "errors: overrun frame");
+    wait_link_idle(20000.0);
     gaps = strip_gaps(first, u_link.tiles, 2, 2, 1'b1);
     u_spi.read(REG_STATUS, status);
     u_spi.read(REG_DROPS, drops);
@@ -753,9 +779,9 @@ module wic_chip_tb;
       fail($sformatf("errors: STATUS.SLOT_STALL not set although tiles waited for slots, STATUS 0x%04h", status));
     if (drops == 0 || drops != gaps)
       fail($sformatf("errors: DROPS %0d, strip numbers missing in the headers %0d", drops, gaps));
-    if (u_link.tiles - first != 2 * (12 - gaps))
+    if (u_link.tiles - first != 2 * (8 - gaps))
       fail($sformatf("errors: %0d tiles of the overrun frame, expected %0d",
-                     u_link.tiles - first, 2 * (12 - gaps)));
+                     u_link.tiles - first, 2 * (8 - gaps)));
     expect_pin("sys_error after the overrun", sys_error, 1'b1);
     u_spi.expect_reg(REG_FRAMES, 16'd3, 16'hFFFF, "errors: FRAMES after the overrun frame");
 
@@ -767,7 +793,8 @@ module wic_chip_tb;
     own_frame(32, 16 * 7, -1, 0, 400);
     u_camera.idle(200, 1'b0);
     u_link.ready_mode = 0;
-    wait_link_idle(100000.0);
+    wait_tiles(first + 12, 400000.0, "errors: frame whose last strip overran");
+    wait_link_idle(60000.0);
     void'(strip_gaps(first, u_link.tiles, 3, 2, 1'b0));
     u_spi.read(REG_DROPS, drops);
     $display("errors: last strip overrun frame sent %0d tiles, DROPS %0d", u_link.tiles - first, drops);
@@ -782,7 +809,8 @@ module wic_chip_tb;
     u_spi.write(REG_STATUS, 16'h001F);
     first = u_link.tiles;
     own_frame(32, 20, -1, 0, 500);
-    wait_link_idle(100000.0);
+    wait_frame_end(4, first, 400000.0, "errors: clean frame");
+    wait_link_idle(20000.0);
     if (u_link.tiles - first != 4)
       fail($sformatf("errors: %0d tiles from a clean frame of two strips", u_link.tiles - first));
     void'(strip_gaps(first, u_link.tiles, 4, 2, 1'b1));
@@ -792,6 +820,8 @@ module wic_chip_tb;
   endtask
 
   // Register run
+  logic [6:0] alias_base [5] = '{REG_ID, REG_WIDTH, REG_BUDGET, REG_IRQ_EN, REG_LANES};
+
   task automatic run_spi();
     logic [15:0] value;
     realtime sent;
@@ -810,9 +840,21 @@ module wic_chip_tb;
     u_spi.expect_reg(REG_TILE_CYCLES, 16'h0000, 16'hFFFF, "spi: TILE_CYCLES reset value");
     u_spi.expect_reg(REG_LANES, 16'(LANES), 16'hFFFF, "spi: LANES");
 
-    // Undefined addresses read 0 and ignore writes
-    for (int a = 8'h0B; a < 8'h80; a++)
+    // Undefined addresses read 0 and ignore writes. Registers that read
+    // other than 0 are looked for at the addresses that differ from theirs
+    // in one of the upper address bits.
+    u_spi.write(REG_WIDTH, 16'h002A);
+    u_spi.write(REG_BUDGET, 16'h0005);
+    u_spi.write(REG_IRQ_EN, 16'h0003);
+    for (int a = 8'h0B; a < 8'h10; a++)
       u_spi.expect_reg(7'(a), 16'h0, 16'hFFFF, "spi: undefined address");
+    foreach (alias_base[i])
+      for (int b = 4; b < 7; b++)
+        u_spi.expect_reg(alias_base[i] | 7'(1 << b), 16'h0, 16'hFFFF, "spi: undefined address");
+    u_spi.expect_reg(7'h7F, 16'h0, 16'hFFFF, "spi: undefined address");
+    u_spi.write(REG_WIDTH, 16'h003F);
+    u_spi.write(REG_BUDGET, 16'h00F8);
+    u_spi.write(REG_IRQ_EN, 16'h0000);
     u_spi.write(7'h0B, 16'hFFFF);
     u_spi.write(7'h41, 16'hFFFF);
     u_spi.write(7'h7F, 16'hFFFF);
