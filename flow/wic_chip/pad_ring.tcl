@@ -1,0 +1,80 @@
+# Pad ring from the pad list
+
+# Supplies of the pad cells
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# Rows
+# The ring sits inside the seal ring and the bond pads.
+set pad_length $::env(CHIP_PAD_LENGTH)
+set ring_offset [expr {$::env(CHIP_SEAL_OFFSET) + $::env(CHIP_BOND_PAD)}]
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $ring_offset
+
+# Pad list
+# Each row gives position, signal, direction, cell, instance and lead.
+set block [ord::get_db_block]
+set sides {W {} N {} E {} S {}}
+set list_file [open $::env(CHIP_PAD_LIST)]
+while {[gets $list_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign [split $line "\t"] position signal direction cell instance lead
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "pad ring: $instance ($position, $signal) is not in the netlist"
+  }
+  if {[[$inst getMaster] getName] ne $cell} {
+    error "pad ring: $instance is a [[$inst getMaster] getName], the pad list says $cell"
+  }
+  dict lappend sides [string index $position 0] [list [scan [string range $position 1 end] %d] $instance]
+}
+close $list_file
+
+# Positions
+# W and E count from south to north, N and S from west to east. The pads
+# are spread evenly between the corners, on whole microns.
+set die_size [ord::dbu_to_microns [[$block getDieArea] dx]]
+set side_start [expr {$ring_offset + $pad_length}]
+set side_length [expr {$die_size - 2 * $side_start}]
+set pad_width [ord::dbu_to_microns [[[$block findInst [lindex [dict get $sides W] 0 1]] getMaster] getWidth]]
+foreach {side row} {W IO_WEST N IO_NORTH E IO_EAST S IO_SOUTH} {
+  set pads [lsort -integer -index 0 [dict get $sides $side]]
+  set count [llength $pads]
+  set pitch [expr {floor($side_length / $count)}]
+  # Supply pads must not abut, so every slot keeps a filler beside its pad.
+  if {$pitch < $pad_width + 1.0} {
+    error "pad ring: $count pads do not fit the $side side ($side_length um)"
+  }
+  set first [expr {$side_start + round(($side_length - $count * $pitch) / 2.0)}]
+  set index 0
+  foreach pad $pads {
+    lassign $pad number instance
+    if {$number != $index + 1} {
+      error "pad ring: $side side has no pad $side[format %02d [expr {$index + 1}]]"
+    }
+    set location [expr {$first + $index * $pitch + round(($pitch - $pad_width) / 2.0)}]
+    place_pad -row $row -location $location $instance
+    incr index
+  }
+}
+
+# Corners, fillers and the pad rings' supply rails
+place_corners sg13g2_Corner
+set fillers [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$fillers
+}
+connect_by_abutment
+
+# Bond pads, outside each pad cell
+set bond_offset [expr {-1.0 * $::env(CHIP_BOND_PAD)}]
+set pads {}
+dict for {side entries} $sides {
+  foreach entry $entries { lappend pads [lindex $entry 1] }
+}
+place_bondpad -bond bondpad_70x70 $pads -offset "5.0 $bond_offset"
+
+remove_io_rows
