@@ -15,11 +15,11 @@ module wic_camera (
   // Pixels of a case in transmission order; entries past the file read as
   // 0xFFFF, which no 12-bit pixel can be
   logic [15:0] pixels [0:MAX_PIXELS-1];
-  int next_pixel;
+  int next_pixel = 0;
 
-  longint edges;
-  realtime last_edge;
-  longint last_driven;
+  longint edges = 0;
+  realtime last_edge = 0.0;
+  longint last_driven = 0;
 
   initial begin
     pix_clk = 1'b0;

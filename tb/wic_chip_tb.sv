@@ -96,8 +96,8 @@ module wic_chip_tb;
   end
 
   // Output pins once reset has acted
-  bit armed;
-  bit in_reset;
+  bit armed = 1'b0;
+  bit in_reset = 1'b0;
 
   always @(negedge sys_clk)
     if (armed && ($isunknown(sys_frame_done) || $isunknown(sys_error) || $isunknown(spi_irq)
@@ -106,9 +106,9 @@ module wic_chip_tb;
                      sys_frame_done, sys_error, spi_irq, lnk_valid, spi_miso));
 
   // sys_frame_done edges
-  int done_rises;
-  realtime done_rise_time;
-  realtime done_fall_time;
+  int done_rises = 0;
+  realtime done_rise_time = 0.0;
+  realtime done_fall_time = 0.0;
 
   always @(posedge sys_frame_done)
     if (armed && !in_reset) begin
@@ -122,12 +122,12 @@ module wic_chip_tb;
     end
 
   // CTRL as last written; the pixel and link threads share it
-  logic [15:0] ctrl;
+  logic [15:0] ctrl = '0;
 
   // Frames of a case
-  int frame_count;
-  int case_tiles;
-  int case_words;
+  int frame_count = 0;
+  int case_tiles = 0;
+  int case_words = 0;
   int frame_width [MAX_FRAMES];
   int frame_budget [MAX_FRAMES];
   int frame_height [MAX_FRAMES];
@@ -141,18 +141,18 @@ module wic_chip_tb;
   // which pix_fval is first high, the first edge after the frame with it
   // low, the edge of the pixel at which a pixel reset is set, and the next
   // frame's first edge
-  longint origin;
+  longint origin = 0;
   longint frame_start [MAX_FRAMES];
   longint frame_end [MAX_FRAMES];
   longint frame_cut_edge [MAX_FRAMES];
   longint frame_next [MAX_FRAMES];
-  int lead_cycles;
-  int stretched;
+  int lead_cycles = 0;
+  int stretched = 0;
 
   // SPI writes of a case: at or after an edge, or ending exactly at one
   localparam int MAX_ACTIONS = 4 * MAX_FRAMES;
-  int action_count;
-  int action_next;
+  int action_count = 0;
+  int action_next = 0;
   logic [6:0] action_address [MAX_ACTIONS];
   logic [15:0] action_data [MAX_ACTIONS];
   int action_kind [MAX_ACTIONS];
@@ -163,11 +163,11 @@ module wic_chip_tb;
   localparam int ACT_SET_PIX = 1;
   localparam int ACT_CLEAR_PIX = 2;
 
-  bit abort;
-  bit playing;
+  bit abort = 1'b0;
+  bit playing = 1'b0;
 
   string test;
-  realtime limit_ns;
+  realtime limit_ns = 0.0;
 
   // Bring-up
   task automatic bring_up();
@@ -475,8 +475,8 @@ module wic_chip_tb;
   endtask
 
   // Link resets in mid-tile while the case runs
-  int link_resets;
-  int link_resets_mid;
+  int link_resets = 0;
+  int link_resets_mid = 0;
 
   task automatic link_reset(input bit mid);
     realtime released;

@@ -19,35 +19,35 @@ module wic_formatter (
 
   // Expected stream; entries past the file are X
   logic [31:0] expected [0:MAX_WORDS-1];
-  int expected_words;
-  int expected_tiles;
-  bit compare;
+  int expected_words = 0;
+  int expected_tiles = 0;
+  bit compare = 1'b0;
 
   // Checks start once the bench has seen reset act
-  bit armed;
+  bit armed = 1'b0;
   // lnk_valid must be low while quiet is set
-  bit quiet;
+  bit quiet = 1'b0;
 
   // lnk_ready: 0 held high, 1 random with long low stretches, 2 held low
-  int ready_mode;
-  int ready_left;
-  logic [1:0] ready_at_edge;
+  int ready_mode = 0;
+  int ready_left = 0;
+  logic [1:0] ready_at_edge = '0;
 
   // Receive state
-  int nibble_in_word;
-  logic [31:0] word;
-  int word_in_tile;
-  int tile_words;
-  int tile_base;
-  bit tile_bad;
-  logic [31:0] header0;
-  logic [31:0] header1;
-  int nibbles;
-  int words;
-  int tiles;
-  int matched;
-  int cut;
-  realtime last_nibble;
+  int nibble_in_word = 0;
+  logic [31:0] word = '0;
+  int word_in_tile = 0;
+  int tile_words = 0;
+  int tile_base = 0;
+  bit tile_bad = 1'b0;
+  logic [31:0] header0 = '0;
+  logic [31:0] header1 = '0;
+  int nibbles = 0;
+  int words = 0;
+  int tiles = 0;
+  int matched = 0;
+  int cut = 0;
+  realtime last_nibble = 0.0;
 
   // Headers of the tiles received whole
   logic [31:0] header_log0 [0:MAX_TILES-1];

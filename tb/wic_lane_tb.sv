@@ -57,8 +57,8 @@ module wic_lane_tb;
     forever #(period / 2) clk = ~clk;
   end
 
-  int errors;
-  longint cycle;
+  int errors = 0;
+  longint cycle = 0;
 
   function automatic void fail(string what);
     errors++;
@@ -74,7 +74,7 @@ module wic_lane_tb;
   logic [63:0] in_words [0:65*MAX_TILES-1];
   logic [31:0] exp_words [0:64*MAX_TILES-1];
   logic [31:0] count_file [0:0];
-  int tile_count;
+  int tile_count = 0;
   int exp_first [MAX_TILES];
 
   task automatic load_case(input string name);
@@ -97,27 +97,27 @@ module wic_lane_tb;
 
   // Run settings
   string test;
-  bit random_ready;
-  bit random_grant;
-  bit junk;
-  int reset_tile;
-  int reset_after;
+  bit random_ready = 1'b0;
+  bit random_grant = 1'b0;
+  bit junk = 1'b0;
+  int reset_tile = 0;
+  int reset_after = 0;
 
   // Lane state as the bench sees it
-  bit in_tile;
-  int tile;
-  int pulls;
-  int taken;
-  longint start_cycle;
-  int most_cycles;
-  int grant_wait;
-  bit req_seen;
-  bit pull_last;
-  int pull_word;
-  bit hold_last;
-  logic [31:0] data_last;
-  bit done_last;
-  int resets;
+  bit in_tile = 1'b0;
+  int tile = 0;
+  int pulls = 0;
+  int taken = 0;
+  longint start_cycle = 0;
+  int most_cycles = 0;
+  int grant_wait = 0;
+  bit req_seen = 1'b0;
+  bit pull_last = 1'b0;
+  int pull_word = 0;
+  bit hold_last = 1'b0;
+  logic [31:0] data_last = '0;
+  bit done_last = 1'b0;
+  int resets = 0;
 
   // Every port is sampled and driven at the falling edge of clk: outputs
   // launched at a rising edge are read half a cycle later, and inputs are
@@ -237,7 +237,7 @@ module wic_lane_tb;
   endtask
 
   // Long stretches of cb_ready low now and then
-  int stall_left;
+  int stall_left = 0;
 
   function automatic bit stalled();
     if (stall_left > 0) begin

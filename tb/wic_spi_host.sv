@@ -17,9 +17,9 @@ module wic_spi_host (
 
   realtime gap = 2 * HALF;
   realtime last_end = -1.0e6;
-  bit busy;
-  bit judge;
-  int transfers;
+  bit busy = 1'b0;
+  bit judge = 1'b0;
+  int transfers = 0;
 
   initial begin
     spi_sclk = 1'b0;
