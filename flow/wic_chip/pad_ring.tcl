@@ -18,6 +18,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # Each row gives position, signal, direction, cell, instance and lead.
 set block [ord::get_db_block]
 set sides {W {} N {} E {} S {}}
+set supplies {}
 set list_file [open $::env(CHIP_PAD_LIST)]
 while {[gets $list_file line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -30,6 +31,9 @@ while {[gets $list_file line] >= 0} {
     error "pad ring: $instance is a [[$inst getMaster] getName], the pad list says $cell"
   }
   dict lappend sides [string index $position 0] [list [scan [string range $position 1 end] %d] $instance]
+  if {$direction eq "supply"} {
+    dict set supplies $instance $signal
+  }
 }
 close $list_file
 
@@ -76,5 +80,17 @@ dict for {side entries} $sides {
   foreach entry $entries { lappend pads [lindex $entry 1] }
 }
 place_bondpad -bond bondpad_70x70 $pads -offset "5.0 $bond_offset"
+
+# A signal pad's bond pad is on its port; a supply pad's goes on its supply
+dict for {instance signal} $supplies {
+  add_global_connection -net $signal -inst_pattern "^IO_BOND_$instance\$" -pin_pattern {^pad$}
+}
+global_connect
+dict for {instance signal} $supplies {
+  set bond [$block findInst IO_BOND_$instance]
+  if {$bond eq "NULL" || [[$bond findITerm pad] getNet] eq "NULL" || [[[$bond findITerm pad] getNet] getName] ne $signal} {
+    error "pad ring: the bond pad of $instance is not on $signal"
+  }
+}
 
 remove_io_rows

@@ -1,0 +1,111 @@
+# Chip top: synthesis with the lanes as macros, layout to placement, checks and sign-off
+
+CHIP_BUILD    = build/wic_chip
+CHIP_CONFIG   = flow/wic_chip/config.mk
+CHIP_SDC      = constraints/wic_chip_func.sdc
+CHIP_MODES    = constraints/wic_chip_func.sdc constraints/wic_chip_shift.sdc
+CHIP_SIGNOFF  = signoff/wic_chip.toml
+CHIP_PADS     = pads/wic_chip_pads.tsv
+CHIP_STAMPS   = $(CHIP_BUILD)/stamps
+CHIP_REPORTS  = $(CHIP_BUILD)/reports
+
+# The lane is synthesised and laid out on its own; the top reads its views
+CHIP_LANE_LEF      ?= $(LANE_LEF)
+CHIP_LANE_LIB_SLOW ?= $(LANE_LIB_SLOW)
+CHIP_LANE_LIB_FAST ?= $(LANE_LIB_FAST)
+CHIP_LANE_LIB_TYP  ?= $(LANE_LIB_TYP)
+CHIP_RTL      = $(filter-out rtl/lane/%,$(wildcard $(call design_files,design.json)))
+CHIP_SRAMS    = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+CHIP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+chip_libs = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(FLOW_PLATFORM_DIR)/lib/sg13g2_io_$(2).lib \
+            $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_DIR)/lib/$(m)_$(3).lib) $(4)
+CHIP_LIBS_SLOW = $(call chip_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C,$(CHIP_LANE_LIB_SLOW))
+CHIP_LIBS_FAST = $(call chip_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C,$(CHIP_LANE_LIB_FAST))
+CHIP_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef \
+            $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_DIR)/lef/$(m).lef) $(CHIP_LANE_LEF)
+CHIP_LANE_VIEWS = $(CHIP_LANE_LEF) $(CHIP_LANE_LIB_SLOW) $(CHIP_LANE_LIB_FAST) $(CHIP_LANE_LIB_TYP)
+
+.PHONY: chip-synth chip-floorplan chip-place chip-def chip-reports chip-pads chip-utilisation \
+        chip-early chip-signoff
+
+# Synthesis
+CHIP_SYNTH   = $(CHIP_BUILD)/synth
+CHIP_NETLIST = $(CHIP_SYNTH)/wic_chip.v
+CHIP_SYNTH_SETTINGS = SYN_TOP=wic_chip SYN_SOURCES='$(CHIP_RTL)' SYN_SDC=$(CHIP_SDC) \
+  SYN_SDC_DIR=$(FLOW_SIGNOFF_DIR) SYN_LIBS='$(CHIP_LIBS_SLOW)' \
+  SYN_LEFS='$(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef' \
+  SYN_DONT_USE='$(FLOW_DONT_USE)' SYN_OUT=$(CHIP_SYNTH)
+
+$(CHIP_STAMPS)/synth.stamp: $(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl $(CHIP_LANE_LIB_SLOW)
+$(CHIP_STAMPS)/synth.stamp: STAMP_SETTINGS = $(CHIP_SYNTH_SETTINGS)
+
+$(CHIP_NETLIST): $(CHIP_STAMPS)/synth.stamp
+	rm -rf $(CHIP_SYNTH) && mkdir -p $(CHIP_SYNTH)
+	$(CHIP_SYNTH_SETTINGS) SYN_THREADS=$(TOOL_THREADS) $(TOOL_SYNTH_RUN) > $(CHIP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(CHIP_SYNTH)/synth.log; exit 1; }
+
+chip-synth: $(CHIP_NETLIST)
+
+# Layout on the stock flow, from the netlist to placement
+CHIP_ORFS    = $(abspath $(CHIP_BUILD)/orfs)
+CHIP_RESULTS = $(CHIP_ORFS)/results/ihp-sg13g2/wic_chip/base
+CHIP_FLOW    = $(call TOOL_PNR_FLOW,$(CHIP_RESULTS)) DESIGN_CONFIG=$(abspath $(CHIP_CONFIG)) \
+               WORK_HOME=$(CHIP_ORFS) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) \
+               CHIP_LANE_LEF=$(abspath $(CHIP_LANE_LEF)) CHIP_LANE_LIB_SLOW=$(abspath $(CHIP_LANE_LIB_SLOW)) \
+               CHIP_LANE_LIB_FAST=$(abspath $(CHIP_LANE_LIB_FAST)) CHIP_LANE_LIB_TYP=$(abspath $(CHIP_LANE_LIB_TYP))
+CHIP_FLOORPLAN_HOOKS = $(addprefix flow/wic_chip/,pad_ring.tcl floorplan.tcl power_grid.tcl pad_supply.tcl \
+                       scan_replace.tcl)
+CHIP_PLACE_HOOKS     = flow/wic_chip/scan_stitch.tcl
+
+$(CHIP_STAMPS)/floorplan.stamp: $(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_CONFIG) $(CHIP_FLOORPLAN_HOOKS) \
+                                $(CHIP_PADS) $(CHIP_LANE_VIEWS)
+$(CHIP_STAMPS)/floorplan.stamp: STAMP_SETTINGS = $(CHIP_DIE_SIZE)
+
+$(CHIP_RESULTS)/2_floorplan.odb: $(CHIP_STAMPS)/floorplan.stamp
+	mkdir -p $(CHIP_RESULTS)
+	cp $(CHIP_NETLIST) $(CHIP_RESULTS)/1_2_yosys.v
+	cp $(CHIP_SDC) $(CHIP_RESULTS)/1_2_yosys.sdc
+	$(CHIP_FLOW) $(if $(CHIP_DIE_SIZE),CHIP_DIE_SIZE=$(CHIP_DIE_SIZE)) do-1_synth do-floorplan
+
+$(CHIP_STAMPS)/place.stamp: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_CONFIG) $(CHIP_PLACE_HOOKS)
+
+$(CHIP_RESULTS)/3_place.odb: $(CHIP_STAMPS)/place.stamp
+	$(CHIP_FLOW) do-place
+
+chip-floorplan: $(CHIP_RESULTS)/2_floorplan.odb
+chip-place: $(CHIP_RESULTS)/3_place.odb
+
+# Layouts as DEF, for sign-off and the checks
+CHIP_SESSION = CHIP_LEFS='$(abspath $(CHIP_LEFS))' CHIP_LIBS_SLOW='$(abspath $(CHIP_LIBS_SLOW))' \
+  CHIP_LIBS_FAST='$(abspath $(CHIP_LIBS_FAST))' CHIP_REPORTS=$(CHIP_REPORTS) PLATFORM_DIR=$(FLOW_PLATFORM_DIR)
+
+$(CHIP_BUILD)/wic_chip_%.def: $(CHIP_RESULTS)/%.odb flow/wic_chip/write_def.tcl
+	CHIP_ODB=$< CHIP_DEF=$@ $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/write_def.tcl \
+	  > $(CHIP_BUILD)/write_def_$*.log 2>&1 || { tail -20 $(CHIP_BUILD)/write_def_$*.log; exit 1; }
+
+chip-def: $(CHIP_BUILD)/wic_chip_3_place.def
+
+# Timing at placement, slow and fast corners, with the strip read per lane
+chip-reports: $(CHIP_RESULTS)/3_place.odb
+	mkdir -p $(CHIP_REPORTS)
+	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
+	  > $(CHIP_REPORTS)/report_place.log 2>&1 || { tail -20 $(CHIP_REPORTS)/report_place.log; exit 1; }
+	@grep -h "^chip:" $(CHIP_REPORTS)/report_place.log
+
+# The pad ring against the pad list, and the utilisation as the specification counts it
+chip-pads: $(CHIP_BUILD)/wic_chip_2_floorplan.def
+	scripts/check_padring $(CHIP_PADS) $< --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef \
+	  --lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+chip-utilisation: $(CHIP_BUILD)/wic_chip_3_place.def $(LANE_PLACED_DEF)
+	scripts/utilisation $< --lefs $(CHIP_LEFS) --lane-def $(LANE_PLACED_DEF) --lane-lefs $(LANE_LEFS)
+
+# Sign-off's early checks: on the placed layout where there is one, else on the netlist
+CHIP_EARLY_INPUT = $(if $(wildcard $(CHIP_RESULTS)/3_place.odb),$(CHIP_BUILD)/wic_chip_3_place.def,$(CHIP_NETLIST))
+
+chip-early: $(CHIP_EARLY_INPUT)
+	signoff run $(CHIP_SIGNOFF) --early $<
+
+chip-signoff:
+	signoff run $(CHIP_SIGNOFF)

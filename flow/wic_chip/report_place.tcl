@@ -1,0 +1,44 @@
+# Timing after placement at the slow and fast corners, and the strip read per lane
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(CHIP_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(CHIP_ODB)
+read_sdc $::env(CHIP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  puts [format "chip: %-4s worst setup slack %8.3f ns, worst hold slack %8.3f ns" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Strip read: from the strip SRAMs' clock through both muxes to each lane's sd_data pins
+set strip_clocks {}
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_1P_2048x64_* $master]} {
+    lappend strip_clocks [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+  } elseif {$master eq "wic_lane"} {
+    lappend lanes [$inst getName]
+  }
+}
+foreach lane [lsort -dictionary $lanes] {
+  set pins [get_pins -of_objects [get_cells $lane] -filter "name =~ sd_data*"]
+  foreach corner {slow} {
+    set path [lindex [find_timing_paths -from $strip_clocks -to $pins -path_delay max -corner $corner] 0]
+    puts [format "chip: strip read to %-20s %s slack %8.3f ns, arrival %7.3f ns" $lane $corner \
+      [get_property $path slack] [get_property $path arrival]]
+  }
+  report_checks -from $strip_clocks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+}
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
