@@ -97,6 +97,7 @@ module wic_lane_tb;
 
   // Run settings
   string test;
+  string case_name = "lane_basic";
   bit random_ready = 1'b0;
   bit random_grant = 1'b0;
   bit junk = 1'b0;
@@ -302,6 +303,7 @@ module wic_lane_tb;
     reset_tile = -1;
     case (test)
       "basic": ;
+      "budget": case_name = "lane_budget";
       "stall": begin
         random_ready = 1'b1;
         random_grant = 1'b1;
@@ -317,7 +319,7 @@ module wic_lane_tb;
       end
     endcase
     $display("run %s, clk period %0.3f ns", test, period);
-    load_case("lane_basic");
+    load_case(case_name);
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'h0;
