@@ -20,12 +20,15 @@ TOOL_PNR_FLOW  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in
 # its working folder, so it runs in the real folder with its inputs in in/: ref.v (the RTL as
 # reference), netlist.v (the netlist without the ports that layout adds) and stages/ (from
-# synthesis). Registers pair by name; the scan enable is held off.
+# synthesis). The scan enable is held off. Where the reference's findings (OUT with .findings)
+# name an x, an undriven net or a case pragma, an x of the RTL may stand for any value.
 # $(call TOOL_EQUIV_REFERENCE,TOP,LIBS,REMOVED_PORTS,OUT,SOURCES)
-# $(call TOOL_EQUIV_JOB,TOP,LIBS,CLOCK,HELD_INPUT) > job.yaml
+# $(call TOOL_EQUIV_JOB,TOP,LIBS,CLOCK,HELD_INPUT,$(call TOOL_EQUIV_X,OUT)) > job.yaml
 TOOL_EQUIV ?= eqcheck
 TOOL_EQUIV_REFERENCE = $(TOOL_SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) \
-                       $(addprefix --remove-port ,$(3)) -o $(4) $(5)
+                       $(addprefix --remove-port ,$(3)) --findings $(4:.v=.findings) -o $(4) $(5)
+TOOL_EQUIV_X = $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1:.v=.findings) \
+                 && echo dont_care || echo free)
 TOOL_EQUIV_JOB = printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -34,7 +37,7 @@ TOOL_EQUIV_JOB = printf '%s\n' \
   "verilog_design2_top: '$(1)'" \
   "liberty_files: [$(subst $(eval) ,$(TOOL_COMMA) ,$(strip $(foreach lib,$(2),'$(abspath $(lib))')))]" \
   "mode: replace" \
-  "golden_x: free" \
+  "golden_x: $(5)" \
   "coarse_cells: true" \
   "clock: ['$(3)']" \
   "constants: {$(4): 0}" \
