@@ -137,7 +137,8 @@ lane-equiv: $(LANE_PLACED_V) $(LANE_NETLIST)
 	cp $(LANE_PLACED_V) $(LANE_EQUIV)/in/netlist.v
 	$(call TOOL_EQUIV_REFERENCE,wic_lane,$(LANE_LIBS_SLOW),scan_out,$(LANE_EQUIV)/in/ref.v,$(LANE_RTL)) \
 	  > $(LANE_EQUIV)/reference.log 2>&1 || { tail -20 $(LANE_EQUIV)/reference.log; exit 1; }
-	$(call TOOL_EQUIV_JOB,wic_lane,$(LANE_LIBS_SLOW),clk,scan_en) > $(LANE_EQUIV)/job.yaml
+	$(call TOOL_EQUIV_JOB,wic_lane,$(LANE_LIBS_SLOW),clk,scan_en,$(call TOOL_EQUIV_X,$(LANE_EQUIV)/in/ref.v)) \
+	  > $(LANE_EQUIV)/job.yaml
 	cd $$(realpath $(LANE_EQUIV)) && $(TOOL_EQUIV_RUN) job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
 	@tail -3 $(LANE_EQUIV)/equiv.log
