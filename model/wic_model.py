@@ -59,7 +59,7 @@ GRANDCHILDREN = [None] + [DESCENDANTS[i][4:] for i in range(1, 64)]
 
 # Wavelet
 
-def lift(line):
+def lift(line, watch=None):
     half = len(line) // 2
     s = line[0::2]
     d = line[1::2]
@@ -72,6 +72,8 @@ def lift(line):
             for n in range(half):
                 left = d[n - 1] if n > 0 else d[0]
                 s[n] += (factor * (left + d[n]) + rounding) >> shift
+        if watch:
+            watch(s, d)
     return s + d
 
 
@@ -94,16 +96,16 @@ def unlift(line):
     return out
 
 
-def forward(grid, observe=None):
+def forward(grid, observe=None, watch=None):
     """Three levels in place on a 16x16 grid of level-shifted samples."""
     grid = [list(row) for row in grid]
     for level, size in enumerate((16, 8, 4), 1):
         for y in range(size):
-            grid[y][:size] = lift(grid[y][:size])
+            grid[y][:size] = lift(grid[y][:size], watch)
         if observe:
             observe(level, "rows", grid, size)
         for x in range(size):
-            column = lift([grid[y][x] for y in range(size)])
+            column = lift([grid[y][x] for y in range(size)], watch)
             for y in range(size):
                 grid[y][x] = column[y]
         if observe:
