@@ -56,5 +56,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock branches on the scan segments"
 
+# A strip word carries each pixel in 12 of its 16 bits; the top four of each are zero
+# (specification, section 4) and are not captured. test_mode reaches nothing in the lane,
+# which has no clock mux or reset synchroniser of its own.
+[[allow]]
+what = "unread_input"
+names = ["sd_data[12]", "sd_data[13]", "sd_data[14]", "sd_data[15]",
+         "sd_data[28]", "sd_data[29]", "sd_data[30]", "sd_data[31]",
+         "sd_data[44]", "sd_data[45]", "sd_data[46]", "sd_data[47]",
+         "sd_data[60]", "sd_data[61]", "sd_data[62]", "sd_data[63]",
+         "test_mode"]
+reason = "the strip word's padding bits, and a test input that the lane does not need"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
