@@ -26,7 +26,7 @@ CHIP_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg
             $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_DIR)/lef/$(m).lef) $(CHIP_LANE_LEF)
 CHIP_LANE_VIEWS = $(CHIP_LANE_LEF) $(CHIP_LANE_LIB_SLOW) $(CHIP_LANE_LIB_FAST) $(CHIP_LANE_LIB_TYP)
 
-.PHONY: chip-synth chip-floorplan chip-place chip-def chip-reports chip-pads chip-utilisation \
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-def chip-reports chip-reports-cts chip-pads chip-utilisation \
         chip-early chip-signoff
 
 # Synthesis
@@ -73,8 +73,14 @@ $(CHIP_STAMPS)/place.stamp: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_CONFIG) $(CHI
 $(CHIP_RESULTS)/3_place.odb: $(CHIP_STAMPS)/place.stamp
 	$(CHIP_FLOW) do-place
 
+$(CHIP_STAMPS)/cts.stamp: $(CHIP_RESULTS)/3_place.odb $(CHIP_CONFIG)
+
+$(CHIP_RESULTS)/4_cts.odb: $(CHIP_STAMPS)/cts.stamp
+	$(CHIP_FLOW) do-cts
+
 chip-floorplan: $(CHIP_RESULTS)/2_floorplan.odb
 chip-place: $(CHIP_RESULTS)/3_place.odb
+chip-cts: $(CHIP_RESULTS)/4_cts.odb
 
 # Layouts as DEF, for sign-off and the checks
 CHIP_SESSION = CHIP_LEFS='$(abspath $(CHIP_LEFS))' CHIP_LIBS_SLOW='$(abspath $(CHIP_LIBS_SLOW))' \
@@ -86,12 +92,18 @@ $(CHIP_BUILD)/wic_chip_%.def: $(CHIP_RESULTS)/%.odb flow/wic_chip/write_def.tcl
 
 chip-def: $(CHIP_BUILD)/wic_chip_3_place.def
 
-# Timing at placement, slow and fast corners, with the strip read per lane
+# Timing at placement and after the clock tree, slow and fast corners, with the strip read per lane
 chip-reports: $(CHIP_RESULTS)/3_place.odb
 	mkdir -p $(CHIP_REPORTS)
 	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
 	  > $(CHIP_REPORTS)/report_place.log 2>&1 || { tail -20 $(CHIP_REPORTS)/report_place.log; exit 1; }
 	@grep -h "^chip:" $(CHIP_REPORTS)/report_place.log
+
+chip-reports-cts: $(CHIP_RESULTS)/4_cts.odb
+	mkdir -p $(CHIP_REPORTS)
+	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) CHIP_TREE=1 $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
+	  > $(CHIP_REPORTS)/report_cts.log 2>&1 || { tail -20 $(CHIP_REPORTS)/report_cts.log; exit 1; }
+	@grep -h "^chip:" $(CHIP_REPORTS)/report_cts.log
 
 # The pad ring against the pad list, and the utilisation as the specification counts it
 chip-pads: $(CHIP_BUILD)/wic_chip_2_floorplan.def

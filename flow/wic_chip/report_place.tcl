@@ -1,4 +1,4 @@
-# Timing after placement at the slow and fast corners, and the strip read per lane
+# Timing of a stage at the slow and fast corners, and the strip read per lane
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -7,6 +7,8 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(CHIP_ODB)
+# Behind the clock tree the constraints propagate the clocks
+set ::clock_tree_built [expr {[info exists ::env(CHIP_TREE)] && $::env(CHIP_TREE)}]
 read_sdc $::env(CHIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
