@@ -8,6 +8,7 @@ import sys
 
 import tiles
 import wic_model as model
+import wic_timing as timing
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -76,6 +77,151 @@ def lane_case(name, chosen):
     print("lane_%s: %d tiles" % (name, len(chosen)))
 
 
+# Chip cases
+
+PIX_NS = 47.058
+SPI_NS = 8000
+
+
+def frame(width, budget, height, tile_at, gap=1, blank=0, reset_line=None, write=0):
+    """A scenario frame; tile_at(strip, column) gives the 16x16 pixels of each tile."""
+    columns = 16 * (width + 1)
+    lines = []
+    for strip in range((height + 15) // 16):
+        tiles_of_strip = [tile_at(strip, column) for column in range(width + 1)]
+        for row in range(16):
+            if 16 * strip + row < height:
+                lines.append([p for pixels in tiles_of_strip for p in pixels[row]])
+    assert all(len(line) == columns for line in lines)
+    return {"width": width, "budget": budget, "height": height, "gap": gap, "blank": blank,
+            "reset_line": reset_line, "write": write, "lines": lines}
+
+
+def spi_lines(width, gap):
+    """Blanking lines that leave time for the SPI writes between frames."""
+    line_ns = (16 * (width + 1) + gap) * PIX_NS
+    return int(-(-SPI_NS // line_ns))
+
+
+def timing_frames(frames):
+    return [timing.Frame(f["width"] + 1, f["height"], f["gap"], f["blank"], f["reset_line"]) for f in frames]
+
+
+def least_blanking(frames):
+    """Raise each frame's blanking until no strip overruns at the worst lane time."""
+    for index in range(len(frames) - 1):
+        while timing.overruns(timing_frames(frames[:index + 2]), blank_width="min"):
+            frames[index]["blank"] += 1
+    return frames
+
+
+def mixed_tile(rng):
+    def tile_at(strip, column):
+        return tiles.adversarial(rng)[1] if rng.random() < 0.6 else tiles.random_content(rng)
+    return tile_at
+
+
+def case_workload():
+    rng = random.Random(6006)
+    return [frame(63, 248, 32, mixed_tile(rng), gap=2)]
+
+
+def case_frames():
+    rng = random.Random(7007)
+    content = mixed_tile(rng)
+    return [
+        frame(4, 200, 48, content, blank=0),
+        frame(4, 200, 40, content, blank=8),
+        frame(4, 5, 20, content, blank=12, write=1),
+        frame(4, 255, 16, content, blank=0, write=1),
+    ]
+
+
+def case_config():
+    rng = random.Random(8008)
+    content = mixed_tile(rng)
+    frames = [
+        frame(15, 248, 32, content),
+        frame(7, 16, 32, content, write=1),
+        frame(3, 77, 32, content, write=1),
+        frame(15, 200, 32, content, write=1),
+    ]
+    for index in range(len(frames) - 1):
+        frames[index]["blank"] = spi_lines(frames[index]["width"], frames[index]["gap"])
+    return least_blanking(frames)
+
+
+def case_pixreset():
+    rng = random.Random(9009)
+    content = mixed_tile(rng)
+    return [
+        frame(3, 248, 48, content, blank=0),
+        frame(3, 248, 48, content, blank=spi_lines(3, 1), reset_line=20),
+        frame(3, 248, 32, content),
+    ]
+
+
+def case_directed():
+    rng = random.Random(1010)
+    directed = dict(tiles.directed())
+    first = ["lone 13 at LL3", "lone 9 at LL3", "lone 13 in HH1", "lone 9 in HH1",
+             "split at the top plane", "HL2 only", "all zero", "full budget, complete, 1984 bits"]
+    cheap = ["lone 13 in HH1", "split at the top plane", "full budget, complete, padded", "one bright pixel"]
+    last = ["full budget, complete, padded", "flat 3000", "flat 0", "flat 4095",
+            "one bright pixel", "lone -13 in HL2", "noise", "checkerboard"]
+    directed["noise"] = tiles.noise(rng)
+    directed["checkerboard"] = tiles.checkerboard(1)
+
+    def tile_at(names):
+        return lambda strip, column: directed[names[4 * strip + column]]
+    return [
+        frame(3, 248, 32, tile_at(first), blank=spi_lines(3, 1)),
+        frame(3, 16, 16, tile_at(cheap), blank=spi_lines(3, 1), write=1),
+        frame(3, 248, 32, tile_at(last), write=1),
+    ]
+
+
+def case_mixed():
+    rng = random.Random(1111)
+
+    def tile_at(strip, column):
+        return tiles.noise(rng) if (strip + column) % 2 == 0 else tiles.flat(rng.randint(0, 4095))
+    return [frame(7, 248, 32, tile_at), frame(7, 248, 16, tile_at)]
+
+
+def chip_case(name, frames):
+    expected_drops = sum(1 for f in frames if f["reset_line"] is not None)
+    found = timing.overruns(timing_frames(frames), blank_width="min")
+    if found:
+        raise SystemExit("%s: frame %d strip %d overruns" % (name, found[0].frame, found[0].number))
+    words, coded, writer = model.run_scenario(frames)
+    for tile in coded:
+        problems = model.check_decoded(tile.coef, tile.words, tile.bytes, tile.plane, tile.complete)
+        if problems:
+            raise SystemExit("%s, frame %d strip %d tile %d: %s" % (name, tile.frame, tile.strip, tile.column, problems[0]))
+    described = [len(frames), len(coded), len(words), 0]
+    for f in frames:
+        reset = 0xFFFF if f["reset_line"] is None else f["reset_line"]
+        described += [f["width"], f["budget"], f["height"], f["gap"], f["blank"], reset, f["write"], 0]
+    pixels = [p for f in frames for line in f["lines"] for p in line]
+    write_hex(os.path.join(CASES, "%s.frames.hex" % name), described, 4)
+    write_hex(os.path.join(CASES, "%s.pix.hex" % name), pixels, 3)
+    write_hex(os.path.join(CASES, "%s.tiles.hex" % name), words, 8)
+    print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s"
+          % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames]))
+    assert expected_drops == 0 or writer.closed
+
+
+CHIP_CASES = {
+    "workload": case_workload,
+    "frames": case_frames,
+    "config": case_config,
+    "pixreset": case_pixreset,
+    "directed": case_directed,
+    "mixed": case_mixed,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", help="generate only this case")
@@ -85,6 +231,9 @@ def main():
     for name, make in lanes.items():
         if args.only in (None, "lane_" + name):
             lane_case(name, make())
+    for name, make in CHIP_CASES.items():
+        if args.only in (None, name):
+            chip_case(name, make())
     return 0
 
 
