@@ -1,0 +1,402 @@
+// Set-partitioning coder: LIP, LIS and refinement passes over flag tables
+
+// The issue stage finds the next table entry in use above the last one visited, reads its
+// tile word and, in the LIS pass, applies the node's type change and split at once from
+// the per-plane significance vectors, so the next search already sees the new children.
+// Two cycles later the word's magnitudes give the bits of the visit (up to ten, packed
+// most significant first) and the LIP and LSP updates of its four coefficients. Nodes
+// 16 to 63 take the significance of D(i) from their own word at that stage.
+
+module lane_coder (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic [3:0]       top_plane,
+  input  logic [15:1][3:0] d_code,
+  input  logic [15:1][3:0] l_code,
+  output logic             mem_read,
+  output logic [5:0]       mem_address,
+  input  logic [63:0]      read_data,
+  input  logic             room,
+  input  logic             full,
+  output logic             chunk_valid,
+  output logic [9:0]       chunk,
+  output logic [3:0]       chunk_count,
+  output logic             done
+);
+
+  localparam logic [1:0] PASS_LIP = 2'd0;
+  localparam logic [1:0] PASS_LIS = 2'd1;
+  localparam logic [1:0] PASS_REF = 2'd2;
+
+  localparam logic [2:0] IDLE   = 3'd0;
+  localparam logic [2:0] INIT   = 3'd1;
+  localparam logic [2:0] PLANE  = 3'd2;
+  localparam logic [2:0] RUN    = 3'd3;
+  localparam logic [2:0] FINISH = 3'd4;
+
+  logic [2:0] state;
+  logic [1:0] pass;
+  logic [3:0] plane;
+  logic [5:0] last;
+  logic       first;
+
+  // Tables
+  logic [63:0][3:0] lip;
+  logic [63:0][3:0] lsp;
+  logic [63:0]      lis_a;
+  logic [15:0]      lis_b;
+
+  // Per-plane significance of the node sets and magnitude masks
+  logic [15:1] d_significant;
+  logic [15:1] l_significant;
+  logic [14:0] mask_n;
+  logic [14:0] mask_above;
+  logic [14:0] bit_n;
+
+  // Find next entry in use above the last visit
+  logic [63:0] candidates;
+  logic [63:0] search;
+  logic        found;
+  logic [5:0]  index;
+
+  always_comb begin
+    for (int w = 0; w < 64; w++) begin
+      case (pass)
+        PASS_LIP: candidates[w] = |lip[w];
+        PASS_LIS: candidates[w] = lis_a[w] || ((w < 16) && lis_b[w % 16]);
+        default:  candidates[w] = |lsp[w];
+      endcase
+      search[w] = candidates[w] && (first || (6'(w) > last));
+    end
+  end
+
+  // Lowest set bit, in four groups of sixteen
+  logic [3:0]      group_any;
+  logic [3:0][3:0] group_index;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |search[16*g +: 16];
+      group_index[g] = 4'd0;
+      for (int b = 15; b >= 0; b--) begin
+        if (search[16*g + b]) begin
+          group_index[g] = 4'(b);
+        end
+      end
+    end
+    found = |group_any;
+    index = 6'd0;
+    for (int g = 3; g >= 0; g--) begin
+      if (group_any[g]) begin
+        index = {2'(g), group_index[g]};
+      end
+    end
+  end
+
+  logic issue;
+  logic pass_over;
+
+  assign issue = (state == RUN) && found && room && !full;
+  assign pass_over = (state == RUN) && !found && !full;
+  assign mem_read = issue;
+  assign mem_address = index;
+
+  // LIS type change and split at issue
+  logic       node_low;
+  logic       node_a;
+  logic       node_b;
+  logic       node_d;
+  logic       node_l;
+  logic       node_split;
+  logic       node_to_b;
+
+  assign node_low = (index[5:4] == 2'b00);
+  assign node_a = lis_a[index];
+  assign node_b = node_low && lis_b[index[3:0]];
+  assign node_d = node_low && d_significant[index[3:0]];
+  assign node_l = node_low && l_significant[index[3:0]];
+  assign node_split = (node_a && node_d && node_l) || (node_b && node_l);
+  assign node_to_b = node_a && node_d && !node_l && node_low;
+
+  // Visit pipeline: stage 1 waits for the word, stage 2 codes it
+  logic       valid_1;
+  logic [1:0] pass_1;
+  logic [5:0] index_1;
+  logic       a_1;
+  logic       low_1;
+  logic       d_1;
+  logic       l_1;
+  logic       valid_2;
+  logic [1:0] pass_2;
+  logic [5:0] index_2;
+  logic       a_2;
+  logic       low_2;
+  logic       d_2;
+  logic       l_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      pass_1  <= '0;
+      index_1 <= '0;
+      a_1     <= 1'b0;
+      low_1   <= 1'b0;
+      d_1     <= 1'b0;
+      l_1     <= 1'b0;
+      valid_2 <= 1'b0;
+      pass_2  <= '0;
+      index_2 <= '0;
+      a_2     <= 1'b0;
+      low_2   <= 1'b0;
+      d_2     <= 1'b0;
+      l_2     <= 1'b0;
+    end else begin
+      valid_1 <= issue;
+      pass_1  <= pass;
+      index_1 <= index;
+      a_1     <= node_a;
+      low_1   <= node_low;
+      d_1     <= node_d;
+      l_1     <= node_l;
+      valid_2 <= valid_1;
+      pass_2  <= pass_1;
+      index_2 <= index_1;
+      a_2     <= a_1;
+      low_2   <= low_1;
+      d_2     <= d_1;
+      l_2     <= l_1;
+    end
+  end
+
+  // Stage 2: coefficient facts from the sign-magnitude word
+  logic [3:0] sign;
+  logic [3:0] significant;
+  logic [3:0] above;
+  logic [3:0] plane_bit;
+  logic [3:0] lip_2;
+  logic [3:0] lsp_2;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sign[k] = read_data[16*k + 15];
+      significant[k] = |(read_data[16*k +: 15] & mask_n);
+      above[k] = |(read_data[16*k +: 15] & mask_above);
+      plane_bit[k] = |(read_data[16*k +: 15] & bit_n);
+    end
+  end
+
+  assign lip_2 = lip[index_2];
+  assign lsp_2 = lsp[index_2];
+
+  logic       lis_pass_2;
+  logic       ref_pass_2;
+  logic       set_d;
+  logic       set_split;
+  logic [3:0] enable;
+  logic [9:0] slot_bit;
+  logic [9:0] slot_valid;
+
+  assign lis_pass_2 = (pass_2 == PASS_LIS);
+  assign ref_pass_2 = (pass_2 == PASS_REF);
+  assign set_d = low_2 ? d_2 : |significant;
+  assign set_split = lis_pass_2 && a_2 && set_d;
+  assign enable = (pass_2 == PASS_LIP) ? lip_2 : {4{set_split}};
+
+  // Slots: S(D), four of (S(j), sign), S(L)
+  always_comb begin
+    slot_bit[9] = set_d;
+    slot_valid[9] = lis_pass_2 && a_2;
+    for (int k = 0; k < 4; k++) begin
+      slot_bit[8 - 2*k] = ref_pass_2 ? plane_bit[k] : significant[k];
+      slot_valid[8 - 2*k] = ref_pass_2 ? (lsp_2[k] && above[k]) : enable[k];
+      slot_bit[7 - 2*k] = sign[k];
+      slot_valid[7 - 2*k] = !ref_pass_2 && enable[k] && significant[k];
+    end
+    slot_bit[0] = l_2;
+    slot_valid[0] = lis_pass_2 && low_2 && (!a_2 || d_2);
+  end
+
+  // Pack the valid slots to the top of the chunk
+  logic [9:0] packed_bits;
+  logic [3:0] packed_count;
+
+  always_comb begin
+    packed_bits = '0;
+    packed_count = '0;
+    for (int t = 9; t >= 0; t--) begin
+      if (slot_valid[t]) begin
+        packed_bits[4'd9 - packed_count] = slot_bit[t];
+        packed_count = packed_count + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_valid <= 1'b0;
+      chunk       <= '0;
+      chunk_count <= '0;
+    end else begin
+      chunk_valid <= valid_2;
+      chunk       <= packed_bits;
+      chunk_count <= packed_count;
+    end
+  end
+
+  // LIP and LSP updates of the visited word
+  logic       flag_write;
+  logic [3:0] lip_next;
+  logic [3:0] lsp_next;
+
+  assign flag_write = valid_2 && ((pass_2 == PASS_LIP) || set_split);
+  assign lip_next = (pass_2 == PASS_LIP) ? (lip_2 & ~significant) : ~significant;
+  assign lsp_next = (pass_2 == PASS_LIP) ? (lsp_2 | (lip_2 & significant)) : significant;
+
+  for (genvar w = 0; w < 64; w++) begin : g_flags
+    logic       word_clk;
+    logic [3:0] lip_q;
+    logic [3:0] lsp_q;
+
+    wic_clkgate u_gate (
+      .clk         (clk),
+      .enable      ((state == INIT) || (flag_write && (index_2 == w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lip_q <= '0;
+        lsp_q <= '0;
+      end else if (state == INIT) begin
+        lip_q <= (w == 0) ? 4'b1111 : 4'b0000;
+        lsp_q <= '0;
+      end else begin
+        lip_q <= lip_next;
+        lsp_q <= lsp_next;
+      end
+    end
+
+    assign lip[w] = lip_q;
+    assign lsp[w] = lsp_q;
+  end
+
+  // LIS table: splits at issue, nodes 16 to 63 leave at stage 2
+  logic hi_clear;
+
+  assign hi_clear = valid_2 && set_split && !low_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lis_a <= '0;
+      lis_b <= '0;
+    end else if (state == INIT) begin
+      lis_a <= 64'h0000_0000_0000_000e;
+      lis_b <= '0;
+    end else begin
+      if (hi_clear) begin
+        lis_a[index_2] <= 1'b0;
+      end
+      if (issue && (pass == PASS_LIS)) begin
+        if (node_split) begin
+          lis_a[index] <= 1'b0;
+          lis_b[index[3:0]] <= 1'b0;
+          lis_a[{index[3:0], 2'b00}] <= 1'b1;
+          lis_a[{index[3:0], 2'b01}] <= 1'b1;
+          lis_a[{index[3:0], 2'b10}] <= 1'b1;
+          lis_a[{index[3:0], 2'b11}] <= 1'b1;
+        end else if (node_to_b) begin
+          lis_a[index] <= 1'b0;
+          lis_b[index[3:0]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Plane masks and node significance, set while a plane starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_significant <= '0;
+      l_significant <= '0;
+      mask_n        <= '0;
+      mask_above    <= '0;
+      bit_n         <= '0;
+    end else if (state == PLANE) begin
+      for (int i = 1; i < 16; i++) begin
+        d_significant[i] <= (d_code[i] > plane);
+        l_significant[i] <= (l_code[i] > plane);
+      end
+      for (int b = 0; b < 15; b++) begin
+        mask_n[b]     <= (4'(b) >= plane);
+        mask_above[b] <= (4'(b) > plane);
+        bit_n[b]      <= (4'(b) == plane);
+      end
+    end
+  end
+
+  // Pass and plane sequence
+  logic pipe_empty;
+
+  assign pipe_empty = !valid_1 && !valid_2 && !chunk_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pass  <= PASS_LIP;
+      plane <= '0;
+      last  <= '0;
+      first <= 1'b1;
+      done  <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= INIT;
+          end
+        end
+        INIT: begin
+          plane <= top_plane;
+          state <= PLANE;
+        end
+        PLANE: begin
+          pass  <= PASS_LIP;
+          first <= 1'b1;
+          state <= RUN;
+        end
+        RUN: begin
+          if (full) begin
+            state <= FINISH;
+          end else if (issue) begin
+            last  <= index;
+            first <= 1'b0;
+          end else if (pass_over) begin
+            first <= 1'b1;
+            if (pass == PASS_LIP) begin
+              pass <= PASS_LIS;
+            end else if (pass == PASS_LIS) begin
+              pass <= PASS_REF;
+            end else if (plane == 4'd0) begin
+              state <= FINISH;
+            end else begin
+              plane <= plane - 4'd1;
+              state <= PLANE;
+            end
+          end
+        end
+        FINISH: begin
+          if (pipe_empty) begin
+            done  <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
