@@ -21,7 +21,14 @@ module wic_rst_sync (
     end
   end
 
-  // In test mode every flop resets straight from the pad
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  // In test mode every flop resets straight from the pad. The select is one
+  // mux cell, because a mux built from gates left a path from the pad to
+  // every flop's reset in functional mode.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
