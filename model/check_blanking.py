@@ -57,7 +57,7 @@ def main():
                     short.append((tiles, gap, height))
     print("one line less: %d of %d scenarios overrun, for example width %s"
           % (len(short), len(TILE_COUNTS) * len(GAPS) * sum(1 for h in HEIGHTS if blanking(h)),
-             ", ".join(sorted({str(16 * t) for t, _, _ in short}, key=int))))
+             ", ".join(sorted({str(16 * t) for t, _, _ in short}, key=int)) or "none"))
 
     print("narrower next frame, at the stated blanking:")
     for wide, narrow, height in ((64, 32, 32), (64, 32, 17), (16, 8, 32), (64, 8, 24)):

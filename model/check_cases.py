@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Reads the case files back as a testbench would and checks them against their own scenario.
+
+The expected tiles are cut straight from each frame's pixels, so the strip
+writer and read select of the model are not used; every payload is decoded
+and compared with the tile's coefficients.
+"""
+
+import argparse
+import glob
+import os
+import sys
+
+import wic_model as model
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+
+def read_hex(path):
+    with open(path) as lines:
+        return [int(line, 16) for line in lines if line.strip()]
+
+
+def expected_tiles(frames_file, pixels):
+    count = frames_file[0]
+    position = 0
+    for index in range(count):
+        width, budget, height, _, _, reset, _, _ = frames_file[4 + 8 * index:12 + 8 * index]
+        columns = 16 * (width + 1)
+        lines = [pixels[position + columns * y:position + columns * (y + 1)] for y in range(height)]
+        position += columns * height
+        strips = (height + 15) // 16
+        for strip in range(strips):
+            if reset != 0xFFFF and 16 * (strip + 1) > reset:
+                break
+            rows = min(16, height - 16 * strip)
+            last = int(reset == 0xFFFF and strip == strips - 1)
+            for column in range(width + 1):
+                tile = [lines[16 * strip + min(r, rows - 1)][16 * column:16 * column + 16] for r in range(16)]
+                yield {"frame": index & 0xFF, "strip": strip, "column": column, "last": int(last and column == width),
+                       "budget": model.clamp_budget(budget), "pixels": tile}
+    if position != len(pixels):
+        raise ValueError("pixel file holds %d pixels, the frames %d" % (len(pixels), position))
+
+
+def check_tile(problems, where, pixels, budget, plane, nbytes, payload):
+    coef = model.tile_coefficients(pixels)
+    if plane != model.top_plane([abs(c) for c in coef]):
+        problems.append("%s: plane %d, expected %d" % (where, plane, model.top_plane([abs(c) for c in coef])))
+    if not 1 <= nbytes <= budget:
+        problems.append("%s: %d bytes outside 1..%d" % (where, nbytes, budget))
+    found = model.check_decoded(coef, payload, nbytes, plane)
+    decoded = model.decode(payload, nbytes, plane)
+    if not decoded.complete and nbytes != budget:
+        problems.append("%s: coding stopped short of the budget" % where)
+    problems.extend("%s: %s" % (where, text) for text in found[:1])
+
+
+def check_chip(name, plant):
+    problems = []
+    frames_file = read_hex(os.path.join(CASES, name + ".frames.hex"))
+    pixels = read_hex(os.path.join(CASES, name + ".pix.hex"))
+    stream = read_hex(os.path.join(CASES, name + ".tiles.hex"))
+    if plant:
+        stream[len(stream) // 2] ^= 1 << 7
+    if any(p > 0xFFF for p in pixels):
+        problems.append("a pixel is wider than 12 bits")
+    tiles = list(expected_tiles(frames_file, pixels))
+    if frames_file[1] != len(tiles) or frames_file[2] != len(stream):
+        problems.append("counts %d tiles, %d words; expected %d tiles, file %d words"
+                        % (frames_file[1], frames_file[2], len(tiles), len(stream)))
+    position = 0
+    for number, tile in enumerate(tiles):
+        where = "%s tile %d" % (name, number)
+        if position + 2 > len(stream):
+            problems.append("%s: stream ends early" % where)
+            break
+        word0, word1 = stream[position:position + 2]
+        nbytes = (word1 >> 8) & 0xFF
+        check = 0
+        for shift in (24, 16, 8, 0):
+            check ^= (word0 >> shift) & 0xFF
+        for shift in (24, 16, 8):
+            check ^= (word1 >> shift) & 0xFF
+        fields = {"sync": word0 >> 16, "frame": (word0 >> 8) & 0xFF, "strip": word0 & 0xFF,
+                  "column": word1 >> 24, "zero": (word1 >> 17) & 7, "last": (word1 >> 16) & 1, "check": word1 & 0xFF}
+        wanted = dict(tile, sync=model.SYNC, zero=0, check=check)
+        for key, value in fields.items():
+            if value != wanted[key]:
+                problems.append("%s: %s is %d, expected %d" % (where, key, value, wanted[key]))
+        payload = stream[position + 2:position + 2 + (nbytes + 3) // 4]
+        check_tile(problems, where, tile["pixels"], tile["budget"], (word1 >> 20) & 0xF, nbytes, payload)
+        position += 2 + (nbytes + 3) // 4
+    if position != len(stream):
+        problems.append("%s: %d words left after the last tile" % (name, len(stream) - position))
+    return len(tiles), problems
+
+
+def check_lane(name, plant):
+    problems = []
+    count = read_hex(os.path.join(CASES, "lane_%s.count.hex" % name))[0]
+    inputs = read_hex(os.path.join(CASES, "lane_%s.in.hex" % name))
+    expected = read_hex(os.path.join(CASES, "lane_%s.exp.hex" % name))
+    if plant:
+        expected[len(expected) // 2] ^= 1 << 7
+    position = 0
+    for number in range(count):
+        budget = inputs[65 * number] & 0xFF
+        pixels = model.words_tile(inputs[65 * number + 1:65 * number + 65])
+        if any(word & 0xF000F000F000F000 for word in inputs[65 * number + 1:65 * number + 65]):
+            problems.append("lane_%s tile %d: strip word bits 15-12 of a pixel are not zero" % (name, number))
+        status = expected[position]
+        plane, nbytes = status >> 8, status & 0xFF
+        payload = expected[position + 1:position + 1 + (nbytes + 3) // 4]
+        check_tile(problems, "lane_%s tile %d" % (name, number), pixels, budget, plane, nbytes, payload)
+        position += 1 + (nbytes + 3) // 4
+    if len(inputs) != 65 * count or position != len(expected):
+        problems.append("lane_%s: file lengths do not match %d tiles" % (name, count))
+    return count, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--plant", action="store_true", help="flip one bit in the middle of each expected file")
+    args = parser.parse_args()
+    failed = False
+    lanes = sorted(os.path.basename(p)[5:-10] for p in glob.glob(os.path.join(CASES, "lane_*.count.hex")))
+    chips = sorted(os.path.basename(p)[:-11] for p in glob.glob(os.path.join(CASES, "*.frames.hex")))
+    if not lanes or not chips:
+        print("FAIL: no case files in %s" % CASES)
+        return 1
+    for kind, names, checker in (("lane", lanes, check_lane), ("chip", chips, check_chip)):
+        for name in names:
+            count, problems = checker(name, args.plant)
+            print("%s case %-10s %4d tiles, %s" % (kind, name, count, "%d problems" % len(problems) if problems else "ok"))
+            for text in problems[:3]:
+                print("  " + text)
+            failed = failed or bool(problems)
+    print("FAIL" if failed else "PASS: every case file agrees with its scenario")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
