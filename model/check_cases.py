@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the case files back as a testbench would and checks them against their own scenario.
-
-The expected tiles are cut straight from each frame's pixels, so the strip
-writer and read select of the model are not used; every payload is decoded
-and compared with the tile's coefficients.
-"""
+"""Reads the case files back as a testbench would and checks them against their own scenario."""
 
 import argparse
 import glob
@@ -23,6 +18,7 @@ def read_hex(path):
 
 
 def expected_tiles(frames_file, pixels):
+    # cut straight from the frame pixels, so that the model's strip writer is not used
     count = frames_file[0]
     position = 0
     for index in range(count):

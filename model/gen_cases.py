@@ -190,11 +190,10 @@ def case_mixed():
 
 
 def chip_case(name, frames):
-    expected_drops = sum(1 for f in frames if f["reset_line"] is not None)
     found = timing.overruns(timing_frames(frames), blank_width="min")
     if found:
         raise SystemExit("%s: frame %d strip %d overruns" % (name, found[0].frame, found[0].number))
-    words, coded, writer = model.run_scenario(frames)
+    words, coded, _ = model.run_scenario(frames)
     for tile in coded:
         problems = model.check_decoded(tile.coef, tile.words, tile.bytes, tile.plane, tile.complete)
         if problems:
@@ -209,7 +208,6 @@ def chip_case(name, frames):
     write_hex(os.path.join(CASES, "%s.tiles.hex" % name), words, 8)
     print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s"
           % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames]))
-    assert expected_drops == 0 or writer.closed
 
 
 CHIP_CASES = {

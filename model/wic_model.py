@@ -325,8 +325,7 @@ def code_tile(pixels, budget):
 
 def lane(words, budget):
     """One lane: 64 strip words and a budget in, (plane, bytes, payload words) out."""
-    tile = code_tile(words_tile(words), budget)
-    return tile
+    return code_tile(words_tile(words), budget)
 
 
 # Decoder
@@ -472,11 +471,7 @@ class Strip:
 
 
 class StripWriter:
-    """Strip open and close, descriptors, parity and discards of section 4.
-
-    is_free(buffer) answers whether read select has loaded every tile of the
-    buffer; the default never overruns.
-    """
+    """Strip open and close, descriptors, parity and discards; is_free(buffer) decides overrun."""
 
     def __init__(self, is_free=None):
         self.buffers = [[[0] * 256 for _ in range(16)] for _ in range(2)]
@@ -585,12 +580,7 @@ class StripWriter:
 
 
 def run_scenario(frames, is_free=None):
-    """Scenario in, link words out.
-
-    frames: list of dicts with width (WIDTH value), budget (BUDGET value),
-    lines (list of pixel rows as sent) and reset_line (None or L).
-    Returns (words, tiles) where tiles lists per tile the coded details.
-    """
+    """Frames (width, budget, lines, reset_line) in; link words, coded tiles and the writer out."""
     writer = StripWriter(is_free)
     for frame in frames:
         writer.width = frame["width"]

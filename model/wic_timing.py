@@ -1,8 +1,4 @@
-"""Timing model of the strip writer, read select, lanes and link, in sys_clk cycles.
-
-It decides which strips overrun. Tile content does not enter it: every tile
-takes lane_cycles in its lane and link_words on the link.
-"""
+"""Timing of the strip writer, read select, lanes and link in sys_clk cycles, for overrun."""
 
 SYS_NS = 11.764
 LNK_NS = 20.0
