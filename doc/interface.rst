@@ -146,7 +146,11 @@ between transfers.
 
 The first transfer after sys_rst_n is released, or after spi_cs_n rises, is
 decoded from its first bit, because the bit counter is reset asynchronously
-while spi_cs_n is high.
+while spi_cs_n is high (in test mode spi_cs_n does not reset it, so that scan
+can shift through it). Write data bits 15 to 8 are ignored, since no register
+has writable bits there. A read returns zeros if the register value has not
+reached the SPI side by rising edge 16, which cannot happen with sys_clk
+running at its specified rate.
 
 Registers
 ---------

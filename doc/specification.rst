@@ -430,23 +430,42 @@ packer takes coded words from the lanes one a cycle, round robin, and writes
 each to the next payload word of its lane's slot. When a lane reports the
 end of a tile it writes the two header words and marks the slot complete.
 
+The packer offers cb_ready to a lane only if that lane's cb_valid was high
+and not taken in the cycle before, so each lane moves at most one word every
+two cycles, far above the coder's rate of about one word in 32 cycles. No
+lane is given ready in a cycle in which a header word is written, so headers
+win the write port. The header fields of a tile are copied per lane when the
+tile ends, because a lane can be granted its next tile before its header is
+written.
+
 The published count P advances by one in a cycle when slot P mod 8 is
 complete, so it steps by at most one a cycle and in tile order, although
 lanes finish out of order. A 4-bit Gray copy of P crosses to lnk_clk. The
 transmitter's sent count S crosses back the same way. A slot is free when
 its tile has been sent.
 
-Frame done. Each slot keeps its tile's last-tile flag. When S passes a tile
-whose flag is set, sys_frame_done rises, ``STATUS.FRAME_DONE`` is set and
-``FRAMES`` counts up. sys_frame_done falls at the first frame start after it
-rose, but not before it has been high for 16 sys_clk cycles.
+Frame done. Each slot keeps its tile's last-tile flag, taken at the grant,
+and the same flag goes into the header. When S passes a tile whose flag is
+set, sys_frame_done rises, ``STATUS.FRAME_DONE`` is set and ``FRAMES`` counts
+up. sys_frame_done falls at the first frame start after it rose, but not
+before it has been high for 16 sys_clk cycles. A frame start in the cycle of
+the rise does not count, and a new frame done while the pin is high starts
+the 16 cycles again and forgets earlier frame starts.
+
+TILE_CYCLES is the largest difference between a lane's sd_start cycle and its
+st_done cycle, saturating at 0xFFFF. A write clears it one cycle later, and a
+tile that ends in that cycle or the one before is not counted. FRAMES, TILES
+and DROPS wrap at 16 bits. sys_error and spi_irq come from flops, one cycle
+after the status bits.
 
 8. Link transmitter
 -------------------
 
 ``lnk_tx`` sends the published tiles in order, each from word 0 to its last
 payload word, eight nibbles a word, most significant nibble first. It reads
-a tile's length from its header. A nibble is launched on a rising edge of
+a tile's length, 2 + ceil(bytes / 4) words, from header word 1, and reads at
+most one word ahead. The sent count is kept in Gray code, so a link reset
+that lands on a step leaves it either stepped or not, never torn. A nibble is launched on a rising edge of
 lnk_clk only if lnk_ready was high at the previous rising edge, so after the
 formatter lowers lnk_ready at most two more nibbles arrive.
 
