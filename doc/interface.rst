@@ -70,8 +70,14 @@ short and sets LINE_LEN).
 
 The width is configured (``WIDTH``); the height is not, and any number of
 lines is allowed. At the full rate, one pixel each 4 sys_clk cycles, a frame
-of height H needs (16 - H mod 16) mod 16 lines of blanking after it. For
-example, a 40-line frame needs 8 lines of blanking before the next frame.
+of width W and height H followed by a frame of width W' needs blanking of at
+least (16 - H mod 16) mod 16 lines of width W, plus 16 lines of the width
+difference W - W' when the next frame is narrower. For example, a 40-line
+frame needs 8 lines of blanking before a frame of the same width, and a
+32-line frame of width 1,024 needs 8 lines of width 1,024 before a 512-wide
+frame. With less, a strip of the next frame can be discarded (OVERRUN).
+Holding lnk_ready low for long has the same effect, since tiles then wait
+for their output slots.
 
 Stream link
 -----------

@@ -195,7 +195,7 @@ Field        Bits   Source
 tiles        6      ``WIDTH`` + 1 tiles (width / 16), at the opening
 budget       8      ``BUDGET`` clamped to 16 to 248, at the opening
 frame        8      frame number, counted from 0 after sys_rst_n at each frame
-                    start, modulo 256
+                    start, modulo 256; a frame cut by a pixel reset counts
 strip        8      strip number within the frame, from 0, counting
                     discarded strips, modulo 256
 rows         5      valid rows, 1 to 16, at the closing
@@ -241,9 +241,20 @@ repeats the last valid row for rows rows..15. The writer never fills the rest
 of the buffer.
 
 Blanking. At the full rate a padded strip still costs a full strip of lane
-time. A frame whose height H is not a multiple of 16 therefore needs
-(16 - H mod 16) mod 16 lines of blanking after it before the next frame, at
-the width of the following frame. With less, the next frame can overrun.
+time, 64 cycles per column at four lanes, and so does a strip that is wider
+than the one after it. The buffer of a frame's last strip is needed again
+when the next frame's second strip opens, so after a frame of width W and
+height H, followed by a frame of width W', the blanking must last at least
+
+    4 W ((16 - H mod 16) mod 16) + 64 max(0, W - W')   sys_clk cycles,
+
+that is (16 - H mod 16) mod 16 lines of width W plus 16 lines of the width
+difference. For example, a 40-line frame of width 80 followed by one of the
+same width needs 8 lines; a 32-line frame of width 1,024 followed by a
+512-wide frame needs 8 lines of width 1,024; a 17-line frame of width 1,024
+followed by a 512-wide one needs 23. With less, the next frame can overrun.
+model/check_blanking.py shows that the rule holds over every case it
+draws, and that one line less overruns some of them.
 
 Read select
 ~~~~~~~~~~~
@@ -349,8 +360,11 @@ the LL region and high outputs to the upper half (Mallat layout).
 A row pair (2m, 2m+1) of the LL region fills exactly S/2 words, 8, 4 or 2 at
 levels 1, 2 and 3, and so does a column pair, so the wavelet reads a line
 pair into a two-line buffer, lifts both lines and writes the pair back.
-Intermediate sums are wide enough never to wrap, and every result is stored
-in 16 bits. The model shows that no coefficient of any 12-bit tile leaves 16
+Every result that is stored back is within 16 bits (at most 17,281 in
+magnitude), but values inside a pass are wider: d after predict 1 reaches
+41,006 at level 3, so the line buffer and the lifting units hold 17 bits, the
+sum of two samples 18 bits, and the product 1817 x sum 27 bits before the
+shift. The model shows that no coefficient of any 12-bit tile leaves 16
 bits (model/check_range.py, section 9).
 
 Tree
