@@ -133,6 +133,7 @@ module wic_lane_tb;
     logic [7:0] bytes = st_bytes;
     logic [31:0] expect_header;
     int words;
+    int pulled = 0;
 
     if ($isunknown({req, pull, valid, done}))
       fail($sformatf("control output unknown: sd_req %b sd_pull %b cb_valid %b st_done %b",
@@ -153,7 +154,7 @@ module wic_lane_tb;
       else if (pulls == 64)
         fail($sformatf("tile %0d: a 65th sd_pull", tile));
       pulls++;
-      pull_word = 65 * tile + pulls;
+      pulled = 65 * tile + pulls;
     end
 
     // Coded words: held while not taken
@@ -204,6 +205,7 @@ module wic_lane_tb;
       sd_data = junk ? {$urandom, $urandom} : 64'h0;
     end
     pull_last = (pull === 1'b1) && in_tile;
+    pull_word = pulled;
 
     // Packer side
     cb_ready = random_ready ? ($urandom_range(3, 0) != 0 && !stalled()) : 1'b1;
