@@ -3,9 +3,12 @@
 // The issue stage finds the next table entry in use above the last one visited, reads its
 // tile word and, in the LIS pass, applies the node's type change and split at once from
 // the per-plane significance vectors, so the next search already sees the new children.
-// Two cycles later the word's magnitudes give the bits of the visit (up to ten, packed
-// most significant first) and the LIP and LSP updates of its four coefficients. Nodes
-// 16 to 63 take the significance of D(i) from their own word at that stage.
+// Two cycles later the word's magnitudes give the bits of the visit, up to ten, packed
+// most significant first. Nodes 16 to 63 take the significance of D(i) from their own
+// word at that stage. LIP and LSP are not stored: a word's four coefficients join the
+// lists together, and once they have, a coefficient is in the LSP at plane n exactly when
+// its magnitude is at least 2^(n+1) (or 2^n after its test in this plane), so one flag
+// per word holds both lists.
 
 module lane_coder (
   input  logic             clk,
@@ -42,15 +45,14 @@ module lane_coder (
   logic [5:0] last;
   logic       first;
 
-  // Tables
-  logic [63:0][3:0] lip;
-  logic [63:0][3:0] lsp;
-  logic [63:0]      lis_a;
-  logic [15:0]      lis_b;
+  // Tables: words in the lists, LIS type A and B
+  logic [63:0] listed;
+  logic [63:0] lis_a;
+  logic [15:0] lis_b;
 
   // Per-plane significance of the node sets and magnitude masks
-  logic [15:1] d_significant;
-  logic [15:1] l_significant;
+  logic [15:0] d_significant;
+  logic [15:0] l_significant;
   logic [14:0] mask_n;
   logic [14:0] mask_above;
   logic [14:0] bit_n;
@@ -63,11 +65,11 @@ module lane_coder (
 
   always_comb begin
     for (int w = 0; w < 64; w++) begin
-      case (pass)
-        PASS_LIP: candidates[w] = |lip[w];
-        PASS_LIS: candidates[w] = lis_a[w] || ((w < 16) && lis_b[w % 16]);
-        default:  candidates[w] = |lsp[w];
-      endcase
+      if (pass == PASS_LIS) begin
+        candidates[w] = lis_a[w] || ((w < 16) && lis_b[w % 16]);
+      end else begin
+        candidates[w] = listed[w];
+      end
       search[w] = candidates[w] && (first || (6'(w) > last));
     end
   end
@@ -175,8 +177,6 @@ module lane_coder (
   logic [3:0] significant;
   logic [3:0] above;
   logic [3:0] plane_bit;
-  logic [3:0] lip_2;
-  logic [3:0] lsp_2;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -187,13 +187,10 @@ module lane_coder (
     end
   end
 
-  assign lip_2 = lip[index_2];
-  assign lsp_2 = lsp[index_2];
-
   logic       lis_pass_2;
   logic       ref_pass_2;
   logic       set_d;
-  logic       set_split;
+  logic       coded_children;
   logic [3:0] enable;
   logic [9:0] slot_bit;
   logic [9:0] slot_valid;
@@ -201,8 +198,8 @@ module lane_coder (
   assign lis_pass_2 = (pass_2 == PASS_LIS);
   assign ref_pass_2 = (pass_2 == PASS_REF);
   assign set_d = low_2 ? d_2 : |significant;
-  assign set_split = lis_pass_2 && a_2 && set_d;
-  assign enable = (pass_2 == PASS_LIP) ? lip_2 : {4{set_split}};
+  assign coded_children = lis_pass_2 && a_2 && set_d;
+  assign enable = (pass_2 == PASS_LIP) ? ~above : {4{coded_children}};
 
   // Slots: S(D), four of (S(j), sign), S(L)
   always_comb begin
@@ -210,7 +207,7 @@ module lane_coder (
     slot_valid[9] = lis_pass_2 && a_2;
     for (int k = 0; k < 4; k++) begin
       slot_bit[8 - 2*k] = ref_pass_2 ? plane_bit[k] : significant[k];
-      slot_valid[8 - 2*k] = ref_pass_2 ? (lsp_2[k] && above[k]) : enable[k];
+      slot_valid[8 - 2*k] = ref_pass_2 ? above[k] : enable[k];
       slot_bit[7 - 2*k] = sign[k];
       slot_valid[7 - 2*k] = !ref_pass_2 && enable[k] && significant[k];
     end
@@ -245,50 +242,33 @@ module lane_coder (
     end
   end
 
-  // LIP and LSP updates of the visited word
-  logic       flag_write;
-  logic [3:0] lip_next;
-  logic [3:0] lsp_next;
+  // Table clock, off outside coding
+  logic table_clk;
 
-  assign flag_write = valid_2 && ((pass_2 == PASS_LIP) || set_split);
-  assign lip_next = (pass_2 == PASS_LIP) ? (lip_2 & ~significant) : ~significant;
-  assign lsp_next = (pass_2 == PASS_LIP) ? (lsp_2 | (lip_2 & significant)) : significant;
+  wic_clkgate u_table_gate (
+    .clk         (clk),
+    .enable      (state != IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
 
-  for (genvar w = 0; w < 64; w++) begin : g_flags
-    logic       word_clk;
-    logic [3:0] lip_q;
-    logic [3:0] lsp_q;
-
-    wic_clkgate u_gate (
-      .clk         (clk),
-      .enable      ((state == INIT) || (flag_write && (index_2 == w))),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lip_q <= '0;
-        lsp_q <= '0;
-      end else if (state == INIT) begin
-        lip_q <= (w == 0) ? 4'b1111 : 4'b0000;
-        lsp_q <= '0;
-      end else begin
-        lip_q <= lip_next;
-        lsp_q <= lsp_next;
-      end
+  // A split node's children join the lists
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      listed <= '0;
+    end else if (state == INIT) begin
+      listed <= 64'd1;
+    end else if (valid_2 && coded_children) begin
+      listed[index_2] <= 1'b1;
     end
-
-    assign lip[w] = lip_q;
-    assign lsp[w] = lsp_q;
   end
 
   // LIS table: splits at issue, nodes 16 to 63 leave at stage 2
   logic hi_clear;
 
-  assign hi_clear = valid_2 && set_split && !low_2;
+  assign hi_clear = valid_2 && coded_children && !low_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       lis_a <= '0;
       lis_b <= '0;
@@ -316,7 +296,7 @@ module lane_coder (
   end
 
   // Plane masks and node significance, set while a plane starts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_significant <= '0;
       l_significant <= '0;
@@ -324,6 +304,8 @@ module lane_coder (
       mask_above    <= '0;
       bit_n         <= '0;
     end else if (state == PLANE) begin
+      d_significant[0] <= 1'b0;
+      l_significant[0] <= 1'b0;
       for (int i = 1; i < 16; i++) begin
         d_significant[i] <= (d_code[i] > plane);
         l_significant[i] <= (l_code[i] > plane);

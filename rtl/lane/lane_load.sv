@@ -1,8 +1,10 @@
 // Tile loader: pulls the 64 strip words and writes them as interleaved tile words
 
-// An even row is pulled at one word a cycle into a row buffer. An odd row is pulled every
-// other cycle, and each of its words is paired with the buffered word above it to write
-// two tile words, each a 2x2 block. Pixels are level shifted on the way (p - 2048).
+// An even row is pulled at one word a cycle and pushed into the wavelet's ring, which
+// serves as a row buffer while the wavelet is idle. An odd row is pulled every other
+// cycle, and each of its words is paired with the word above it, which then sits in the
+// ring's place 3, to write two tile words, each a 2x2 block; the ring then moves on by one.
+// Pixels are level shifted on the way (p - 2048).
 
 module lane_load (
   input  logic        clk,
@@ -12,6 +14,10 @@ module lane_load (
   output logic        sd_pull,
   input  logic        sd_valid,
   input  logic [63:0] sd_data,
+  output logic        row_push,
+  output logic        row_pop,
+  output logic [47:0] row_in,
+  input  logic [47:0] row_out,
   output logic        done,
   output logic        mem_write,
   output logic [5:0]  mem_address,
@@ -99,44 +105,22 @@ module lane_load (
     end
   end
 
-  // Even row buffer, one clock gate per strip word
-  logic [3:0][47:0] even_row;
-
-  for (genvar k = 0; k < 4; k++) begin : g_even
-    logic        word_clk;
-    logic [47:0] word_q;
-
-    wic_clkgate u_gate (
-      .clk         (clk),
-      .enable      (fresh && !odd_row && (capture_index[1:0] == k)),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word_q <= '0;
-      end else begin
-        word_q <= capture;
-      end
-    end
-
-    assign even_row[k] = word_q;
-  end
+  // Even row words queue in the ring, in order
+  assign row_push = fresh && !odd_row;
+  assign row_pop = second;
+  assign row_in = capture;
 
   // Tile word: half j of strip word k in row pair m goes to {m2 k1 m1 k0 m0 j}
   logic [2:0]  row_pair;
   logic [1:0]  word;
   logic        half;
-  logic [47:0] upper;
   logic [23:0] upper_pixels;
   logic [23:0] lower_pixels;
 
   assign row_pair = capture_index[5:3];
   assign word = capture_index[1:0];
   assign half = second;
-  assign upper = even_row[word];
-  assign upper_pixels = half ? upper[47:24] : upper[23:0];
+  assign upper_pixels = half ? row_out[47:24] : row_out[23:0];
   assign lower_pixels = half ? capture[47:24] : capture[23:0];
 
   function automatic logic [15:0] level_shift(input logic [11:0] pixel);

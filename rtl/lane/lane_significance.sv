@@ -124,11 +124,20 @@ module lane_significance (
   logic [14:0] d_or;
   logic [14:0] parent_next;
   logic [14:0] upper_or;
+  logic [3:0]  upper_l;
 
   assign word_or = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
   assign d_or = child_or | word_or;
   assign parent_next = parent_or | d_or;
-  assign upper_or = smear(l_code[node_2]) | word_or;
+  always_comb begin
+    case (node_2[1:0])
+      2'd1: upper_l = l_code[1];
+      2'd2: upper_l = l_code[2];
+      default: upper_l = l_code[3];
+    endcase
+  end
+
+  assign upper_or = smear(upper_l) | word_or;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -126,6 +126,10 @@ module wic_lane (
   logic [5:0]  code_address;
   logic [63:0] tile_data;
   logic [63:0] read_q;
+  logic        row_push;
+  logic        row_pop;
+  logic [47:0] row_in;
+  logic [47:0] row_out;
 
   lane_load u_load (
     .clk            (clk),
@@ -135,6 +139,10 @@ module wic_lane (
     .sd_pull        (sd_pull),
     .sd_valid       (sd_valid),
     .sd_data        (sd_data),
+    .row_push       (row_push),
+    .row_pop        (row_pop),
+    .row_in         (row_in),
+    .row_out        (row_out),
     .done           (load_done),
     .mem_write      (load_write),
     .mem_address    (load_address),
@@ -147,6 +155,10 @@ module wic_lane (
     .scan_en        (scan_en),
     .start          (load_done),
     .done           (wave_done),
+    .row_push       (row_push),
+    .row_pop        (row_pop),
+    .row_in         (row_in),
+    .row_out        (row_out),
     .mem_read       (wave_read),
     .mem_write      (wave_write),
     .mem_address    (wave_address),
