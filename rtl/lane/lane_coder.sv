@@ -1,14 +1,11 @@
 // Set-partitioning coder: LIP, LIS and refinement passes over flag tables
 
-// The issue stage finds the next table entry in use above the last one visited, reads its
-// tile word and, in the LIS pass, applies the node's type change and split at once from
-// the per-plane significance vectors, so the next search already sees the new children.
-// Two cycles later the word's magnitudes give the bits of the visit, up to ten, packed
-// most significant first. Nodes 16 to 63 take the significance of D(i) from their own
-// word at that stage. LIP and LSP are not stored: a word's four coefficients join the
-// lists together, and once they have, a coefficient is in the LSP at plane n exactly when
-// its magnitude is at least 2^(n+1) (or 2^n after its test in this plane), so one flag
-// per word holds both lists.
+// The issue stage picks the next table entry in use and reads its word, and in the LIS
+// pass it applies the node's change at once from the per-plane significance vectors, so
+// the next search already sees new children. Two cycles later the word's magnitudes give
+// the visit's bits, up to ten, packed most significant first. LIP and LSP are not stored:
+// a word's four coefficients join the lists together, and from then on a coefficient's
+// list at plane n follows from its magnitude, so one flag per word stands for both.
 
 module lane_coder (
   input  logic             clk,
@@ -42,8 +39,6 @@ module lane_coder (
   logic [2:0] state;
   logic [1:0] pass;
   logic [3:0] plane;
-  logic [5:0] last;
-  logic       first;
 
   // Tables: words in the lists, LIS type A and B
   logic [63:0] listed;
@@ -57,42 +52,39 @@ module lane_coder (
   logic [14:0] mask_above;
   logic [14:0] bit_n;
 
-  // Find next entry in use above the last visit
+  // Find next: the lowest entry in use above the places already passed in this pass.
+  // The one-hot choice drives the table updates directly, and the binary index only the
+  // SRAM and the pipeline.
+  logic [63:0] passed;
   logic [63:0] candidates;
   logic [63:0] search;
+  logic [63:0] spread;
+  logic [63:0] below;
+  logic [63:0] chosen;
   logic        found;
   logic [5:0]  index;
 
+  assign candidates = (pass == PASS_LIS) ? (lis_a | {48'd0, lis_b}) : listed;
+  assign search = candidates & ~passed;
+
   always_comb begin
-    for (int w = 0; w < 64; w++) begin
-      if (pass == PASS_LIS) begin
-        candidates[w] = lis_a[w] || ((w < 16) && lis_b[w % 16]);
-      end else begin
-        candidates[w] = listed[w];
-      end
-      search[w] = candidates[w] && (first || (6'(w) > last));
+    spread = search;
+    for (int shift = 1; shift < 64; shift = shift * 2) begin
+      spread = spread | (spread << shift);
     end
   end
 
-  // Lowest set bit, in four groups of sixteen
-  logic [3:0]      group_any;
-  logic [3:0][3:0] group_index;
+  assign below = {spread[62:0], 1'b0};
+  assign chosen = search & ~below;
+  assign found = spread[63];
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_any[g] = |search[16*g +: 16];
-      group_index[g] = 4'd0;
-      for (int b = 15; b >= 0; b--) begin
-        if (search[16*g + b]) begin
-          group_index[g] = 4'(b);
+    for (int b = 0; b < 6; b++) begin
+      index[b] = 1'b0;
+      for (int w = 0; w < 64; w++) begin
+        if (((w >> b) & 1) == 1) begin
+          index[b] = index[b] | chosen[w];
         end
-      end
-    end
-    found = |group_any;
-    index = 6'd0;
-    for (int g = 3; g >= 0; g--) begin
-      if (group_any[g]) begin
-        index = {2'(g), group_index[g]};
       end
     end
   end
@@ -105,22 +97,24 @@ module lane_coder (
   assign mem_read = issue;
   assign mem_address = index;
 
-  // LIS type change and split at issue
-  logic       node_low;
-  logic       node_a;
-  logic       node_b;
-  logic       node_d;
-  logic       node_l;
-  logic       node_split;
-  logic       node_to_b;
+  // LIS type change and split at issue, decided for every node ahead of the choice
+  logic [15:0] split;
+  logic [15:0] to_b;
+  logic [15:0] hit;
 
-  assign node_low = (index[5:4] == 2'b00);
-  assign node_a = lis_a[index];
-  assign node_b = node_low && lis_b[index[3:0]];
-  assign node_d = node_low && d_significant[index[3:0]];
-  assign node_l = node_low && l_significant[index[3:0]];
-  assign node_split = (node_a && node_d && node_l) || (node_b && node_l);
-  assign node_to_b = node_a && node_d && !node_l && node_low;
+  assign split = (lis_a[15:0] & d_significant & l_significant) | (lis_b & l_significant);
+  assign to_b = lis_a[15:0] & d_significant & ~l_significant;
+  assign hit = (issue && (pass == PASS_LIS)) ? chosen[15:0] : 16'd0;
+
+  logic node_low;
+  logic node_a;
+  logic node_d;
+  logic node_l;
+
+  assign node_low = |chosen[15:0];
+  assign node_a = !(|(chosen[15:0] & lis_b));
+  assign node_d = |(chosen[15:0] & d_significant);
+  assign node_l = |(chosen[15:0] & l_significant);
 
   // Visit pipeline: stage 1 waits for the word, stage 2 codes it
   logic       valid_1;
@@ -197,6 +191,7 @@ module lane_coder (
 
   assign lis_pass_2 = (pass_2 == PASS_LIS);
   assign ref_pass_2 = (pass_2 == PASS_REF);
+  // Nodes 16 to 63 take S(D) from their own word
   assign set_d = low_2 ? d_2 : |significant;
   assign coded_children = lis_pass_2 && a_2 && set_d;
   assign enable = (pass_2 == PASS_LIP) ? ~above : {4{coded_children}};
@@ -276,20 +271,25 @@ module lane_coder (
       lis_a <= 64'h0000_0000_0000_000e;
       lis_b <= '0;
     end else begin
-      if (hi_clear) begin
-        lis_a[index_2] <= 1'b0;
+      for (int i = 1; i < 16; i++) begin
+        if (hit[i] && (split[i] || to_b[i])) begin
+          lis_a[i] <= 1'b0;
+        end
+        if (hit[i] && to_b[i]) begin
+          lis_b[i] <= 1'b1;
+        end
+        if (hit[i] && split[i]) begin
+          lis_b[i] <= 1'b0;
+        end
       end
-      if (issue && (pass == PASS_LIS)) begin
-        if (node_split) begin
-          lis_a[index] <= 1'b0;
-          lis_b[index[3:0]] <= 1'b0;
-          lis_a[{index[3:0], 2'b00}] <= 1'b1;
-          lis_a[{index[3:0], 2'b01}] <= 1'b1;
-          lis_a[{index[3:0], 2'b10}] <= 1'b1;
-          lis_a[{index[3:0], 2'b11}] <= 1'b1;
-        end else if (node_to_b) begin
-          lis_a[index] <= 1'b0;
-          lis_b[index[3:0]] <= 1'b1;
+      for (int i = 16; i < 64; i++) begin
+        if (hi_clear && (index_2 == 6'(i))) begin
+          lis_a[i] <= 1'b0;
+        end
+      end
+      for (int i = 4; i < 64; i++) begin
+        if (hit[i / 4] && split[i / 4]) begin
+          lis_a[i] <= 1'b1;
         end
       end
     end
@@ -325,12 +325,11 @@ module lane_coder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      pass  <= PASS_LIP;
-      plane <= '0;
-      last  <= '0;
-      first <= 1'b1;
-      done  <= 1'b0;
+      state  <= IDLE;
+      pass   <= PASS_LIP;
+      plane  <= '0;
+      passed <= '0;
+      done   <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -344,18 +343,17 @@ module lane_coder (
           state <= PLANE;
         end
         PLANE: begin
-          pass  <= PASS_LIP;
-          first <= 1'b1;
-          state <= RUN;
+          pass   <= PASS_LIP;
+          passed <= '0;
+          state  <= RUN;
         end
         RUN: begin
           if (full) begin
             state <= FINISH;
           end else if (issue) begin
-            last  <= index;
-            first <= 1'b0;
+            passed <= ~below;
           end else if (pass_over) begin
-            first <= 1'b1;
+            passed <= '0;
             if (pass == PASS_LIP) begin
               pass <= PASS_LIS;
             end else if (pass == PASS_LIS) begin

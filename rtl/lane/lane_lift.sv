@@ -27,9 +27,14 @@ module lane_lift (
   logic [15:0] base_q;
   logic [1:0]  step_q;
 
-  // Issue: neighbour sum and seven times it
+  // Issue: neighbour sum and seven times it, side by side
+  logic [19:0] fresh_wide;
+  logic [19:0] neighbour_wide;
+
+  assign fresh_wide = {{4{fresh[15]}}, fresh};
+  assign neighbour_wide = {{4{neighbour[15]}}, neighbour};
   assign pair_sum = {fresh[15], fresh} + {neighbour[15], neighbour};
-  assign seven = {pair_sum, 3'b000} - {{3{pair_sum[16]}}, pair_sum};
+  assign seven = (fresh_wide << 3) + (neighbour_wide << 3) - fresh_wide - neighbour_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,12 +23,15 @@ module lane_pack (
   output logic [10:0] total
 );
 
+  // Payload FIFO, head first
   logic [2:0][31:0] payload;
   logic [2:0]       payload_valid;
-  logic [41:0]      pending;
-  logic [4:0]       fill;
-  logic [10:0]      remaining;
-  logic             flush_wait;
+
+  // Word being filled, most significant bit first
+  logic [41:0] pending;
+  logic [4:0]  fill;
+  logic [10:0] remaining;
+  logic        flush_wait;
 
   // Cut to the budget
   logic [3:0]  take;
@@ -87,7 +90,7 @@ module lane_pack (
     end
   end
 
-  // Payload FIFO, head first
+  // FIFO: pop, then push into the first free place
   logic             pop;
   logic [2:0][31:0] shift_data;
   logic [2:0]       shift_valid;

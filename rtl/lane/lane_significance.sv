@@ -1,10 +1,10 @@
 // Significance tables: highest magnitude bit over D(i) and L(i) for nodes 1 to 15
 
 // Every tile word is read once, bottom up: for node i = 4 to 15 its four child words and
-// then its own word, then words 1, 2, 3 and 0. The OR of the magnitudes is kept over each
-// group, and a code (highest set bit plus one, 0 for none) is stored per node. Nodes 16 to
-// 63 need no entry, since D(i) is their own word, which the coder reads when it visits
-// them. The OR over all words gives the top plane.
+// then its own word, then words 1, 2, 3 and 0. The OR of the magnitudes over each group
+// gives a code per node (highest set bit plus one, 0 for none), and the OR over all words
+// gives the top plane. Nodes 16 to 63 need no entry, since the coder reads D(i), their own
+// word, when it visits them.
 
 module lane_significance (
   input  logic             clk,

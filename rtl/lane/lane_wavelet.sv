@@ -1,13 +1,11 @@
 // Three-level 9/7 wavelet on the tile in place, one line pair at a time
 
-// A pass reads the S/2 words of a row pair or column pair into a ring of entries that
-// turns one place a cycle, each entry holding s[n] and d[n] of both lines. The lifting
-// units read the entry passing place 1 (with its neighbours in places 0 and 2), and their
-// results go back into the entry as it moves from place 2 to place 3, so the four steps
-// follow each other one turn apart. The level 3 pass (two entries) runs in a ring of four
-// to keep the same spacing. The last turn writes the d and the s words back from fixed
-// places, in Mallat order, and words that no later level reads leave in sign-magnitude
-// form for the coder. While the wavelet is idle the loader uses the ring as its row buffer.
+// A pass reads the words of a row or column pair into a ring that turns one place a
+// cycle, each entry holding s[n] and d[n] of both lines. The lifting units take the entry
+// in place 1 with its neighbours in places 0 and 2, and their results enter the entry as
+// it moves on to place 3, so the four steps follow one turn apart. The last turn writes
+// the d and s words back from fixed places in Mallat order, in sign-magnitude form where
+// no later level reads them.
 
 module lane_wavelet (
   input  logic        clk,
@@ -33,7 +31,8 @@ module lane_wavelet (
   logic [2:0] pair;
   logic [5:0] count;
 
-  // Line half H = S/2 and ring length L = max(H, 4)
+  // Line half H = S/2 and ring length L = max(H, 4); the two entries of level 3 turn in a
+  // ring of four to keep the spacing that the lifting latency needs
   logic [3:0] half;
   logic       ring8;
   logic [5:0] write_base;
@@ -102,7 +101,8 @@ module lane_wavelet (
     end
   end
 
-  // Lifting: step k meets element n in place 1 at count n + 3 + kL
+  // Lifting: step k meets element n in place 1 at count n + 3 + kL. The flags that steer
+  // the operands are registered ahead, so the issue stage starts from flops.
   logic       lift_run;
   logic [1:0] lift_step;
   logic [2:0] lift_element;
@@ -110,35 +110,53 @@ module lane_wavelet (
   logic       lift_predict;
   logic       lift_first;
   logic       lift_last;
+  logic       run_next;
+  logic [1:0] step_next;
+  logic [2:0] element_next;
 
-  assign lift_issue = lift_run && ({1'b0, lift_element} < half);
-  assign lift_predict = !lift_step[0];
-  assign lift_first = (lift_element == 3'd0);
-  assign lift_last = ({1'b0, lift_element} == half - 4'd1);
+  always_comb begin
+    run_next = lift_run;
+    step_next = lift_step;
+    element_next = lift_element;
+    if (active && (count == 6'd2)) begin
+      run_next = 1'b1;
+      step_next = '0;
+      element_next = '0;
+    end else if (lift_run) begin
+      if (lift_element != (ring8 ? 3'd7 : 3'd3)) begin
+        element_next = lift_element + 3'd1;
+      end else begin
+        element_next = '0;
+        step_next = lift_step + 2'd1;
+        if (lift_step == 2'd3) begin
+          run_next = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lift_run     <= 1'b0;
       lift_step    <= '0;
       lift_element <= '0;
-    end else if (active && (count == 6'd2)) begin
-      lift_run     <= 1'b1;
-      lift_step    <= '0;
-      lift_element <= '0;
-    end else if (lift_run) begin
-      if (lift_element != (ring8 ? 3'd7 : 3'd3)) begin
-        lift_element <= lift_element + 3'd1;
-      end else begin
-        lift_element <= '0;
-        lift_step    <= lift_step + 2'd1;
-        if (lift_step == 2'd3) begin
-          lift_run <= 1'b0;
-        end
-      end
+      lift_issue   <= 1'b0;
+      lift_predict <= 1'b0;
+      lift_first   <= 1'b0;
+      lift_last    <= 1'b0;
+    end else begin
+      lift_run     <= run_next;
+      lift_step    <= step_next;
+      lift_element <= element_next;
+      lift_issue   <= run_next && ({1'b0, element_next} < half);
+      lift_predict <= !step_next[0];
+      lift_first   <= (element_next == 3'd0);
+      lift_last    <= ({1'b0, element_next} == half - 4'd1);
     end
   end
 
-  // Ring places: entry = {d_b, s_b, d_a, s_a}
+  // Ring places: entry = {d_b, s_b, d_a, s_a}. While the wavelet is idle the loader pushes
+  // its even row words into place 0 and takes them from place 3.
   logic [7:0][63:0] place;
   logic [3:0][63:0] low_place;
   logic [3:0][63:0] high_place;

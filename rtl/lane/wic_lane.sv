@@ -46,6 +46,7 @@ module wic_lane (
   localparam logic [2:0] CLOSE = 3'd5;
 
   logic [2:0] phase;
+  logic       busy;
   logic       tile_start;
 
   logic       load_done;
@@ -56,12 +57,13 @@ module wic_lane (
   logic [10:0] pack_total;
   logic [3:0] top_code;
 
-  assign tile_start = sd_start && sd_req;
+  assign sd_req = !busy;
+  assign tile_start = sd_start && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase    <= IDLE;
-      sd_req   <= 1'b1;
+      busy     <= 1'b0;
       st_done  <= 1'b0;
       st_plane <= '0;
       st_bytes <= '0;
@@ -70,8 +72,8 @@ module wic_lane (
       case (phase)
         IDLE: begin
           if (tile_start) begin
-            phase  <= LOAD;
-            sd_req <= 1'b0;
+            phase <= LOAD;
+            busy  <= 1'b1;
           end
         end
         LOAD: begin
@@ -107,7 +109,7 @@ module wic_lane (
         end
       endcase
       if (st_done) begin
-        sd_req <= 1'b1;
+        busy <= 1'b0;
       end
     end
   end
