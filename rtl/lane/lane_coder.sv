@@ -2,8 +2,9 @@
 
 // The issue stage picks the next table entry in use and reads its word, and in the LIS
 // pass it applies the node's change at once from the per-plane significance vectors, so
-// the next search already sees new children. Two cycles later the word's magnitudes give
-// the visit's bits, up to ten, packed most significant first. LIP and LSP are not stored:
+// the next search already sees new children. The SRAM read follows from a register, and
+// two cycles after it the word's magnitudes give the visit's bits, up to ten, packed most
+// significant first. LIP and LSP are not stored:
 // a word's four coefficients join the lists together, and from then on a coefficient's
 // list at plane n follows from its magnitude, so one flag per word stands for both.
 
@@ -94,17 +95,30 @@ module lane_coder (
 
   assign issue = (state == RUN) && found && room && !full;
   assign pass_over = (state == RUN) && !found && !full;
-  assign mem_read = issue;
-  assign mem_address = index;
 
   // LIS type change and split at issue, decided for every node ahead of the choice
   logic [15:0] split;
   logic [15:0] to_b;
   logic [15:0] hit;
 
+  logic        lis_turn;
+  logic [15:0] low_search;
+  logic [15:0] low_chosen;
+
   assign split = (lis_a[15:0] & d_significant & l_significant) | (lis_b & l_significant);
   assign to_b = lis_a[15:0] & d_significant & ~l_significant;
-  assign hit = (issue && (pass == PASS_LIS)) ? chosen[15:0] : 16'd0;
+
+  // Nodes 1 to 15 need only the low sixteen entries, which keeps the split path short
+  assign lis_turn = (state == RUN) && (pass == PASS_LIS) && room && !full;
+  assign low_search = (lis_a[15:0] | lis_b) & ~passed[15:0];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      low_chosen[i] = low_search[i] && !(|(low_search & ((16'd1 << i) - 16'd1)));
+    end
+  end
+
+  assign hit = lis_turn ? low_chosen : 16'd0;
 
   logic node_low;
   logic node_a;
@@ -116,7 +130,7 @@ module lane_coder (
   assign node_d = |(chosen[15:0] & d_significant);
   assign node_l = |(chosen[15:0] & l_significant);
 
-  // Visit pipeline: stage 1 waits for the word, stage 2 codes it
+  // Visit pipeline: stage 1 reads the SRAM, stage 2 waits for the word, stage 3 codes it
   logic       valid_1;
   logic [1:0] pass_1;
   logic [5:0] index_1;
@@ -131,6 +145,13 @@ module lane_coder (
   logic       low_2;
   logic       d_2;
   logic       l_2;
+  logic       valid_3;
+  logic [1:0] pass_3;
+  logic [5:0] index_3;
+  logic       a_3;
+  logic       low_3;
+  logic       d_3;
+  logic       l_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,6 +169,13 @@ module lane_coder (
       low_2   <= 1'b0;
       d_2     <= 1'b0;
       l_2     <= 1'b0;
+      valid_3 <= 1'b0;
+      pass_3  <= '0;
+      index_3 <= '0;
+      a_3     <= 1'b0;
+      low_3   <= 1'b0;
+      d_3     <= 1'b0;
+      l_3     <= 1'b0;
     end else begin
       valid_1 <= issue;
       pass_1  <= pass;
@@ -163,10 +191,20 @@ module lane_coder (
       low_2   <= low_1;
       d_2     <= d_1;
       l_2     <= l_1;
+      valid_3 <= valid_2;
+      pass_3  <= pass_2;
+      index_3 <= index_2;
+      a_3     <= a_2;
+      low_3   <= low_2;
+      d_3     <= d_2;
+      l_3     <= l_2;
     end
   end
 
-  // Stage 2: coefficient facts from the sign-magnitude word
+  assign mem_read = valid_1;
+  assign mem_address = index_1;
+
+  // Stage 3: coefficient facts from the sign-magnitude word
   logic [3:0] sign;
   logic [3:0] significant;
   logic [3:0] above;
@@ -181,33 +219,33 @@ module lane_coder (
     end
   end
 
-  logic       lis_pass_2;
-  logic       ref_pass_2;
+  logic       lis_pass_3;
+  logic       ref_pass_3;
   logic       set_d;
   logic       coded_children;
   logic [3:0] enable;
   logic [9:0] slot_bit;
   logic [9:0] slot_valid;
 
-  assign lis_pass_2 = (pass_2 == PASS_LIS);
-  assign ref_pass_2 = (pass_2 == PASS_REF);
+  assign lis_pass_3 = (pass_3 == PASS_LIS);
+  assign ref_pass_3 = (pass_3 == PASS_REF);
   // Nodes 16 to 63 take S(D) from their own word
-  assign set_d = low_2 ? d_2 : |significant;
-  assign coded_children = lis_pass_2 && a_2 && set_d;
-  assign enable = (pass_2 == PASS_LIP) ? ~above : {4{coded_children}};
+  assign set_d = low_3 ? d_3 : |significant;
+  assign coded_children = lis_pass_3 && a_3 && set_d;
+  assign enable = (pass_3 == PASS_LIP) ? ~above : {4{coded_children}};
 
   // Slots: S(D), four of (S(j), sign), S(L)
   always_comb begin
     slot_bit[9] = set_d;
-    slot_valid[9] = lis_pass_2 && a_2;
+    slot_valid[9] = lis_pass_3 && a_3;
     for (int k = 0; k < 4; k++) begin
-      slot_bit[8 - 2*k] = ref_pass_2 ? plane_bit[k] : significant[k];
-      slot_valid[8 - 2*k] = ref_pass_2 ? above[k] : enable[k];
+      slot_bit[8 - 2*k] = ref_pass_3 ? plane_bit[k] : significant[k];
+      slot_valid[8 - 2*k] = ref_pass_3 ? above[k] : enable[k];
       slot_bit[7 - 2*k] = sign[k];
-      slot_valid[7 - 2*k] = !ref_pass_2 && enable[k] && significant[k];
+      slot_valid[7 - 2*k] = !ref_pass_3 && enable[k] && significant[k];
     end
-    slot_bit[0] = l_2;
-    slot_valid[0] = lis_pass_2 && low_2 && (!a_2 || d_2);
+    slot_bit[0] = l_3;
+    slot_valid[0] = lis_pass_3 && low_3 && (!a_3 || d_3);
   end
 
   // Pack the valid slots to the top of the chunk
@@ -231,7 +269,7 @@ module lane_coder (
       chunk       <= '0;
       chunk_count <= '0;
     end else begin
-      chunk_valid <= valid_2;
+      chunk_valid <= valid_3;
       chunk       <= packed_bits;
       chunk_count <= packed_count;
     end
@@ -253,15 +291,15 @@ module lane_coder (
       listed <= '0;
     end else if (state == INIT) begin
       listed <= 64'd1;
-    end else if (valid_2 && coded_children) begin
-      listed[index_2] <= 1'b1;
+    end else if (valid_3 && coded_children) begin
+      listed[index_3] <= 1'b1;
     end
   end
 
   // LIS table: splits at issue, nodes 16 to 63 leave at stage 2
   logic hi_clear;
 
-  assign hi_clear = valid_2 && coded_children && !low_2;
+  assign hi_clear = valid_3 && coded_children && !low_3;
 
   always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,7 +321,7 @@ module lane_coder (
         end
       end
       for (int i = 16; i < 64; i++) begin
-        if (hi_clear && (index_2 == 6'(i))) begin
+        if (hi_clear && (index_3 == 6'(i))) begin
           lis_a[i] <= 1'b0;
         end
       end
@@ -295,7 +333,13 @@ module lane_coder (
     end
   end
 
-  // Plane masks and node significance, set while a plane starts
+  // A plane starts once the visits before stage 3 are gone, so that the last one codes
+  // with the old plane's masks and every table update lands before the first search
+  logic plane_ready;
+
+  assign plane_ready = (state == PLANE) && !valid_1 && !valid_2;
+
+  // Plane masks and node significance, set as a plane starts
   always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_significant <= '0;
@@ -303,7 +347,7 @@ module lane_coder (
       mask_n        <= '0;
       mask_above    <= '0;
       bit_n         <= '0;
-    end else if (state == PLANE) begin
+    end else if (plane_ready) begin
       d_significant[0] <= 1'b0;
       l_significant[0] <= 1'b0;
       for (int i = 1; i < 16; i++) begin
@@ -321,7 +365,7 @@ module lane_coder (
   // Pass and plane sequence
   logic pipe_empty;
 
-  assign pipe_empty = !valid_1 && !valid_2 && !chunk_valid;
+  assign pipe_empty = !valid_1 && !valid_2 && !valid_3 && !chunk_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,9 +387,11 @@ module lane_coder (
           state <= PLANE;
         end
         PLANE: begin
-          pass   <= PASS_LIP;
-          passed <= '0;
-          state  <= RUN;
+          if (plane_ready) begin
+            pass   <= PASS_LIP;
+            passed <= '0;
+            state  <= RUN;
+          end
         end
         RUN: begin
           if (full) begin
