@@ -2,7 +2,7 @@
 
 // The issue stage adds the two neighbours and forms u = 7 x their sum, because every
 // constant is then three shifted terms of the sum or of u. The second stage adds those
-// terms, the value being lifted and the rounding constant, and keeps bits 27 to 12. The
+// terms, the value being lifted and the rounding constant, and keeps bits 28 to 12. The
 // predict steps are scaled by 32 so that every step ends with the same shift by 12.
 
 module lane_lift (
@@ -10,30 +10,29 @@ module lane_lift (
   input  logic        rst_n,
   input  logic        issue,
   input  logic [1:0]  step,
-  input  logic [15:0] fresh,
-  input  logic [15:0] neighbour,
-  input  logic [15:0] base,
-  output logic [15:0] result
+  input  logic [16:0] fresh,
+  input  logic [16:0] neighbour,
+  input  logic [16:0] base,
+  output logic [16:0] result
 );
 
   localparam logic [1:0] PREDICT1 = 2'd0;
   localparam logic [1:0] UPDATE1  = 2'd1;
   localparam logic [1:0] PREDICT2 = 2'd2;
 
-  logic [16:0] pair_sum;
-  logic [19:0] seven;
-  logic [16:0] sum_q;
-  logic [19:0] seven_q;
-  logic [15:0] base_q;
+  // Issue: neighbour sum and seven times it, side by side
+  logic [17:0] pair_sum;
+  logic [20:0] seven;
+  logic [20:0] fresh_wide;
+  logic [20:0] neighbour_wide;
+  logic [17:0] sum_q;
+  logic [20:0] seven_q;
+  logic [16:0] base_q;
   logic [1:0]  step_q;
 
-  // Issue: neighbour sum and seven times it, side by side
-  logic [19:0] fresh_wide;
-  logic [19:0] neighbour_wide;
-
-  assign fresh_wide = {{4{fresh[15]}}, fresh};
-  assign neighbour_wide = {{4{neighbour[15]}}, neighbour};
-  assign pair_sum = {fresh[15], fresh} + {neighbour[15], neighbour};
+  assign fresh_wide = {{4{fresh[16]}}, fresh};
+  assign neighbour_wide = {{4{neighbour[16]}}, neighbour};
+  assign pair_sum = {fresh[16], fresh} + {neighbour[16], neighbour};
   assign seven = (fresh_wide << 3) + (neighbour_wide << 3) - fresh_wide - neighbour_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,17 +49,17 @@ module lane_lift (
     end
   end
 
-  // Terms, modulo 2^28
-  logic [27:0] v;
-  logic [27:0] u;
-  logic [27:0] not_u;
-  logic [27:0] term1;
-  logic [27:0] term2;
-  logic [27:0] term3;
+  // Terms, modulo 2^29
+  logic [28:0] v;
+  logic [28:0] u;
+  logic [28:0] not_u;
+  logic [28:0] term1;
+  logic [28:0] term2;
+  logic [28:0] term3;
   logic [11:0] constant;
 
-  assign v = {{11{sum_q[16]}}, sum_q};
-  assign u = {{8{seven_q[19]}}, seven_q};
+  assign v = {{11{sum_q[17]}}, sum_q};
+  assign u = {{8{seven_q[20]}}, seven_q};
   assign not_u = ~u;
 
   // A negated term is (~u << k) + (1 << k); the 1 << k parts sit in the constant
@@ -99,10 +98,10 @@ module lane_lift (
 
   // The low twelve bits of the sum only carry into the result
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] total;
+  logic [28:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign total = term1 + term2 + term3 + {base_q, constant};
-  assign result = total[27:12];
+  assign result = total[28:12];
 
 endmodule

@@ -155,29 +155,45 @@ module lane_wavelet (
     end
   end
 
-  // Ring places: entry = {d_b, s_b, d_a, s_a}. While the wavelet is idle the loader pushes
-  // its even row words into place 0 and takes them from place 3.
-  logic [7:0][63:0] place;
-  logic [3:0][63:0] low_place;
-  logic [3:0][63:0] high_place;
-  logic [63:0]      place0_next;
-  logic [63:0]      place3_next;
-  logic [63:0]      load_word;
-  logic             inject;
-  logic             inject_predict;
-  logic [15:0]      result_a;
-  logic [15:0]      result_b;
+  // Ring places, each entry s[n] and d[n] of both lines. The d values take 17 bits,
+  // since d after the first predict step can pass 16 bits before the second brings it
+  // back. While the wavelet is idle the loader pushes its even row words into place 0
+  // and takes them from place 3.
+  typedef struct packed {
+    logic [16:0] d_b;
+    logic [15:0] s_b;
+    logic [16:0] d_a;
+    logic [15:0] s_a;
+  } entry_t;
+
+  entry_t [7:0] place;
+  entry_t [3:0] low_place;
+  entry_t [3:0] high_place;
+  entry_t       place0_next;
+  entry_t       place3_next;
+  entry_t       load_entry;
+  logic         inject;
+  logic         inject_predict;
+  logic [16:0]  result_a;
+  logic [16:0]  result_b;
+
+  function automatic logic [16:0] widen(input logic [15:0] value);
+    return {value[15], value};
+  endfunction
 
   // Word slots to line samples: rows pair slots 0-1 and 2-3, columns 0-2 and 1-3
-  assign load_word = column
-                   ? {mem_read_data[63:48], mem_read_data[31:16], mem_read_data[47:32], mem_read_data[15:0]}
-                   : mem_read_data;
+  always_comb begin
+    load_entry.s_a = mem_read_data[15:0];
+    load_entry.d_a = widen(column ? mem_read_data[47:32] : mem_read_data[31:16]);
+    load_entry.s_b = column ? mem_read_data[31:16] : mem_read_data[47:32];
+    load_entry.d_b = widen(mem_read_data[63:48]);
+  end
 
   always_comb begin
     if (load_q) begin
-      place0_next = load_word;
+      place0_next = load_entry;
     end else if (row_push) begin
-      place0_next = {16'd0, row_in};
+      place0_next = entry_t'({18'd0, row_in});
     end else if (ring8) begin
       place0_next = place[7];
     end else begin
@@ -188,12 +204,12 @@ module lane_wavelet (
   always_comb begin
     place3_next = place[2];
     if (inject && inject_predict) begin
-      place3_next[31:16] = result_a;
-      place3_next[63:48] = result_b;
+      place3_next.d_a = result_a;
+      place3_next.d_b = result_b;
     end
     if (inject && !inject_predict) begin
-      place3_next[15:0] = result_a;
-      place3_next[47:32] = result_b;
+      place3_next.s_a = result_a[15:0];
+      place3_next.s_b = result_b[15:0];
     end
   end
 
@@ -231,29 +247,28 @@ module lane_wavelet (
   end
 
   assign place = {high_place, low_place};
-
   assign row_out = place[3][47:0];
 
   // Lifting units, one per line
-  logic [15:0] fresh_a;
-  logic [15:0] fresh_b;
-  logic [15:0] base_a;
-  logic [15:0] base_b;
-  logic [15:0] neighbour_a;
-  logic [15:0] neighbour_b;
+  logic [16:0] fresh_a;
+  logic [16:0] fresh_b;
+  logic [16:0] base_a;
+  logic [16:0] base_b;
+  logic [16:0] neighbour_a;
+  logic [16:0] neighbour_b;
 
-  assign fresh_a = lift_predict ? place[1][15:0] : place[1][31:16];
-  assign fresh_b = lift_predict ? place[1][47:32] : place[1][63:48];
-  assign base_a = lift_predict ? place[1][31:16] : place[1][15:0];
-  assign base_b = lift_predict ? place[1][63:48] : place[1][47:32];
+  assign fresh_a = lift_predict ? widen(place[1].s_a) : place[1].d_a;
+  assign fresh_b = lift_predict ? widen(place[1].s_b) : place[1].d_b;
+  assign base_a = lift_predict ? place[1].d_a : widen(place[1].s_a);
+  assign base_b = lift_predict ? place[1].d_b : widen(place[1].s_b);
 
   always_comb begin
     if (lift_predict) begin
-      neighbour_a = lift_last ? fresh_a : place[0][15:0];
-      neighbour_b = lift_last ? fresh_b : place[0][47:32];
+      neighbour_a = lift_last ? fresh_a : widen(place[0].s_a);
+      neighbour_b = lift_last ? fresh_b : widen(place[0].s_b);
     end else begin
-      neighbour_a = lift_first ? fresh_a : place[2][31:16];
-      neighbour_b = lift_first ? fresh_b : place[2][63:48];
+      neighbour_a = lift_first ? fresh_a : place[2].d_a;
+      neighbour_b = lift_first ? fresh_b : place[2].d_b;
     end
   end
 
@@ -290,11 +305,12 @@ module lane_wavelet (
   end
 
   // Write-back: d word q at offset 2q from places 3 and 2, s word q at offset 2q + 1
-  // from places 4 (or 0 in a ring of four) and 3
+  // from places 4 (or 0 in a ring of four) and 3. Final d values fit 16 bits again.
   logic        write_d;
   logic        write_s;
   logic [2:0]  out_word;
-  logic [31:0] s_ahead;
+  logic [15:0] ahead_a;
+  logic [15:0] ahead_b;
   logic [15:0] out_a0;
   logic [15:0] out_a1;
   logic [15:0] out_b0;
@@ -303,11 +319,12 @@ module lane_wavelet (
   assign write_d = write_window && !offset[0];
   assign write_s = write_window && offset[0];
   assign out_word = write_d ? (half[3:1] + offset[3:1]) : offset[3:1];
-  assign s_ahead = ring8 ? {place[4][47:32], place[4][15:0]} : {place[0][47:32], place[0][15:0]};
-  assign out_a0 = write_d ? place[3][31:16] : s_ahead[15:0];
-  assign out_a1 = write_d ? place[2][31:16] : place[3][15:0];
-  assign out_b0 = write_d ? place[3][63:48] : s_ahead[31:16];
-  assign out_b1 = write_d ? place[2][63:48] : place[3][47:32];
+  assign ahead_a = ring8 ? place[4].s_a : place[0].s_a;
+  assign ahead_b = ring8 ? place[4].s_b : place[0].s_b;
+  assign out_a0 = write_d ? place[3].d_a[15:0] : ahead_a;
+  assign out_a1 = write_d ? place[2].d_a[15:0] : place[3].s_a;
+  assign out_b0 = write_d ? place[3].d_b[15:0] : ahead_b;
+  assign out_b1 = write_d ? place[2].d_b[15:0] : place[3].s_b;
 
   // Tile address {y3 x3 y2 x2 y1 x1} from the pair and the word within the line
   logic [2:0] access_word;
