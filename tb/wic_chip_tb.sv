@@ -511,12 +511,15 @@ module wic_chip_tb;
   endtask
 
   task automatic link_resets_thread();
+    int after = 0;
     for (int n = 0; n < 5 && playing; n++) begin
       if (n < 4) begin
-        // A long tile at its third word, with no scheduled SPI write near
-        while (playing && !(u_link.word_in_tile == 2 && u_link.tile_words >= 32
+        // A long tile at its third word, at least two tiles after the last
+        // one cut, with no scheduled SPI write near
+        while (playing && !(u_link.word_in_tile == 2 && u_link.tile_words >= 32 && u_link.tiles >= after
                             && $realtime + 9000.0 < next_action_start()))
           #(LNK_PERIOD);
+        after = u_link.tiles + 2;
         if (playing)
           link_reset(1'b1);
       end else begin
@@ -557,6 +560,8 @@ module wic_chip_tb;
     play_case(1'b1);
     wait_stream("ready");
     u_link.ready_mode = 0;
+    $display("ready: lnk_ready fell %0d times, at most %0d nibbles came after a fall",
+             u_link.ready_falls, u_link.most_after_fall);
     check_after_case("ready");
   endtask
 

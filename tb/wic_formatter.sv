@@ -32,6 +32,9 @@ module wic_formatter (
   int ready_mode = 0;
   int ready_left = 0;
   logic [1:0] ready_at_edge = '0;
+  int ready_falls = 0;
+  int after_fall = 0;
+  int most_after_fall = 0;
 
   // Receive state
   int nibble_in_word = 0;
@@ -67,6 +70,9 @@ module wic_formatter (
       @(posedge lnk_clk);
       ready_at_edge = {ready_at_edge[0], lnk_ready};
       #(1.0);
+      // lnk_fclk is lnk_clk forwarded without inversion
+      if (armed && lnk_fclk !== 1'b1)
+        fail($sformatf("lnk_fclk is %b 1 ns after a rising edge of lnk_clk", lnk_fclk));
       case (ready_mode)
         0: lnk_ready = 1'b1;
         2: lnk_ready = 1'b0;
@@ -75,6 +81,10 @@ module wic_formatter (
             ready_left--;
           end else begin
             lnk_ready = ~lnk_ready;
+            if (!lnk_ready) begin
+              ready_falls++;
+              after_fall = 0;
+            end
             if (lnk_ready)
               ready_left = $urandom_range(400, 1);
             else if ($urandom_range(2, 0) == 0)
@@ -150,6 +160,11 @@ module wic_formatter (
       fail($sformatf("lnk_d is %b with lnk_valid high", lnk_d));
     nibbles++;
     last_nibble = $realtime;
+    if (!lnk_ready) begin
+      after_fall++;
+      if (after_fall > most_after_fall)
+        most_after_fall = after_fall;
+    end
     word = {word[27:0], lnk_d};
     nibble_in_word++;
     if (nibble_in_word == 8) begin
@@ -206,12 +221,5 @@ module wic_formatter (
   always @(negedge lnk_clk)
     if (armed && quiet && lnk_valid !== 1'b0)
       fail($sformatf("lnk_valid is %b while the link is held in reset", lnk_valid));
-
-  // lnk_fclk is lnk_clk forwarded without inversion
-  always @(lnk_clk) begin
-    #(2.0);
-    if (armed && lnk_fclk !== lnk_clk)
-      fail($sformatf("lnk_fclk is %b, lnk_clk is %b", lnk_fclk, lnk_clk));
-  end
 
 endmodule
