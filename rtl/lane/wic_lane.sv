@@ -37,79 +37,46 @@ module wic_lane (
 
   assign unused_test = test_mode ^ (^scan_in);
 
-  // Phase of the tile
-  localparam logic [2:0] IDLE  = 3'd0;
-  localparam logic [2:0] LOAD  = 3'd1;
-  localparam logic [2:0] WAVE  = 3'd2;
-  localparam logic [2:0] SIG   = 3'd3;
-  localparam logic [2:0] CODE  = 3'd4;
-  localparam logic [2:0] CLOSE = 3'd5;
-
-  logic [2:0] phase;
-  logic       busy;
-  logic       tile_start;
-
-  logic       load_done;
-  logic       wave_done;
-  logic       sig_done;
-  logic       code_done;
-  logic       pack_ending;
+  // Tile status: busy from the grant to the end, closing once coding has ended
+  logic        busy;
+  logic        closing;
+  logic        tile_start;
+  logic        load_done;
+  logic        wave_done;
+  logic        sig_done;
+  logic        code_done;
+  logic        pack_ending;
   logic [10:0] pack_total;
-  logic [3:0] top_code;
+  logic [3:0]  top_code;
 
   assign sd_req = !busy;
   assign tile_start = sd_start && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase    <= IDLE;
       busy     <= 1'b0;
+      closing  <= 1'b0;
       st_done  <= 1'b0;
       st_plane <= '0;
       st_bytes <= '0;
     end else begin
       st_done <= 1'b0;
-      case (phase)
-        IDLE: begin
-          if (tile_start) begin
-            phase <= LOAD;
-            busy  <= 1'b1;
-          end
-        end
-        LOAD: begin
-          if (load_done) begin
-            phase <= WAVE;
-          end
-        end
-        WAVE: begin
-          if (wave_done) begin
-            phase <= SIG;
-          end
-        end
-        SIG: begin
-          if (sig_done) begin
-            phase    <= CODE;
-            st_plane <= (top_code > 4'd1) ? (top_code - 4'd1) : 4'd0;
-          end
-        end
-        CODE: begin
-          if (code_done) begin
-            phase <= CLOSE;
-          end
-        end
-        CLOSE: begin
-          if (pack_ending) begin
-            phase    <= IDLE;
-            st_done  <= 1'b1;
-            st_bytes <= 8'((pack_total + 11'd7) >> 3);
-          end
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      if (tile_start) begin
+        busy <= 1'b1;
+      end
       if (st_done) begin
         busy <= 1'b0;
+      end
+      if (sig_done) begin
+        st_plane <= (top_code > 4'd1) ? (top_code - 4'd1) : 4'd0;
+      end
+      if (code_done) begin
+        closing <= 1'b1;
+      end
+      if (closing && pack_ending) begin
+        closing  <= 1'b0;
+        st_done  <= 1'b1;
+        st_bytes <= 8'((pack_total + 11'd7) >> 3);
       end
     end
   end
