@@ -2,13 +2,14 @@
 
 // Every tile word is read once, bottom up: for node i = 4 to 15 its four child words and
 // then its own word, then words 1, 2, 3 and 0. The OR of the magnitudes over each group
-// gives a code per node (highest set bit plus one, 0 for none), and the OR over all words
-// gives the top plane. Nodes 16 to 63 need no entry, since the coder reads D(i), their own
-// word, when it visits them.
+// gives a code per node (highest set bit plus one, 0 for none), which shifts into a table
+// in that order, and the OR over all words gives the top plane. Nodes 16 to 63 need no
+// entry, since the coder reads D(i), their own word, when it visits them.
 
 module lane_significance (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   output logic             done,
   output logic             mem_read,
@@ -80,8 +81,8 @@ module lane_significance (
   logic       valid_2;
   logic [1:0] kind_1;
   logic [1:0] kind_2;
-  logic [3:0] node_1;
-  logic [3:0] node_2;
+  logic [1:0] node_1;
+  logic [1:0] node_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +97,7 @@ module lane_significance (
       valid_2 <= valid_1;
       kind_1  <= kind;
       kind_2  <= kind_1;
-      node_1  <= (kind == UPPER) ? {2'b00, mem_address[1:0]} : node;
+      node_1  <= node[1:0];
       node_2  <= node_1;
     end
   end
@@ -124,28 +125,22 @@ module lane_significance (
   logic [14:0] d_or;
   logic [14:0] parent_next;
   logic [14:0] upper_or;
-  logic [3:0]  upper_l;
+  logic        node_event;
+  logic        upper_event;
+  logic        parent_event;
 
   assign word_or = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
   assign d_or = child_or | word_or;
   assign parent_next = parent_or | d_or;
-  always_comb begin
-    case (node_2[1:0])
-      2'd1: upper_l = l_code[1];
-      2'd2: upper_l = l_code[2];
-      default: upper_l = l_code[3];
-    endcase
-  end
-
-  assign upper_or = smear(upper_l) | word_or;
+  assign node_event = valid_2 && (kind_2 == NODE);
+  assign upper_event = valid_2 && (kind_2 == UPPER);
+  assign parent_event = node_event && (node_2[1:0] == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       child_or  <= '0;
       parent_or <= '0;
       all_or    <= '0;
-      d_code    <= '0;
-      l_code    <= '0;
       top_code  <= '0;
       done      <= 1'b0;
     end else begin
@@ -156,30 +151,87 @@ module lane_significance (
         all_or    <= '0;
       end else if (valid_2) begin
         all_or <= all_or | word_or;
-        case (kind_2)
-          CHILD: begin
-            child_or <= child_or | word_or;
-          end
-          NODE: begin
-            child_or <= '0;
-            d_code[node_2] <= encode(d_or);
-            l_code[node_2] <= encode(child_or);
-            if (node_2[1:0] == 2'd3) begin
-              l_code[node_2[3:2]] <= encode(parent_next);
-              parent_or <= '0;
-            end else begin
-              parent_or <= parent_next;
-            end
-          end
-          UPPER: begin
-            d_code[node_2] <= encode(upper_or);
-          end
-          default: begin
-            top_code <= encode(all_or | word_or);
-            done     <= 1'b1;
-          end
-        endcase
+        if (kind_2 == CHILD) begin
+          child_or <= child_or | word_or;
+        end
+        if (node_event) begin
+          child_or <= '0;
+          parent_or <= parent_event ? 15'd0 : parent_next;
+        end
+        if (kind_2 == ROOT) begin
+          top_code <= encode(all_or | word_or);
+          done     <= 1'b1;
+        end
       end
+    end
+  end
+
+  // Code tables, shifted in visiting order, each behind its own clock gate. D codes
+  // arrive for nodes 4 to 15 and then 1 to 3. L codes of nodes 4 to 15 have a table of
+  // their own, and those of nodes 1 to 3 a ring of three that turns once more per node
+  // as words 1 to 3 come by, so its head is always the L code the node needs.
+  logic [14:0][3:0] d_table;
+  logic [11:0][3:0] l_table;
+  logic [2:0][3:0]  l_upper;
+  logic             d_clk;
+  logic             l_clk;
+  logic             upper_clk;
+
+  assign upper_or = smear(l_upper[0]) | word_or;
+
+  wic_clkgate u_d_gate (
+    .clk         (clk),
+    .enable      (node_event || upper_event),
+    .test_enable (scan_en),
+    .gated_clk   (d_clk)
+  );
+
+  wic_clkgate u_l_gate (
+    .clk         (clk),
+    .enable      (node_event),
+    .test_enable (scan_en),
+    .gated_clk   (l_clk)
+  );
+
+  wic_clkgate u_upper_gate (
+    .clk         (clk),
+    .enable      (parent_event || upper_event),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge d_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_table <= '0;
+    end else begin
+      d_table <= {upper_event ? encode(upper_or) : encode(d_or), d_table[14:1]};
+    end
+  end
+
+  always_ff @(posedge l_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_table <= '0;
+    end else begin
+      l_table <= {encode(child_or), l_table[11:1]};
+    end
+  end
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_upper <= '0;
+    end else begin
+      l_upper <= {upper_event ? l_upper[0] : encode(parent_next), l_upper[2:1]};
+    end
+  end
+
+  always_comb begin
+    for (int i = 4; i < 16; i++) begin
+      d_code[i] = d_table[i - 4];
+      l_code[i] = l_table[i - 4];
+    end
+    for (int p = 1; p < 4; p++) begin
+      d_code[p] = d_table[11 + p];
+      l_code[p] = l_upper[p - 1];
     end
   end
 

@@ -141,6 +141,7 @@ module wic_lane (
   lane_significance u_significance (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (wave_done),
     .done        (sig_done),
     .mem_read    (sig_read),
