@@ -8,6 +8,7 @@
 module lane_lift (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [1:0]  step,
   input  logic [16:0] fresh,
@@ -35,13 +36,22 @@ module lane_lift (
   assign pair_sum = {fresh[16], fresh} + {neighbour[16], neighbour};
   assign seven = (fresh_wide << 3) + (neighbour_wide << 3) - fresh_wide - neighbour_wide;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_clk;
+
+  wic_clkgate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q   <= '0;
       seven_q <= '0;
       base_q  <= '0;
       step_q  <= '0;
-    end else if (issue) begin
+    end else begin
       sum_q   <= pair_sum;
       seven_q <= seven;
       base_q  <= base;

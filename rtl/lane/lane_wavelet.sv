@@ -275,6 +275,7 @@ module lane_wavelet (
   lane_lift u_lift_a (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .issue     (lift_issue),
     .step      (lift_step),
     .fresh     (fresh_a),
@@ -286,6 +287,7 @@ module lane_wavelet (
   lane_lift u_lift_b (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .issue     (lift_issue),
     .step      (lift_step),
     .fresh     (fresh_b),
