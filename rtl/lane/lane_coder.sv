@@ -43,12 +43,12 @@ module lane_coder (
 
   // Tables: words in the lists, LIS type A and B
   logic [63:0] listed;
-  logic [63:0] lis_a;
-  logic [15:0] lis_b;
+  logic [63:1] lis_a;
+  logic [15:1] lis_b;
 
   // Per-plane significance of the node sets and magnitude masks
-  logic [15:0] d_significant;
-  logic [15:0] l_significant;
+  logic [15:1] d_significant;
+  logic [15:1] l_significant;
   logic [14:0] mask_n;
   logic [14:0] mask_above;
   logic [14:0] bit_n;
@@ -65,7 +65,7 @@ module lane_coder (
   logic        found;
   logic [5:0]  index;
 
-  assign candidates = (pass == PASS_LIS) ? (lis_a | {48'd0, lis_b}) : listed;
+  assign candidates = (pass == PASS_LIS) ? {lis_a[63:16], lis_a[15:1] | lis_b, 1'b0} : listed;
   assign search = candidates & ~passed;
 
   always_comb begin
@@ -97,28 +97,28 @@ module lane_coder (
   assign pass_over = (state == RUN) && !found && !full;
 
   // LIS type change and split at issue, decided for every node ahead of the choice
-  logic [15:0] split;
-  logic [15:0] to_b;
-  logic [15:0] hit;
+  logic [15:1] split;
+  logic [15:1] to_b;
+  logic [15:1] hit;
 
   logic        lis_turn;
-  logic [15:0] low_search;
-  logic [15:0] low_chosen;
+  logic [15:1] low_search;
+  logic [15:1] low_chosen;
 
-  assign split = (lis_a[15:0] & d_significant & l_significant) | (lis_b & l_significant);
-  assign to_b = lis_a[15:0] & d_significant & ~l_significant;
+  assign split = (lis_a[15:1] & d_significant & l_significant) | (lis_b & l_significant);
+  assign to_b = lis_a[15:1] & d_significant & ~l_significant;
 
   // Nodes 1 to 15 need only the low sixteen entries, which keeps the split path short
   assign lis_turn = (state == RUN) && (pass == PASS_LIS) && room && !full;
-  assign low_search = (lis_a[15:0] | lis_b) & ~passed[15:0];
+  assign low_search = (lis_a[15:1] | lis_b) & ~passed[15:1];
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      low_chosen[i] = low_search[i] && !(|(low_search & ((16'd1 << i) - 16'd1)));
+    for (int i = 1; i < 16; i++) begin
+      low_chosen[i] = low_search[i] && !(|({low_search, 1'b0} & ((16'd1 << i) - 16'd1)));
     end
   end
 
-  assign hit = lis_turn ? low_chosen : 16'd0;
+  assign hit = lis_turn ? low_chosen : 15'd0;
 
   logic node_low;
   logic node_a;
@@ -126,9 +126,9 @@ module lane_coder (
   logic node_l;
 
   assign node_low = |chosen[15:0];
-  assign node_a = !(|(chosen[15:0] & lis_b));
-  assign node_d = |(chosen[15:0] & d_significant);
-  assign node_l = |(chosen[15:0] & l_significant);
+  assign node_a = !(|(chosen[15:1] & lis_b));
+  assign node_d = |(chosen[15:1] & d_significant);
+  assign node_l = |(chosen[15:1] & l_significant);
 
   // Visit pipeline: stage 1 reads the SRAM, stage 2 waits for the word, stage 3 codes it
   logic       valid_1;
@@ -306,7 +306,7 @@ module lane_coder (
       lis_a <= '0;
       lis_b <= '0;
     end else if (state == INIT) begin
-      lis_a <= 64'h0000_0000_0000_000e;
+      lis_a <= 63'h0000_0000_0000_0007;
       lis_b <= '0;
     end else begin
       for (int i = 1; i < 16; i++) begin
@@ -348,8 +348,6 @@ module lane_coder (
       mask_above    <= '0;
       bit_n         <= '0;
     end else if (plane_ready) begin
-      d_significant[0] <= 1'b0;
-      l_significant[0] <= 1'b0;
       for (int i = 1; i < 16; i++) begin
         d_significant[i] <= (d_code[i] > plane);
         l_significant[i] <= (l_code[i] > plane);

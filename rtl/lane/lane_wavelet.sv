@@ -192,12 +192,13 @@ module lane_wavelet (
   always_comb begin
     if (load_q) begin
       place0_next = load_entry;
-    end else if (row_push) begin
-      place0_next = entry_t'({18'd0, row_in});
     end else if (ring8) begin
       place0_next = place[7];
     end else begin
       place0_next = place[3];
+    end
+    if (row_push) begin
+      place0_next[47:0] = row_in;
     end
   end
 

@@ -9,9 +9,13 @@
 module wic_lane (
   input  logic        clk,
   input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out,
   output logic        sd_req,
   input  logic        sd_start,
@@ -27,15 +31,8 @@ module wic_lane (
   output logic [7:0]  st_bytes
 );
 
-  // Scan segments are stitched in the layout
+  // Scan segments are stitched in the layout, which also connects test_mode and scan_in
   assign scan_out = '0;
-
-  // Test mode and the scan inputs have no function in the RTL
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_test;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign unused_test = test_mode ^ (^scan_in);
 
   // Tile status: busy from the grant to the end, closing once coding has ended
   logic        busy;
