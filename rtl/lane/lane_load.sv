@@ -24,7 +24,7 @@ module lane_load (
   output logic [63:0] mem_write_data
 );
 
-  // Pull schedule: per row pair four even pulls, then four odd pulls a cycle apart
+  // Pull schedule: per row pair four even pulls, then four odd pulls every other cycle
   logic       running;
   logic [2:0] pair;
   logic [3:0] slot;
