@@ -1,4 +1,4 @@
-# Timing view of the placed lane at one corner (LANE_CORNER), and at the slow corner its LEF.
+# Timing view of the routed lane at one corner (LANE_CORNER), and at the slow corner its LEF.
 # One corner a session: with several loaded, every view takes the slow clock to output.
 
 set corner $env(LANE_CORNER)
@@ -10,11 +10,13 @@ foreach lib $libs($corner) {
 }
 read_db $env(LANE_ODB)
 
-# The layout flow's constraints without drivers, so that the top's drivers count once
+# The layout flow's constraints without drivers, so that the top's drivers count once, with
+# the tree built and the clock propagated through it
 set lane_view 1
+set ::clock_tree_built 1
 read_sdc $env(LANE_SDC)
-source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $env(LANE_SPEF)
 
 write_timing_model -library_name wic_lane_$corner $env(LANE_ABSTRACT)/wic_lane_$corner.lib
 if {$corner eq "slow"} {

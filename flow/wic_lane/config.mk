@@ -55,11 +55,25 @@ export PLACE_DENSITY = 0.68
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Clock tree: the kit's fanout limit of 8 binds the leaves too
+# Clock tree: the kit's fanout limit of 8 binds the leaves too. The skew bound keeps the
+# tree builder from spending skew on timing, which pushes registers at the ports away from
+# the mean arrival that their budgets count from.
 export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# Routing, with timing and antenna repair on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/global_route.tcl
+
+# Fillers: plain fill cells only, since decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Layout of the tile SRAM for the GDS
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(LANE_SRAM).gds
 
 export SKIP_REPORT_METRICS = 1

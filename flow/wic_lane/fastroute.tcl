@@ -1,3 +1,5 @@
-# Global routing: a third of each layer kept back for the detailed router
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+# Global routing: room kept back for the detailed router, most on the crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

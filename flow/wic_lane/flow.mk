@@ -13,7 +13,7 @@ LANE_SRAM    = RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_STAMPS  = $(LANE_BUILD)/stamps
 LANE_REPORTS = $(LANE_BUILD)/reports
 
-# Views of the placed lane for the chip
+# Views of the routed lane for the chip
 LANE_LEF      = $(LANE_BUILD)/abstract/wic_lane.lef
 LANE_LIB_SLOW = $(LANE_BUILD)/abstract/wic_lane_slow.lib
 LANE_LIB_FAST = $(LANE_BUILD)/abstract/wic_lane_fast.lib
@@ -26,8 +26,9 @@ LANE_LIBS_SLOW = $(call lane_libs,slow_1p08V_125C,slow_1p08V_125C)
 LANE_LIBS_FAST = $(call lane_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 LANE_LIBS_TYP  = $(call lane_libs,typ_1p20V_25C,typ_1p20V_25C)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-def lane-checks lane-equiv lane-early \
-        lane-abstract lane-reports ci-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-fill lane-final \
+        lane-gds lane-def lane-final-def lane-checks lane-equiv lane-early lane-abstract lane-reports \
+        lane-route-reports lane-signoff ci-lane
 
 # Synthesis
 LANE_SYNTH   = $(LANE_BUILD)/synth
@@ -90,6 +91,57 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
+# Global routes with repair. The router stops on overflow, so detailed routing starts only
+# from a clean global route.
+$(LANE_STAMPS)/grt.stamp: $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_CONFIG) \
+                          flow/wic_lane/global_route.tcl
+
+$(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc &: $(LANE_STAMPS)/grt.stamp
+	@echo "layout: wic_lane global route and repair"
+	@$(LANE_FLOW) do-5_1_grt > $(LANE_BUILD)/grt.log 2>&1 || { tail -30 $(LANE_BUILD)/grt.log; exit 1; }
+	@grep -h "^lane:" $(LANE_BUILD)/grt.log
+
+# Detailed routes, with antenna repair
+$(LANE_STAMPS)/route.stamp: $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_CONFIG)
+
+$(LANE_RESULTS)/5_2_route.odb: $(LANE_STAMPS)/route.stamp
+	@echo "layout: wic_lane detailed route"
+	@$(LANE_FLOW) do-5_2_route > $(LANE_BUILD)/route.log 2>&1 || { tail -30 $(LANE_BUILD)/route.log; exit 1; }
+	@grep -h "DRT-0199" $(LANE_BUILD)/route.log | tail -1
+	@grep -h "ANT-000[12]" $(LANE_BUILD)/route.log | tail -2
+
+# Fillers in the gaps of the rows
+$(LANE_STAMPS)/fill.stamp: $(LANE_RESULTS)/5_2_route.odb $(LANE_CONFIG)
+
+$(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc &: $(LANE_STAMPS)/fill.stamp
+	@echo "layout: wic_lane fillers"
+	@$(LANE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc > $(LANE_BUILD)/fill.log 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/fill.log; exit 1; }
+
+# Final database, DEF, netlist and parasitics of the routed lane
+$(LANE_STAMPS)/final.stamp: $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_CONFIG)
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.spef &: $(LANE_STAMPS)/final.stamp
+	@echo "layout: wic_lane final database and extraction"
+	@$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(LANE_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/final.log; exit 1; }
+
+# GDS, streamed from the final DEF with the cells' and the SRAM's layouts
+LANE_GDS = $(LANE_BUILD)/wic_lane.gds
+
+$(LANE_STAMPS)/gds.stamp: $(LANE_RESULTS)/6_final.def $(LANE_CONFIG)
+
+$(LANE_GDS): $(LANE_STAMPS)/gds.stamp
+	@echo "layout: wic_lane GDS"
+	@$(LANE_FLOW) do-gds > $(LANE_BUILD)/gds.log 2>&1 || { tail -30 $(LANE_BUILD)/gds.log; exit 1; }
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_2_route.odb
+lane-fill: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb
+lane-gds: $(LANE_GDS)
+
 # Placed lane as DEF, and as a netlist without the scan outputs for the equivalence check
 LANE_PLACED_DEF = $(LANE_BUILD)/wic_lane_placed.def
 LANE_PLACED_V   = $(LANE_BUILD)/wic_lane_placed_equiv.v
@@ -100,6 +152,17 @@ $(LANE_PLACED_DEF) $(LANE_PLACED_V) &: $(LANE_RESULTS)/3_place.odb flow/wic_lane
 	  || { tail -20 $(LANE_BUILD)/write_placed.log; exit 1; }
 
 lane-def: $(LANE_PLACED_DEF)
+
+# Routed lane as DEF for the sign-off, and its netlist for the equivalence check
+LANE_FINAL_DEF = $(LANE_BUILD)/wic_lane_final.def
+LANE_FINAL_V   = $(LANE_BUILD)/wic_lane_final_equiv.v
+
+$(LANE_FINAL_DEF) $(LANE_FINAL_V) &: $(LANE_RESULTS)/6_final.odb flow/wic_lane/write_placed.tcl
+	LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_DEF=$(LANE_FINAL_DEF) LANE_NETLIST=$(LANE_FINAL_V) \
+	  $(TOOL_PNR_RUN) flow/wic_lane/write_placed.tcl > $(LANE_BUILD)/write_final.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/write_final.log; exit 1; }
+
+lane-final-def: $(LANE_FINAL_DEF)
 
 # Timing and area at placement, slow and fast corners
 LANE_SESSION = LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_LEFS='$(LANE_LEFS)' \
@@ -112,6 +175,17 @@ lane-reports: $(LANE_RESULTS)/3_place.odb
 	$(LANE_SESSION) $(TOOL_PNR_RUN) flow/wic_lane/report_place.tcl > $(LANE_REPORTS)/report_place.log 2>&1 \
 	  || { tail -20 $(LANE_REPORTS)/report_place.log; exit 1; }
 	@grep -h "^lane:" $(LANE_REPORTS)/report_place.log
+
+# Timing of the routed lane in both modes, on the final extraction
+lane-route-reports: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef
+	mkdir -p $(LANE_REPORTS)
+	@for sdc in $(LANE_MODES); do \
+	  log=$(LANE_REPORTS)/report_route_$$(basename $$sdc .sdc).log; \
+	  $(LANE_SESSION) LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    LANE_REPORT_SDC=$$sdc $(TOOL_PNR_RUN) flow/wic_lane/report_route.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -h "^lane:" $$log; \
+	done
 
 # Checks after placement: constraints that match nothing, unconstrained endpoints, the
 # macro's legality, supplies, and the floorplan and scan targets
@@ -147,18 +221,27 @@ lane-equiv: $(LANE_PLACED_V) $(LANE_NETLIST)
 lane-early: $(LANE_PLACED_DEF)
 	signoff run $(LANE_SIGNOFF) --early $(LANE_PLACED_DEF)
 
-# Timing views, one session a corner, from the constraints without drivers; LEF once
-$(LANE_STAMPS)/abstract.stamp: $(LANE_RESULTS)/3_place.odb $(LANE_SDC) flow/wic_lane/abstract.tcl
+# Timing views of the routed lane, one session a corner, from the constraints without drivers
+# and the final extraction; LEF once
+$(LANE_STAMPS)/abstract.stamp: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
+                               flow/wic_lane/abstract.tcl
 
 $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP) &: $(LANE_STAMPS)/abstract.stamp
 	mkdir -p $(dir $(LANE_LEF))
 	for corner in slow fast typ; do \
-	  $(LANE_SESSION) LANE_CORNER=$$corner LANE_SDC=$(LANE_SDC) LANE_ABSTRACT=$(dir $(LANE_LEF)) \
+	  $(LANE_SESSION) LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    LANE_CORNER=$$corner LANE_SDC=$(LANE_SDC) LANE_ABSTRACT=$(dir $(LANE_LEF)) \
 	    $(TOOL_PNR_RUN) flow/wic_lane/abstract.tcl > $(dir $(LANE_LEF))/$$corner.log 2>&1 \
 	    || { tail -20 $(dir $(LANE_LEF))/$$corner.log; exit 1; }; \
 	done
 
 lane-abstract: $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP)
+
+# Sign-off of the routed lane: DEF, GDS and synthesized netlist from one build
+lane-signoff: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE_NETLIST)
+	signoff run $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_CORES)
+
+LANE_SIGNOFF_CORES ?= 8
 
 ci-lane: lane-checks lane-reports lane-equiv lane-early
 

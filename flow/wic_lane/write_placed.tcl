@@ -1,4 +1,4 @@
-# Placed lane as DEF, and a netlist for the equivalence check. The check holds scan_en low, so
+# Lane as DEF, and a netlist for the equivalence check. The check holds scan_en low, so
 # its copy drops what only shifting uses: the scan outputs, and the lockup latches, which the
 # RTL has no partner for and whose loads are wired to the latches' inputs instead.
 read_db $env(LANE_ODB)
