@@ -28,13 +28,13 @@ export CORNERS = slow fast
 #
 # The tile SRAM (784.48 x 64.36 um) spans the lane, so it sets the width: 1,636 sites of
 # 0.48 um (785.28 um) of core and 12.48 um each side for the supply ring, 810.24 um in all.
-# Logic rows sit south of the SRAM and its 40 um halo. The specification's 420 um height
-# holds the 6,000 planned cells; the lane's RTL has 11,100 (2,077 flops), which come to
-# 230,000 um2 at placement with scan flops and repair. At 65% they need 354,000 um2, 120
-# rows of 785.28 x 3.78 um. With the SRAM and its halo (104.36 um) above them, the core is
-# 148 rows (559.44 um) from the row grid at 15.12 um, and the die is 590 um high.
-export DIE_AREA  = 0 0 810.24 590
-export CORE_AREA = 12.48 15.12 797.76 574.56
+# Logic rows sit south of the SRAM and its 40 um halo. The lane's RTL synthesises to about
+# 7,500 cells and 129,000 um2 of logic; scan flops, the clock tree and repair add about 30%,
+# so 167,000 um2 at placement. At 65% that needs 257,000 um2, 88 rows of 785.28 x 3.78 um.
+# With the SRAM and its halo (104.36 um) above them the core is 116 rows (438.48 um) from
+# the row grid at 15.12 um, and the die is 468.72 um high, against the plan's 420.
+export DIE_AREA  = 0 0 810.24 468.72
+export CORE_AREA = 12.48 15.12 797.76 453.6
 export LANE_MACRO_HALO = 40
 export MACRO_PLACE_HALO = 40 40
 export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
