@@ -27,20 +27,32 @@ model/ is built from this text.
 
 The lane is hardened once and placed as a macro at the top.
 
-========== ========== ============================================== ==================
-Level      Top module Holds                                          Own cells, planned
-========== ========== ============================================== ==================
-wic_chip   wic_chip   64 pads, pixel receiver, strip writer, read    7,000
-                      select, four strip SRAMs, packer, output SRAM,
-                      link transmitter, SPI slave, configuration,
-                      reset and test control, the lanes as macros
-wic_lane   wic_lane   tile loader, wavelet, significance tables,     6,000
+========== ========== ============================================ ========= ===========
+Level      Top module Holds                                        Own cells Own cells,
+                                                                   planned   synthesised
+========== ========== ============================================ ========= ===========
+wic_chip   wic_chip   64 pads, pixel receiver, strip writer, read  7,000     5,551
+                      select, four strip SRAMs, packer, output
+                      SRAM, link transmitter, SPI slave,
+                      configuration, reset and test control, the
+                      lanes as macros
+wic_lane   wic_lane   tile loader, wavelet, significance tables,   7,500     7,687
                       coder, bit packer, one 64x64 SRAM, four scan
                       segments
-========== ========== ============================================== ==================
+========== ========== ============================================ ========= ===========
+
+The lane was planned at 6,000 cells and first synthesised to 11,100. A coder
+that keeps one list flag per word instead of one per coefficient, and a
+wavelet line buffer built as a ring, brought it to about 7,500, which is now
+its planned size. The synthesised counts include the tie cells of the SRAM
+wrappers and exclude pads and macros.
 
 ``NUM_LANES`` is a parameter of the package ``wic_pkg``. It may be 3 to 5 and
-is 4. Lane instances take no parameter override. A lane codes 256 pixels in
+is 4. The plan sets it to the count whose total comes nearest 31,000 cells:
+three lanes give about 28,600 and four about 36,300. Three lanes would sustain
+only 3/16 pixel a cycle (15.9 Mpixel/s), below the required 21.25 Mpixel/s,
+and a cell estimate never cuts function, so the count is four, the smallest
+that meets the rate. Lane instances take no parameter override. A lane codes 256 pixels in
 at most 4,096 cycles whatever the count, so the chip sustains NUM_LANES/16
 pixels a cycle, and four lanes give the required 21.25 Mpixel/s.
 
@@ -518,14 +530,16 @@ chip's core. The pads are outside the core.
 ==================================== ============ =====================
 Item                                 Estimate     Source
 ==================================== ============ =====================
-Top standard cells                   0.13 mm2     7,000 cells
+Top standard cells                   0.13 mm2     5,551 cells, 0.10 mm2
+                                                  synthesised, plus scan,
+                                                  tree and repair
 Strip SRAMs, 4 x 784.48 x 626.70 um  1.97 mm2     datasheet
 Output SRAM, 685.49 x 219.77 um      0.15 mm2     datasheet
-Lanes, 4 x about 810 x 420 um        1.36 mm2     SRAM width plus ring,
+Lanes, 4 x 810.24 x 468.72 um        1.52 mm2     SRAM width plus ring,
                                                   65% density inside
-Sum                                  3.61 mm2
-Core at 53%                          6.8 mm2      2.61 mm square
-Die                                  3.37 mm      0.38 mm a side for pad,
+Sum                                  3.77 mm2
+Core at 53%                          7.1 mm2      2.67 mm square
+Die                                  3.43 mm      0.38 mm a side for pad,
                                                   bond pad and seal ring
 ==================================== ============ =====================
 
