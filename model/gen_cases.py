@@ -58,6 +58,34 @@ def lane_budget():
     return chosen
 
 
+def lane_bounds():
+    """Sign-pattern tiles that drive the lifting buffer and the stored values to their extremes."""
+    import check_range
+
+    _, stored = check_range.bound_all()
+    ranked = []
+    for stage, values in stored:
+        for y, x, value in values:
+            for direction in (1, -1):
+                pixels = check_range.sign_pattern(value.weights, direction)
+                tracker = check_range.Tracker()
+                tracker.run("", pixels)
+                label = "%s (%d, %d) %s" % (stage, y, x, "max" if direction > 0 else "min")
+                ranked.append((tracker.buffer[0], tracker.stored[0], label, pixels))
+    chosen = []
+    seen = set()
+    for key in (0, 1):
+        for entry in sorted(ranked, key=lambda item: -item[key]):
+            tile = tuple(map(tuple, entry[3]))
+            if tile in seen:
+                continue
+            seen.add(tile)
+            chosen.append(("extreme %s, buffer %d, stored %d" % (entry[2], entry[0], entry[1]), entry[3], 248))
+            if len(chosen) >= 8 * (key + 1):
+                break
+    return chosen
+
+
 def lane_case(name, chosen):
     inputs = []
     expected = []
@@ -223,9 +251,13 @@ CHIP_CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", help="generate only this case")
+    parser.add_argument("--out", help="folder to write into (tests/cases)")
     args = parser.parse_args()
+    global CASES
+    if args.out:
+        CASES = args.out
     os.makedirs(CASES, exist_ok=True)
-    lanes = {"basic": lane_basic, "budget": lane_budget}
+    lanes = {"basic": lane_basic, "budget": lane_budget, "bounds": lane_bounds}
     for name, make in lanes.items():
         if args.only in (None, "lane_" + name):
             lane_case(name, make())
