@@ -170,7 +170,12 @@ module wic_chip_tb;
   realtime limit_ns = 0.0;
 
   // Bring-up
+  // sys_rst_n is high for the first nanosecond so that the asynchronous
+  // resets see a falling edge whatever state the run starts from; the SPI
+  // domain has no clock until the first transfer
   task automatic bring_up();
+    sys_rst_n = 1'b1;
+    #(1.0);
     sys_rst_n = 1'b0;
     in_reset = 1'b1;
     test_mode = 1'b0;
@@ -722,6 +727,11 @@ module wic_chip_tb;
     u_spi.write(REG_IRQ_EN, 16'h0002);
     u_spi.expect_reg(REG_STATUS, 16'h0, 16'hFFFF, "errors: STATUS before");
 
+    // A clean frame of two strips first writes both strip buffers, so that
+    // the words a short line leaves unwritten hold known pixels
+    own_frame(32, 32, -1, 0, 50);
+    wait_frame_end(0, 0, 400000.0, "errors: first frame");
+
     // Short line with IRQ_EN[1]
     own_frame(32, 16, 5, 31, 100);
     #(2000.0);
@@ -750,13 +760,14 @@ module wic_chip_tb;
     #(300.0);
     expect_pin("sys_error after the clear", sys_error, 1'b0);
     expect_pin("spi_irq after the clear", spi_irq, 1'b0);
-    wait_tiles(4, 400000.0, "errors: two short frames");
+    wait_tiles(8, 400000.0, "errors: three frames");
     wait_link_idle(20000.0);
-    if (u_link.tiles != 4)
-      fail($sformatf("errors: %0d tiles from two frames of one strip of two tiles", u_link.tiles));
-    void'(strip_gaps(0, 2, 0, 2, 1'b1));
-    void'(strip_gaps(2, 4, 1, 2, 1'b1));
-    u_spi.expect_reg(REG_FRAMES, 16'd2, 16'hFFFF, "errors: FRAMES after two frames");
+    if (u_link.tiles != 8)
+      fail($sformatf("errors: %0d tiles from frames of two, one and one strips of two tiles", u_link.tiles));
+    void'(strip_gaps(0, 4, 0, 2, 1'b1));
+    void'(strip_gaps(4, 6, 1, 2, 1'b1));
+    void'(strip_gaps(6, 8, 2, 2, 1'b1));
+    u_spi.expect_reg(REG_FRAMES, 16'd3, 16'hFFFF, "errors: FRAMES after three frames");
     u_spi.write(REG_STATUS, 16'h001F);
 
     // Overrun: the link held off while eight strips come. Four strips fill
@@ -771,9 +782,9 @@ module wic_chip_tb;
         u_link.ready_mode = 0;
       end
     join
-    wait_frame_end(2, first, 600000.0, "errors: overrun frame");
+    wait_frame_end(3, first, 600000.0, "errors: overrun frame");
     wait_link_idle(20000.0);
-    gaps = strip_gaps(first, u_link.tiles, 2, 2, 1'b1);
+    gaps = strip_gaps(first, u_link.tiles, 3, 2, 1'b1);
     u_spi.read(REG_STATUS, status);
     u_spi.read(REG_DROPS, drops);
     $display("errors: overrun frame sent %0d tiles, %0d strips missing, DROPS %0d, STATUS 0x%04h",
@@ -788,7 +799,7 @@ module wic_chip_tb;
       fail($sformatf("errors: %0d tiles of the overrun frame, expected %0d",
                      u_link.tiles - first, 2 * (8 - gaps)));
     expect_pin("sys_error after the overrun", sys_error, 1'b1);
-    u_spi.expect_reg(REG_FRAMES, 16'd3, 16'hFFFF, "errors: FRAMES after the overrun frame");
+    u_spi.expect_reg(REG_FRAMES, 16'd4, 16'hFFFF, "errors: FRAMES after the overrun frame");
 
     // Overrun of a frame's last strip: no frame done for that frame
     u_spi.write(REG_STATUS, 16'h001F);
@@ -800,13 +811,13 @@ module wic_chip_tb;
     u_link.ready_mode = 0;
     wait_tiles(first + 12, 400000.0, "errors: frame whose last strip overran");
     wait_link_idle(60000.0);
-    void'(strip_gaps(first, u_link.tiles, 3, 2, 1'b0));
+    void'(strip_gaps(first, u_link.tiles, 4, 2, 1'b0));
     u_spi.read(REG_DROPS, drops);
     $display("errors: last strip overrun frame sent %0d tiles, DROPS %0d", u_link.tiles - first, drops);
     if (u_link.tiles - first != 12 || drops != gaps + 1)
       fail($sformatf("errors: %0d tiles and DROPS %0d after a frame whose last strip overran; expected 12 and %0d",
                      u_link.tiles - first, drops, gaps + 1));
-    u_spi.expect_reg(REG_FRAMES, 16'd3, 16'hFFFF, "errors: FRAMES after a frame whose last strip was discarded");
+    u_spi.expect_reg(REG_FRAMES, 16'd4, 16'hFFFF, "errors: FRAMES after a frame whose last strip was discarded");
     u_spi.expect_reg(REG_STATUS, ST_OVERRUN, ST_OVERRUN | ST_FRAME_DONE,
                      "errors: STATUS after a frame whose last strip was discarded");
 
@@ -814,12 +825,12 @@ module wic_chip_tb;
     u_spi.write(REG_STATUS, 16'h001F);
     first = u_link.tiles;
     own_frame(32, 20, -1, 0, 500);
-    wait_frame_end(4, first, 400000.0, "errors: clean frame");
+    wait_frame_end(5, first, 400000.0, "errors: clean frame");
     wait_link_idle(20000.0);
     if (u_link.tiles - first != 4)
       fail($sformatf("errors: %0d tiles from a clean frame of two strips", u_link.tiles - first));
-    void'(strip_gaps(first, u_link.tiles, 4, 2, 1'b1));
-    u_spi.expect_reg(REG_FRAMES, 16'd4, 16'hFFFF, "errors: FRAMES after a clean frame");
+    void'(strip_gaps(first, u_link.tiles, 5, 2, 1'b1));
+    u_spi.expect_reg(REG_FRAMES, 16'd5, 16'hFFFF, "errors: FRAMES after a clean frame");
     u_spi.expect_reg(REG_STATUS, ST_FRAME_DONE, 16'h001F, "errors: STATUS after a clean frame");
     expect_pin("sys_error after a clean frame", sys_error, 1'b0);
   endtask

@@ -330,6 +330,8 @@ module wic_lane_tb;
     sd_valid = 1'b0;
     sd_data = 64'h0;
     cb_ready = 1'b0;
+    rst_n = 1'b1;
+    #(0.5);
     rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
