@@ -31,7 +31,7 @@ CHECK_CHIP_NETLIST ?=
 # CHECK_LANE_STITCH or CHECK_CHIP_STITCH leaves out the comparison with the report.
 # $(call check_netlist,LEVEL,ODB,STITCH_REPORT,OUT_DIR,NETLIST)
 define check_netlist
-	@rm -rf $(4) && mkdir -p $(4)
+	@mkdir -p $(4) && rm -f $(4)/$(1).v $(4)/scan_chains.txt $(4)/chains.json $(4)/plusargs.txt
 	@if [ -n "$(3)" ]; then \
 	  test -f "$(3)" || { echo "checks: no stitching report $(3)" >&2; exit 1; }; \
 	  cp $(3) $(4)/scan_chains.txt; \
