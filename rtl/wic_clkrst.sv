@@ -54,8 +54,10 @@ module wic_clkrst (
   logic pix_async_rst_n;
   logic lnk_soft_async_rst_n;
 
-  assign pix_async_rst_n      = sys_rst_n && !pix_clear;
-  assign lnk_soft_async_rst_n = sys_rst_n && !lnk_clear;
+  // The CTRL bits hold scan data while shifting, so test mode keeps them off
+  // the synchronisers' resets, which would otherwise clear part of a chain.
+  assign pix_async_rst_n      = sys_rst_n && (test_mode || !pix_clear);
+  assign lnk_soft_async_rst_n = sys_rst_n && (test_mode || !lnk_clear);
 
   wic_rst_sync u_sys_rst_sync (
     .clk         (clk),
