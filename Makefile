@@ -14,6 +14,7 @@ include tools/sim.mk
 include flow/common.mk
 include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
+include flow/checks.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff
 
