@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+These notes are for whoever places the lane in the chip, and for the teams
+that take the chip into the package and onto the board. The lane is hardened
+once and the chip places ``NUM_LANES`` copies of it as macros.
+
+Lane as a macro
+---------------
+
+============================ =================================================
+View                         Where it comes from
+============================ =================================================
+LEF abstract                 ``make lane-abstract``, build/wic_lane/abstract/
+Liberty, slow, typical, fast each written in a session of its own, from the
+                             lane's SDC without set_driving_cell, so the fast
+                             view keeps the fast clock-to-output
+Netlist                      build/wic_lane/synth/wic_lane.v (synthesised),
+                             and the routed netlist of the final layout
+GDS                          the lane's final layout, merged into the chip
+============================ =================================================
+
+The outline is 810.24 x 468.72 um. The tile SRAM spans its width along the
+north edge with its pins facing south into the logic. Pins are placed by
+side: the 64 strip-data pins (sd_data, sd_valid, sd_pull, sd_req, sd_start,
+cfg_budget) on the west edge beside their capture flops, the coded-word and
+status pins (cb_*, st_*) on the east edge, where the chip's vertical channel
+carries them north to the packer. Signals use Metal2 to Metal5. The supply
+pins VDD and VSS are straps on TopMetal1, and the chip joins them from
+TopMetal2 with vias only, so the chip must keep its own TopMetal1 off the
+lane. The lane's share of the static drop is 1% of the supply; the chip's
+grid has the other 2%.
+
+Timing at the lane's ports
+--------------------------
+
+The lane's budgets are written in signoff/wic_lane.toml with their
+derivation. In short, every port but the strip data is registered on both
+sides, and the top gets 40% of the period (4.706 ns) on each. Strip data
+arrives 10.6 ns after the clock edge (the strip SRAM read, both muxes and
+2.6 mm of wire), which leaves the lane 0.81 ns less setup from pin to capture
+flop. The lane meets that only because its capture flops have no mux in
+front of them and sit next to their pins.
+
+The chip's clock tree must reach the strip SRAMs' clock pins early and the
+lanes' clock pins late, as far as the SRAMs' address and write paths allow.
+The lane's Liberty carries its own insertion delay, so the chip's tree
+balances against it.
+
+Scan
+----
+
+Each lane has four segments, scan_in[k] to scan_out[k], of about 380 flops,
+with lockup latches where a segment changes clock branch. The chip chains
+segment k of every lane into its chain k after a quarter of its own flops.
+The lane's RTL ties scan_out low; the segments exist only in the layout.
+
+Hand-off of the chip
+--------------------
+
+==================== =========================================================
+Item                 Source
+==================== =========================================================
+GDS                  the chip's final layout with seal ring and metal fill
+Pad list             pads/wic_chip_pads.tsv: ring position, signal, direction,
+                     pad cell, instance and package lead; bond order follows
+                     the lead numbers
+Board timing         doc/interface.rst, "Board timing", "Pixel port",
+                     "Stream link" and "SPI"
+Views                LEF, Liberty, netlist, SPEF and SDC of each level from the
+                     final layouts (make signoff)
+==================== =========================================================
+
+Package leads count anticlockwise from lead 1 at the north end of the west
+side, the usual numbering of a quad flat pack: the west edge holds leads 1 to 16 from north
+to south, so pad W16 is lead 1 and W01 is lead 16; the south edge holds 17 to
+32 from west to east, the east edge 33 to 48 from south to north, and the
+north edge 49 to 64 from east to west.
