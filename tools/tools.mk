@@ -50,3 +50,6 @@ TOOL_EQUIV_RUN = $(TOOL_EQUIV) --config
 TOOL_SIM ?= poppy
 
 TOOL_COMMA := ,
+
+# GDS scripts and pictures: KLayout in batch mode with the kit's technology and device library
+TOOL_GDS_SCRIPT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz -r
