@@ -50,8 +50,13 @@ export MACRO_PLACEMENT_TCL = $(CHIP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO    = 0 0
 export CHIP_MACRO_HALO     = 40
 export CHIP_STRIP_CHANNEL  = 150
+# Between the strip block and the lanes the strip data turn north and south to
+# every lane's west pins, upright on Metal2 and Metal4 only. At a halo's 40 um
+# global routing overflowed there by 2,500 tracks; 80 um leave none.
+export CHIP_LANE_CHANNEL   = 80
 export PDN_TCL             = $(CHIP_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL        = $(CHIP_FLOW_DIR)/pad_supply.tcl
+export MAKE_TRACKS         = $(CHIP_FLOW_DIR)/make_tracks.tcl
 
 # Scan: flops swapped after the floorplan, chains stitched after global placement
 export CHIP_SCAN_CHAINS     = 4

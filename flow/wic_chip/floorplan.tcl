@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set halo $::env(CHIP_MACRO_HALO)
 set channel $::env(CHIP_STRIP_CHANNEL)
+set lane_channel $::env(CHIP_LANE_CHANNEL)
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc snap {value origin pitch} {
@@ -73,7 +74,7 @@ foreach {key x y orient} [list \
   place_macro -macro_name [[dict get $strips $key] getName] -location [list $x $y] -orientation $orient
 }
 
-set lane_x [snap [expr {$east_x + $strip_width + $halo}] $core_x0 $site_width]
+set lane_x [snap [expr {$east_x + $strip_width + $lane_channel}] $core_x0 $site_width]
 set lane_y [expr {max($core_y0, $channel_middle - $stack_height / 2.0)}]
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -location [list $lane_x [snap_up $lane_y $core_y0 $row_height]] -orientation R0
