@@ -97,12 +97,44 @@ proc ring_band {block net along_axis depth_axis pad_along pad_box inward} {
   return $best
 }
 
+# Vias between the top metals already drawn, as boxes. A strap can land where
+# the grid builder has put its own via arrays (a core strap meeting the ring),
+# and cuts placed over or beside those broke the cut spacing at routing.
+proc top_via_boxes {block} {
+  set boxes {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} { set via [$wire getBlockVia] }
+        if {[[$via getTopLayer] getName] ne "TopMetal2" || [[$via getBottomLayer] getName] ne "TopMetal1"} continue
+        lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+set ::top_vias [top_via_boxes $block]
+set ::via_clearance [expr {round(0.1 * $micron)}]
+
 proc add_vias {swire via box pitch enclosure} {
   lassign $box x0 y0 x1 y1
+  set via_box [$via getBBox]
   set count 0
   for {set x [expr {$x0 + $enclosure}]} {$x <= $x1 - $enclosure} {incr x $pitch} {
     for {set y [expr {$y0 + $enclosure}]} {$y <= $y1 - $enclosure} {incr y $pitch} {
+      set margin $::via_clearance
+      set candidate [list [expr {$x + [$via_box xMin] - $margin}] [expr {$y + [$via_box yMin] - $margin}] \
+        [expr {$x + [$via_box xMax] + $margin}] [expr {$y + [$via_box yMax] + $margin}]]
+      set clear 1
+      foreach drawn $::top_vias {
+        if {[overlaps $candidate $drawn]} { set clear 0; break }
+      }
+      if {!$clear} continue
       odb::dbSBox_create $swire $via $x $y STRIPE
+      lappend ::top_vias [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
       incr count
     }
   }
