@@ -121,3 +121,49 @@ chip-early: $(CHIP_EARLY_INPUT)
 
 chip-signoff:
 	signoff run $(CHIP_SIGNOFF)
+
+# Routing, on the stock flow with the routing settings of config_route.mk
+CHIP_ROUTE_CONFIG = flow/wic_chip/config_route.mk
+CHIP_LANE_GDS    ?= $(wildcard $(LANE_RESULTS)/6_final.gds)
+CHIP_ROUTE_FLOW   = $(CHIP_FLOW) DESIGN_CONFIG=$(abspath $(CHIP_ROUTE_CONFIG)) \
+                    CHIP_LANE_GDS=$(if $(CHIP_LANE_GDS),$(abspath $(CHIP_LANE_GDS)))
+CHIP_ROUTE_INPUTS = $(CHIP_CONFIG) $(CHIP_ROUTE_CONFIG)
+chip_log = $(CHIP_BUILD)/$(1).log
+
+.PHONY: chip-grt chip-route chip-final
+
+# Global route with timing repair and antenna diodes; the router stops on overflow
+$(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fastroute.tcl \
+                          flow/wic_chip/lane_diodes.tcl
+
+$(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_STAMPS)/grt.stamp
+	$(CHIP_ROUTE_FLOW) do-5_1_grt > $(call chip_log,grt) 2>&1 || { tail -30 $(call chip_log,grt); exit 1; }
+	@grep -h -E "GRT-9038|GRT-9011|GRT-0018" $(call chip_log,grt) | tail -3
+
+# Fillers, detailed route and antenna repair
+$(CHIP_STAMPS)/route.stamp: $(CHIP_RESULTS)/5_1_grt.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fill_rows.tcl
+
+# The router ends with a warning where markers are left; the stage fails on
+# any marker in its report and on any net that breaks an antenna rule.
+CHIP_ROUTE_DRC = $(CHIP_ORFS)/reports/ihp-sg13g2/wic_chip/base/5_route_drc.rpt
+
+$(CHIP_RESULTS)/5_route.odb: $(CHIP_STAMPS)/route.stamp
+	$(CHIP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(call chip_log,route) 2>&1 \
+	  || { tail -30 $(call chip_log,route); exit 1; }
+	@grep -h -E "DRT-0199|ANT-000[12]" $(call chip_log,route) | tail -3
+	@markers=$$(grep -c "violation type" $(CHIP_ROUTE_DRC)) || true; \
+	  antennas=$$(grep -h "ANT-0002" $(call chip_log,route) | tail -1 | grep -o "Found [0-9]*" | grep -o "[0-9]*") || true; \
+	  if [ "$$markers" != 0 ] || [ "$$antennas" != 0 ]; then \
+	    echo "chip-route: $${markers:-no report of} router markers, $${antennas:-no count of} antenna nets" >&2; \
+	    rm -f $@; exit 1; fi
+
+# Final database, DEF, netlist and extraction
+$(CHIP_STAMPS)/final.stamp: $(CHIP_RESULTS)/5_route.odb $(CHIP_ROUTE_INPUTS)
+
+$(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.def &: $(CHIP_STAMPS)/final.stamp
+	$(CHIP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(call chip_log,final) 2>&1 \
+	  || { tail -30 $(call chip_log,final); exit 1; }
+
+chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
+chip-route: $(CHIP_RESULTS)/5_route.odb
+chip-final: $(CHIP_BUILD)/wic_chip_6_final.def
