@@ -237,11 +237,13 @@ $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP) &: $(LANE_STAMPS)/
 
 lane-abstract: $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) $(LANE_LIB_TYP)
 
-# Sign-off of the routed lane: DEF, GDS and synthesized netlist from one build
-lane-signoff: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE_NETLIST)
-	signoff run $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_CORES)
-
+# Sign-off of the routed lane: DEF, GDS and synthesized netlist from one build. The RTL must
+# not change during the run. LANE_SIGNOFF_ARGS takes --release or --record.
 LANE_SIGNOFF_CORES ?= 8
+LANE_SIGNOFF_ARGS  ?=
+
+lane-signoff: $(LANE_FINAL_DEF) $(LANE_GDS) $(LANE_NETLIST)
+	signoff run $(LANE_SIGNOFF) -j $(LANE_SIGNOFF_CORES) $(LANE_SIGNOFF_ARGS)
 
 ci-lane: lane-checks lane-reports lane-equiv lane-early
 

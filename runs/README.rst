@@ -1,0 +1,27 @@
+Layout runs
+===========
+
+Every layout run of a level gets a row here, numbered per level. A run that
+decided something also has a record of its own (``lane_NN.rst``) with the
+paths or report lines behind the decision. Slack is the worst over the modes
+and corners that the run reached: setup at the slow corner and hold at the
+fast one. Up to the clock tree the slack is the flow's estimate on placement
+wires; from routing on it is sign-off's, on extracted wires. Overflow is that
+of the final global route in tracks, DRC the markers left by the router's
+checker and the kit's deck, and area the standard cells' area without the
+SRAM.
+
+``runs/signoff.csv`` holds the figures of the last run written with
+``signoff run ... --record``; the ``record`` check compares later runs
+against it.
+
+======== ======= ================= ======== ======= ======== ======== ===== =========== =============
+Level    Run     Stage reached     WNS, ns  TNS, ns Hold, ns Overflow DRC   Area, um2   Sign-off
+======== ======= ================= ======== ======= ======== ======== ===== =========== =============
+wic_lane lane_01 clock tree        +0.24    0       +0.10    --       --    157,400     --
+wic_lane lane_02 clock tree        +0.26    0       +0.10    --       --    --          --
+wic_lane lane_03 GDS, 590 um       +0.251   0       +0.070   0        0     163,100     FAIL
+wic_lane lane_04 GDS, 590 um       +0.255   0       +0.071   0        0     161,000     FAIL (record)
+wic_lane lane_05 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS
+wic_lane lane_06 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS, release
+======== ======= ================= ======== ======= ======== ======== ===== =========== =============
