@@ -5,10 +5,9 @@
 # target prints a "floorplan:" line, and any miss makes the exit code 1. The placed DEF with
 # sd_data[0] moved to the east edge failed the pin sides and nothing else.
 
-# Plan: the specification's outline of 810 x 420 um, grown to 590 um for the lane's RTL at
-# 65% (flow/wic_lane/config.mk)
+# Plan: the specification's lane outline, section 10 and the integration notes
 set plan_width 810.24
-set plan_height 590.0
+set plan_height 468.72
 set plan_halo 40.0
 set plan_utilisation 70.0
 set plan_segments 4
