@@ -31,8 +31,9 @@ model:
 	$(PYTHON) model/check_range.py
 	$(PYTHON) model/check_tree.py
 	$(PYTHON) model/check_roundtrip.py
-	$(PYTHON) model/cycles.py
+	$(PYTHON) model/check_cycles.py
 	$(PYTHON) model/check_blanking.py
+	$(PYTHON) model/check_cases.py
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
