@@ -19,17 +19,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sys_clk", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "pix_clk", "period_ns": 47.058, "target_ns": 47.058},
-    {"port": "lnk_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "sys_clk",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 47.058,
+      "target_ns": 47.058
+    },
+    {
+      "port": "lnk_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "sys_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "sys_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "wic_chip_tb",
-    "files": ["tb/wic_chip_tb.sv"],
+    "files": [
+      "tb/wic_tb_pkg.sv",
+      "tb/wic_spi_host.sv",
+      "tb/wic_camera.sv",
+      "tb/wic_formatter.sv",
+      "tb/wic_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,7 +81,21 @@
     "wic_lane"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/wic_chip/config.mk", "sdc": ["constraints/wic_chip_func.sdc"]},
-  "goal": {"figure": "bench_sustained_tiles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/wic_chip/config.mk",
+    "sdc": [
+      "constraints/wic_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_tiles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -177,6 +177,8 @@ module wic_chip_tb;
     sys_rst_n = 1'b1;
     #(1.0);
     sys_rst_n = 1'b0;
+    #(1.0);
+    u_spi.release_select();
     in_reset = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;

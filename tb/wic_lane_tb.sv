@@ -306,6 +306,7 @@ module wic_lane_tb;
     case (test)
       "basic": ;
       "budget": case_name = "lane_budget";
+      "bounds": case_name = "lane_bounds";
       "backpressure": begin
         random_ready = 1'b1;
         random_grant = 1'b1;

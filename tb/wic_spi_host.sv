@@ -21,11 +21,18 @@ module wic_spi_host (
   bit judge = 1'b0;
   int transfers = 0;
 
+  // spi_cs_n starts low and is raised by release_select once sys_rst_n has
+  // fallen, so that the SPI domain's reset, which spi_cs_n also drives, sees
+  // a falling edge from any start state
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
   end
+
+  task automatic release_select();
+    spi_cs_n = 1'b1;
+  endtask
 
   // One transfer. spi_mosi changes on the falling edge; spi_miso is sampled
   // in the same time step as the rising edge, just before spi_sclk rises, so
