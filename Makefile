@@ -47,11 +47,12 @@ cases-check:
 # Testbenches on the RTL
 bench: bench-lane bench-chip
 
+# The sign-off's own bench build; see tools/README.rst for why not the event simulator
 bench-lane:
-	$(call run_bench,wic_lane_tb,designs/wic_lane.json)
+	signoff run signoff/wic_lane.toml --only design,bench --out $(BUILD)/signoff/bench-lane
 
 bench-chip:
-	$(call run_bench,wic_chip_tb,design.json)
+	signoff run signoff/wic_chip.toml --only design,bench --out $(BUILD)/signoff/bench-chip
 
 # Sign-off: constraints early at every level, then whole runs
 early: lane-early chip-early
