@@ -122,7 +122,7 @@ chip-early: $(CHIP_EARLY_INPUT)
 chip-signoff:
 	signoff run $(CHIP_SIGNOFF)
 
-# Routing, on the stock flow with the routing settings of config_route.mk
+# Routing to GDS, on the stock flow with the routing settings of config_route.mk
 CHIP_ROUTE_CONFIG = flow/wic_chip/config_route.mk
 CHIP_LANE_GDS    ?= $(wildcard $(LANE_RESULTS)/6_final.gds)
 CHIP_ROUTE_FLOW   = $(CHIP_FLOW) DESIGN_CONFIG=$(abspath $(CHIP_ROUTE_CONFIG)) \
@@ -130,7 +130,7 @@ CHIP_ROUTE_FLOW   = $(CHIP_FLOW) DESIGN_CONFIG=$(abspath $(CHIP_ROUTE_CONFIG)) \
 CHIP_ROUTE_INPUTS = $(CHIP_CONFIG) $(CHIP_ROUTE_CONFIG)
 chip_log = $(CHIP_BUILD)/$(1).log
 
-.PHONY: chip-grt chip-route chip-final
+.PHONY: chip-grt chip-route chip-final chip-gds chip-route-image
 
 # Global route with timing repair and antenna diodes; the router stops on overflow
 $(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fastroute.tcl \
@@ -164,6 +164,34 @@ $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.def &: $(CHIP_STAMPS)/final.
 	$(CHIP_ROUTE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(call chip_log,final) 2>&1 \
 	  || { tail -30 $(call chip_log,final); exit 1; }
 
+# GDS: the cells' layouts merged, then our seal ring and density fill in the top cell
+CHIP_GDS = $(CHIP_RESULTS)/6_final.gds
+
+$(CHIP_STAMPS)/gds.stamp: $(CHIP_RESULTS)/6_final.def $(CHIP_ROUTE_INPUTS) flow/wic_chip/seal_fill.py $(CHIP_LANE_GDS)
+$(CHIP_STAMPS)/gds.stamp: STAMP_SETTINGS = $(CHIP_LANE_GDS)
+
+# Without the lane's GDS the merge leaves the lane's cell empty. The platform
+# sets the cells that may be empty, so the lane is added on the command line.
+CHIP_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|wic_lane
+
+$(CHIP_GDS): $(CHIP_STAMPS)/gds.stamp
+	$(CHIP_ROUTE_FLOW) $(if $(CHIP_LANE_GDS),,GDS_ALLOW_EMPTY='$(CHIP_GDS_EMPTY)') \
+	  do-klayout_tech do-klayout do-klayout_wrap do-gds-merged > $(call chip_log,gds) 2>&1 \
+	  || { tail -30 $(call chip_log,gds); exit 1; }
+	mkdir -p $(CHIP_REPORTS)
+	$(TOOL_GDS_SCRIPT) flow/wic_chip/seal_fill.py -rd input=$(CHIP_RESULTS)/6_1_merged.gds -rd output=$@ \
+	  -rd def_file=$(CHIP_RESULTS)/6_final.def -rd lefs='$(abspath $(CHIP_LEFS))' \
+	  -rd report=$(CHIP_REPORTS)/seal_fill.txt >> $(call chip_log,gds) 2>&1 \
+	  || { rm -f $@; tail -30 $(call chip_log,gds); exit 1; }
+	@cat $(CHIP_REPORTS)/seal_fill.txt
+
 chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
 chip-route: $(CHIP_RESULTS)/5_route.odb
 chip-final: $(CHIP_BUILD)/wic_chip_6_final.def
+chip-gds: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def
+
+# Picture of the routed layout, from the merged GDS before the fill
+chip-route-image: $(CHIP_GDS)
+	GDS=$(CHIP_RESULTS)/6_1_merged.gds LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp \
+	  IMAGE=$(CHIP_REPORTS)/wic_chip_route.png $(TOOL_GDS_SCRIPT) flow/wic_chip/route_image.py \
+	  > $(CHIP_REPORTS)/route_image.log 2>&1 || { tail -20 $(CHIP_REPORTS)/route_image.log; exit 1; }
