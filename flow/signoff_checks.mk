@@ -86,4 +86,22 @@ flat-timing:
 	done; done; \
 	if [ $$failed = 0 ]; then echo "flat-timing PASS"; else echo "flat-timing FAIL, see $(FLAT_BUILD)" >&2; exit 1; fi
 
+# Static drop and current density
+#
+# Read from each level's whole sign-off run. The drop limit of both levels together is the sum
+# of the levels' own shares (2% at the top, 1% in a lane).
+IR_BUILD     = $(or $(BUILD),build)/ir
+IR_LANE_RUN ?= $(or $(BUILD),build)/signoff/wic_lane
+IR_CHIP_RUN ?= $(or $(BUILD),build)/signoff/wic_chip
+IR_TECH_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+IR_TOTAL_PCT = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(sum(tomllib.load(open(path, "rb"))["limits"]["ir_drop_pct"] for path in sys.argv[1:]))' \
+  signoff/wic_chip.limits.toml signoff/wic_lane.limits.toml)
+
+ir-em:
+	@test -n "$(IR_TOTAL_PCT)" || { echo "ir-em: no ir_drop_pct in the limits" >&2; exit 1; }
+	$(PYTHON) scripts/ir_em.py --lane-run $(IR_LANE_RUN) --chip-run $(IR_CHIP_RUN) --lane-cell wic_lane \
+	  --rails VDD VSS --grounds VSS --total-pct $(IR_TOTAL_PCT) --tech-lef $(IR_TECH_LEF) \
+	  --summary $(IR_BUILD)/summary.txt
+
 .DEFAULT_GOAL := $(signoff_checks_default_goal)
