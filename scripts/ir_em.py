@@ -57,7 +57,8 @@ def read_tech_lef(path):
             limits[name] = float(limit.group(1))
         elif re.search(r"DCCURRENTDENSITY", body):
             raise Unreadable(f"{path}: layer {name} has a current limit other than a single average")
-    for match in re.finditer(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+    # The kit writes the keyword as Via
+    for match in re.finditer(r"^\s*(?:VIA|Via)\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         name, body = match.group(1), match.group(2)
         shapes = defaultdict(list)
         layer = None
