@@ -182,8 +182,9 @@ foreach line [split $annotation "\n"] {
   }
   set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    puts "flat: no parasitics on the net of $name"
-    incr missing
+    if {[incr missing] <= 20} {
+      puts "flat: no parasitics on the net of $name"
+    }
   }
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
