@@ -15,6 +15,7 @@ include flow/common.mk
 include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
 include flow/checks.mk
+include flow/signoff_checks.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff
 
