@@ -10,11 +10,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 # Plain fill only: the decap cells break rule M1.b. The fillers go in before
 # detailed routing, so the router sees them, and only near the cells; the
-# flow's own filler step after routing is left out.
+# flow's own filler step after routing is left out. Diodes that antenna
+# repair adds after routing get their fillers in a second pass.
 export CHIP_FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 export CHIP_FILL_REACH = 5.0
 export FILL_CELLS =
-export PRE_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/fill_rows.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(CHIP_FLOW_DIR)/fill_rows.tcl
+export POST_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/fill_rows.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # GDS

@@ -14,6 +14,17 @@ set reach [expr {round($::env(CHIP_FILL_REACH) * $micron)}]
 set shortest [expr {round(10.0 * $micron)}]
 set fillers [regexp -all -inline {\S+} $::env(CHIP_FILL_CELLS)]
 
+# Open stretches start and end on a grid of ten sites across all rows. Ends
+# that differ by a site or two between neighbouring rows left the wells of
+# the two rows a site apart (NW.b).
+set origin [[$block getCoreArea] xMin]
+set grid [expr {10 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+proc on_grid {value origin grid rounding} {
+  set steps [expr {double($value - $origin) / $grid}]
+  set steps [expr {$rounding eq "ceil" ? ceil($steps) : floor($steps)}]
+  expr {$origin + entier($steps) * $grid}
+}
+
 # Cells and fillers by row
 set rows {}
 foreach inst [$block getInsts] {
@@ -38,9 +49,11 @@ dict for {y entries} $rows {
       continue
     }
     if {$x0 - $left >= 2 * $reach + $shortest} {
+      set open_start [on_grid [expr {$left + $reach}] $origin $grid ceil]
+      set open_end [on_grid [expr {$x0 - $reach}] $origin $grid floor]
       foreach member $gap {
         lassign $member f0 f1 - finst
-        if {$f0 >= $left + $reach && $f1 <= $x0 - $reach} {
+        if {$f0 >= $open_start && $f1 <= $open_end} {
           odb::dbInst_destroy $finst
           incr removed
         } else {
