@@ -33,7 +33,8 @@
       "+test=budget",
       "+test=bounds",
       "+test=backpressure",
-      "+test=reset"
+      "+test=reset",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

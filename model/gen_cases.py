@@ -83,7 +83,38 @@ def lane_bounds():
             chosen.append(("extreme %s, buffer %d, stored %d" % (entry[2], entry[0], entry[1]), entry[3], 248))
             if len(chosen) >= 8 * (key + 1):
                 break
+
+    # Detail words at their largest
+    # A level-1 or level-2 coefficient is final after its own level's column pass. Its
+    # largest magnitude reaches bit 13, so each detail word gets the tile that drives its
+    # biggest coefficient there, and the D and L tables see bit 13 under every node.
+    finals = []
+    for stage, values in stored:
+        if stage == "level 1 columns":
+            finals += [(y, x, value) for y, x, value in values if y >= 8 or x >= 8]
+        elif stage == "level 2 columns":
+            finals += [(y, x, value) for y, x, value in values if y >= 4 or x >= 4]
+    best = {}
+    for y, x, value in finals:
+        for direction in (1, -1):
+            pixels = check_range.sign_pattern(value.weights, direction)
+            index = model.ADDRESS[y][x]
+            magnitude = abs(model.tile_coefficients(pixels)[index])
+            if magnitude > best.get(index // 4, (0,))[0]:
+                best[index // 4] = (magnitude, y, x, pixels)
+    for word in sorted(best):
+        magnitude, y, x, pixels = best[word]
+        tile = tuple(map(tuple, pixels))
+        if tile in seen:
+            continue
+        seen.add(tile)
+        chosen.append(("word %d at its largest, %d at (%d, %d)" % (word, magnitude, y, x), pixels, 248))
     return chosen
+
+
+def lane_drain():
+    """The densest coding at every budget that ends inside a word."""
+    return [("checkerboard 1", tiles.checkerboard(1), budget) for budget in range(17, 248) if budget % 4]
 
 
 def lane_case(name, chosen):
@@ -257,7 +288,7 @@ def main():
     if args.out:
         CASES = args.out
     os.makedirs(CASES, exist_ok=True)
-    lanes = {"basic": lane_basic, "budget": lane_budget, "bounds": lane_bounds}
+    lanes = {"basic": lane_basic, "budget": lane_budget, "bounds": lane_bounds, "drain": lane_drain}
     for name, make in lanes.items():
         if args.only in (None, "lane_" + name):
             lane_case(name, make())

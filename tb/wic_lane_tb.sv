@@ -101,6 +101,7 @@ module wic_lane_tb;
   bit random_ready = 1'b0;
   bit random_grant = 1'b0;
   bit junk = 1'b0;
+  int trickle = 0;
   int reset_tile = 0;
   int reset_after = 0;
 
@@ -186,7 +187,7 @@ module wic_lane_tb;
           fail("cb_valid high in the cycle of st_done");
         if (cycle - start_cycle > most_cycles)
           most_cycles = int'(cycle - start_cycle);
-        if (!random_ready && cycle - start_cycle > 4096)
+        if (!random_ready && trickle == 0 && cycle - start_cycle > 4096)
           fail($sformatf("tile %0d took %0d cycles, at most 4096 allowed", tile, cycle - start_cycle));
         in_tile = 1'b0;
         req_seen = 1'b0;
@@ -208,7 +209,10 @@ module wic_lane_tb;
     pull_word = pulled;
 
     // Packer side
-    cb_ready = random_ready ? ($urandom_range(3, 0) != 0 && !stalled()) : 1'b1;
+    if (trickle > 0)
+      cb_ready = (cycle - start_cycle) % trickle == 0;
+    else
+      cb_ready = random_ready ? ($urandom_range(3, 0) != 0 && !stalled()) : 1'b1;
     if (valid === 1'b1 && in_tile && cb_ready) begin
       words = (int'(exp_words[exp_first[tile]][7:0]) + 3) / 4;
       if (taken >= words)
@@ -311,6 +315,10 @@ module wic_lane_tb;
         random_ready = 1'b1;
         random_grant = 1'b1;
         junk = 1'b1;
+      end
+      "drain": begin
+        case_name = "lane_drain";
+        trickle = 24;
       end
       "reset": begin
         reset_tile = 1;
