@@ -69,7 +69,8 @@
       "+test=sysreset",
       "+test=ready",
       "+test=errors",
-      "+test=spi"
+      "+test=spi",
+      "+test=fastpix"
     ]
   },
   "spec": "doc/specification.rst",

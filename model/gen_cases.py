@@ -220,21 +220,40 @@ def case_pixreset():
     ]
 
 
+def lis_tail_tile():
+    """Level-1 detail of 150 to 250 everywhere but word 43, which holds 3 to 9.
+
+    Every other node leaves the LIS at plane 7, so from plane 6 down each LIS
+    pass starts at node 43.
+    """
+    rng = random.Random(4343)
+    coef = [0] * 256
+    for i in range(64, 256):
+        coef[i] = rng.choice((-1, 1)) * rng.randint(150, 250)
+    for i in range(172, 176):
+        coef[i] = rng.choice((-1, 1)) * rng.randint(3, 9)
+    pixels = model.coefficients_to_pixels(coef)
+    assert pixels is not None
+    return pixels
+
+
 def case_directed():
     rng = random.Random(1010)
     directed = dict(tiles.directed())
-    first = ["lone 13 at LL3", "lone 9 at LL3", "lone 13 in HH1", "lone 9 in HH1",
-             "split at the top plane", "HL2 only", "all zero", "full budget, complete, 1984 bits"]
+    first = ["LIS pass from node 43", "lone 13 at LL3", "lone 9 at LL3", "lone 13 in HH1", "lone 9 in HH1",
+             "split at the top plane", "HL2 only", "all zero", "full budget, complete, 1984 bits",
+             "noise", "checkerboard", "one bright pixel"]
     cheap = ["lone 13 in HH1", "split at the top plane", "full budget, complete, padded", "one bright pixel"]
     last = ["full budget, complete, padded", "flat 3000", "flat 0", "flat 4095",
             "one bright pixel", "lone -13 in HL2", "noise", "checkerboard"]
     directed["noise"] = tiles.noise(rng)
     directed["checkerboard"] = tiles.checkerboard(1)
+    directed["LIS pass from node 43"] = lis_tail_tile()
 
     def tile_at(names):
         return lambda strip, column: directed[names[4 * strip + column]]
     return [
-        frame(3, 248, 32, tile_at(first), blank=spi_lines(3, 1)),
+        frame(3, 248, 48, tile_at(first), blank=spi_lines(3, 1)),
         frame(3, 16, 16, tile_at(cheap), blank=spi_lines(3, 1), write=1),
         frame(3, 248, 32, tile_at(last), write=1),
     ]
@@ -269,6 +288,11 @@ def chip_case(name, frames):
           % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames]))
 
 
+def case_fastpix():
+    rng = random.Random(1212)
+    return [frame(0, 248, 48, mixed_tile(rng), gap=16)]
+
+
 CHIP_CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -276,6 +300,7 @@ CHIP_CASES = {
     "pixreset": case_pixreset,
     "directed": case_directed,
     "mixed": case_mixed,
+    "fastpix": case_fastpix,
 }
 
 

@@ -1,4 +1,4 @@
-// Camera for the chip testbench: DDR pixel port at 21.25 MHz
+// Camera for the chip testbench: DDR pixel port, 21.25 MHz unless a run sets period
 
 `timescale 1ns/1ps
 
@@ -9,13 +9,16 @@ module wic_camera (
   output logic       pix_fval
 );
 
-  localparam realtime PERIOD = 47.058;
   localparam int MAX_PIXELS = 1 << 19;
 
   // Pixels of a case in transmission order; entries past the file read as
   // 0xFFFF, which no 12-bit pixel can be
   logic [15:0] pixels [0:MAX_PIXELS-1];
   int next_pixel = 0;
+
+  // The period is read at every half cycle, so a run may change it between
+  // frames
+  realtime period = 47.058;
 
   longint edges = 0;
   realtime last_edge = 0.0;
@@ -27,7 +30,7 @@ module wic_camera (
     pix_lval = 1'b0;
     pix_fval = 1'b0;
     #(7.1);
-    forever #(PERIOD / 2) pix_clk = ~pix_clk;
+    forever #(period / 2) pix_clk = ~pix_clk;
   end
 
   always @(posedge pix_clk) begin
@@ -51,7 +54,7 @@ module wic_camera (
 
   // Time of rising edge number n, past or future
   function automatic realtime edge_time(input longint n);
-    return last_edge + (n - edges) * PERIOD;
+    return last_edge + (n - edges) * period;
   endfunction
 
   // Rising edge that samples the next drive() when it is called at once
@@ -64,13 +67,13 @@ module wic_camera (
   // half is stable for half a period around its sampling edge
   task automatic drive(input bit fval, input bit lval, input logic [11:0] pixel);
     @(negedge pix_clk);
-    #(PERIOD / 4);
+    #(period / 4);
     pix_fval = fval;
     pix_lval = lval;
     pix_d = pixel[5:0];
     last_driven = edges + 1;
     @(posedge pix_clk);
-    #(PERIOD / 4);
+    #(period / 4);
     pix_d = pixel[11:6];
   endtask
 

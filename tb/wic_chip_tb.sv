@@ -8,6 +8,7 @@ module wic_chip_tb;
 
   localparam realtime PIX_PERIOD = 47.058;
   localparam realtime LNK_PERIOD = 20.0;
+  localparam realtime FAST_PIX_PERIOD = 10.5;
   localparam realtime SPI_WRITE_NS = 2450.0;
   localparam realtime SPI_GAP_NS = 100.0;
   localparam int MAX_FRAMES = 64;
@@ -837,6 +838,33 @@ module wic_chip_tb;
     expect_pin("sys_error after a clean frame", sys_error, 1'b0);
   endtask
 
+  // Pixel clock above sys_clk
+  // Lines of 16 pixels at 10.5 ns with 16 idle cycles between them: the FIFO
+  // gains about one entry in nine, and the writer sees at most six in flight
+  // behind the pointer crossings, so none may be dropped and the stream is
+  // exact. A long line at 0.7 sys_clk periods must then overflow the FIFO.
+  task automatic run_fastpix();
+    logic [15:0] status;
+    load_case("fastpix");
+    configure_first();
+    play_case(1'b0);
+    wait_stream("fastpix");
+    check_after_case("fastpix");
+
+    u_link.compare = 1'b0;
+    u_camera.period = 0.7 * sys_period;
+    own_frame(16 * (frame_width[0] + 1), 16, 5, 200, 900);
+    u_camera.period = FAST_PIX_PERIOD;
+    u_camera.idle(20, 1'b0);
+    u_spi.read(REG_STATUS, status);
+    $display("fastpix: STATUS 0x%04h after a frame with pix_clk at %0.3f ns", status, 0.7 * sys_period);
+    if (status[2] !== 1'b1)
+      fail($sformatf("fastpix: STATUS.FIFO_OVF not set with pix_clk faster than sys_clk, STATUS 0x%04h", status));
+    expect_pin("sys_error after a FIFO overflow", sys_error, 1'b1);
+    u_spi.write(REG_STATUS, ST_FIFO_OVF);
+    u_spi.expect_reg(REG_STATUS, 16'h0, ST_FIFO_OVF, "fastpix: STATUS after clearing FIFO_OVF");
+  endtask
+
   // Register run
   logic [6:0] alias_base [5] = '{REG_ID, REG_WIDTH, REG_BUDGET, REG_IRQ_EN, REG_LANES};
 
@@ -1031,7 +1059,9 @@ module wic_chip_tb;
       "errors": limit_ns = 3.0e6;
       default: limit_ns = 4.0e6;
     endcase
-    $display("run %s, sys_clk period %0.3f ns", test, sys_period);
+    if (test == "fastpix")
+      u_camera.period = FAST_PIX_PERIOD;
+    $display("run %s, sys_clk period %0.3f ns, pix_clk period %0.3f ns", test, sys_period, u_camera.period);
     bring_up();
     case (test)
       "workload", "frames", "config", "directed": run_plain(test);
@@ -1041,6 +1071,7 @@ module wic_chip_tb;
       "sysreset": run_sysreset();
       "errors": run_errors();
       "spi": run_spi();
+      "fastpix": run_fastpix();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (errors == 0)
