@@ -14,7 +14,9 @@ proc place_diode {block diode net box name} {
   [$inst findITerm A] connect $net
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
+  lappend ::lane_diodes [list $inst [$box xMin] [$box yMin]]
 }
+set ::lane_diodes {}
 
 set count 0
 foreach inst [$block getInsts] {
@@ -34,8 +36,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 960 "$count diodes at the lanes' pins and loads"
-
 global_connect
 detailed_placement
+
+# A diode that found no row near its pin (the lowest lane's south pins lie on
+# the core's edge) would only lengthen the net, so it is taken out again.
+set far [expr {20 * [$block getDbUnitsPerMicron]}]
+set dropped 0
+foreach entry $::lane_diodes {
+  lassign $entry inst x y
+  lassign [$inst getLocation] placed_x placed_y
+  if {abs($placed_x - $x) + abs($placed_y - $y) > $far} {
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+}
+utl::info FLW 960 "[expr {$count - $dropped}] diodes at the lanes' pins and loads, $dropped without a row nearby left out"
 check_placement
