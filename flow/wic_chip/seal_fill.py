@@ -69,22 +69,26 @@ for instance in top.each_inst():
 if ring_depth == 0:
     raise SystemExit("seal_fill: no pad ring found")
 inside = db.Region(die.enlarged(-ring_depth - um(2), -ring_depth - um(2)))
-macro_cells = set()
+sram_cells = set()
+lane_cells = set()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("RM_IHPSG13_") or name == "wic_lane":
-        macro_cells.add(instance.cell_index)
+    if name.startswith("RM_IHPSG13_"):
+        sram_cells.add(instance.cell_index)
+    elif name == "wic_lane":
+        lane_cells.add(instance.cell_index)
+lane_drawn = any(not layout.cell(index).is_empty() for index in lane_cells)
 
 
-def drawn(layer, datatype, into_macros):
-    """Shapes of a layer across the chip, those inside the macros only where asked."""
+def drawn(layer, datatype, skipped=()):
+    """Shapes of a layer across the chip, but for those inside the skipped cells."""
     region = db.Region()
     index = layout.find_layer(layer, datatype)
     if index is None:
         return region
     shapes = top.begin_shapes_rec(index)
-    if not into_macros:
-        shapes.unselect_cells(list(macro_cells))
+    if skipped:
+        shapes.unselect_cells(list(skipped))
     region.insert(shapes)
     return region
 
@@ -116,7 +120,7 @@ outlines = (outlines + srams + lanes).merged()
 # Activ and poly fill
 front = inside - outlines.sized(um(1.5))
 for layer, datatype in ((31, 0), (32, 0), (46, 21), (26, 0)):
-    front -= drawn(layer, datatype, False).sized(um(1.5))
+    front -= drawn(layer, datatype, sram_cells | lane_cells).sized(um(1.5))
 # The die must hold 35% Activ and 15% poly, and the pad ring, with no poly,
 # is 38% of it: each 5 um tile holds 3.8 x 4.2 um of Activ and two poly bars
 # across it, which end 0.2 um beyond it and lie 0.8 um apart.
@@ -133,15 +137,17 @@ row_height = (row_ys[1] - row_ys[0]) / scale
 
 # Metal fill
 # Metal1 to Metal4 keep off the SRAMs, which are dense there and whose LEF
-# blocks them, and every metal up to TopMetal1 keeps off the lanes. Metal1
+# blocks them. The lanes' own layouts hold about 10% of each metal, so fill
+# goes over them too, clear of their shapes; without their layout every metal
+# up to TopMetal1 keeps off them. Metal1
 # fill lies between the rails, one bar a row. The pad cells are dense on
 # every metal but Metal2, which alone is filled in the pad ring too, inside
 # the seal ring, where the kit marks no part of a pad against fill.
 sealed = db.Region(die.enlarged(-um(60), -um(60)))
 no_fill = db.Region()
 for layer in (8, 10, 30, 50, 67, 126, 134):
-    no_fill += drawn(layer, 23, True)
-no_fill += drawn(160, 0, True) + drawn(26, 0, True).sized(um(1.0))
+    no_fill += drawn(layer, 23)
+no_fill += drawn(160, 0) + drawn(26, 0).sized(um(1.0))
 metals = (
     ("metal1", 8, (3.6, 2.2), (4.2, row_height), 0.5, True, (0.0, row_y0 + 0.72), inside),
     ("metal2", 10, (4.0, 4.0), (5.0, 5.0), 0.8, True, (0.0, 0.0), sealed),
@@ -152,11 +158,12 @@ metals = (
     ("topmetal2", 134, (8.0, 8.0), (12.0, 12.0), 3.5, False, (0.0, 0.0), inside),
 )
 for name, layer, size, pitch, clearance, off_srams, origin, bounds in metals:
-    existing = drawn(layer, 0, not off_srams) + drawn(layer, 2, not off_srams)
+    skipped = sram_cells if off_srams else set()
+    existing = drawn(layer, 0, skipped) + drawn(layer, 2, skipped)
     blocked = existing.sized(um(clearance)) + no_fill
     if off_srams:
         blocked += srams.sized(um(clearance))
-    if name != "topmetal2":
+    if name != "topmetal2" and not lane_drawn:
         blocked += lanes.sized(um(clearance))
     shapes = ((layer, 0.0, 0.0, size[0], size[1]),)
     fill_cells[fill(name, shapes, db.Region(die) - blocked, pitch, origin, bounds)] = f"{name} {size[0]} x {size[1]} um"
