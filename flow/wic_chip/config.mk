@@ -28,9 +28,10 @@ export CORNERS = slow fast
 # Die and core
 # The die is square. From the die edge: seal ring and its spacing 70 um, bond
 # pad 70 um, pad cell 180 um and a 60 um channel for the core ring and the
-# pads' supply connections, 380 um in all. The die size is fixed in the
-# specification's floorplan section; CHIP_DIE_SIZE overrides it for trials.
-export CHIP_DIE_SIZE    ?= 3370
+# pads' supply connections, 380 um in all. The die size comes from the
+# specification's floorplan section (3.43 mm for 53% utilisation with the
+# 468.72 um lane); CHIP_DIE_SIZE overrides it for trials.
+export CHIP_DIE_SIZE    ?= 3430
 export CHIP_SEAL_OFFSET  = 70
 export CHIP_BOND_PAD     = 70
 export CHIP_PAD_LENGTH   = 180
