@@ -53,6 +53,11 @@ proc lane_input {net} {
       set found [lane_input [[$inst findITerm X] getNet]]
       if {$found ne ""} { return $found }
     }
+    # Timing-driven placement may have buffered the net with an inverter pair
+    if {[string match sg13g2_inv_* $master]} {
+      set found [lane_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
   }
   return ""
 }
@@ -281,13 +286,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
 close $report
 utl::info FLW 945 "$::scan_lockups lockup latches between clock branches"
 
-# Buffers left driving nothing once the lanes' inputs moved
+# Buffers and inverters left driving nothing once the lanes' inputs moved
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_*buf_* [[$inst getMaster] getName]]} continue
-    set out [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*buf_* $master]} {
+      set out [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
     if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
       if {$out ne "NULL"} { odb::dbNet_destroy $out }
       odb::dbInst_destroy $inst
