@@ -2,11 +2,14 @@
 include = "signoff/wic_chip.limits.toml"
 design = "design.json"
 
+# The 3.43 mm die takes the decks well past their default time-outs
+patience = 3
+
 [vars]
 results = "build/wic_chip/orfs/results/ihp-sg13g2/wic_chip/base"
 stage = "6_final"
 lane = "build/wic_lane/abstract"
-lane_gds = "build/wic_lane/orfs/results/ihp-sg13g2/wic_lane/base/6_final.gds"
+lane_gds = "build/wic_lane/wic_lane.gds"
 io_lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
