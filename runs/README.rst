@@ -24,5 +24,6 @@ wic_lane lane_03 GDS, 590 um       +0.251   0       +0.070   0        0     163,
 wic_lane lane_04 GDS, 590 um       +0.255   0       +0.071   0        0     161,000     FAIL (record)
 wic_lane lane_05 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS
 wic_lane lane_06 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS, release
+wic_lane lane_07 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_01 clock tree, 3.37  +0.509   0       +0.100   --       --    --          --
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
