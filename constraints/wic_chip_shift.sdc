@@ -13,10 +13,15 @@ set_clock_uncertainty -setup 1.2 [get_clocks sys_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks sys_clk]
 
 # Tester pins
+# The tester changes its inputs between 5 and 10 ns after each rising edge of
+# sys_clk at the pins (interface document, "Test timing"). The 5 ns covers the
+# tree's latency of about 2.5 ns at the slow corner, against which an input
+# that could change at the edge itself would fail hold at the scan inputs and
+# removal at every reset pin.
 set tester_inputs [get_ports {scan_in[*] sys_rst_n pix_d[*] pix_lval pix_fval lnk_ready spi_cs_n spi_mosi}]
 set tester_outputs [get_ports {scan_out[*] lnk_d[*] lnk_valid lnk_fclk spi_miso}]
 set_input_delay -clock sys_clk -max 10.0 $tester_inputs
-set_input_delay -clock sys_clk -min 0.0 $tester_inputs
+set_input_delay -clock sys_clk -min 5.0 $tester_inputs
 set_output_delay -clock sys_clk -max 10.0 $tester_outputs
 set_output_delay -clock sys_clk -min 0.0 $tester_outputs
 

@@ -55,6 +55,17 @@ spi_miso        output delay 50 ns to the next rising edge of spi_sclk
 every output    10 pF board load
 =============== ===========================================================
 
+Test timing
+~~~~~~~~~~~
+
+In the shift mode test_mode and scan_en are held high and sys_clk runs at
+40 ns from the tester. The tester changes every input, sys_rst_n and
+scan_in included, between 5 and 10 ns after each rising edge of sys_clk at
+the pins, and strobes the outputs (scan_out) at the end of the cycle; they
+are valid 10 ns after the rising edge. The 5 ns covers the clock tree's
+latency inside the chip, so that scan inputs meet hold and reset releases
+meet removal at every flop.
+
 Pixel port
 ----------
 

@@ -74,10 +74,12 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 name = ["*"]
 driver = "sg13g2_buf_4"
 
+# The tester changes its inputs between 5 and 10 ns after each rising edge of
+# sys_clk (interface document, "Test timing")
 [[timing.port]]
 name = ["scan_in", "sys_rst_n", "pix_d", "pix_lval", "pix_fval", "lnk_ready", "spi_cs_n", "spi_mosi"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out", "lnk_d", "lnk_valid", "lnk_fclk", "spi_miso"]

@@ -1,8 +1,8 @@
 # Scan chains stitched by location
 #
-# Chain k runs from the scan_in[k] pad through a quarter of the top's scan
-# flops into segment k of the first lane; the RTL already joins the lanes'
-# segments to each other and the last one to the scan_out[k] pad.
+# Chain k runs from the scan_in[k] pad through segment k of every lane, as
+# the RTL joins them, and then through a quarter of the top's scan flops to
+# the scan_out[k] pad.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,32 +32,39 @@ proc inverted {net} {
   return 0
 }
 
-proc core_net {block port_name pin} {
+# The core-side pin of an output pad
+proc pad_input {block port_name} {
   set port [$block findBTerm $port_name]
   foreach iterm [[$port getNet] getITerms] {
-    set core_pin [[$iterm getInst] findITerm $pin]
+    set core_pin [[$iterm getInst] findITerm c2p]
     if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} {
-      return [$core_pin getNet]
+      return $core_pin
     }
   }
-  utl::error FLW 940 "no pad joins $port_name to the core"
+  utl::error FLW 946 "no pad joins $port_name to the core"
 }
 
-proc lane_input {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
+# The lane output that drives a net, followed back through buffers and
+# inverter pairs that placement may have added
+proc lane_output {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "wic_lane"} { return $iterm }
-    if {[string match sg13g2_*buf_* $master]} {
-      set found [lane_input [[$inst findITerm X] getNet]]
-      if {$found ne ""} { return $found }
+    if {$master eq "wic_lane"} {
+      return [expr {$inversions % 2 ? "" : $driver}]
     }
-    # Timing-driven placement may have buffered the net with an inverter pair
     if {[string match sg13g2_inv_* $master]} {
-      set found [lane_input [[$inst findITerm Y] getNet]]
-      if {$found ne ""} { return $found }
+      incr inversions
+    } elseif {![string match sg13g2_*buf_* $master]} {
+      return ""
     }
+    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -245,23 +252,26 @@ proc needs_lockup {from to} {
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set k 0} {$k < $chain_count} {incr k} {
-  set data [core_net $block "scan_in\[$k\]" p2c]
-
-  # The first lane's segment input, which the RTL feeds from the pad,
-  # perhaps through buffers that placement added
-  set lane_input [lane_input $data]
-  if {$lane_input eq ""} {
-    utl::error FLW 943 "scan_in\[$k\] reaches no lane"
+  # The RTL joins scan_in[k] to the first lane's segment k, the segments to
+  # each other and the last one to the scan_out[k] pad. The top's flops go
+  # between the last segment and the pad, so that no lane input differs from
+  # the RTL and the equivalence checks compare the lanes' pins as written.
+  set pad_pin [pad_input $block "scan_out\[$k\]"]
+  set data [$pad_pin getNet]
+  set lane_output [lane_output $data]
+  if {$lane_output eq ""} {
+    utl::error FLW 943 "scan_out\[$k\] is not driven by a lane"
   }
-
-  set previous_clock ""
+  set lane [$lane_output getInst]
+  set previous_clock [clock_root [[$lane findITerm clk] getNet]]
   set previous ""
   set length 0
   foreach unit [lindex $chains $k] {
     lassign $unit clock flops
     set clock_net [$block findNet $clock]
     if {[needs_lockup $previous_clock $clock_net]} {
-      set data [lockup $data $previous_clock $previous]
+      set place [expr {$previous eq "" ? [lindex $flops 0] : $previous}]
+      set data [lockup $data $previous_clock $place]
     }
     foreach inst $flops {
       [$inst findITerm SCD] connect $data
@@ -273,15 +283,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous [lindex $flops end]
   }
 
-  set lane [$lane_input getInst]
-  set lane_clock [clock_root [[$lane findITerm clk] getNet]]
-  if {[needs_lockup $previous_clock $lane_clock]} {
-    set data [lockup $data $previous_clock $previous]
-  }
-  $lane_input disconnect
-  $lane_input connect $data
-  puts $report "$k [$lane getName]/[[$lane_input getMTerm] getName]"
-  utl::info FLW 944 "scan chain $k: $length top flops, then the lanes' segments"
+  $pad_pin disconnect
+  $pad_pin connect $data
+  utl::info FLW 944 "scan chain $k: the lanes' segments, then $length top flops"
 }
 close $report
 utl::info FLW 945 "$::scan_lockups lockup latches between clock branches"
