@@ -17,7 +17,7 @@ include flow/wic_chip/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 
-.PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff
+.PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
 
 help:
 	@echo "make model        reference model checks"
@@ -54,6 +54,12 @@ bench-lane:
 
 bench-chip:
 	signoff run signoff/wic_chip.toml --only design,bench --out $(BUILD)/signoff/bench-chip
+
+# Signal routing on Metal1 to Metal5; the bond pads of the ports stand above it
+SIGNAL_DIE_UM = $(shell sed -n 's/^export CHIP_DIE_SIZE *?= *//p' flow/wic_chip/config.mk)
+
+signal-layers: $(CHIP_BUILD)/wic_chip_6_final.def
+	$(PYTHON) scripts/check_signal_layers.py $< --die-um $(SIGNAL_DIE_UM)
 
 # Sign-off: constraints early at every level, then whole runs
 early: lane-early chip-early
