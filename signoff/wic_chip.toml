@@ -133,6 +133,13 @@ from = ["sys_rst_n", "u_core.u_cfg.pix_clear", "u_core.u_cfg.lnk_clear"]
 modes = ["func"]
 reason = "The reset pin and the pixel and link domain resets of CTRL, asserted asynchronously and released through each domain's two-stage reset synchroniser."
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_core.g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "The scan inputs feed the first lane's segments, whose flops take them only while scan_en is high; in functional mode scan_en is held low, and in the shift mode the chain runs on sys_clk with the tester's timing (interface document, Test timing)."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
