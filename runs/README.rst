@@ -1,7 +1,9 @@
 Layout runs
 ===========
 
-Every layout run of a level gets a row here, numbered per level. A run that
+Every layout run of a level gets a row here, numbered per level. The chip's
+rows give the func setup slack and the worst hold over both modes; chip_02's
+hold miss is in the shift mode. A run that
 decided something also has a record of its own (``lane_NN.rst``) with the
 paths or report lines behind the decision. Slack is the worst over the modes
 and corners that the run reached: setup at the slow corner and hold at the
@@ -26,4 +28,6 @@ wic_lane lane_05 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,
 wic_lane lane_06 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS, release
 wic_lane lane_07 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_01 clock tree, 3.37  +0.509   0       +0.100   --       --    --          --
+wic_chip chip_02 GDS, 3.43 mm      +0.499   0       -2.477   1        0     --          FAIL
+wic_chip chip_03 GDS, 3.43 mm      +0.527   0       +0.043   1        0     --          parts pass
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
