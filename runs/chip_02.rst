@@ -19,7 +19,7 @@ corner)::
     chip: slow worst setup slack    0.140 ns, worst hold slack    0.186 ns
     chip: strip read to u_core.g_lane\[3\].u_lane slow slack    0.140 ns
 
-The sign-off, as far as it had come when this record was written::
+The sign-off's verdict::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -48,8 +48,18 @@ The sign-off, as far as it had come when this record was written::
     PASS  gatesim      22 of 22 items passed, 430 s
     PASS  ir           2 of 2 items passed, 620 s
     FAIL  rtl          5 of 6 items passed, 626 s
+    PASS  mutants      2 of 2 items passed, 2404 s
+    PASS  lvs          25 of 25 items passed, 2915 s
+    FAIL  drc          3 of 6 items passed, 4528 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL wic_chip (not signed off): 25 passed; failed: equiv, rtl, routing, drc, slack, record; not applicable: frozen, rebuilt, faults
 
-Three checks failed:
+Its figures: setup slack +0.499 ns (func, slow corner), hold -2.477 ns
+(shift), 5,565 cells synthesised, 153,610 um2 of cells, 1.20 m of wire,
+46.95 mW on the workload at 85 MHz, bench_lane_tile_cycles 2,124 and
+bench_sustained_tiles 128. These checks failed:
 
 - slack, in the shift mode only. Every scan input missed hold at its first
   flop (-2.48 ns at the slow corner) and sys_rst_n missed removal at 90 to
@@ -63,6 +73,13 @@ Three checks failed:
 - routing, top_layer: the 36 signal ports are the kit's 70 um bond pads on
   TopMetal2. This stands in signoff/pending with a 'tool:' reason, and
   ``make signal-layers`` holds every routed signal wire to Metal5.
+- drc: the density rules M2Fil.h (4 windows), M3Fil.h and M4Fil.h (one
+  each), all over the column of lanes at x = 2,400 um. The deck takes the
+  lanes as black boxes, and the top's own fill over them, kept clear of the
+  lanes' shapes, falls short of 25% in those 800 um windows. The kit's other rules found
+  nothing outside the black boxes; 910 Pad.fR markers where a bond pad meets
+  its I/O cell were noted and not counted. LVS passed all 25 items.
+- record: runs/signoff.csv has no chip figures yet.
 
 The static drop of the chip's grid was 0.30% on VDD and 0.29% on VSS,
 against its 2% share.
