@@ -132,7 +132,8 @@ def read_def_vias(body, units, kinds, path):
             cut_x, cut_y = (int(value) for value in fields["CUTSIZE"][0])
             space_x, space_y = (int(value) for value in fields["CUTSPACING"][0])
             bottom, cut, top = fields["LAYERS"][0]
-            rows, columns = (int(value) for value in fields["ROWCOL"][0])
+            # DEF leaves ROWCOL out for a single cut
+            rows, columns = (int(value) for value in fields["ROWCOL"][0]) if fields.get("ROWCOL") else (1, 1)
             enclosure = [int(value) for value in fields["ENCLOSURE"][0]]
             half_x = (columns * cut_x + (columns - 1) * space_x) / 2
             half_y = (rows * cut_y + (rows - 1) * space_y) / 2
@@ -429,7 +430,8 @@ def main():
                 worst = worst_drop(voltages, supply, ground)
                 own_mv = drop_of(worst, supply, ground) * 1000
                 # The parser must find the drop that the sign-off reports
-                if abs(own_mv - drops[rail]) > 0.002:
+                # report.json gives each rail's drop to 0.01 mV
+                if abs(own_mv - drops[rail]) > 0.0051:
                     raise Unreadable(f"{what} {rail}: worst drop {own_mv:.4f} mV in the csv, "
                                      f"{drops[rail]} mV in report.json")
                 currents = read_currents(run / "ir" / f"{rail}.current.csv", tech[0])
