@@ -41,10 +41,10 @@ timing; its whole sign-off, with DRC and LVS, has not run.
 | Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip bench at d99a9ac |
 | Sustained tiles at full rate | at least 128 | 128 | chip bench at d99a9ac |
 | Stream against the model | bit for bit | 11 chip runs and 6 lane runs pass | d99a9ac |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | lane 0.034%, chip grid 0.30%: 0.33% in all | lane_07; chip_02 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.31%, VSS 0.33%, both levels added (`make ir-em`); grid current at most 0.68 of the LEF's limit | lane_07 with chip_02 |
 | Signal layers | Metal1 to Metal5 | routed nets on Metal2 to Metal5; 36 bond pads on TopMetal2 (pending, tool) | chip_02, make signal-layers |
-| Utilisation at RTL freeze | 53% | die 3.43 mm derived for 53% (specification, section 10); not yet measured on this die | -- |
-| Chip DRC, LVS with seal ring and fill | no marker, no waiver | not yet judged | -- |
+| Utilisation at RTL freeze | 53% | 53.1% as the specification counts it, 43.4% flat, on the 3.43 mm die (`make chip-utilisation`); RTL not yet frozen | chip_02 |
+| Chip DRC, LVS with seal ring and fill | no marker, no waiver | LVS passed; DRC failed only the metal density of six 800 um windows over the lanes (M2Fil.h, M3Fil.h, M4Fil.h) | chip_02 8b73b08 |
 
 Cell counts at the first synthesis (specification, section 1): the chip's own
 logic 5,551 cells and each lane 7,687, so about 36,300 in all with four
@@ -70,8 +70,10 @@ but sustain only 15.9 Mpixel/s, below the required 21.25, so `NUM_LANES` is 4.
 
 ### Open
 
-- The chip's whole sign-off on chip_03, with DRC and LVS, and the summed IR
-  drop and grid current density script (`make ir-em`) on that run.
+- The chip's whole sign-off on chip_03, with DRC and LVS.
+- The metal density over the column of lanes (signoff/pending): the deck
+  takes the lanes as black boxes, and the top's fill over them falls short
+  of 25% in six windows.
 - The top-layer item of the chip's routing check (signoff/pending): the
   check counts the kit's bond pads as signal metal above Metal5.
 - RTL freeze, the utilisation measured on the 3.43 mm die, and `make signoff`
