@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case, and the specification now carries its fix. A second reading
 of the plan against the requirements added the cases R1 to R5. The last
-column names the test or run that covers each case, and "Status" says
-whether it has run on the design as it stands.
+columns name the test or run that covers each case and what it gave on the
+design as it stands (runs chip_02 and chip_03, benches at commit 8b73b08).
 
 Findings
 --------
@@ -31,7 +31,7 @@ Findings
        use, LIS limit read live. The model carries a decoder.
      - model/check_roundtrip.py; lane bench run basic and chip bench run
        directed (lone 13, lone 9, split at the top plane)
-     - open
+     - passes: lane runs basic, bounds; chip run directed
    * - 2
      - In-place lifting leaves LL3 in words 0, 16, 32 and 48, so word 1 is
        not node 1's children; node 0 would be its own child.
@@ -39,7 +39,7 @@ Findings
      - Mallat layout through the interleaved map (section 5); node 0 has no
        children and the LIS starts as {1, 2, 3}.
      - model/check_tree.py; bench run directed (one level-2 subband)
-     - open
+     - passes: check_tree, run directed
    * - 3
      - Buffer parity and slot index restarting at each frame make an odd
        strip count overwrite unloaded tiles and send tiles into the wrong
@@ -50,7 +50,7 @@ Findings
        is (16 - H mod 16) mod 16 lines.
      - bench run frames (48, 40, 20 and 16 lines at width 80);
        model/check_blanking.py
-     - open
+     - passes: run frames, check_blanking
    * - 4
      - New configuration reaches the previous frame's tiles, which are
        coded during the next frame.
@@ -58,7 +58,7 @@ Findings
      - Strip descriptor latched at opening; tiles, headers and frame done
        use it.
      - bench run config
-     - open
+     - passes: run config
    * - 5
      - A soft reset of one domain breaks its Gray crossings, and lanes
        finishing out of order make the published count jump.
@@ -67,7 +67,7 @@ Findings
        reset keeps both tile counts and restarts the tile; published count
        steps by one in tile order.
      - bench runs pixreset, lnkreset, sysreset and ready
-     - open
+     - passes: runs pixreset, lnkreset, sysreset, ready
    * - 6
      - A reset synchroniser on spi_sclk decodes the first command two bits
        late; MISO launched on the falling edge misses its 50 ns budget.
@@ -76,7 +76,7 @@ Findings
        is high; MISO launched on the rising edge with a turnaround byte.
      - bench runs spi and sysreset; sign-off timing of spi_miso at both
        corners
-     - open
+     - bench passes; spi_miso timing met in chip_02's sign-off
    * - 7
      - With five lanes one chain holds two lanes and is 24 to 35% longer
        than the mean; with three, one chain holds none.
@@ -84,7 +84,7 @@ Findings
      - Four scan segments in each lane; chain k is a quarter of the top plus
        segment k of every lane.
      - scripts/check_floorplan (chain balance); scan shift simulation
-     - open
+     - passes: four chains of 1,833 to 1,838 shifts (chip_03)
    * - 8
      - The lane does not fit 800 x 375 um and its pins face the next lane;
        the strip-read wire is 2.5 to 2.9 mm.
@@ -92,7 +92,7 @@ Findings
      - Lane of about 810 x 420 um, coded-word and status pins on the east
        edge, strip-read budget re-derived (section 10).
      - placed timing of the strip-read path per lane in the run records
-     - open
+     - met: strip read +0.598 ns flat, slow corner (chip_03)
    * - 9
      - The die derived from the flat count leaves no room for the read
        trunk.
@@ -100,7 +100,7 @@ Findings
      - 53% counted as top cells, SRAMs and lane outlines over the core;
        the flat figure is reported too.
      - scripts/utilisation on the placed chip at RTL freeze
-     - open
+     - 53.1% on the 3.43 mm die (chip_02)
    * - 10
      - lnk_ready timed to lnk_fclk arrives after the next capture edge, and
        the formatter is not told about nibbles after it drops ready.
@@ -108,7 +108,7 @@ Findings
      - lnk_ready timed to lnk_clk; at most two nibbles after ready falls,
        stated in the interface document.
      - bench run ready (two-nibble check); sign-off timing of lnk_ready
-     - open
+     - bench passes; lnk_ready timing met in chip_02's sign-off
    * - R1
      - A strip's descriptor is replaced while its tiles are still coded and
        sent, so the header and frame done read the next frame's values.
@@ -116,7 +116,7 @@ Findings
      - Budget copied into the lane and header fields and the last-tile flag
        into the packer's slot table at the grant (sections 4 and 7).
      - bench runs config and frames (width 80, back to back)
-     - open
+     - passes: runs config, frames
    * - R2
      - The last-strip flag and valid rows are latched before the fall of
        pix_fval shows them, so frame done depends on how long pix_fval stays
@@ -125,7 +125,7 @@ Findings
      - Both are latched at the closing; a full strip closes only when the
        next row starts or the frame ends (section 4).
      - bench runs frames (32 and 48 lines) and spi (frame done)
-     - open
+     - passes: runs frames, spi
    * - R3
      - The fate of pixels and tiles at a strip overrun is undefined.
      - blocks function
@@ -133,7 +133,7 @@ Findings
        strip number; no buffer that is still read is written; a frame whose
        last strip is discarded raises no frame done.
      - bench run errors (overrun)
-     - open
+     - passes: run errors
    * - R4
      - With an inverted forwarded clock, link setup depends on the duty
        cycle of lnk_clk, which nothing limits.
@@ -141,7 +141,7 @@ Findings
      - lnk_fclk is lnk_clk uninverted; data changes at least 2 ns after its
        edge and is captured a full period later (section 8).
      - sign-off timing of lnk_d and lnk_valid at both corners
-     - open
+     - met: flat timing of chip_03 at both corners
    * - R5
      - A pixel reset in mid-frame leaves the open strip, its buffer and
        frame done undefined.
@@ -149,4 +149,4 @@ Findings
      - The open strip is discarded, the buffer reused, and the cut frame
        raises no frame done (section 2).
      - bench run pixreset
-     - open
+     - passes: run pixreset

@@ -558,7 +558,10 @@ a side.
   east end, where the bank mux sits. Each lane's 64 strip-data pins lie on
   its west edge beside their capture flops, and its coded-word and status
   pins on its east edge, where a vertical channel carries them north to the
-  packer. The strip block, 40 um and a lane (0.81 mm) set the core's width.
+  packer. The strip block, an 80 um channel and a lane (0.81 mm) set the
+  core's width. The channel was planned at 40 um; global routing then
+  overflowed by about 2,500 tracks at the strip data's turn north, and at
+  80 um it has none.
 - North band: the output SRAM in the north-west with its pins facing south,
   ``lnk_tx`` between it and pads W10 to W16, the packer between the output
   SRAM and the lanes' north end, SPI and configuration under pads N06 to N10.
