@@ -24,9 +24,10 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 **Not signed off.** The lane (`wic_lane`) is signed off: SIGNOFF PASS at
 commit d99a9ac (run lane_07). The chip (`wic_chip`) has had one whole
-sign-off run, chip_02 at commit 8b73b08, which failed on shift-mode hold and
-on the scan stitching against the RTL, and stands open on the top-layer rule
-(signoff/pending). The first two are mended since, and the rebuilt chip
+sign-off run, chip_02 at commit 8b73b08, which failed on shift-mode hold,
+on the scan stitching against the RTL and on the metal density over the
+lanes, and stands open on the top-layer rule (signoff/pending). The first two
+are mended since, and the rebuilt chip
 (chip_03, commit 59199ba) passes the sign-off's timing, equivalence, RTL,
 crossing, structure and electrical checks run alone, and the project's flat
 timing; its whole sign-off, with DRC and LVS, has not run.
@@ -38,9 +39,9 @@ timing; its whole sign-off, with DRC and LVS, has not run.
 | Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.598, +0.614, +0.750, +0.671 ns for lanes 0 to 3, flat, slow corner | chip_03 |
 | Pixel, link, SPI budgets, both corners | requirements section 4 | every port budget met, flat and in sign-off | chip_03 |
 | Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts pass | chip_03 |
-| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip bench at d99a9ac |
-| Sustained tiles at full rate | at least 128 | 128 | chip bench at d99a9ac |
-| Stream against the model | bit for bit | 11 chip runs and 6 lane runs pass | d99a9ac |
+| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip bench, chip_02 8b73b08 |
+| Sustained tiles at full rate | at least 128 | 128 | chip bench, chip_02 8b73b08 |
+| Stream against the model | bit for bit | 11 chip runs and 6 lane runs pass, RTL and gate netlists | chip_02 8b73b08; lane_07 d99a9ac |
 | Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.31%, VSS 0.33%, both levels added (`make ir-em`); grid current at most 0.68 of the LEF's limit | lane_07 with chip_02 |
 | Signal layers | Metal1 to Metal5 | routed nets on Metal2 to Metal5; 36 bond pads on TopMetal2 (pending, tool) | chip_02, make signal-layers |
 | Utilisation at RTL freeze | 53% | 53.1% as the specification counts it, 43.4% flat, on the 3.43 mm die (`make chip-utilisation`); RTL not yet frozen | chip_02 |
@@ -55,13 +56,14 @@ but sustain only 15.9 Mpixel/s, below the required 21.25, so `NUM_LANES` is 4.
 
 - Specification, interface and review table; reference model with decoder
   and its checks (`make model`); test cases generated from it.
-- RTL of every unit and both testbenches; the benches pass on the RTL, with
-  coverage above 99% of lines and branches and the mutant bars met at both
-  levels.
+- RTL of every unit and both testbenches; the benches pass on the RTL and
+  on the netlists, coverage passes at both levels (the lane 99.7% of lines
+  and 99.6% of branches), and the mutant bars are met at both levels.
 - Lane: routed, GDS, abstract views per corner, SIGNOFF PASS.
 - Chip: pad ring from the pad list (`scripts/check_padring`), floorplan by
   query, power grid, four scan chains through the lanes, routed with no
-  overflow and no router marker, seal ring and metal fill in the top cell.
+  router marker or antenna violation, seal ring and metal fill in the top
+  cell, LVS passed.
 - Project checks: floorplan and scan targets (`scripts/check_floorplan.tcl`),
   utilisation (`scripts/utilisation`), scan shift and four-state reset
   simulations (`make scan-shift scan-shift-lane xcheck`), flat timing
@@ -76,8 +78,9 @@ but sustain only 15.9 Mpixel/s, below the required 21.25, so `NUM_LANES` is 4.
   of 25% in six windows.
 - The top-layer item of the chip's routing check (signoff/pending): the
   check counts the kit's bond pads as signal metal above Metal5.
-- RTL freeze, the utilisation measured on the 3.43 mm die, and `make signoff`
-  from a clean checkout.
+- RTL freeze, and `make signoff` from a clean checkout.
+- Three mutants survive at the chip and one in the lane; tb/README.rst lists
+  them with the reason each is not caught.
 - Three mutants survive at the chip and one in the lane; tb/README.rst lists
   them with the reason each is not caught.
 
