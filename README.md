@@ -79,10 +79,10 @@ but sustain only 15.9 Mpixel/s, below the required 21.25, so `NUM_LANES` is 4.
 - The top-layer item of the chip's routing check (signoff/pending): the
   check counts the kit's bond pads as signal metal above Metal5.
 - RTL freeze, and `make signoff` from a clean checkout.
-- Three mutants survive at the chip and one in the lane; tb/README.rst lists
-  them with the reason each is not caught.
-- Three mutants survive at the chip and one in the lane; tb/README.rst lists
-  them with the reason each is not caught.
+- Three mutants survive at the chip (chip_02) and two in the lane (lane_07);
+  tb/README.rst lists them with the reason each is not caught.
+- Three mutants survive at the chip (chip_02) and two in the lane (lane_07);
+  tb/README.rst lists them with the reason each is not caught.
 
 ## Layout of the repository
 
