@@ -78,6 +78,10 @@ but sustain only 15.9 Mpixel/s, below the required 21.25, so `NUM_LANES` is 4.
   of 25% in six windows.
 - The top-layer item of the chip's routing check (signoff/pending): the
   check counts the kit's bond pads as signal metal above Metal5.
+- At placement, with ideal clocks, the chip's strip read reads -2.26 ns
+  (chip_02), outside 5% of the period. It is designed on the useful skew of
+  the clock tree (specification, section 10) and is met once the tree is
+  built (+0.27 ns, chip_03) and flat after routing (+0.598 ns).
 - RTL freeze, and `make signoff` from a clean checkout.
 - Three mutants survive at the chip (chip_02) and two in the lane (lane_07);
   tb/README.rst lists them with the reason each is not caught.
