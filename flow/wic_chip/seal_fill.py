@@ -93,9 +93,11 @@ def drawn(layer, datatype, skipped=()):
     return region
 
 
-def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside):
+def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside, left_over=None, margin=0.0):
     """A cell of shapes (layer, x0, y0, x1, y1) on a pitch (x, y), wherever all
-    of it lies in the area."""
+    of it lies in the area; with no origin, the pattern is aligned to each
+    part of the area on its own. What is left of the area, less a margin round
+    each placed cell, goes into the region left_over."""
     cell = layout.create_cell(f"wic_chip_fill_{name}")
     extent = db.Box()
     for layer, x0, y0, x1, y1 in shapes:
@@ -103,7 +105,8 @@ def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside):
         cell.shapes(layout.layer(layer, 22)).insert(box)
         extent += box
     top.fill_region(area & bounds, cell.cell_index(), extent, db.Vector(um(pitch[0]), 0), db.Vector(0, um(pitch[1])),
-                    db.Point(um(origin[0]), um(origin[1])), None, db.Vector(0, 0), None, db.Box())
+                    None if origin is None else db.Point(um(origin[0]), um(origin[1])),
+                    left_over, db.Vector(um(margin), um(margin)), None, db.Box())
     return cell.cell_index()
 
 
@@ -157,6 +160,11 @@ metals = (
     ("topmetal1", 126, (8.0, 8.0), (12.0, 12.0), 3.5, False, (0.0, 0.0), inside),
     ("topmetal2", 134, (8.0, 8.0), (12.0, 12.0), 3.5, False, (0.0, 0.0), inside),
 )
+# Metal2 to Metal5 take smaller squares too, 0.5 um apart (the filler
+# space rule asks 0.42), down to the smallest filler width of 1 um.
+small_fill_layers = (10, 30, 50, 67)
+small_fill_sides = (2.0, 1.0)
+small_fill_space = 0.5
 for name, layer, size, pitch, clearance, off_srams, origin, bounds in metals:
     skipped = sram_cells if off_srams else set()
     existing = drawn(layer, 0, skipped) + drawn(layer, 2, skipped)
@@ -166,7 +174,29 @@ for name, layer, size, pitch, clearance, off_srams, origin, bounds in metals:
     if name != "topmetal2" and not lane_drawn:
         blocked += lanes.sized(um(clearance))
     shapes = ((layer, 0.0, 0.0, size[0], size[1]),)
-    fill_cells[fill(name, shapes, db.Region(die) - blocked, pitch, origin, bounds)] = f"{name} {size[0]} x {size[1]} um"
+    area = (db.Region(die) - blocked) & bounds
+    left_over = db.Region() if layer in small_fill_layers else None
+    fill_cells[fill(name, shapes, area, pitch, origin, bounds, left_over, small_fill_space)] = \
+        f"{name} {size[0]} x {size[1]} um"
+    if left_over is None:
+        continue
+
+    # Smaller squares where the large ones found no room, as over the lanes,
+    # whose own wires leave few gaps of 5.6 um. They keep small_fill_space
+    # from the drawn metal and from every other fill shape.
+    near = existing.sized(um(small_fill_space)) + no_fill
+    if off_srams:
+        near += srams.sized(um(small_fill_space))
+    if not lane_drawn:
+        near += lanes.sized(um(small_fill_space))
+    area = ((db.Region(die) - near) & bounds) - (area - left_over)
+    for side in small_fill_sides:
+        left_over = db.Region()
+        shapes = ((layer, 0.0, 0.0, side, side),)
+        step = side + small_fill_space
+        fill_cells[fill(f"{name}_{side:g}", shapes, area, (step, step), None, bounds, left_over, small_fill_space)] = \
+            f"{name} {side} x {side} um"
+        area = left_over
 
 counts = dict.fromkeys(fill_cells, 0)
 for instance in top.each_inst():
