@@ -70,4 +70,15 @@ ci: model cases-check
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 
-signoff: lane-signoff chip-signoff
+# Every level from a clean checkout: the lane's layout and its whole sign-off, the chip's
+# layout and its whole sign-off, then the project's own checks across both levels. Every step
+# runs even where an earlier one failed; the target fails if any step did.
+SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift xcheck flat-timing \
+                ir-em signal-layers
+
+signoff:
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every step ended without error"

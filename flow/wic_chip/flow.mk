@@ -119,8 +119,13 @@ CHIP_EARLY_INPUT = $(if $(wildcard $(CHIP_RESULTS)/3_place.odb),$(CHIP_BUILD)/wi
 chip-early: $(CHIP_EARLY_INPUT)
 	signoff run $(CHIP_SIGNOFF) --early $<
 
-chip-signoff:
-	signoff run $(CHIP_SIGNOFF)
+# Whole sign-off of the chip on its GDS, final DEF and netlist; the lane's own whole run must
+# stand under build/signoff (make lane-signoff). CHIP_SIGNOFF_ARGS takes --release or --record.
+CHIP_SIGNOFF_CORES ?= 8
+CHIP_SIGNOFF_ARGS  ?=
+
+chip-signoff: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def $(CHIP_NETLIST)
+	signoff run $(CHIP_SIGNOFF) -j $(CHIP_SIGNOFF_CORES) $(CHIP_SIGNOFF_ARGS)
 
 # Routing to GDS, on the stock flow with the routing settings of config_route.mk
 CHIP_ROUTE_CONFIG = flow/wic_chip/config_route.mk
