@@ -198,5 +198,5 @@ chip-gds: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def
 # Picture of the routed layout, from the merged GDS before the fill
 chip-route-image: $(CHIP_GDS)
 	GDS=$(CHIP_RESULTS)/6_1_merged.gds LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp \
-	  IMAGE=$(CHIP_REPORTS)/wic_chip_route.png $(TOOL_GDS_SCRIPT) flow/wic_chip/route_image.py \
+	  IMAGE=$(CHIP_REPORTS)/wic_chip_route.png $(TOOL_GDS_SCRIPT) flow/route_image.py \
 	  > $(CHIP_REPORTS)/route_image.log 2>&1 || { tail -20 $(CHIP_REPORTS)/route_image.log; exit 1; }

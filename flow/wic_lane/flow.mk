@@ -142,6 +142,14 @@ lane-fill: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_RESULTS)/6_final.odb
 lane-gds: $(LANE_GDS)
 
+# Picture of the routed lane
+.PHONY: lane-route-image
+lane-route-image: $(LANE_GDS)
+	mkdir -p $(LANE_REPORTS)
+	GDS=$(LANE_GDS) LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp IMAGE=$(LANE_REPORTS)/wic_lane_route.png \
+	  $(TOOL_GDS_SCRIPT) flow/route_image.py > $(LANE_REPORTS)/route_image.log 2>&1 \
+	  || { tail -20 $(LANE_REPORTS)/route_image.log; exit 1; }
+
 # Placed lane as DEF, and as a netlist without the scan outputs for the equivalence check
 LANE_PLACED_DEF = $(LANE_BUILD)/wic_lane_placed.def
 LANE_PLACED_V   = $(LANE_BUILD)/wic_lane_placed_equiv.v
