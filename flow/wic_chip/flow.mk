@@ -119,14 +119,6 @@ CHIP_EARLY_INPUT = $(if $(wildcard $(CHIP_RESULTS)/3_place.odb),$(CHIP_BUILD)/wi
 chip-early: $(CHIP_EARLY_INPUT)
 	signoff run $(CHIP_SIGNOFF) --early $<
 
-# Whole sign-off of the chip on its GDS, final DEF and netlist; the lane's own whole run must
-# stand under build/signoff (make lane-signoff). CHIP_SIGNOFF_ARGS takes --release or --record.
-CHIP_SIGNOFF_CORES ?= 8
-CHIP_SIGNOFF_ARGS  ?=
-
-chip-signoff: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def $(CHIP_NETLIST)
-	signoff run $(CHIP_SIGNOFF) -j $(CHIP_SIGNOFF_CORES) $(CHIP_SIGNOFF_ARGS)
-
 # Routing to GDS, on the stock flow with the routing settings of config_route.mk
 CHIP_ROUTE_CONFIG = flow/wic_chip/config_route.mk
 CHIP_LANE_GDS    ?= $(wildcard $(LANE_RESULTS)/6_final.gds)
@@ -194,6 +186,15 @@ chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
 chip-route: $(CHIP_RESULTS)/5_route.odb
 chip-final: $(CHIP_BUILD)/wic_chip_6_final.def
 chip-gds: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def
+
+# Whole sign-off of the chip on its GDS, final DEF and netlist; the lane's own whole run must
+# stand under build/signoff (make lane-signoff). CHIP_SIGNOFF_ARGS takes --release or --record.
+# The rule stands after CHIP_GDS, since make expands prerequisites where it reads them.
+CHIP_SIGNOFF_CORES ?= 8
+CHIP_SIGNOFF_ARGS  ?=
+
+chip-signoff: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def $(CHIP_NETLIST)
+	signoff run $(CHIP_SIGNOFF) -j $(CHIP_SIGNOFF_CORES) $(CHIP_SIGNOFF_ARGS)
 
 # Picture of the routed layout, from the merged GDS before the fill
 chip-route-image: $(CHIP_GDS)
