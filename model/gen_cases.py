@@ -267,6 +267,32 @@ def case_mixed():
     return [frame(7, 248, 32, tile_at), frame(7, 248, 16, tile_at)]
 
 
+def case_stall():
+    """Eight tiles a strip of dense and sparse content at budget 220.
+
+    Here lane 2 pushes a second word while headers and other lanes keep the
+    packer busy, and its payload FIFO keeps that word (bit 18 set) through a
+    cycle in which the packer takes neither. Few draws line the lanes up like
+    this, and this seed is kept because it does.
+    """
+    rng = random.Random(5113)
+
+    def tile_at(strip, column):
+        kind = rng.random()
+        low = rng.randint(0, 1800)
+        high = rng.randint(low + 200, tiles.FULL)
+        if kind < 0.4:
+            return tiles.checkerboard(rng.choice((1, 1, 2)), low, high, rng.randint(0, 1))
+        if kind < 0.55:
+            return tiles.stripes(1, rng.random() < 0.5, low, high)
+        if kind < 0.75:
+            return tiles.noise(rng, low, high)
+        if kind < 0.85:
+            return tiles.flat(rng.randint(0, tiles.FULL))
+        return tiles.adversarial(rng)[1]
+    return [frame(7, 220, 64, tile_at, gap=2)]
+
+
 def chip_case(name, frames):
     found = timing.overruns(timing_frames(frames), blank_width="min")
     if found:
@@ -301,6 +327,7 @@ CHIP_CASES = {
     "directed": case_directed,
     "mixed": case_mixed,
     "fastpix": case_fastpix,
+    "stall": case_stall,
 }
 
 
