@@ -70,7 +70,8 @@
       "+test=ready",
       "+test=errors",
       "+test=spi",
-      "+test=fastpix"
+      "+test=fastpix",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

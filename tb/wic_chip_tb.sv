@@ -463,7 +463,7 @@ module wic_chip_tb;
     u_spi.write(REG_BUDGET, 16'(frame_budget[0]));
   endtask
 
-  // Case runs: workload, frames, config, directed, pixreset
+  // Case runs: workload, frames, config, directed, stall, pixreset
   task automatic run_plain(input string name);
     int cycles;
     load_case(name);
@@ -1064,7 +1064,7 @@ module wic_chip_tb;
     $display("run %s, sys_clk period %0.3f ns, pix_clk period %0.3f ns", test, sys_period, u_camera.period);
     bring_up();
     case (test)
-      "workload", "frames", "config", "directed": run_plain(test);
+      "workload", "frames", "config", "directed", "stall": run_plain(test);
       "pixreset": run_pixreset();
       "lnkreset": run_lnkreset();
       "ready": run_ready();
