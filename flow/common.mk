@@ -17,10 +17,11 @@ FLOW_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2
 # alone (a checkout, a touch, an earlier stage that wrote the same bytes) redoes nothing.
 #
 #   build/x/stamps/place.stamp: INPUT_FILES
-#   build/x/stamps/place.stamp: STAMP_SETTINGS = words that change the result
+#   build/x/stamps/place.stamp: private STAMP_SETTINGS = words that change the result
 #   OUTPUT: build/x/stamps/place.stamp
 #
-# Missing inputs fail the stage.
+# Settings are private, so a stamp reached as a prerequisite of another stamp does not hash
+# that stamp's settings too. Missing inputs fail the stage.
 %.stamp: FORCE
 	@mkdir -p $(@D)
 	@for file in $(sort $(filter-out FORCE,$^)); do \

@@ -38,7 +38,7 @@ CHIP_SYNTH_SETTINGS = SYN_TOP=wic_chip SYN_SOURCES='$(CHIP_RTL)' SYN_SDC=$(CHIP_
   SYN_DONT_USE='$(FLOW_DONT_USE)' SYN_OUT=$(CHIP_SYNTH)
 
 $(CHIP_STAMPS)/synth.stamp: $(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl $(CHIP_LANE_LIB_SLOW)
-$(CHIP_STAMPS)/synth.stamp: STAMP_SETTINGS = $(CHIP_SYNTH_SETTINGS)
+$(CHIP_STAMPS)/synth.stamp: private STAMP_SETTINGS = $(CHIP_SYNTH_SETTINGS)
 
 $(CHIP_NETLIST): $(CHIP_STAMPS)/synth.stamp
 	rm -rf $(CHIP_SYNTH) && mkdir -p $(CHIP_SYNTH)
@@ -60,7 +60,7 @@ CHIP_PLACE_HOOKS     = flow/wic_chip/scan_stitch.tcl
 
 $(CHIP_STAMPS)/floorplan.stamp: $(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_CONFIG) $(CHIP_FLOORPLAN_HOOKS) \
                                 $(CHIP_PADS) $(CHIP_LANE_VIEWS)
-$(CHIP_STAMPS)/floorplan.stamp: STAMP_SETTINGS = $(CHIP_DIE_SIZE)
+$(CHIP_STAMPS)/floorplan.stamp: private STAMP_SETTINGS = $(CHIP_DIE_SIZE)
 
 $(CHIP_RESULTS)/2_floorplan.odb: $(CHIP_STAMPS)/floorplan.stamp
 	mkdir -p $(CHIP_RESULTS)
@@ -165,7 +165,7 @@ $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.def &: $(CHIP_STAMPS)/final.
 CHIP_GDS = $(CHIP_RESULTS)/6_final.gds
 
 $(CHIP_STAMPS)/gds.stamp: $(CHIP_RESULTS)/6_final.def $(CHIP_ROUTE_INPUTS) flow/wic_chip/seal_fill.py $(CHIP_LANE_GDS)
-$(CHIP_STAMPS)/gds.stamp: STAMP_SETTINGS = $(CHIP_LANE_GDS)
+$(CHIP_STAMPS)/gds.stamp: private STAMP_SETTINGS = $(CHIP_LANE_GDS)
 
 # Without the lane's GDS the merge leaves the lane's cell empty. The platform
 # sets the cells that may be empty, so the lane is added on the command line.

@@ -38,7 +38,7 @@ LANE_SYNTH_SETTINGS = SYN_TOP=wic_lane SYN_SOURCES='$(LANE_RTL)' SYN_SDC=$(LANE_
   SYN_DONT_USE='$(FLOW_DONT_USE)' SYN_OUT=$(LANE_SYNTH)
 
 $(LANE_STAMPS)/synth.stamp: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
-$(LANE_STAMPS)/synth.stamp: STAMP_SETTINGS = $(LANE_SYNTH_SETTINGS)
+$(LANE_STAMPS)/synth.stamp: private STAMP_SETTINGS = $(LANE_SYNTH_SETTINGS)
 
 $(LANE_NETLIST): $(LANE_STAMPS)/synth.stamp
 	@test -n "$(LANE_RTL)" || { echo "lane: no RTL, $(LANE_DESIGN) lists none" >&2; exit 1; }
