@@ -93,11 +93,9 @@ def drawn(layer, datatype, skipped=()):
     return region
 
 
-def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside, left_over=None, margin=0.0):
+def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside):
     """A cell of shapes (layer, x0, y0, x1, y1) on a pitch (x, y), wherever all
-    of it lies in the area; with no origin, the pattern is aligned to each
-    part of the area on its own. What is left of the area, less a margin round
-    each placed cell, goes into the region left_over."""
+    of it lies in the area."""
     cell = layout.create_cell(f"wic_chip_fill_{name}")
     extent = db.Box()
     for layer, x0, y0, x1, y1 in shapes:
@@ -105,8 +103,7 @@ def fill(name, shapes, area, pitch, origin=(0.0, 0.0), bounds=inside, left_over=
         cell.shapes(layout.layer(layer, 22)).insert(box)
         extent += box
     top.fill_region(area & bounds, cell.cell_index(), extent, db.Vector(um(pitch[0]), 0), db.Vector(0, um(pitch[1])),
-                    None if origin is None else db.Point(um(origin[0]), um(origin[1])),
-                    left_over, db.Vector(um(margin), um(margin)), None, db.Box())
+                    db.Point(um(origin[0]), um(origin[1])), None, db.Vector(0, 0), None, db.Box())
     return cell.cell_index()
 
 
@@ -175,28 +172,26 @@ for name, layer, size, pitch, clearance, off_srams, origin, bounds in metals:
         blocked += lanes.sized(um(clearance))
     shapes = ((layer, 0.0, 0.0, size[0], size[1]),)
     area = (db.Region(die) - blocked) & bounds
-    left_over = db.Region() if layer in small_fill_layers else None
-    fill_cells[fill(name, shapes, area, pitch, origin, bounds, left_over, small_fill_space)] = \
-        f"{name} {size[0]} x {size[1]} um"
-    if left_over is None:
+    fill_cells[fill(name, shapes, area, pitch, origin, bounds)] = f"{name} {size[0]} x {size[1]} um"
+    if layer not in small_fill_layers:
         continue
 
     # Smaller squares where the large ones found no room, as over the lanes,
     # whose own wires leave few gaps of 5.6 um. They keep small_fill_space
-    # from the drawn metal and from every other fill shape.
+    # from the drawn metal and from every fill square already placed. Each
+    # size stands on one grid across the die: aligned part by part, squares
+    # of two neighbouring parts came as close as 0.24 um.
     near = existing.sized(um(small_fill_space)) + no_fill
     if off_srams:
         near += srams.sized(um(small_fill_space))
     if not lane_drawn:
         near += lanes.sized(um(small_fill_space))
-    area = ((db.Region(die) - near) & bounds) - (area - left_over)
+    free = (db.Region(die) - near) & bounds
     for side in small_fill_sides:
-        left_over = db.Region()
+        area = free - drawn(layer, 22).sized(um(small_fill_space))
         shapes = ((layer, 0.0, 0.0, side, side),)
         step = side + small_fill_space
-        fill_cells[fill(f"{name}_{side:g}", shapes, area, (step, step), None, bounds, left_over, small_fill_space)] = \
-            f"{name} {side} x {side} um"
-        area = left_over
+        fill_cells[fill(f"{name}_{side:g}", shapes, area, (step, step), (0.0, 0.0), bounds)] = f"{name} {side} x {side} um"
 
 counts = dict.fromkeys(fill_cells, 0)
 for instance in top.each_inst():
