@@ -30,4 +30,8 @@ wic_lane lane_07 GDS, 468.72 um    +0.295   0       +0.061   0        0     161,
 wic_chip chip_01 clock tree, 3.37  +0.509   0       +0.100   --       --    --          --
 wic_chip chip_02 GDS, 3.43 mm      +0.499   0       -2.477   1        0     --          FAIL
 wic_chip chip_03 GDS, 3.43 mm      +0.527   0       +0.043   1        0     --          parts pass
+wic_lane lane_08 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
+wic_chip chip_04 routed, clean     +0.527   0       +0.043   2        --    152,518     FAIL (no GDS)
+wic_lane lane_09 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
+wic_chip chip_05 GDS, clean        +0.527   0       +0.043   2        85    152,518     FAIL (fill space)
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
