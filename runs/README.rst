@@ -34,4 +34,5 @@ wic_lane lane_08 GDS, clean        +0.295   0       +0.061   0        0     161,
 wic_chip chip_04 routed, clean     +0.527   0       +0.043   2        --    152,518     FAIL (no GDS)
 wic_lane lane_09 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_05 GDS, clean        +0.527   0       +0.043   2        85    152,518     FAIL (fill space)
+wic_chip chip_06 GDS, new fill     +0.527   0       +0.043   2        0     152,518     OPEN (tool row)
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
