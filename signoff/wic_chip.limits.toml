@@ -44,6 +44,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture: test_mode high and scan_en low, every domain on sys_clk from
+# the tester at the shift rate.
+[[timing.clock]]
+name = ["sys_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 [[timing.clock]]
 name = ["pix_clk"]
 modes = ["func"]
@@ -118,3 +126,9 @@ max = 4096
 [[goal]]
 figure = "bench_sustained_tiles"
 min = 128
+
+# Outline at RTL freeze: a 3,430 um square die from 53% core utilisation
+# (specification, section 10); it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 11764900

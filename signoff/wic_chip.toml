@@ -26,6 +26,10 @@ sdc = ["constraints/wic_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/wic_chip_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/wic_chip_capture.sdc"]
+
 # Pad cells' timing at each corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -75,15 +79,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 
 # The tester changes its inputs between 5 and 10 ns after each rising edge of
-# sys_clk (interface document, "Test timing")
+# sys_clk, in shift and capture alike (interface document, "Test timing")
 [[timing.port]]
 name = ["scan_in", "sys_rst_n", "pix_d", "pix_lval", "pix_fval", "lnk_ready", "spi_cs_n", "spi_mosi"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out", "lnk_d", "lnk_valid", "lnk_fclk", "spi_miso"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 # Output pads against the 10 pF board load

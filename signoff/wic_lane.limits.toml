@@ -37,3 +37,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 810.24 x 468.72 um, the lane's slot in the chip's
+# floorplan; it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 379776
