@@ -127,7 +127,7 @@ CHIP_ROUTE_FLOW   = $(CHIP_FLOW) DESIGN_CONFIG=$(abspath $(CHIP_ROUTE_CONFIG)) \
 CHIP_ROUTE_INPUTS = $(CHIP_CONFIG) $(CHIP_ROUTE_CONFIG)
 chip_log = $(CHIP_BUILD)/$(1).log
 
-.PHONY: chip-grt chip-route chip-final chip-gds chip-route-image
+.PHONY: chip-grt chip-route chip-final chip-gds chip-fill-list chip-route-image
 
 # Global route with timing repair and antenna diodes; the router stops on overflow
 $(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fastroute.tcl \
@@ -182,10 +182,21 @@ $(CHIP_GDS): $(CHIP_STAMPS)/gds.stamp
 	  || { rm -f $@; tail -30 $(call chip_log,gds); exit 1; }
 	@cat $(CHIP_REPORTS)/seal_fill.txt
 
+# Metal fill of the GDS as a list of squares, for the flat timing's extraction
+CHIP_FILL_LIST = $(CHIP_BUILD)/wic_chip_fill.txt
+
+$(CHIP_STAMPS)/fill_list.stamp: $(CHIP_GDS) flow/wic_chip/fill_list.py
+
+$(CHIP_FILL_LIST): $(CHIP_STAMPS)/fill_list.stamp
+	$(TOOL_GDS_SCRIPT) flow/wic_chip/fill_list.py -rd input=$(CHIP_GDS) -rd output=$@ \
+	  > $(call chip_log,fill_list) 2>&1 || { rm -f $@; tail -20 $(call chip_log,fill_list); exit 1; }
+	@cat $(call chip_log,fill_list)
+
 chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
 chip-route: $(CHIP_RESULTS)/5_route.odb
 chip-final: $(CHIP_BUILD)/wic_chip_6_final.def
 chip-gds: $(CHIP_GDS) $(CHIP_BUILD)/wic_chip_6_final.def
+chip-fill-list: $(CHIP_FILL_LIST)
 
 # Whole sign-off of the chip on its GDS, final DEF and netlist; the lane's own whole run must
 # stand under build/signoff (make lane-signoff). CHIP_SIGNOFF_ARGS takes --release or --record.
