@@ -12,11 +12,19 @@ PYTHON ?= python3
 #
 # Each level's routed database gives its netlist and extraction; the chip is then linked with
 # every lane instance and timed in one session per corner and mode. The checks take the
-# layouts as they stand and never run a flow, so every call redoes them (under a minute).
+# routed layouts as they stand, so every call redoes them (about a minute).
+#
+# The chip's metal fill is loaded into each level before extraction, from the list that the
+# chip's flow writes from its GDS (chip-fill-list), so that list and the GDS are brought up
+# to date first. The fill over a lane differs from lane to lane, since the lanes stand at
+# different places on its grid, so each lane instance is extracted with its own share.
+# FLAT_FILL= times without fill.
 FLAT_BUILD     = $(or $(BUILD),build)/flat
 FLAT_LANE_ODB ?= $(or $(LANE_RESULTS),build/wic_lane/orfs/results/ihp-sg13g2/wic_lane/base)/6_final.odb
 FLAT_CHIP_ODB ?= $(or $(CHIP_RESULTS),build/wic_chip/orfs/results/ihp-sg13g2/wic_chip/base)/6_final.odb
 FLAT_RULES    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+FLAT_FILL     ?= $(CHIP_FILL_LIST)
+FLAT_FILL_REACH = 10
 FLAT_MODES     = func shift
 FLAT_CORNERS   = slow fast
 FLAT_LANES    ?= $(shell sed -n 's/.*parameter int NUM_LANES *= *\([0-9]*\).*/\1/p' rtl/wic_pkg.sv)
@@ -58,17 +66,24 @@ export FLAT_PORTS_PY
 
 flat_level = FLAT_STEP=extract FLAT_ODB=$(1) FLAT_RULES=$(FLAT_RULES) FLAT_RC='$(FLAT_RC)' \
   FLAT_NETLIST=$(FLAT_BUILD)/$(2).v FLAT_SPEF=$(FLAT_BUILD)/$(2) FLAT_OUTLINE=$(FLAT_BUILD)/$(2).outline \
-  FLAT_BLOCK_OUTLINES='$(3)' $(TOOL_FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/extract_$(2).log 2>&1 \
+  FLAT_BLOCK_OUTLINES='$(3)' FLAT_FILL=$(4) FLAT_FILL_REACH=$(FLAT_FILL_REACH) FLAT_BLOCK_FILL=$(5) \
+  $(TOOL_FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/extract_$(2).log 2>&1 \
   || { grep -h "^flat:" $(FLAT_BUILD)/extract_$(2).log || tail -20 $(FLAT_BUILD)/extract_$(2).log; exit 1; }; \
   grep -h "^flat:" $(FLAT_BUILD)/extract_$(2).log
 
-flat-timing:
+# Lane parasitics at a corner: one extraction for all instances, or with fill one each
+flat_lane_spef = $(if $(FLAT_FILL),FLAT_BLOCK_MAP=$(FLAT_BUILD)/wic_lane_fill.map \
+  FLAT_BLOCK_SPEF=$(FLAT_BUILD)/wic_lane_%d_$(1).spef,FLAT_BLOCK_SPEF=$(FLAT_BUILD)/wic_lane_$(1).spef)
+
+flat-timing: $(FLAT_FILL)
 	@for file in $(FLAT_LANE_ODB) $(FLAT_CHIP_ODB); do \
 	  test -f $$file || { echo "flat-timing: no routed layout $$file" >&2; exit 1; }; done
 	@test -n "$(FLAT_LANES)" || { echo "flat-timing: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
 	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
 	@$(call flat_level,$(FLAT_LANE_ODB),wic_lane,)
-	@$(call flat_level,$(FLAT_CHIP_ODB),wic_chip,wic_lane $(FLAT_BUILD)/wic_lane.outline)
+	@$(call flat_level,$(FLAT_CHIP_ODB),wic_chip,wic_lane $(FLAT_BUILD)/wic_lane.outline,$(FLAT_FILL),$(FLAT_BUILD)/wic_lane_fill)
+	@$(if $(FLAT_FILL),for index in $$(seq 0 $$(($(FLAT_LANES) - 1))); do \
+	  $(call flat_level,$(FLAT_LANE_ODB),wic_lane_$$index,,$(FLAT_BUILD)/wic_lane_fill_$$index.txt); done)
 	@$(PYTHON) -c "$$FLAT_PORTS_PY" $(FLAT_LIMITS) > $(FLAT_BUILD)/ports.tcl
 	@failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  run=$(FLAT_BUILD)/$${mode}_$$corner; \
@@ -76,7 +91,7 @@ flat-timing:
 	  FLAT_STEP=time FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
 	    FLAT_NETLISTS="$(FLAT_BUILD)/wic_lane.v $(FLAT_BUILD)/wic_chip.v" FLAT_TOP=wic_chip \
 	    FLAT_BLOCK=wic_lane FLAT_BLOCK_COUNT=$(FLAT_LANES) \
-	    FLAT_TOP_SPEF=$(FLAT_BUILD)/wic_chip_$$corner.spef FLAT_BLOCK_SPEF=$(FLAT_BUILD)/wic_lane_$$corner.spef \
+	    FLAT_TOP_SPEF=$(FLAT_BUILD)/wic_chip_$$corner.spef $(call flat_lane_spef,$$corner) \
 	    FLAT_SDC=constraints/wic_chip_$$mode.sdc FLAT_PORTS=$(FLAT_BUILD)/ports.tcl \
 	    FLAT_STRIP_MODE=func FLAT_STRIP_FROM='u_core.u_strip_buf.u_strip_p*.u_macro/A_CLK' \
 	    FLAT_STRIP_THROUGH='sd_data[*]' FLAT_REPORT=$$run.rpt FLAT_RESULT=$$run.tsv \

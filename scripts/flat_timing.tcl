@@ -30,6 +30,94 @@ proc input_files {name} {
   return $paths
 }
 
+# Metal fill from a list of squares (flow/wic_chip/fill_list.py), as fill shapes of the block,
+# which the extraction counts as grounded metal. Squares within reach of a placed block are
+# also written, clipped and in the block's own frame, to that block's list.
+proc load_fill {block path placed} {
+  set tech [[ord::get_db] getTech]
+  set units [$block getDbUnitsPerMicron]
+  set fd [open $path]
+  set header [gets $fd]
+  if {![regexp {^design (\S+) units (\d+) margin (\d+)$} $header -> design list_units margin]} {
+    fail "$path has no header line"
+  }
+  if {$design ne [$block getName] || $list_units != $units} {
+    fail "$path holds the fill of $design in $list_units units, not of [$block getName] in $units"
+  }
+  set die [$block getDieArea]
+  set left [expr {[$die xMin] - $margin}]
+  set bottom [expr {[$die yMin] - $margin}]
+  set right [expr {[$die xMax] + $margin}]
+  set top [expr {[$die yMax] + $margin}]
+
+  set reach [expr {round([setting FLAT_FILL_REACH] * $units)}]
+  set targets {}
+  foreach {instance file} $placed {
+    set box [$instance getBBox]
+    set inverse [$instance getTransform]
+    $inverse invert
+    set out [open $file w]
+    puts $out "design [[$instance getMaster] getName] units $units margin $reach"
+    lappend targets [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] $inverse $out]
+  }
+
+  set layers {}
+  set counts {}
+  set number 1
+  while {[gets $fd line] >= 0} {
+    incr number
+    if {[llength $line] != 5} {
+      fail "$path line $number is not a layer and a box: $line"
+    }
+    lassign $line name x0 y0 x1 y1
+    foreach value [list $x0 $y0 $x1 $y1] {
+      if {![string is integer -strict $value]} {
+        fail "$path line $number is not a layer and a box: $line"
+      }
+    }
+    if {$x0 >= $x1 || $y0 >= $y1 || $x0 < $left || $y0 < $bottom || $x1 > $right || $y1 > $top} {
+      fail "$path line $number is no box inside the die: $line"
+    }
+    if {![dict exists $layers $name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL" || $layer eq "" || [$layer getType] ne "ROUTING"} {
+        fail "$path line $number: $name is no routing layer"
+      }
+      dict set layers $name $layer
+      dict set counts $name 0
+    }
+    odb::dbFill_create $block 0 0 [dict get $layers $name] $x0 $y0 $x1 $y1
+    dict incr counts $name
+
+    foreach target $targets {
+      lassign $target tx0 ty0 tx1 ty1 inverse out
+      if {$x1 <= $tx0 || $x0 >= $tx1 || $y1 <= $ty0 || $y0 >= $ty1} continue
+      set corner0 [odb::Point p0 [expr {max($x0, $tx0)}] [expr {max($y0, $ty0)}]]
+      set corner1 [odb::Point p1 [expr {min($x1, $tx1)}] [expr {min($y1, $ty1)}]]
+      $inverse apply $corner0
+      $inverse apply $corner1
+      set xs [lsort -integer [list [$corner0 x] [$corner1 x]]]
+      set ys [lsort -integer [list [$corner0 y] [$corner1 y]]]
+      puts $out "$name [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]"
+    }
+  }
+  close $fd
+  foreach target $targets {
+    close [lindex $target end]
+  }
+  if {![dict size $counts]} {
+    fail "$path holds no fill"
+  }
+  set total 0
+  set shown {}
+  dict for {name count} $counts {
+    incr total $count
+    lappend shown "$name $count"
+  }
+  puts "flat: [$block getName] fill of $total squares: [join $shown {, }]"
+}
+
 # A level's netlist and parasitics, written from its routed database
 proc extract_level {} {
   read_db [input_file FLAT_ODB]
@@ -58,6 +146,35 @@ proc extract_level {} {
       fail "$master_name is placed as $placed um, its layout is $own um"
     }
     puts "flat: $master_name placed as $placed um, as its layout"
+  }
+
+  # Metal fill, and the share of each placed block, numbered in the block map
+  set fill ""
+  if {[info exists ::env(FLAT_FILL)]} {
+    set fill [string trim $::env(FLAT_FILL)]
+  }
+  if {$fill eq ""} {
+    puts "flat: [$block getName] extracted without fill"
+  } else {
+    if {![file isfile $fill]} {
+      fail "no fill list $fill (FLAT_FILL)"
+    }
+    set placed {}
+    set map {}
+    if {[llength $outlines]} {
+      set prefix [setting FLAT_BLOCK_FILL]
+      set index 0
+      foreach instance [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {[[$instance getMaster] getName] ni [dict keys $outlines]} continue
+        lappend placed $instance ${prefix}_$index.txt
+        lappend map "$index [$instance getName]"
+        incr index
+      }
+      set fd [open $prefix.map w]
+      puts $fd [join $map "\n"]
+      close $fd
+    }
+    load_fill $block $fill $placed
   }
 
   # Physical cells have no timing view
@@ -161,11 +278,38 @@ if {[llength $blocks] != [setting FLAT_BLOCK_COUNT]} {
   fail "[llength $blocks] instances of $block_cell, expected $::env(FLAT_BLOCK_COUNT)"
 }
 
-# Extracted parasitics, each lane's by its instance path
+# Extracted parasitics, each lane's by its instance path. With fill, each lane instance has
+# its own extraction, numbered in the block map; FLAT_BLOCK_SPEF then holds a %d for it.
 read_spef [input_file FLAT_TOP_SPEF]
-set block_spef [input_file FLAT_BLOCK_SPEF]
+set block_map {}
+if {[info exists ::env(FLAT_BLOCK_MAP)] && [string trim $::env(FLAT_BLOCK_MAP)] ne ""} {
+  set fd [open [input_file FLAT_BLOCK_MAP]]
+  foreach line [split [string trim [read $fd]] "\n"] {
+    if {![regexp {^(\d+) (\S+)$} $line -> index name]} {
+      fail "unparsed line in $::env(FLAT_BLOCK_MAP): $line"
+    }
+    dict set block_map [string map {\\ ""} $name] $index
+  }
+  close $fd
+  if {[dict size $block_map] != [llength $blocks]} {
+    fail "[dict size $block_map] instances in $::env(FLAT_BLOCK_MAP), [llength $blocks] in the netlist"
+  }
+}
 foreach instance $blocks {
-  read_spef -path [get_full_name $instance] $block_spef
+  set name [get_full_name $instance]
+  if {[dict size $block_map]} {
+    if {![dict exists $block_map $name]} {
+      fail "$name is not in $::env(FLAT_BLOCK_MAP)"
+    }
+    set block_spef [format [setting FLAT_BLOCK_SPEF] [dict get $block_map $name]]
+    if {![file isfile $block_spef]} {
+      fail "no $block_spef (FLAT_BLOCK_SPEF) for $name"
+    }
+  } else {
+    set block_spef [input_file FLAT_BLOCK_SPEF]
+  }
+  read_spef -path $name $block_spef
+  puts "flat: $name parasitics from [file tail $block_spef]"
 }
 
 # Every driver that has a load must have parasitics
