@@ -25,7 +25,7 @@ FLAT_CHIP_ODB ?= $(or $(CHIP_RESULTS),build/wic_chip/orfs/results/ihp-sg13g2/wic
 FLAT_RULES    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 FLAT_FILL     ?= $(CHIP_FILL_LIST)
 FLAT_FILL_REACH = 10
-FLAT_MODES     = func shift
+FLAT_MODES     = func shift capture
 FLAT_CORNERS   = slow fast
 FLAT_LANES    ?= $(shell sed -n 's/.*parameter int NUM_LANES *= *\([0-9]*\).*/\1/p' rtl/wic_pkg.sv)
 FLAT_LIMITS    = signoff/wic_chip.limits.toml signoff/wic_chip.toml
