@@ -71,6 +71,11 @@ Views                LEF, Liberty, netlist, SPEF and SDC of each level from the
                      final layouts (make signoff)
 ==================== =========================================================
 
+The SPEF of each level is extracted without the chip's metal fill, which
+only the GDS holds. ``make flat-timing`` counts it: the fill squares are
+listed from the GDS and loaded into both levels' layouts before extraction,
+each lane instance with the fill above it.
+
 Package leads count anticlockwise from lead 1 at the north end of the west
 side, the usual numbering of a quad flat pack: the west edge holds leads 1 to 16 from north
 to south, so pad W16 is lead 1 and W01 is lead 16; the south edge holds 17 to

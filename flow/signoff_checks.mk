@@ -19,6 +19,10 @@ PYTHON ?= python3
 # to date first. The fill over a lane differs from lane to lane, since the lanes stand at
 # different places on its grid, so each lane instance is extracted with its own share.
 # FLAT_FILL= times without fill.
+#
+# The sign-off's own extraction reads the final DEF, which holds no fill. OpenROAD's extraction
+# ignores fill shapes, and the fill over each lane stands in the lane's obstruction on Metal1
+# to TopMetal1, which the sign-off's routing check counts as a short. The fill is timed here.
 FLAT_BUILD     = $(or $(BUILD),build)/flat
 FLAT_LANE_ODB ?= $(or $(LANE_RESULTS),build/wic_lane/orfs/results/ihp-sg13g2/wic_lane/base)/6_final.odb
 FLAT_CHIP_ODB ?= $(or $(CHIP_RESULTS),build/wic_chip/orfs/results/ihp-sg13g2/wic_chip/base)/6_final.odb
