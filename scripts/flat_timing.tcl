@@ -270,6 +270,59 @@ if {$mode eq [setting FLAT_STRIP_MODE]} {
   }
 }
 
+# Board figures: the worst path of each pin group in full, for the board timing sheet
+set board_report [file rootname $report]_board.rpt
+close [open $board_report w]
+
+proc board {item delay args} {
+  global board_report
+  set fd [open $board_report a]
+  puts $fd "board: $item $delay"
+  close $fd
+  report_checks {*}$args -path_delay $delay -format full_clock_expanded -digits 3 >> $board_report
+}
+
+foreach budget $port_budgets {
+  dict with budget {
+    if {$mode ni $modes} continue
+    foreach name $names {
+      set ports [concat [get_ports -quiet $name] [get_ports -quiet "$name\\\[*\\\]"]]
+      set side [expr {$direction eq "output" ? "-to" : "-from"}]
+      foreach delay {max min} {
+        board $name:$direction $delay $side $ports
+      }
+    }
+  }
+}
+
+if {$mode eq "func"} {
+  # DDR pixel data by the edge that captures it
+  set pixel_data [get_ports {pix_d[*]}]
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      board pix_d:$edge $delay -from $pixel_data -${edge}_to [get_clocks pix_clk]
+    }
+  }
+
+  # Status levels: bounded from the flop's clock pin, so the tree's latency to it is given too
+  foreach name {sys_frame_done sys_error spi_irq} {
+    board $name:output max -to [get_ports $name]
+    board $name:output min -unconstrained -to [get_ports $name]
+    set end [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0]
+    set launch [get_property [get_property [lindex [get_property $end points] 0] pin] instance]
+    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock == 1"]
+    set fd [open $board_report a]
+    puts $fd "board: $name:clock_pin [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]"
+    close $fd
+  }
+
+  board sys_rst_n:input max -from [get_ports sys_rst_n]
+  set fd [open $board_report a]
+  puts $fd "board: sys_clk:latency"
+  close $fd
+  report_clock_latency -clock [get_clocks sys_clk] -digits 3 >> $board_report
+}
+
 set fd [open [setting FLAT_RESULT] w]
 puts $fd [join $results "\n"]
 close $fd
