@@ -272,7 +272,11 @@ if {$mode eq [setting FLAT_STRIP_MODE]} {
 
 # Board figures: the worst path of each pin group in full, for the board timing sheet
 set board_report [file rootname $report]_board.rpt
-close [open $board_report w]
+set fd [open $board_report w]
+foreach clock [all_clocks] {
+  puts $fd "board: period:[get_name $clock] [get_property $clock period]"
+}
+close $fd
 
 proc board {item delay args} {
   global board_report
