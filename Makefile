@@ -16,6 +16,7 @@ include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/handoff.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
 
@@ -26,6 +27,8 @@ help:
 	@echo "make bench        both testbenches on the RTL"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
+	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
+	@echo "make board-timing the board timing sheet's tables from the flat timing (RUN=chip_NN)"
 
 # Reference model
 model:
