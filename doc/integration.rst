@@ -58,18 +58,48 @@ The lane's RTL ties scan_out low; the segments exist only in the layout.
 Hand-off of the chip
 --------------------
 
-==================== =========================================================
-Item                 Source
-==================== =========================================================
-GDS                  the chip's final layout with seal ring and metal fill
-Pad list             pads/wic_chip_pads.tsv: ring position, signal, direction,
-                     pad cell, instance and package lead; bond order follows
-                     the lead numbers
-Board timing         doc/interface.rst, "Board timing", "Pixel port",
-                     "Stream link" and "SPI"
-Views                LEF, Liberty, netlist, SPEF and SDC of each level from the
-                     final layouts (make signoff)
-==================== =========================================================
+``make handoff RUN=chip_NN`` collects the hand-off into build/handoff/ from
+the layouts that ``make signoff`` built and signed off. A manifest
+(manifest.txt) gives every file's size, checksum and source, the commit,
+and the verdict of each level's sign-off with its open items, and
+SHA256SUMS serves ``sha256sum -c``.
+
+================================= =============================================
+File                              Content
+================================= =============================================
+chip/wic_chip.gds                 the chip's final layout with seal ring and
+                                  metal fill
+chip/wic_chip.v                   routed netlist with its pad cells, without
+                                  bond pads and physical cells
+chip/wic_chip_slow.spef, typ,     routed metal of the top, extracted as the
+fast                              flat timing extracts it, capacitance scaled
+                                  by 1.12, 1.00 and 0.88
+chip/wic_chip_func.sdc, shift,    the constraints of each mode
+capture
+chip/wic_chip_die.lef             die outline and every bond pad as a pin on
+                                  its top metal, for the package drawing
+chip/wic_chip_pads.tsv            the pad list
+lane/wic_lane.gds, .lef           the lane's final layout and abstract
+lane/wic_lane_slow.lib, typ, fast the lane's Liberty, as the chip reads it
+lane/wic_lane.v, _slow.spef, typ, routed netlist and parasitics of the lane,
+fast                              written as for the chip
+board/board_timing.rst            the board timing sheet
+================================= =============================================
+
+The hand-off is held to the sign-off runs that read these layouts. Each
+routed database is written out again by the flow's own scripts (the final
+DEF of both levels, the lane's LEF and Liberty), and these, the GDS of both
+levels and every SDC must equal byte for byte what the sign-off recorded in
+its report.json. The netlists, SPEF and die LEF are written from the same
+databases. The board timing sheet names the netlists and parasitics of its
+flat timing, which must equal the hand-off's own. A sign-off that ended
+other than PASS or OPEN, or left checks out, stops the hand-off. With
+``HANDOFF_RELEASE=1`` it takes only release runs with SIGNOFF PASS, a clean
+checkout and a sign-off of every mode's SDC.
+
+The lane's Liberty was characterised on the layout flow's own extraction
+of the lane, while the SPEF handed off is the flat timing's, so that the
+chip can be timed flat as the board timing sheet was.
 
 Package leads count anticlockwise from lead 1 at the north end of the west
 side, the usual numbering of a quad flat pack: the west edge holds leads 1 to 16 from north
