@@ -8,9 +8,8 @@ HANDOFF          = $(or $(BUILD),build)/handoff
 HANDOFF_WORK     = $(or $(BUILD),build)/handoff_work
 HANDOFF_CHIP_RUN ?= $(or $(BUILD),build)/signoff/wic_chip
 HANDOFF_LANE_RUN ?= $(or $(BUILD),build)/signoff/wic_lane
-HANDOFF_RC       = $(FLAT_RC) typ 1.00
 HANDOFF_CORNERS  = slow typ fast
-HANDOFF_MODES    = func shift capture
+HANDOFF_MODES    = $(patsubst constraints/wic_chip_%.sdc,%,$(wildcard constraints/wic_chip_*.sdc))
 HANDOFF_RELEASE ?=
 HANDOFF_CHIP_ODB = $(CHIP_RESULTS)/6_final.odb
 HANDOFF_LANE_ODB = $(LANE_RESULTS)/6_final.odb
@@ -19,6 +18,9 @@ BOARD_TIMING = doc/board_timing.rst
 handoff_log = $(HANDOFF_WORK)/$(1).log
 handoff_run = > $(call handoff_log,$(1)) 2>&1 || { tail -20 $(call handoff_log,$(1)); exit 1; }
 handoff_relative = $(patsubst $(ROOT)/%,%,$(abspath $(1)))
+
+# The typical corner takes the kit's nominal capacitance
+HANDOFF_RC = $(FLAT_RC) typ 1.00
 
 # Views written here from the routed databases: netlists and SPEF by the flat timing's own
 # extraction, so that the hand-off times as the flat timing does, and the die's LEF
@@ -74,16 +76,16 @@ handoff:
 	@FLAT_STEP=extract FLAT_ODB=$(HANDOFF_LANE_ODB) FLAT_RULES=$(FLAT_RULES) FLAT_RC='$(HANDOFF_RC)' \
 	  FLAT_NETLIST=$(HANDOFF)/lane/wic_lane.v FLAT_SPEF=$(HANDOFF_WORK)/wic_lane \
 	  FLAT_OUTLINE=$(HANDOFF_WORK)/wic_lane.outline \
-	  $(TOOL_FLAT_RUN) scripts/flat_timing.tcl $(call handoff_run,lane_extract)
+	  $(TOOL_PNR_RUN) scripts/flat_timing.tcl $(call handoff_run,lane_extract)
 	@FLAT_STEP=extract FLAT_ODB=$(HANDOFF_CHIP_ODB) FLAT_RULES=$(FLAT_RULES) FLAT_RC='$(HANDOFF_RC)' \
 	  FLAT_NETLIST=$(HANDOFF)/chip/wic_chip.v FLAT_SPEF=$(HANDOFF_WORK)/wic_chip \
 	  FLAT_OUTLINE=$(HANDOFF_WORK)/wic_chip.outline \
 	  FLAT_BLOCK_OUTLINES='wic_lane $(HANDOFF_WORK)/wic_lane.outline' \
-	  $(TOOL_FLAT_RUN) scripts/flat_timing.tcl $(call handoff_run,chip_extract)
+	  $(TOOL_PNR_RUN) scripts/flat_timing.tcl $(call handoff_run,chip_extract)
 	@for level in wic_lane wic_chip; do for corner in $(HANDOFF_CORNERS); do \
 	  mv $(HANDOFF_WORK)/$${level}_$$corner.spef $(HANDOFF)/$${level#wic_}/; done; done
 	@DIE_ODB=$(HANDOFF_CHIP_ODB) DIE_LEF=$(HANDOFF)/chip/wic_chip_die.lef \
-	  DIE_SOURCE=$(HANDOFF_CHIP_SOURCE) \
+	  DIE_SOURCE=$(HANDOFF_CHIP_SOURCE) DIE_RUN=$(RUN) \
 	  $(TOOL_PNR_RUN) scripts/die_lef.tcl $(call handoff_run,die_lef)
 	@grep -h "^die:" $(call handoff_log,die_lef)
 

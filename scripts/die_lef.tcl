@@ -48,7 +48,7 @@ if {![dict size $pads]} {
 }
 
 set fd [open $::env(DIE_LEF) w]
-puts $fd "# [$block getName]: die outline and bond pads, written by scripts/die_lef.tcl from $::env(DIE_SOURCE)"
+puts $fd "# [$block getName]: die outline and bond pads, written by scripts/die_lef.tcl from $::env(DIE_SOURCE), run $::env(DIE_RUN)"
 puts $fd "VERSION 5.8 ;"
 puts $fd "BUSBITCHARS \"\[\]\" ;"
 puts $fd "DIVIDERCHAR \"/\" ;"
