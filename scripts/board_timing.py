@@ -192,7 +192,7 @@ def table(header, rows):
 def pad_rows(path):
     with open(path) as file:
         lines = [line for line in file if line.strip()]
-    header = lines[0].lstrip("#").split()
+    header = lines[0].lstrip("#").strip().split("\t")
     for column in ("position", "signal", "direction", "cell"):
         if column not in header:
             raise Missing(f"{path} has no column {column}")

@@ -85,7 +85,7 @@ def pad_counts(path, problems):
     if not lines or not lines[0].startswith("#"):
         problems.append(f"{path} has no header line")
         return collections.Counter()
-    header = lines[0].lstrip("#").split()
+    header = lines[0].lstrip("#").strip().split("\t")
     if "signal" not in header:
         problems.append(f"{path} has no 'signal' column")
         return collections.Counter()
