@@ -97,6 +97,10 @@ other than PASS or OPEN, or left checks out, stops the hand-off. With
 ``HANDOFF_RELEASE=1`` it takes only release runs with SIGNOFF PASS, a clean
 checkout and a sign-off of every mode's SDC.
 
+The board timing sheet's tables are written by ``make board-timing
+RUN=chip_NN`` from the flat timing of the same layouts (``make
+flat-timing``), and the prose around them stays as it is.
+
 The lane's Liberty was characterised on the layout flow's own extraction
 of the lane, while the SPEF handed off is the flat timing's, so that the
 chip can be timed flat as the board timing sheet was.

@@ -55,6 +55,9 @@ spi_miso        output delay 50 ns to the next rising edge of spi_sclk
 every output    10 pF board load
 =============== ===========================================================
 
+What the released layout needs and gives at these pins, against each
+budget, is measured in the board timing sheet.
+
 Test timing
 ~~~~~~~~~~~
 
