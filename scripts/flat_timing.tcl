@@ -313,10 +313,14 @@ if {$mode eq "func"} {
     board $name:output max -to [get_ports $name]
     board $name:output min -unconstrained -to [get_ports $name]
     set end [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0]
-    set launch [get_property [get_property [lindex [get_property $end points] 0] pin] instance]
-    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock == 1"]
     set fd [open $board_report a]
-    puts $fd "board: $name:clock_pin [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]"
+    if {$end eq ""} {
+      puts $fd "board: $name:clock_pin none"
+    } else {
+      set launch [get_property [get_property [lindex [get_property $end points] 0] pin] instance]
+      set clock_pin [get_pins -of_objects $launch -filter "is_register_clock == 1"]
+      puts $fd "board: $name:clock_pin [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]"
+    }
     close $fd
   }
 
