@@ -21,7 +21,7 @@ figure leaves of the budget.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_06, at commit 22556177a577, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_06, at commit ad36ab6da34e, in the modes func, shift, capture at the slow and fast corners.
 
 .. flat input wic_chip.v sha256 f61024299fa80cbb6c8388032fdb7134e4d522e8843dcb11da8a12893c797d7b
 .. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
