@@ -242,7 +242,7 @@ Lane ports
 
 The lane, wic_lane, is a hardened block of the chip. All its ports are on
 clk. A tile is granted with sd_start; the lane then pulls its 64 strip words,
-codes the tile, hands its payload words over cb_ and reports the end on st_.
+codes the tile, hands its payload words over the ``cb_`` ports and reports the end on the ``st_`` ports.
 
 =============== === ===== ===================================================
 Port            Dir Bits  Meaning
