@@ -17,6 +17,11 @@ TOOL_PNR_FLOW  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  OPENROAD_EXE=$(TOOL_PNR) NUM_CORES=$(TOOL_THREADS) \
                  -o $(abspath $(1))/1_2_yosys.v -o $(abspath $(1))/1_2_yosys.sdc
 
+# The chip's clock tree is built to the latencies that its constraints plan on clock pins
+# (the strip SRAMs'), and the skew that the tree builder would spend on data paths of its
+# own accord is bounded
+TOOL_CHIP_TREE_ARGS = -latency_as_skew -max_skew 0.4
+
 # Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in
 # its working folder, so it runs in the real folder with its inputs in in/: ref.v (the RTL as
 # reference), netlist.v (the netlist without the ports that layout adds) and stages/ (from
