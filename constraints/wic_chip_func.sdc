@@ -14,6 +14,18 @@ create_clock -name sys_clk -period 11.764 [get_ports sys_clk]
 set_clock_uncertainty -setup 0.353 [get_clocks sys_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks sys_clk]
 
+# Strip read
+# Until the tree is built, the strip SRAMs' clock pins are planned 1.8 ns
+# early, and the tree is built to that. Their read takes 9.4 ns of the period
+# at the slow corner, which leaves too little for the bank muxes and the wires
+# to the lanes, while the paths into them have over 4 ns to spare. The lanes'
+# clock pins get no latency of their own, since the lane's timing view
+# carries its tree's insertion. The timer already takes that off the ideal
+# clock at those pins, and the tree builder balances against it.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -1.8 [get_pins u_core.u_strip_buf.u_strip_p*.u_macro/A_CLK]
+}
+
 # Pixel port
 create_clock -name pix_clk -period 47.058 [get_ports pix_clk]
 set_clock_uncertainty -setup 1.412 [get_clocks pix_clk]

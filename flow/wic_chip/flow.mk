@@ -51,7 +51,7 @@ chip-synth: $(CHIP_NETLIST)
 CHIP_ORFS    = $(abspath $(CHIP_BUILD)/orfs)
 CHIP_RESULTS = $(CHIP_ORFS)/results/ihp-sg13g2/wic_chip/base
 CHIP_FLOW    = $(call TOOL_PNR_FLOW,$(CHIP_RESULTS)) DESIGN_CONFIG=$(abspath $(CHIP_CONFIG)) \
-               WORK_HOME=$(CHIP_ORFS) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) \
+               WORK_HOME=$(CHIP_ORFS) CHIP_NETLIST=$(abspath $(CHIP_NETLIST)) CHIP_TREE_ARGS='$(TOOL_CHIP_TREE_ARGS)' \
                CHIP_LANE_LEF=$(abspath $(CHIP_LANE_LEF)) CHIP_LANE_LIB_SLOW=$(abspath $(CHIP_LANE_LIB_SLOW)) \
                CHIP_LANE_LIB_FAST=$(abspath $(CHIP_LANE_LIB_FAST)) CHIP_LANE_LIB_TYP=$(abspath $(CHIP_LANE_LIB_TYP))
 CHIP_FLOORPLAN_HOOKS = $(addprefix flow/wic_chip/,pad_ring.tcl floorplan.tcl power_grid.tcl pad_supply.tcl \
@@ -73,7 +73,8 @@ $(CHIP_STAMPS)/place.stamp: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_CONFIG) $(CHI
 $(CHIP_RESULTS)/3_place.odb: $(CHIP_STAMPS)/place.stamp
 	$(CHIP_FLOW) do-place
 
-$(CHIP_STAMPS)/cts.stamp: $(CHIP_RESULTS)/3_place.odb $(CHIP_CONFIG)
+$(CHIP_STAMPS)/cts.stamp: $(CHIP_RESULTS)/3_place.odb $(CHIP_CONFIG) $(CHIP_SDC) flow/wic_chip/cts.tcl
+$(CHIP_STAMPS)/cts.stamp: private STAMP_SETTINGS = $(TOOL_CHIP_TREE_ARGS)
 
 $(CHIP_RESULTS)/4_cts.odb: $(CHIP_STAMPS)/cts.stamp
 	$(CHIP_FLOW) do-cts

@@ -41,6 +41,45 @@ foreach lane [lsort -dictionary $lanes] {
   report_checks -from $strip_clocks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 }
 
+# Behind the tree: clock arrivals at the strip SRAMs, the lanes and the core's registers
+proc rising_arrival {scene pin} {
+  set file [file join $::env(CHIP_REPORTS) arrival.txt]
+  sta::redirect_file_begin $file
+  report_arrival -scene $scene -digits 3 $pin
+  sta::redirect_file_end
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  file delete $file
+  if {[regexp {\(sys_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return {- -}
+}
+
+if {$::clock_tree_built} {
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential]} {
+      lappend registers $pin
+    }
+  }
+  foreach corner {slow fast} {
+    foreach pin [concat $strip_clocks [get_pins -of_objects [get_cells $lanes] -filter "name == clk"]] {
+      lassign [rising_arrival $corner $pin] early late
+      puts [format "chip: clock arrival %-4s %-44s early %6s late %6s ns" $corner [get_full_name $pin] $early $late]
+    }
+    set late {}
+    foreach pin $registers {
+      set value [lindex [rising_arrival $corner $pin] 1]
+      if {$value ne "-"} { lappend late $value }
+    }
+    set late [lsort -real $late]
+    puts [format "chip: clock arrival %-4s %d core registers on sys_clk, late %.3f to %.3f ns, mean %.3f ns" \
+      $corner [llength $late] [lindex $late 0] [lindex $late end] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
