@@ -65,9 +65,10 @@ export POST_FLOORPLAN_TCL   = $(CHIP_FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/scan_stitch.tcl
 
 # Placement
-export PLACE_DENSITY     = 0.60
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY         = 0.60
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW_DIR)/place_repair.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
 
 # Clock tree: the kit's fanout limit of 8 binds the leaves too. The tree is
 # built to the clock latencies that the constraints plan on pins, with its
