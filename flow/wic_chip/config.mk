@@ -73,13 +73,14 @@ export MAX_ROUTING_LAYER     = Metal5
 # Clock tree: the kit's fanout limit of 8 binds the leaves too. The tree is
 # built to the clock latencies that the constraints plan on pins, with its
 # other skew bounded (CHIP_TREE_ARGS, given by the chip's make file). Repair
-# follows in the hook, with the constraints read again behind the tree.
+# follows in the hook, in functional and scan capture mode.
 export CTS_CLUSTER_SIZE   = 8
 CHIP_TREE_ARGS ?=
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   $(CHIP_TREE_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CHIP_FLOW_DIR)/cts.tcl
+export CHIP_CAPTURE_SDC       = $(CHIP_ROOT)/constraints/wic_chip_capture.sdc
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 

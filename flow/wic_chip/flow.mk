@@ -3,7 +3,8 @@
 CHIP_BUILD    = build/wic_chip
 CHIP_CONFIG   = flow/wic_chip/config.mk
 CHIP_SDC      = constraints/wic_chip_func.sdc
-CHIP_MODES    = constraints/wic_chip_func.sdc constraints/wic_chip_shift.sdc
+CHIP_CAPTURE_SDC = constraints/wic_chip_capture.sdc
+CHIP_MODES    = constraints/wic_chip_func.sdc constraints/wic_chip_shift.sdc $(CHIP_CAPTURE_SDC)
 CHIP_SIGNOFF  = signoff/wic_chip.toml
 CHIP_PADS     = pads/wic_chip_pads.tsv
 CHIP_STAMPS   = $(CHIP_BUILD)/stamps
@@ -73,7 +74,7 @@ $(CHIP_STAMPS)/place.stamp: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_CONFIG) $(CHI
 $(CHIP_RESULTS)/3_place.odb: $(CHIP_STAMPS)/place.stamp
 	$(CHIP_FLOW) do-place
 
-$(CHIP_STAMPS)/cts.stamp: $(CHIP_RESULTS)/3_place.odb $(CHIP_CONFIG) $(CHIP_SDC) flow/wic_chip/cts.tcl
+$(CHIP_STAMPS)/cts.stamp: $(CHIP_RESULTS)/3_place.odb $(CHIP_CONFIG) $(CHIP_SDC) $(CHIP_CAPTURE_SDC) flow/wic_chip/cts.tcl
 $(CHIP_STAMPS)/cts.stamp: private STAMP_SETTINGS = $(TOOL_CHIP_TREE_ARGS)
 
 $(CHIP_RESULTS)/4_cts.odb: $(CHIP_STAMPS)/cts.stamp
@@ -93,7 +94,8 @@ $(CHIP_BUILD)/wic_chip_%.def: $(CHIP_RESULTS)/%.odb flow/wic_chip/write_def.tcl
 
 chip-def: $(CHIP_BUILD)/wic_chip_3_place.def
 
-# Timing at placement and after the clock tree, slow and fast corners, with the strip read per lane
+# Timing at placement and after the clock tree, slow and fast corners, with the strip read per lane;
+# after the tree also the clock arrivals at the SRAMs and lanes, and scan capture mode
 chip-reports: $(CHIP_RESULTS)/3_place.odb
 	mkdir -p $(CHIP_REPORTS)
 	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
@@ -102,7 +104,8 @@ chip-reports: $(CHIP_RESULTS)/3_place.odb
 
 chip-reports-cts: $(CHIP_RESULTS)/4_cts.odb
 	mkdir -p $(CHIP_REPORTS)
-	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) CHIP_TREE=1 $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
+	CHIP_ODB=$< CHIP_SDC=$(CHIP_SDC) CHIP_CAPTURE_SDC=$(CHIP_CAPTURE_SDC) CHIP_TREE=1 $(CHIP_SESSION) \
+	  $(TOOL_PNR_RUN) flow/wic_chip/report_place.tcl \
 	  > $(CHIP_REPORTS)/report_cts.log 2>&1 || { tail -20 $(CHIP_REPORTS)/report_cts.log; exit 1; }
 	@grep -h "^chip:" $(CHIP_REPORTS)/report_cts.log
 

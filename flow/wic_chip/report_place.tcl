@@ -9,7 +9,7 @@ foreach corner {slow fast} {
 read_db $::env(CHIP_ODB)
 # Behind the clock tree the constraints propagate the clocks
 set ::clock_tree_built [expr {[info exists ::env(CHIP_TREE)] && $::env(CHIP_TREE)}]
-read_sdc $::env(CHIP_SDC)
+read_sdc -mode func $::env(CHIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -41,7 +41,8 @@ foreach lane [lsort -dictionary $lanes] {
   report_checks -from $strip_clocks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap fanout}
 }
 
-# Behind the tree: clock arrivals at the strip SRAMs, the lanes and the core's registers
+# Behind the tree: clock arrivals at the strip SRAMs, the lanes and the core's registers,
+# and scan capture mode
 proc rising_arrival {scene pin} {
   set file [file join $::env(CHIP_REPORTS) arrival.txt]
   sta::redirect_file_begin $file
@@ -78,6 +79,18 @@ if {$::clock_tree_built} {
     puts [format "chip: clock arrival %-4s %d core registers on sys_clk, late %.3f to %.3f ns, mean %.3f ns" \
       $corner [llength $late] [lindex $late 0] [lindex $late end] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
   }
+
+  read_sdc -mode capture $::env(CHIP_CAPTURE_SDC)
+  define_scene capture_slow -mode capture -liberty $::env(CHIP_LIBS_SLOW)
+  define_scene capture_fast -mode capture -liberty $::env(CHIP_LIBS_FAST)
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    puts [format "chip: capture %-4s worst setup slack %8.3f ns, worst hold slack %8.3f ns" $corner \
+      [worst_slack -max -scene capture_$corner] [worst_slack -min -scene capture_$corner]]
+  }
+  report_checks -path_delay min -scene capture_fast -format full_clock_expanded
+  report_checks -path_delay max -scene capture_slow -format full_clock_expanded
+  set_mode func
 }
 
 report_checks -path_delay max -group_path_count 5 -format end
