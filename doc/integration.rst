@@ -42,10 +42,14 @@ arrives 10.6 ns after the clock edge (the strip SRAM read, both muxes and
 flop. The lane meets that only because its capture flops have no mux in
 front of them and sit next to their pins.
 
-The chip's clock tree must reach the strip SRAMs' clock pins early and the
-lanes' clock pins late, as far as the SRAMs' address and write paths allow.
-The lane's Liberty carries its own insertion delay, so the chip's tree
-balances against it.
+The chip's clock tree reaches the strip SRAMs' clock pins 1.8 ns before the
+core's registers. The functional constraints plan that latency until the tree
+is built, so that synthesis and placement time the strip read as the tree
+will give it, and the tree is then built to it. The SRAMs' address and write
+paths from the core's registers can spare that time, and an early SRAM clock
+only adds to their hold. The lanes' clock pins get no skew of their own. The lane's Liberty carries its
+own insertion delay, so the chip's tree reaches a lane's pin that much before
+the core's registers, and the lane's capture flops are clocked with them.
 
 Scan
 ----
@@ -54,6 +58,11 @@ Each lane has four segments, scan_in[k] to scan_out[k], of about 380 flops,
 with lockup latches where a segment changes clock branch. The chip chains
 segment k of every lane into its chain k after a quarter of its own flops.
 The lane's RTL ties scan_out low; the segments exist only in the layout.
+
+In capture mode (test_mode high, scan_en low) the pixel, link and SPI domains
+run on sys_clk through their own clock muxes, so the crossings between the
+domains become paths of one clock with hold checks. The chip's layout flow
+repairs their hold in that mode after the clock tree, beside functional mode.
 
 Hand-off of the chip
 --------------------
