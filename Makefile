@@ -64,9 +64,13 @@ signal-layers: $(CHIP_BUILD)/wic_chip_6_final.def
 # Sign-off: constraints early at every level, then whole runs
 early: lane-early chip-early
 
+# One sign-off run a level for the checks on the RTL. Coverage builds its own instrumented
+# bench, which runs beside the plain one, so it adds little to the run.
+CI_CHECKS = lock,design,bench,coverage,mutants
+
 ci: model cases-check
-	signoff run signoff/wic_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-lane
-	signoff run signoff/wic_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-chip
+	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 
