@@ -69,8 +69,8 @@ early: lane-early chip-early
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci: model cases-check
-	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-lane
-	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-chip
+	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-lane
+	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 

@@ -117,7 +117,7 @@ chip-utilisation: $(CHIP_BUILD)/wic_chip_3_place.def $(LANE_PLACED_DEF)
 CHIP_EARLY_INPUT = $(if $(wildcard $(CHIP_RESULTS)/3_place.odb),$(CHIP_BUILD)/wic_chip_3_place.def,$(CHIP_NETLIST))
 
 chip-early: $(CHIP_EARLY_INPUT)
-	signoff run $(CHIP_SIGNOFF) --early $<
+	signoff run $(CHIP_SIGNOFF) -j $(TOOL_THREADS) --early $<
 
 # Routing to GDS, on the stock flow with the routing settings of config_route.mk
 CHIP_ROUTE_CONFIG = flow/wic_chip/config_route.mk

@@ -227,7 +227,7 @@ lane-equiv: $(LANE_PLACED_V) $(LANE_NETLIST)
 
 # Sign-off's early checks of constraints and placement
 lane-early: $(LANE_PLACED_DEF)
-	signoff run $(LANE_SIGNOFF) --early $(LANE_PLACED_DEF)
+	signoff run $(LANE_SIGNOFF) -j $(TOOL_THREADS) --early $(LANE_PLACED_DEF)
 
 # Timing views of the routed lane, one session a corner, from the constraints without drivers
 # and the final extraction; LEF once
