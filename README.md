@@ -184,8 +184,26 @@ call repeats only the sign-offs and checks.
 
     make ci
 
-This is what `.ci/run` calls. It runs the model checks, compares the
-committed cases with a fresh generation, runs the sign-off's lock, design,
-bench and mutant checks at both levels, takes the lane through placement
-with its floorplan, constraint and equivalence checks, and runs the early
-sign-off of both levels. It took about 8 minutes on 8 cores.
+This is what `.ci/run` calls, with four threads (TOOL_THREADS=4). It runs
+the model checks and compares the committed cases with a fresh generation.
+At each level, one sign-off run then takes the lock, design, bench,
+coverage and mutant checks. The lane is taken through placement with its
+floorplan, constraint and equivalence checks and its early sign-off. The
+chip's early sign-off runs on its synthesized netlist, which needs the
+lane's timing views, so the lane is also routed.
+
+From a fresh clone at commit 26b1bd6, `.ci/run` took 13 minutes 10 seconds:
+
+| Step | Time |
+|---|---|
+| Model checks | 44 s |
+| Committed cases against a fresh generation | 21 s |
+| Lane sign-off run: lock, design, bench, coverage, mutants | 2 min 7 s |
+| Chip sign-off run: lock, design, bench, coverage, mutants | 7 min 54 s |
+| Lane through placement, its checks, equivalence and early sign-off | 52 s |
+| Lane routing and views, chip synthesis, chip early sign-off | 1 min 12 s |
+
+Coverage builds its own instrumented bench, which runs beside the plain
+one, so the two sign-off runs took about a minute and a half longer than
+without it (8 minutes 25 seconds at commit 603b913). The mutants take most
+of each run.
