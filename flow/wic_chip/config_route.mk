@@ -3,8 +3,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Global route
-export FASTROUTE_TCL        = $(CHIP_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/lane_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/global_route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

@@ -130,8 +130,8 @@ chip_log = $(CHIP_BUILD)/$(1).log
 .PHONY: chip-grt chip-route chip-final chip-gds chip-route-image
 
 # Global route with timing repair and antenna diodes; the router stops on overflow
-$(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fastroute.tcl \
-                          flow/wic_chip/lane_diodes.tcl
+$(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/global_route_setup.tcl \
+                          flow/wic_chip/fastroute.tcl flow/wic_chip/lane_diodes.tcl
 
 $(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_STAMPS)/grt.stamp
 	$(CHIP_ROUTE_FLOW) do-5_1_grt > $(call chip_log,grt) 2>&1 || { tail -30 $(call chip_log,grt); exit 1; }
