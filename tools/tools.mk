@@ -16,6 +16,9 @@ TOOL_PNR_RUN   = $(TOOL_PNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 TOOL_PNR_FLOW  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  OPENROAD_EXE=$(TOOL_PNR) NUM_CORES=$(TOOL_THREADS) \
                  -o $(abspath $(1))/1_2_yosys.v -o $(abspath $(1))/1_2_yosys.sdc
+# The global router's lines on the tightest area and the wire length. Its round counts are
+# left out: the last one printed comes from a round before the end, not from the final route.
+TOOL_GRT_SUMMARY = grep -h -E 'GRT-9011|GRT-0018'
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through links and inputs in
 # its working folder, so it runs in the real folder with its inputs in in/: ref.v (the RTL as
