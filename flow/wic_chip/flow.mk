@@ -129,13 +129,25 @@ chip_log = $(CHIP_BUILD)/$(1).log
 
 .PHONY: chip-grt chip-route chip-final chip-gds chip-route-image
 
-# Global route with timing repair and antenna diodes; the router stops on overflow
+# Global route with timing repair and antenna diodes
 $(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/global_route_setup.tcl \
                           flow/wic_chip/fastroute.tcl flow/wic_chip/lane_diodes.tcl
 
+# The router need not stop where a route ends with overflow, but it then writes
+# that route's congestion report: the first route's, and one after each repair's
+# incremental route. The stage fails on any of them, so that detailed routing
+# starts from routes without overflow. Reports of an earlier run are removed first.
+CHIP_GRT_REPORTS = $(addprefix $(CHIP_ORFS)/reports/ihp-sg13g2/wic_chip/base/congestion, \
+                   .rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
+
 $(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_STAMPS)/grt.stamp
+	rm -f $(CHIP_GRT_REPORTS)
 	$(CHIP_ROUTE_FLOW) do-5_1_grt > $(call chip_log,grt) 2>&1 || { tail -30 $(call chip_log,grt); exit 1; }
-	@grep -h -E "GRT-9038|GRT-9011|GRT-0018" $(call chip_log,grt) | tail -3
+	@$(TOOL_GRT_SUMMARY) $(call chip_log,grt) | tail -2
+	@left=""; for report in $(CHIP_GRT_REPORTS); do [ ! -f $$report ] || left="$$left $$report"; done; \
+	  if [ -n "$$left" ]; then echo "chip-grt: overflow left at the end of a route, see$$left" >&2; \
+	    rm -f $@; exit 1; fi; \
+	  echo "chip-grt: every global route ends without overflow"
 
 # Fillers, detailed route and antenna repair
 $(CHIP_STAMPS)/route.stamp: $(CHIP_RESULTS)/5_1_grt.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/fill_rows.tcl
