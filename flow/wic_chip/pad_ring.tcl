@@ -93,4 +93,30 @@ dict for {instance signal} $supplies {
   }
 }
 
+# Signal ports on Metal5 of their bond pads
+# place_bondpad draws each port on the bond pad's top layer, TopMetal2. The pad is
+# one pin from Metal2 up, joined by its own vias, so we draw a signal port on its
+# Metal5 instead and keep every shape of a signal net on the signal layers. The
+# bond wire still lands on the pad's TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+dict for {side entries} $sides {
+  foreach entry $entries {
+    set instance [lindex $entry 1]
+    if {[dict exists $supplies $instance]} continue
+    set net [[[$block findInst IO_BOND_$instance] findITerm pad] getNet]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1 || [llength [[lindex $bterms 0] getBPins]] != 1} {
+      error "pad ring: the bond pad of $instance is not one port pin"
+    }
+    set bterm [lindex $bterms 0]
+    set old_pin [lindex [$bterm getBPins] 0]
+    set box [$old_pin getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy $old_pin
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $port_layer {*}$corners
+    $pin setPlacementStatus FIRM
+  }
+}
+
 remove_io_rows
