@@ -55,7 +55,7 @@ bench-lane:
 bench-chip:
 	signoff run signoff/wic_chip.toml --only design,bench --out $(BUILD)/signoff/bench-chip
 
-# Signal routing on Metal1 to Metal5; the bond pads of the ports stand above it
+# Signal wires, vias and ports on Metal1 to Metal5
 SIGNAL_DIE_UM = $(shell sed -n 's/^export CHIP_DIE_SIZE *?= *//p' flow/wic_chip/config.mk)
 
 signal-layers: $(CHIP_BUILD)/wic_chip_6_final.def

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Holds a routed chip DEF to the signal layers: routing on Metal1 to Metal5, and
-nothing of a signal above Metal5 but the bond pads of its ports.
+"""Holds a routed chip DEF to the signal layers: every wire, via and port pin of a
+signal net on Metal1 to Metal5.
 
-The bond pads are TopMetal2 squares in the pad ring, by the kit's pad cells, so a
-port's pin may stand there; every routed wire and via of a signal net must stay
-on Metal5 or below. Exits 1 on any other shape above Metal5, and on any line of
-the NETS or PINS sections that it cannot read.
+Each signal port is drawn on Metal5 of its bond pad, so a port pin must also be a
+70 um square in the pad ring. Exits 1 on any shape above Metal5, on a port that
+is no bond pad, and on any line of the NETS or PINS sections that it cannot read.
 """
 
 import argparse
@@ -51,7 +50,7 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    pads = 0
+    pads = {}
     nets = 0
     for section, words in sections(args.def_file):
         if words[0] != "-":
@@ -59,15 +58,16 @@ def main():
             continue
         name = words[1]
         if section == "PINS":
-            layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
-            high = [layer for layer in layers if layer not in SIGNAL_LAYERS]
             if "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
                 continue
-            if not high:
+            layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
+            high = [layer for layer in layers if layer not in SIGNAL_LAYERS]
+            if high:
+                problems.append(f"pin {name} on {' '.join(high)}")
                 continue
             numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
-            if high != ["TopMetal2"] or len(numbers) < 6:
-                problems.append(f"pin {name} on {' '.join(high)}")
+            if len(layers) != 1 or len(numbers) < 6:
+                problems.append(f"pin {name} is not one shape on one layer")
                 continue
             x0, y0, x1, y1, x, y = numbers[:6]
             width = (x1 - x0) / args.units
@@ -76,9 +76,9 @@ def main():
             y /= args.units
             edge = min(x, y, args.die_um - x, args.die_um - y)
             if abs(width - BOND_PAD_UM) > 0.01 or abs(height - BOND_PAD_UM) > 0.01 or edge > RING_UM:
-                problems.append(f"pin {name} on TopMetal2 is no bond pad ({width:g} x {height:g} um, {edge:g} um from the edge)")
+                problems.append(f"pin {name} on {layers[0]} is no bond pad ({width:g} x {height:g} um, {edge:g} um from the edge)")
                 continue
-            pads += 1
+            pads[layers[0]] = pads.get(layers[0], 0) + 1
         elif section == "NETS":
             nets += 1
             for i, word in enumerate(words):
@@ -102,7 +102,8 @@ def main():
         print("signal layers: FAIL " + problem)
     if len(problems) > 20:
         print(f"signal layers: ... {len(problems) - 20} more")
-    print(f"signal layers: {nets} signal nets on Metal1 to Metal5, {pads} ports with bond pads on TopMetal2")
+    ports = ", ".join(f"{count} on {layer}" for layer, count in sorted(pads.items())) or "none"
+    print(f"signal layers: {nets} signal nets on Metal1 to Metal5, ports at their bond pads: {ports}")
     return 1 if problems else 0
 
 
