@@ -26,8 +26,8 @@ CHIP_LEFS = $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg
             $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_DIR)/lef/$(m).lef) $(CHIP_LANE_LEF)
 CHIP_LANE_VIEWS = $(CHIP_LANE_LEF) $(CHIP_LANE_LIB_SLOW) $(CHIP_LANE_LIB_FAST) $(CHIP_LANE_LIB_TYP)
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-def chip-reports chip-reports-cts chip-pads chip-utilisation \
-        chip-early chip-signoff
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-def chip-reports chip-reports-cts chip-pads chip-pad-centres \
+        chip-utilisation chip-early chip-signoff
 
 # Synthesis
 CHIP_SYNTH   = $(CHIP_BUILD)/synth
@@ -109,6 +109,10 @@ chip-reports-cts: $(CHIP_RESULTS)/4_cts.odb
 chip-pads: $(CHIP_BUILD)/wic_chip_2_floorplan.def
 	scripts/check_padring $(CHIP_PADS) $< --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef \
 	  --lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+# The bond pads' centres into the pad list, from the pad ring as placed
+chip-pad-centres: $(CHIP_BUILD)/wic_chip_2_floorplan.def
+	scripts/pad_centres $(CHIP_PADS) $< --lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
 
 chip-utilisation: $(CHIP_BUILD)/wic_chip_3_place.def $(LANE_PLACED_DEF)
 	scripts/utilisation $< --lefs $(CHIP_LEFS) --lane-def $(LANE_PLACED_DEF) --lane-lefs $(LANE_LEFS)
