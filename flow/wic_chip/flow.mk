@@ -105,8 +105,11 @@ chip-reports-cts: $(CHIP_RESULTS)/4_cts.odb
 	  > $(CHIP_REPORTS)/report_cts.log 2>&1 || { tail -20 $(CHIP_REPORTS)/report_cts.log; exit 1; }
 	@grep -h "^chip:" $(CHIP_REPORTS)/report_cts.log
 
-# The pad ring against the pad list, and the utilisation as the specification counts it
-chip-pads: $(CHIP_BUILD)/wic_chip_2_floorplan.def
+# The pad ring against the pad list, on the routed layout where there is one, and the
+# utilisation as the specification counts it
+CHIP_PADS_DEF = $(if $(wildcard $(CHIP_RESULTS)/6_final.odb),$(CHIP_BUILD)/wic_chip_6_final.def,$(CHIP_BUILD)/wic_chip_2_floorplan.def)
+
+chip-pads: $(CHIP_PADS_DEF)
 	scripts/check_padring $(CHIP_PADS) $< --lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_io.lef \
 	  --lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
 
