@@ -63,16 +63,50 @@ Item                 Source
 ==================== =========================================================
 GDS                  the chip's final layout with seal ring and metal fill
 Pad list             pads/wic_chip_pads.tsv: ring position, signal, direction,
-                     pad cell, instance and package lead; bond order follows
-                     the lead numbers
+                     pad cell, instance, package lead and bond pad centre
 Board timing         doc/interface.rst, "Board timing", "Pixel port",
                      "Stream link" and "SPI"
 Views                LEF, Liberty, netlist, SPEF and SDC of each level from the
                      final layouts (make signoff)
 ==================== =========================================================
 
+Bonding
+-------
+
+The die is 3.43 x 3.43 mm with its seal ring, whose outer edge is the die
+edge. Each of the 64 pads has a bond pad of its own outside its pad cell, the
+kit's 70 x 70 um bondpad_70x70 with a 65.7 um opening in the passivation. The
+bond pads stand in one row, 16 to a side, with their centres 105 um in from the
+die edge and 174 um apart, which leaves 104 um between neighbouring pads. The
+first and last centres of a side are 410 um from the corners. The pad list
+gives each bond pad's centre in um from the die's south-west corner (columns
+bond_x_um and bond_y_um). These are written from the placed pad ring by
+``make chip-pad-centres``, and ``make chip-pads`` holds the routed layout to
+them.
+
 Package leads count anticlockwise from lead 1 at the north end of the west
-side, the usual numbering of a quad flat pack: the west edge holds leads 1 to 16 from north
-to south, so pad W16 is lead 1 and W01 is lead 16; the south edge holds 17 to
-32 from west to east, the east edge 33 to 48 from south to north, and the
-north edge 49 to 64 from east to west.
+side, the top-left corner seen from above, as is usual for a quad flat pack.
+The bond order follows the lead numbers, so the wires go round the die
+anticlockwise from pad W16:
+
+======== ============ ======== ================
+Side     Pads         Leads    Along the side
+======== ============ ======== ================
+West     W16 to W01   1 to 16  north to south
+South    S01 to S16   17 to 32 west to east
+East     E01 to E16   33 to 48 south to north
+North    N16 to N01   49 to 64 east to west
+======== ============ ======== ================
+
+The 28 supply leads are spread over three sides, and the west side carries
+signals only. The other 36 leads carry the chip pins of the interface
+document ("Chip pins").
+
+======= ================= ==================================
+Rail    Supply            Leads
+======= ================= ==================================
+VDD     core, 1.2 V       20, 24, 29, 34, 47, 50, 54, 60
+VSS     core ground       19, 22, 30, 33, 48, 49, 53, 61
+IOVDD   pad ring, 3.3 V   18, 31, 36, 45, 52, 63
+IOVSS   pad ring ground   17, 32, 35, 46, 51, 64
+======= ================= ==================================
