@@ -73,54 +73,44 @@ the layouts that ``make signoff`` built and signed off. A manifest
 and the verdict of each level's sign-off with its open items, and
 SHA256SUMS serves ``sha256sum -c``.
 
-================================= =============================================
-File                              Content
-================================= =============================================
-chip/wic_chip.gds                 the chip's final layout with seal ring and
-                                  metal fill
-chip/wic_chip.v                   routed netlist with its pad cells, without
-                                  bond pads and physical cells
-chip/wic_chip_slow.spef, typ,     routed metal of the top, extracted as the
-fast                              flat timing extracts it, capacitance scaled
-                                  by 1.12, 1.00 and 0.88
-chip/wic_chip_func.sdc, shift,    the constraints of each mode
-capture
-chip/wic_chip_die.lef             die outline and every bond pad as a pin on
-                                  its top metal, for the package drawing
-chip/wic_chip_pads.tsv            the pad list
-lane/wic_lane.gds, .lef           the lane's final layout and abstract
-lane/wic_lane_slow.lib, typ, fast the lane's Liberty, as the chip reads it
-lane/wic_lane.v, _slow.spef, typ, routed netlist and parasitics of the lane,
-fast                              written as for the chip
-board/board_timing.rst            the board timing sheet
-================================= =============================================
+================================= ======================================
+Bonding
+-------
 
-The hand-off is held to the sign-off runs that read these layouts. Each
-routed database is written out again by the flow's own scripts (the final
-DEF of both levels, the lane's LEF and Liberty), and these, the GDS of both
-levels and every SDC must equal byte for byte what the sign-off recorded in
-its report.json. The netlists, SPEF and die LEF are written from the same
-databases. The board timing sheet names the netlists and parasitics of its
-flat timing, which must equal the hand-off's own. A sign-off that ended
-other than PASS or OPEN, or left checks out, stops the hand-off. With
-``HANDOFF_RELEASE=1`` it takes only release runs with SIGNOFF PASS, a clean
-checkout and a sign-off of every mode's SDC.
-
-The board timing sheet's tables are written by ``make board-timing
-RUN=chip_NN`` from the flat timing of the same layouts (``make
-flat-timing``), and the prose around them stays as it is.
-
-The lane's Liberty was characterised on the layout flow's own extraction
-of the lane, while the SPEF handed off is the flat timing's, so that the
-chip can be timed flat as the board timing sheet was.
-
-The SPEF of each level is extracted without the chip's metal fill, which
-only the GDS holds. ``make flat-timing`` counts it: the fill squares are
-listed from the GDS and loaded into both levels' layouts before extraction,
-each lane instance with the fill above it.
+The die is 3.43 x 3.43 mm with its seal ring, whose outer edge is the die
+edge. Each of the 64 pads has a bond pad of its own outside its pad cell, the
+kit's 70 x 70 um bondpad_70x70 with a 65.7 um opening in the passivation. The
+bond pads stand in one row, 16 to a side, with their centres 105 um in from the
+die edge and 174 um apart, which leaves 104 um between neighbouring pads. The
+first and last centres of a side are 410 um from the corners. The pad list
+gives each bond pad's centre in um from the die's south-west corner (columns
+bond_x_um and bond_y_um). These are written from the placed pad ring by
+``make chip-pad-centres``, and ``make chip-pads`` holds the routed layout to
+them.
 
 Package leads count anticlockwise from lead 1 at the north end of the west
-side, the usual numbering of a quad flat pack: the west edge holds leads 1 to 16 from north
-to south, so pad W16 is lead 1 and W01 is lead 16; the south edge holds 17 to
-32 from west to east, the east edge 33 to 48 from south to north, and the
-north edge 49 to 64 from east to west.
+side, the top-left corner seen from above, as is usual for a quad flat pack.
+The bond order follows the lead numbers, so the wires go round the die
+anticlockwise from pad W16:
+
+======== ============ ======== ================
+Side     Pads         Leads    Along the side
+======== ============ ======== ================
+West     W16 to W01   1 to 16  north to south
+South    S01 to S16   17 to 32 west to east
+East     E01 to E16   33 to 48 south to north
+North    N16 to N01   49 to 64 east to west
+======== ============ ======== ================
+
+The 28 supply leads are spread over three sides, and the west side carries
+signals only. The other 36 leads carry the chip pins of the interface
+document ("Chip pins").
+
+======= ================= ==================================
+Rail    Supply            Leads
+======= ================= ==================================
+VDD     core, 1.2 V       20, 24, 29, 34, 47, 50, 54, 60
+VSS     core ground       19, 22, 30, 33, 48, 49, 53, 61
+IOVDD   pad ring, 3.3 V   18, 31, 36, 45, 52, 63
+IOVSS   pad ring ground   17, 32, 35, 46, 51, 64
+======= ================= ==================================
