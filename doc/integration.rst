@@ -73,7 +73,53 @@ the layouts that ``make signoff`` built and signed off. A manifest
 and the verdict of each level's sign-off with its open items, and
 SHA256SUMS serves ``sha256sum -c``.
 
-================================= ======================================
+================================= =============================================
+File                              Content
+================================= =============================================
+chip/wic_chip.gds                 the chip's final layout with seal ring and
+                                  metal fill
+chip/wic_chip.v                   routed netlist with its pad cells, without
+                                  bond pads and physical cells
+chip/wic_chip_slow.spef, typ,     routed metal of the top, extracted as the
+fast                              flat timing extracts it, capacitance scaled
+                                  by 1.12, 1.00 and 0.88
+chip/wic_chip_func.sdc, shift,    the constraints of each mode
+capture
+chip/wic_chip_die.lef             die outline and every bond pad as a pin on
+                                  its top metal, for the package drawing
+chip/wic_chip_pads.tsv            the pad list: ring position, signal, pad
+                                  cell, package lead and bond pad centre
+lane/wic_lane.gds, .lef           the lane's final layout and abstract
+lane/wic_lane_slow.lib, typ, fast the lane's Liberty, as the chip reads it
+lane/wic_lane.v, _slow.spef, typ, routed netlist and parasitics of the lane,
+fast                              written as for the chip
+board/board_timing.rst            the board timing sheet
+================================= =============================================
+
+The hand-off is held to the sign-off runs that read these layouts. Each
+routed database is written out again by the flow's own scripts (the final
+DEF of both levels, the lane's LEF and Liberty), and these, the GDS of both
+levels and every SDC must equal byte for byte what the sign-off recorded in
+its report.json. The netlists, SPEF and die LEF are written from the same
+databases. The board timing sheet names the netlists and parasitics of its
+flat timing, which must equal the hand-off's own. A sign-off that ended
+other than PASS or OPEN, or left checks out, stops the hand-off. With
+``HANDOFF_RELEASE=1`` it takes only release runs with SIGNOFF PASS, a clean
+checkout and a sign-off of every mode's SDC.
+
+The board timing sheet's tables are written by ``make board-timing
+RUN=chip_NN`` from the flat timing of the same layouts (``make
+flat-timing``), and the prose around them stays as it is.
+
+The lane's Liberty was characterised on the layout flow's own extraction
+of the lane, while the SPEF handed off is the flat timing's, so that the
+chip can be timed flat as the board timing sheet was.
+
+The SPEF of each level is extracted without the chip's metal fill, which
+only the GDS holds. ``make flat-timing`` counts it: the fill squares are
+listed from the GDS and loaded into both levels' layouts before extraction,
+each lane instance with the fill above it.
+
 Bonding
 -------
 
