@@ -18,10 +18,12 @@ CHECK_WRITE_NETLIST = NETLIST_ODB=$(1) NETLIST_OUT=$(2) $(TOOL_PNR_RUN) scripts/
 
 # $(call CHECK_SIM_ANNOTATED,TOP,SCOPE,SDF,CORNER,VIOLATIONS,FILES PLUSARGS): a gate netlist with
 # the kit's cell models, annotated from SDF below TOP.SCOPE (the maximum delays at the slow
-# corner, the minimum at the fast one). A violated timing check sets the flop to X and is
-# listed in VIOLATIONS. One thread a run, so that both corners run side by side.
+# corner, the minimum at the fast one; CORNER may be a shell variable). A violated timing check
+# sets the flop to X and is listed in VIOLATIONS. One thread a run, so that both corners run
+# side by side.
 CHECK_SIM_ANNOTATED = timeout $(CHECK_SIM_SECONDS) $(SIM) sim --threads 1 --seed $(SIM_SEED) --top $(1) \
-                      -sdf $(if $(filter fast,$(4)),min,max):$(1).$(2)=$(3) -tchk_xgen -tchk_report $(5) $(6)
+                      -sdf $$(test "$(strip $(4))" = fast && echo min || echo max):$(1).$(2)=$(3) \
+                      -tchk_xgen -tchk_report $(5) $(6)
 
 # $(call CHECK_SIM_ANNOTATION_COUNTS,LOG): cells annotated, missing, errors and violations of a run
 CHECK_SIM_ANNOTATION_COUNTS = $(PYTHON) tools/sim_annotation.py $(1)
