@@ -663,15 +663,22 @@ def main():
             out.write("\n".join(rows) + "\n")
     if not crossings:
         problems.append("no crossing between domains found")
+    unseen = sorted(target for target in crossings if target not in unload_position)
+    if unseen:
+        problems.append(f"{len(unseen)} crossing flops' captures are not seen at scan_out, "
+                        f"such as {unseen[0]}")
+    idle = sorted(target for target in crossings if not any(target in found for found in reached))
+    for target in idle:
+        print(f"capture: note: no source of {target} on another clock changed in a capture")
     per_chain = defaultdict(lambda: defaultdict(int))
     for name, k in chain_of.items():
         per_chain[k][domain_of[name][0] + (" falling" if domain_of[name][1] else "")] += 1
     for k in sorted(per_chain):
         print(f"capture: chain {k} holds " + ", ".join(f"{count} {domain}" for domain, count
                                                        in sorted(per_chain[k].items())))
-    print(f"capture: {len(hidden)} flops' captures are not seen at scan_out "
-          f"(a rising-edge flop before a falling-edge one)" if hidden else
-          "capture: every flop's capture is seen at scan_out")
+    for name in hidden:
+        print(f"capture: note: the capture of {name} is not seen at scan_out (a rising-edge flop "
+              f"before a falling-edge one)")
 
     for problem in problems:
         print(f"capture: FAIL {problem}")
