@@ -73,8 +73,8 @@ ci: model cases-check
 # Every level from a clean checkout: the lane's layout and its whole sign-off, the chip's
 # layout and its whole sign-off, then the project's own checks across both levels. Every step
 # runs even where an earlier one failed; the target fails if any step did.
-SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift xcheck flat-timing \
-                ir-em signal-layers
+SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
+                flat-timing ir-em signal-layers
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \

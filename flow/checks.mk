@@ -9,7 +9,7 @@ CHECK_BUILD = $(or $(BUILD),build)/checks
 CHECK_LANE  = $(CHECK_BUILD)/lane
 CHECK_CHIP  = $(CHECK_BUILD)/chip
 
-.PHONY: scan-shift scan-shift-lane xcheck xcheck-rtl xcheck-netlist
+.PHONY: scan-shift scan-shift-lane scan-capture capture-sdf xcheck xcheck-rtl xcheck-netlist
 
 # Netlists: the latest stage of each level with its chains stitched, written with the scan
 # outputs that the equivalence copies drop. A later stage that is older than placement was
@@ -105,6 +105,99 @@ scan-shift: checks-chip-chains checks-models
 	  $(CHECK_CHIP)/wic_chip.v $(CHECK_LANE)/wic_lane.v $(CHECK_SCAN_TB) tb/scan/scan_shift_chip_tb.sv \
 	  $$(cat $(CHECK_CHIP)/plusargs.txt)) $(call check_status,$(CHECK_CHIP)/scan_shift.log)
 	$(call check_result,SCAN,$(CHECK_CHIP)/scan_shift.log)
+
+# Scan capture: load every chain, one capture pulse with scan_en low, unload. The routed
+# netlists run with their extracted delays at both corners, and every unloaded bit must equal
+# the zero-delay run of the same patterns. A zero-delay survey of many drawn patterns picks the
+# few in which the most crossings between clock domains see their source change, and directed
+# loads are added for the sources that none of them changed.
+CHECK_CAPTURE     = $(CHECK_BUILD)/capture
+CAPTURE_CORNERS  ?= slow fast
+CAPTURE_SURVEY   ?= 48
+CAPTURE_SELECT   ?= 6
+CAPTURE_SDF_slow ?=
+CAPTURE_SDF_fast ?=
+CAPTURE_TB        = tb/scan/scan_capture_chip_tb.sv
+CAPTURE_LIBERTY   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Pins as the testbench holds them in a capture, for the directed loads
+CAPTURE_HELD = test_mode=1 scan_en=0 sys_rst_n=1 pix_d[5]=1 pix_d[4]=0 pix_d[3]=1 pix_d[2]=0 \
+               pix_d[1]=0 pix_d[0]=1 pix_lval=1 pix_fval=0 lnk_ready=1 spi_cs_n=0 spi_mosi=1
+CAPTURE_FILES     = $(CHECK_KIT_MODELS) $(CHECK_PAD_MODELS) $(CHECK_CHIP)/wic_chip.v $(CHECK_LANE)/wic_lane.v \
+                    $(CAPTURE_TB)
+capture_lengths   = $$(sed 's/+scan_length[0-9]=//g' $(CHECK_CHIP)/plusargs.txt)
+capture_check     = $(PYTHON) scripts/scan_capture.py --chip-netlist $(CHECK_CHIP)/wic_chip.v \
+                    --lane-netlist $(CHECK_LANE)/wic_lane.v --chip-chains $(CHECK_CHIP)/chains.json \
+                    --lane-chains $(CHECK_LANE)/chains.json --lengths $(capture_lengths)
+
+# Each level's netlist and parasitics from its routed database, as for flat timing, then one
+# SDF of the chip with its four lanes a corner. CAPTURE_SDF_slow or CAPTURE_SDF_fast names an
+# SDF to take instead.
+capture_extract = FLAT_STEP=extract FLAT_ODB=$(1) FLAT_RULES=$(FLAT_RULES) FLAT_RC='$(FLAT_RC)' \
+  FLAT_NETLIST=$(CHECK_CAPTURE)/$(2).v FLAT_SPEF=$(CHECK_CAPTURE)/$(2) FLAT_OUTLINE=$(CHECK_CAPTURE)/$(2).outline \
+  FLAT_BLOCK_OUTLINES='$(3)' $(TOOL_FLAT_RUN) scripts/flat_timing.tcl > $(CHECK_CAPTURE)/extract_$(2).log 2>&1 \
+  || { grep -h "^flat:" $(CHECK_CAPTURE)/extract_$(2).log || tail -20 $(CHECK_CAPTURE)/extract_$(2).log; exit 1; }
+
+capture-sdf:
+	@test -z "$(CHECK_LANE_NETLIST)$(CHECK_CHIP_NETLIST)" || { echo "scan-capture: takes the" \
+	  "netlists from the routed databases, not CHECK_LANE_NETLIST or CHECK_CHIP_NETLIST" >&2; exit 1; }
+	@for file in $(CHECK_LANE_ODB) $(CHECK_CHIP_ODB); do case $$file in */6_final.odb) ;; \
+	  *) echo "scan-capture: $$file is not a routed layout (6_final.odb)" >&2; exit 1;; esac; done
+	@test -n "$(CHECK_LANE_ODB)" -a -n "$(CHECK_CHIP_ODB)" || { echo "scan-capture: no routed layouts" >&2; exit 1; }
+	@test -n "$(FLAT_LANES)" || { echo "scan-capture: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
+	@rm -rf $(CHECK_CAPTURE) && mkdir -p $(CHECK_CAPTURE)
+	@echo "checks: parasitics of $(CHECK_LANE_ODB) and $(CHECK_CHIP_ODB)"
+	@$(call capture_extract,$(CHECK_LANE_ODB),wic_lane,)
+	@$(call capture_extract,$(CHECK_CHIP_ODB),wic_chip,wic_lane $(CHECK_CAPTURE)/wic_lane.outline)
+	@for corner in $(CAPTURE_CORNERS); do \
+	  sdf=$(CHECK_CAPTURE)/wic_chip_$$corner.sdf; \
+	  libs="$(FLAT_LIBS_slow)"; test $$corner = slow || libs="$(FLAT_LIBS_fast)"; \
+	  given=$$(test $$corner = slow && echo "$(CAPTURE_SDF_slow)" || echo "$(CAPTURE_SDF_fast)"); \
+	  if [ -n "$$given" ]; then \
+	    test -f "$$given" || { echo "scan-capture: no SDF $$given" >&2; exit 1; }; \
+	    echo "checks: $$corner corner from the given SDF $$given"; cp "$$given" $$sdf; continue; \
+	  fi; \
+	  $(call CHECK_WRITE_SDF,SDF_LIBS="$$libs" SDF_NETLISTS="$(CHECK_CAPTURE)/wic_lane.v $(CHECK_CAPTURE)/wic_chip.v" \
+	    SDF_TOP=wic_chip SDF_SPEF=$(CHECK_CAPTURE)/wic_chip_$$corner.spef SDF_BLOCK=wic_lane \
+	    SDF_BLOCK_COUNT=$(FLAT_LANES) SDF_BLOCK_SPEF=$(CHECK_CAPTURE)/wic_lane_$$corner.spef \
+	    SDF_SDC=constraints/wic_chip_capture.sdc SDF_OUT=$$sdf) > $(CHECK_CAPTURE)/sdf_$$corner.log 2>&1 \
+	    || { grep -h "^sdf:" $(CHECK_CAPTURE)/sdf_$$corner.log || tail -20 $(CHECK_CAPTURE)/sdf_$$corner.log; exit 1; }; \
+	  grep -h "^sdf:" $(CHECK_CAPTURE)/sdf_$$corner.log; \
+	done
+
+scan-capture: checks-chip-chains checks-models capture-sdf
+	@echo "checks: scan capture survey, $(CAPTURE_SURVEY) patterns in zero delay"
+	@$(call CHECK_SIM_NETLIST,scan_capture_chip_tb,$(CAPTURE_FILES) $$(cat $(CHECK_CHIP)/plusargs.txt) \
+	  +capture_patterns=$(CAPTURE_SURVEY)) $(call check_status,$(CHECK_CAPTURE)/survey.log)
+	@test "$$(cat $(CHECK_CAPTURE)/survey.log.status)" = 0 || { tail -5 $(CHECK_CAPTURE)/survey.log; \
+	  echo "scan-capture FAIL: survey run, see $(CHECK_CAPTURE)/survey.log" >&2; exit 1; }
+	@$(capture_check) --survey $(CHECK_CAPTURE)/survey.log --patterns $(CAPTURE_SURVEY) \
+	  --select $(CAPTURE_SELECT) --select-out $(CHECK_CAPTURE)/patterns.txt \
+	  --liberty $(CAPTURE_LIBERTY) --held $(CAPTURE_HELD) | tee $(CHECK_CAPTURE)/select.log \
+	  | grep -E "^(capture:|CAPTURE)"
+	@test -s $(CHECK_CAPTURE)/patterns.txt || { echo "scan-capture FAIL: no patterns chosen" >&2; exit 1; }
+	@echo "checks: scan capture of $$(cat $(CHECK_CAPTURE)/patterns.txt), zero delay and annotated at $(CAPTURE_CORNERS)"
+	@$(call CHECK_SIM_NETLIST,scan_capture_chip_tb,$(CAPTURE_FILES) $$(cat $(CHECK_CHIP)/plusargs.txt) \
+	  $$(cat $(CHECK_CAPTURE)/patterns.txt)) $(call check_status,$(CHECK_CAPTURE)/zero.log)
+	@for corner in $(CAPTURE_CORNERS); do \
+	  ( $(call CHECK_SIM_ANNOTATED,scan_capture_chip_tb,dut,$(CHECK_CAPTURE)/wic_chip_$$corner.sdf,$$corner, \
+	      $(CHECK_CAPTURE)/violations_$$corner.txt,$(CAPTURE_FILES) $$(cat $(CHECK_CHIP)/plusargs.txt) \
+	      $$(cat $(CHECK_CAPTURE)/patterns.txt)) $(call check_status,$(CHECK_CAPTURE)/$$corner.log) ) & \
+	done; wait
+	@status=0; for run in zero $(CAPTURE_CORNERS); do \
+	  test "$$(cat $(CHECK_CAPTURE)/$$run.log.status)" = 0 || { status=1; \
+	    echo "scan-capture: $$run run ended with exit $$(cat $(CHECK_CAPTURE)/$$run.log.status)" >&2; }; done; \
+	  runs=; for corner in $(CAPTURE_CORNERS); do \
+	    $(call CHECK_SIM_ANNOTATION_COUNTS,$(CHECK_CAPTURE)/$$corner.log) > $(CHECK_CAPTURE)/$$corner.counts || status=1; \
+	    runs="$$runs --run $$corner=$(CHECK_CAPTURE)/$$corner.log --annotation $$corner=$(CHECK_CAPTURE)/$$corner.counts"; \
+	  done; \
+	  $(capture_check) --reference $(CHECK_CAPTURE)/zero.log $$runs \
+	    --patterns $$(sed 's/^+capture_patterns=\([0-9]*\).*/\1/' $(CHECK_CAPTURE)/patterns.txt) \
+	    --crossings $(CHECK_CAPTURE)/crossings.tsv > $(CHECK_CAPTURE)/check.log 2>&1 || status=1; \
+	  cat $(CHECK_CAPTURE)/check.log; \
+	  if [ $$status = 0 ] && tail -1 $(CHECK_CAPTURE)/check.log | grep -q "^CAPTURE PASS$$"; then \
+	    echo "scan-capture PASS at $(CAPTURE_CORNERS) ($(CHECK_CAPTURE))"; \
+	  else echo "scan-capture FAIL, see $(CHECK_CAPTURE)" >&2; exit 1; fi
 
 # Outputs known after reset, from all-X, on the RTL and on the chip's netlist
 CHECK_CHIP_RTL ?= $(wildcard $(call design_files,design.json))
