@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case, and the specification now carries its fix. A second reading
-of the plan against the requirements added the cases R1 to R5. The last
+of the plan against the requirements added the cases R1 to R6. The last
 columns name the test or run that covers each case and what it gave on the
 design as it stands (runs chip_02 and chip_03, benches at commit 8b73b08).
 
@@ -150,3 +150,20 @@ Findings
        raises no frame done (section 2).
      - bench run pixreset
      - passes: run pixreset
+   * - R6
+     - In scan capture (test_mode high, scan_en low) every domain runs on
+       sys_clk through its own mux and branch, so the functional crossings
+       are paths of one clock. A link branch later than the sys_clk branch
+       lets a Gray count's first synchroniser stage take the new value.
+       Functional mode takes the clocks as asynchronous and shift mode
+       selects the scan path, so neither times these paths.
+     - costs test escapes
+     - A capture mode in the chip's constraints, sign-off and flat timing at
+       40 ns. The layout flow repairs hold in capture mode after the clock
+       tree, beside functional mode, with no false path.
+     - sign-off and flat timing in capture mode at both corners; make
+       scan-capture: the routed chip's four chains loaded, one capture
+       pulse, unloaded, in zero delay and with SDF delays at the slow and
+       fast corners, each crossing flop's source changed by one of eight
+       patterns
+     - RESULT_R6

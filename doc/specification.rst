@@ -93,11 +93,15 @@ The four input clocks are mutually asynchronous. Setup uncertainty is 3% of
 each period and hold uncertainty 50 ps. lnk_fclk is lnk_clk forwarded
 without inversion (section 8).
 
-There are two modes. In ``func`` test_mode and scan_en are 0. In ``shift``
-both are 1 and sys_clk runs at 40 ns (25 MHz). In test mode a static clock
-mux in each of the pixel, link and SPI domains selects sys_clk, and the
-reset synchronisers are bypassed, so every flop resets straight from
-sys_rst_n. The chip has full scan in four chains and gates the clocks of the
+There are three modes. In ``func`` test_mode and scan_en are 0. In
+``shift`` both are 1 and sys_clk runs at 40 ns (25 MHz). In test mode a
+static clock mux in each of the pixel, link and SPI domains selects sys_clk,
+and the reset synchronisers are bypassed, so every flop resets straight from
+sys_rst_n. Between shifts the tester gives capture pulses in ``capture``
+(test_mode 1, scan_en 0, sys_clk at 40 ns). All four domains then run on
+sys_clk through their own branches, so the crossings between them are paths
+of one clock whose hold must be met. The chip is timed in all three modes;
+the lane has no clock mux and is timed in ``func`` and ``shift``. The chip has full scan in four chains and gates the clocks of the
 lane phases and of idle top units with ``sg13g2_slgcp_1`` cells behind the
 ``wic_clkgate`` wrapper, whose test enable is scan_en.
 
