@@ -192,12 +192,15 @@ module scan_capture_chip_tb;
     end
 
     // Shift mode and a reset of four cycles
+    // The reset is released 5 ns after a rising edge, as the tester changes its inputs
+    // (interface document, "Test timing"). Released at a falling edge, it would meet the
+    // pixel port's falling-edge flops inside their recovery window.
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
     sys_rst_n = 1'b0;
-    repeat (4) @(negedge sys_clk);
-    sys_rst_n = 1'b1;
+    repeat (4) @(posedge sys_clk);
+    #(period / 8) sys_rst_n = 1'b1;
     repeat (2) @(negedge sys_clk);
 
     // Each pattern: unload the last capture while loading, then one capture pulse with
