@@ -26,7 +26,7 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp\w*$")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\w+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
-LATCH = re.compile(r"sg13g2_dl\w+$")
+LATCH = re.compile(r"sg13g2_dl[hl]\w+$")
 
 
 class NetlistError(Exception):
