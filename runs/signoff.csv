@@ -1,19 +1,19 @@
 name,figure,value
 wic_chip,bench_lane_tile_cycles,2124
 wic_chip,bench_sustained_tiles,128
-wic_chip,cell_area_um2,152518
+wic_chip,cell_area_um2,150479
 wic_chip,core_area_um2,7.11464e+06
 wic_chip,die_area_um2,1.17649e+07
-wic_chip,excepted_endpoints,382
-wic_chip,exceptions,16
-wic_chip,hold_slack_ns,0.043031
+wic_chip,excepted_endpoints,386
+wic_chip,exceptions,20
+wic_chip,hold_slack_ns,0.054828
 wic_chip,max_delays_ns,35.264
 wic_chip,period_ns,11.764
-wic_chip,power_mw,47.1634
-wic_chip,setup_slack_ns,0.526739
-wic_chip,synth_cells,5565
-wic_chip,timed_endpoints,8588
-wic_chip,wire_length_um,1.19034e+06
+wic_chip,power_mw,47.4709
+wic_chip,setup_slack_ns,0.469798
+wic_chip,synth_cells,5559
+wic_chip,timed_endpoints,12876
+wic_chip,wire_length_um,1.22364e+06
 wic_lane,bench_tile_cycles,2015
 wic_lane,cell_area_um2,161890
 wic_lane,core_area_um2,261216
