@@ -314,17 +314,17 @@ counted, so the strips after it keep their place in the frame.
 A lane owns one tile at a time and goes through the phases below. Its 64x64
 SRAM ``u_tile`` holds the tile.
 
-========================= ====================================== ==============
-Phase                     Work                                    Cycles, at most
-========================= ====================================== ==============
-Load                      64 strip reads into 64 interleaved words 160
-Wavelet                   three levels of rows then columns        1,200
-Significance              D and L maxima of every node             100
-Coding                    passes until the budget is spent         2,450
-Close                     last word, status                        50
-Margin                                                             136
-Total                                                              4,096
-========================= ====================================== ==============
+========================= ========================================= ===============
+Phase                     Work                                      Cycles, at most
+========================= ========================================= ===============
+Load                      64 strip reads into 64 interleaved words  160
+Wavelet                   three levels of rows then columns         1,200
+Significance              D and L maxima of every node              100
+Coding                    passes until the budget is spent          2,450
+Close                     last word, status                         50
+Margin                                                              136
+Total                                                               4,096
+========================= ========================================= ===============
 
 The tile cycles are counted from the cycle in which the lane is granted a
 tile (sd_start) to the cycle in which it reports the end (st_done), so they
@@ -401,7 +401,7 @@ magnitude in G is at least 2^n.
 
 The coder keeps three flag tables: LIP(i) and LSP(i) for the 256
 coefficients and LIS(i) for the 64 nodes, with the values 0, A and B. The
-magnitude of coefficient i is m(i) = |c(i)| and its sign bit s(i) is 1 when
+magnitude of coefficient i is m(i) = ``|c(i)|`` and its sign bit s(i) is 1 when
 c(i) < 0.
 
 The top plane N is the highest bit set in the largest magnitude of the tile,

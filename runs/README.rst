@@ -11,7 +11,9 @@ fast one. Up to the clock tree the slack is the flow's estimate on placement
 wires; from routing on it is sign-off's, on extracted wires. Overflow is that
 of the final global route in tracks, DRC the markers left by the router's
 checker and the kit's deck, and area the standard cells' area without the
-SRAM.
+SRAM. The overflow of 2 given for chip_04 to chip_06 is the count that the
+global router printed after an intermediate round; each of those routes
+ended with none (runs/chip_07.rst).
 
 ``runs/signoff.csv`` holds the figures of the last run written with
 ``signoff run ... --record``; the ``record`` check compares later runs
@@ -35,4 +37,6 @@ wic_chip chip_04 routed, clean     +0.527   0       +0.043   2        --    152,
 wic_lane lane_09 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_05 GDS, clean        +0.527   0       +0.043   2        85    152,518     FAIL (fill space)
 wic_chip chip_06 GDS, new fill     +0.527   0       +0.043   2        0     152,518     OPEN (tool row)
+wic_lane lane_10 GDS, as lane_09   +0.295   0       +0.061   0        0     161,890     PASS
+wic_chip chip_07 GDS, closure      +0.470   0       +0.055   0        0     150,479     PASS
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

@@ -10,7 +10,7 @@ SG13G2 for 85 MHz, with nine SRAMs, about 36,000 cells and 64 pads in a
 
 <img src="doc/img/wic_chip_layout.png" width="420" alt="Routed chip: strip SRAMs west, output SRAM north-west, four lanes east, pad ring">
 
-The picture is the routed chip of run chip_02 (`make chip-route-image`,
+The picture is the routed chip of run chip_07 (`make chip-route-image`,
 scaled to 560 pixels): the four strip SRAMs in two rows on the west, the
 output SRAM in the north-west corner, the four lanes stacked on the east,
 and the ring of 64 pads with their bond pads. The lane's own layout (run
@@ -25,65 +25,62 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Not signed off: open on one item whose cause is in the sign-off command.**
-`make signoff` built both levels from a clean checkout of commit fe4f1f5
-and signed them off whole (runs/chip_05.rst). The lane (`wic_lane`, run
-lane_09) passes: SIGNOFF PASS with 29 checks. The chip (run chip_05) failed
-only DRC, on 85 places where small fill squares stood closer than the
-filler space rule allows, besides the one pending item. The fill was mended
-(commit f00b13c), the GDS made again from chip_05's routed database by the
-same step, and the chip signed off whole again at that commit (run chip_06,
-which also runs the bench's new stall run): SIGNOFF OPEN with 30 checks
-passed, the pending item alone open, DRC and LVS passed (runs/chip_06.rst).
-
-The pending item is the routing check's top layer, which counts the 36 bond
-pads of the signal ports (TopMetal2) as signal metal above Metal5. It
-stands in signoff/pending with a reason that starts with 'tool:', and
-`make signal-layers` stands in for it: every routed signal wire and via is
-on Metal1 to Metal5.
+**Signed off at chip_07's layout: both levels SIGNOFF PASS, and every
+project check passes.** The chip (`wic_chip`, run chip_07) passed its whole
+sign-off with 30 checks and nothing pending, DRC and LVS included, and the
+lane (`wic_lane`, run lane_10) with 30 checks, the outline goals of RTL
+freeze included. The layout was made at commit cf80f23 and checked at
+02da54b (runs/chip_07.rst). The closing `make signoff` from a clean
+checkout (chip_08) is recorded in runs/chip_08.rst.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.527 ns (sign-off), +0.598 ns flat | lane_09, chip_06; flat chip_05 |
-| Hold, fast corner | slack >= 0 | lane +0.061 ns; chip +0.043 ns (sign-off), +0.063 ns flat | lane_09, chip_06; flat chip_05 |
-| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.598, +0.614, +0.750, +0.671 ns for lanes 0 to 3, flat, slow corner | chip_05 |
-| Pixel, link, SPI budgets, both corners, both modes | requirements section 4 | every port budget met, flat and in sign-off | chip_06 |
-| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts, lengths within 0.3% | chip_06 (timing), chip_05 (shift) |
-| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_06 |
-| Sustained tiles at full rate | at least 128 | 128 | chip_06 |
-| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_06, lane_09 |
-| Power on the workload, 85 MHz | (figure) | chip 47.16 mW with each lane's 7.12 mW | chip_06 |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.31%, VSS 0.33%, both levels added; grid current at most 0.68 of the LEF's limit | chip_05 with lane_09 |
-| Signal layers | Metal1 to Metal5 | routed signal nets on Metal2 to Metal5; 36 bond pads on TopMetal2 (pending, tool) | chip_05 |
-| Utilisation at RTL freeze | 53% | 53.1% as the specification counts it, 43.4% flat, 3.43 mm die | chip_05 |
-| DRC and LVS with seal ring and fill | no marker, no waiver | lane passed; chip passed, fill density over the lanes 29.5% of Metal2 at the lowest window (estimate) | lane_09, chip_06 |
-| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_09, chip_06 |
+| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_10, chip_07 |
+| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_10, chip_07 |
+| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_07 |
+| Strip read at placement, planned skew | within 5% of the period (-0.59 ns) | +1.132 to +1.245 ns | chip_07 |
+| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_07 |
+| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_07 |
+| Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_07 |
+| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_07 |
+| Sustained tiles at full rate | at least 128 | 128 | chip_07 |
+| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_07, lane_10 |
+| Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_07 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_07 with lane_10 |
+| Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_07 |
+| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_07, lane_10 |
+| Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_07 |
+| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole | lane_10, chip_07 |
+| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_10, chip_07 |
 
 Cells: 5,189 logic cells at the top and 7,114 in each lane, 33,645 at all
-levels (sign-off's count, synthesis buffers aside); 5,565 and 7,458 cells
-as synthesised. Three lanes (about 26,500 cells) would have come nearer the
-31,000 estimate but sustain only 15.9 Mpixel/s, below the required 21.25, so
-`NUM_LANES` is 4.
+levels (sign-off's count at chip_06, synthesis buffers aside); 5,559 and
+7,458 cells as synthesised. Three lanes (about 26,500 cells) would have come
+nearer the 31,000 estimate but sustain only 15.9 Mpixel/s, below the
+required 21.25, so `NUM_LANES` is 4.
 
 ### Project checks
 
-`make signoff` runs these after the two sign-offs; their results on the
-clean build of chip_05:
+`make signoff` runs these after the two sign-offs; their results on
+chip_07's layout:
 
 | Check | Target | Result |
 |---|---|---|
-| Pad ring against the pad list and the west-edge order | `make chip-pads` | 64 pads placed, 4 corners, 308 fillers, 0 misses |
-| Utilisation as specified, and flat | `make chip-utilisation` | 53.1%, 43.4% |
+| Pad ring against the pad list, bond pads at their listed centres | `make chip-pads` | 64 pads placed, 4 corners, 308 fillers, 0 misses |
+| Utilisation as specified, and flat | `make chip-utilisation` | 53.0%, 43.3% |
 | Shift through every scan chain, final netlists | `make scan-shift` | four chains, 0 mismatches; lengths 1,833 to 1,838 |
+| One capture between loads, with SDF delays at both corners | `make scan-capture` | 91 crossing flops, 0 bits differ from zero delay, no timing check violated |
 | No control output unknown after reset | `make xcheck` | passes on the RTL and on the netlists |
-| Flat timing, both netlists with extracted parasitics, both modes and corners, every port budget | `make flat-timing` | passes; worst setup +0.598 ns, worst hold +0.063 ns |
-| Static drop of both levels added, and grid current density | `make ir-em` | VDD 0.31%, VSS 0.33% (limit 3%); at most 0.68 of the current limit |
-| Signal routing on Metal1 to Metal5 | `make signal-layers` | 9,435 signal nets; 36 bond pads on TopMetal2 |
+| Flat timing with metal fill, all three modes and both corners, every port budget | `make flat-timing` | passes; worst setup +0.239 ns (shift, lnk_fclk), worst hold +0.045 ns |
+| Static drop of both levels added, and grid current density | `make ir-em` | VDD 0.32%, VSS 0.33% (limit 3%); at most 0.69 of the current limit |
+| Signal routing on Metal1 to Metal5 | `make signal-layers` | 9,348 signal nets; 36 signal ports on Metal5 |
 
-Each was seen to fail on a bad input when it was written. A probe with a
-stricter copy of the kit's antenna deck, which does not count an antenna
-diode as protection unless it is larger than 0.16 um2, found no marker in
-the chip's GDS (chip_05's layout). It is not part of `make signoff`.
+Each was seen to fail on a bad input when it was written. Two probes are
+not part of `make signoff`: a stricter copy of the kit's antenna deck, which
+does not count a diode smaller than 0.16 um2 as protection, found no marker
+in chip_05's GDS, and the kit's back-end deck run on each lane's window of
+chip_07's GDS, with nothing taken as a black box, found no marker inside a
+lane but the kit SRAM cell's off-grid Metal1 pins.
 
 ### Closed
 
@@ -91,43 +88,49 @@ the chip's GDS (chip_05's layout). It is not part of `make signoff`.
   and its checks (`make model`); test cases generated from it.
 - RTL of every unit, frozen; both testbenches pass on the RTL and on the
   netlists, coverage is above 99% at both levels, and the mutant bars are
-  met at both levels.
+  met at both levels. CI runs coverage at both levels.
 - Lane: routed, GDS, abstract views written one corner a session, SIGNOFF
-  PASS from a clean checkout.
-- Chip: pad ring from the pad list, floorplan by query, Metal5 straps over
-  the SRAMs, lanes joined from TopMetal2, four scan chains through the
-  lanes, routed with no router marker or antenna violation, seal ring and
-  metal fill in the top cell. Its whole sign-off passes every check but the
-  pending one.
-- The metal density over the column of lanes (chip_02): the top's fill now
-  adds 2 um and 1 um squares where 4 um ones find no room.
-- `make signoff` rebuilds every level from a clean checkout and runs the
-  sign-off of both and the project checks.
+  PASS with its outline goal.
+- Chip: pad ring from the pad list with each bond pad's centre and lead,
+  floorplan by query, Metal5 straps over the SRAMs, lanes joined from
+  TopMetal2, four scan chains through the lanes, routed with no router
+  marker or antenna violation, seal ring and metal fill in the top cell,
+  SIGNOFF PASS with nothing pending.
+- Scan capture mode (review case R6): in the constraints, the sign-off, the
+  flat timing and the layout flow's hold repair, and a capture cycle in the
+  delay-annotated scan simulation.
+- The signal ports are drawn on their bond pads' Metal5, so the routing
+  check's top layer passes; the pending list is empty.
+- The markers that the chip's deck reported inside the lanes are an
+  artefact of the black-box cut, not shapes of the GDS (runs/chip_07.rst).
+- Metal fill in the timing: the flat timing extracts both levels with the
+  fill squares.
+- The strip read's skew is planned: the strip SRAMs' clock is 1.8 ns early
+  by constraint before the tree and the tree is built to it.
+- Global route ends with no overflow, and `make chip-grt` fails otherwise.
+- `make handoff` collects the hand-off views with their manifest, and
+  `make board-timing` writes the board timing sheet's tables
+  (doc/board_timing.rst).
 
 ### Open
 
-- The routing check's top layer at the chip (signoff/pending, 'tool:').
-  The check counts a port's bond pad as signal metal; the requirement
-  concerns signal routing, which `make signal-layers` holds to Metal5.
-- chip_06 is a whole sign-off of the chip at f00b13c on chip_05's routed
-  database with the GDS made again; `make signoff` itself last ran whole
-  at fe4f1f5 (chip_05). The project checks' figures above are chip_05's;
-  the layout they read is the one chip_06 signed off.
-- The chip-level deck reports Metal2 width and space markers (44) and
-  minimum-area markers on Metal2 to Metal5 inside the lanes, which the
-  sign-off takes as black boxes and does not count; the lane's own DRC
-  passes (lane_09). Their cause has not been traced.
-- Two mutants survive at the chip (chip_06: 29 of 30 caught, control 19 of
-  20) and one in the lane; tb/README.rst gives the reason each cannot
-  change an output. The chip's stall run (commit 54ccbf4) kills the lane 2
-  payload FIFO mutant that chip_05 still listed.
-- At placement, with ideal clocks, the chip's strip read reads -2.26 ns
-  (chip_02), outside 5% of the period. It is designed on the useful skew of
-  the clock tree (specification, section 10), and is met once the tree is
-  built (+0.27 ns, chip_03) and flat after routing (+0.598 ns).
-- Metal fill is not part of any extraction: neither the sign-off's nor the
-  flat timing sees the coupling of the fill squares, which stand 0.5 um or
-  more from the lanes' wires.
+- Release 1.0 has not been run: `make signoff`, `make handoff` and
+  `signoff run --release` at both levels from a clean checkout of a release
+  commit. doc/board_timing.rst was last written from BOARD_RUN.
+- The sign-off's own extraction ignores fill shapes, so its slack is
+  without fill; the flat timing carries it (fill costs 0.108 ns on the
+  worst strip read).
+- The tightest spot of the chip's global route, Metal4 east of lane 2, is at
+  106% of what detailed routing can fill; detailed routing leaves no
+  marker there.
+- Two mutants survive at the chip and one in the lane; tb/README.rst gives
+  the reason each cannot change an output.
+- The scan capture check compares with the same simulator in zero delay and
+  checks only direct flop-to-flop captures against the source's old value;
+  memories read as X in it, and no input pin changes at the capture edge.
+- The flat timing counts each signal port's Metal5 square as metal of its
+  net and the sign-off does not; on the forwarded clock this puts the flat
+  figure 0.84 ns below the sign-off's (both pass).
 
 ### RTL freeze
 
@@ -172,6 +175,8 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make chip-gds         the chip from RTL to GDS with seal ring and fill
     make chip-signoff     the chip's sign-off
     make signoff          both levels from RTL to GDS, both sign-offs, then the project checks
+    make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
+    make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
 
 `make signoff` from a clean checkout took about 1 hour 50 minutes on 15
 cores (chip_05): the lane's layout and its sign-off in about 10 minutes
