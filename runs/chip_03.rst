@@ -43,7 +43,7 @@ Figure, slow corner      chip_02      chip_03
 ======================== ============ ============
 Tree, worst setup        +0.140 ns    +0.271 ns
 Shift hold (sign-off)    -2.48 ns     met
-Equivalence, RTL         4 pins differ proved
+Equivalence, RTL         4 differ     proved
 Flat strip read          --           +0.598 ns
 ======================== ============ ============
 

@@ -1,5 +1,5 @@
 chip_06: the chip's whole sign-off with the mended fill
-======================================================
+=======================================================
 
 The clean build of chip_05 was brought to commit f00b13c, whose only changes
 to the chip's inputs are the fill step and the bench's new stall run. The
