@@ -6,7 +6,8 @@ and saw only the requirements and the plan. Each finding below came with a
 failing case, and the specification now carries its fix. A second reading
 of the plan against the requirements added the cases R1 to R6. The last
 columns name the test or run that covers each case and what it gave on the
-design as it stands (runs chip_02 and chip_03, benches at commit 8b73b08).
+design as it stands (runs chip_02, chip_03 and chip_07, benches at commit
+8b73b08).
 
 Findings
 --------
