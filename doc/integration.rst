@@ -43,13 +43,14 @@ flop. The lane meets that only because its capture flops have no mux in
 front of them and sit next to their pins.
 
 The chip's clock tree reaches the strip SRAMs' clock pins 1.8 ns before the
-core's registers. The functional constraints plan that latency until the tree
-is built, so that synthesis and placement time the strip read as the tree
-will give it, and the tree is then built to it. The SRAMs' address and write
-paths from the core's registers can spare that time, and an early SRAM clock
-only adds to their hold. The lanes' clock pins get no skew of their own. The lane's Liberty carries its
-own insertion delay, so the chip's tree reaches a lane's pin that much before
-the core's registers, and the lane's capture flops are clocked with them.
+core's registers. The functional constraints plan that latency until the
+tree is built, so that synthesis and placement time the strip read as the
+tree will give it, and the tree is then built to it. The SRAMs' address and
+write paths from the core's registers can spare that time, and an early SRAM
+clock only adds to their hold. The lanes' clock pins get no skew of their
+own. The lane's Liberty carries its own insertion delay, so the chip's tree
+reaches a lane's pin that much before the core's registers, and the lane's
+capture flops are clocked with them.
 
 Scan
 ----
