@@ -21,12 +21,12 @@ figure leaves of the budget.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_06, at commit ad36ab6da34e, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_08, at commit e22f4ac18de1 with changes to the flow, in the modes func, shift, capture at the slow and fast corners.
 
-.. flat input wic_chip.v sha256 f61024299fa80cbb6c8388032fdb7134e4d522e8843dcb11da8a12893c797d7b
+.. flat input wic_chip.v sha256 02aaffea07c1b14cbad55e298b9d916eded1294eed8793cce48cb72b30b68eec
 .. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
-.. flat input wic_chip_slow.spef sha256 be6e1b43ec9e301d9c67b39532ee9229e095cd199de611ab94c2ef5c1c34300d
-.. flat input wic_chip_fast.spef sha256 99158eed63faaf63becad5c86eb5c4c32270d2ce9d8f4e3a1d979b23175f1dca
+.. flat input wic_chip_slow.spef sha256 6f52d5f73a06e9b876ac54c7a7a049dcaac55848650b2c02ad26d5dccb8f3d43
+.. flat input wic_chip_fast.spef sha256 9c844386d1d08ff7ff5d5168f4b9c349ea2b0b29585427c7bf36a4e5fd3b5935
 .. flat input wic_lane_slow.spef sha256 1a3116ce6268a57c86b578d670ab66453c4e2434c7ba50a3f77b9bce48675733
 .. flat input wic_lane_fast.spef sha256 06cb4b9e09836ba30619c47d9632570f9e32d98d204cfa630064603b6ef1f400
 .. flat modes func shift capture
@@ -48,14 +48,14 @@ input change between 2 ns and 9 ns after either edge, which leaves a DDR bit
 =================== ====== ========== ====== ========= ======
 Pin, capturing edge Corner Setup (ns) Margin Hold (ns) Margin
 =================== ====== ========== ====== ========= ======
-pix_d, rising edge  slow   2.02       12.51  1.20      0.80
-pix_d, falling edge slow   2.04       12.49  1.11      0.89
-pix_lval            slow   1.64       36.41  1.10      0.90
-pix_fval            slow   1.74       36.32  0.97      1.03
-pix_d, rising edge  fast   1.63       12.90  0.56      1.44
-pix_d, falling edge fast   1.62       12.90  0.51      1.49
-pix_lval            fast   1.50       36.56  0.47      1.53
-pix_fval            fast   1.53       36.53  0.44      1.56
+pix_d, rising edge  slow   2.42       12.11  1.06      0.94
+pix_d, falling edge slow   2.23       12.30  1.35      0.65
+pix_lval            slow   2.18       35.88  0.94      1.06
+pix_fval            slow   2.37       35.68  0.72      1.28
+pix_d, rising edge  fast   1.76       12.77  0.53      1.47
+pix_d, falling edge fast   1.71       12.82  0.61      1.39
+pix_lval            fast   1.67       36.39  0.42      1.58
+pix_fval            fast   1.73       36.32  0.36      1.64
 =================== ====== ========== ====== ========= ======
 
 .. end generated pixel
@@ -81,8 +81,8 @@ and 2 ns of hold.
 ====== =============== ============= =============== ====== ============== ======
 Corner Earliest change Latest change Formatter setup Margin Formatter hold Margin
 ====== =============== ============= =============== ====== ============== ======
-slow   8.25            11.08         8.92            0.92   8.25           6.25
-fast   3.19            4.99          15.01           7.01   3.19           1.19
+slow   8.23            11.22         8.78            0.78   8.23           6.23
+fast   3.18            5.06          14.94           6.94   3.18           1.18
 ====== =============== ============= =============== ====== ============== ======
 
 .. end generated stream
@@ -95,8 +95,8 @@ the 30 mA output pad. Its delay from lnk_clk at the pins is:
 ====== ============= ============
 Corner Shortest (ns) Longest (ns)
 ====== ============= ============
-slow   5.23          5.85
-fast   2.24          2.50
+slow   5.85          6.52
+fast   2.46          2.74
 ====== ============= ============
 
 .. end generated forwarded
@@ -109,8 +109,8 @@ after the edge before it:
 ========= ====== ========== ====== ========= ======
 Pin       Corner Setup (ns) Margin Hold (ns) Margin
 ========= ====== ========== ====== ========= ======
-lnk_ready slow   2.85       8.15   -0.83     0.83
-lnk_ready fast   1.54       9.46   -0.36     0.36
+lnk_ready slow   3.04       7.96   -0.63     0.63
+lnk_ready fast   1.58       9.42   -0.27     0.27
 ========= ====== ========== ====== ========= ======
 
 .. end generated ready
@@ -146,10 +146,10 @@ of the SPI bit counter, which spi_cs_n resets while it is high.
 ======== ====== ========== ====== ========= ======
 Pin      Corner Setup (ns) Margin Hold (ns) Margin
 ======== ====== ========== ====== ========= ======
-spi_mosi slow   5.66       54.34  -0.90     0.90
-spi_cs_n slow   5.04       54.96  -1.19     1.19
-spi_mosi fast   4.09       55.91  -0.37     0.37
-spi_cs_n fast   3.81       56.19  -0.45     0.45
+spi_mosi slow   5.36       54.64  -0.56     0.56
+spi_cs_n slow   6.13       53.87  -1.89     1.89
+spi_mosi fast   3.92       56.08  -0.21     0.21
+spi_cs_n fast   4.22       55.78  -0.70     0.70
 ======== ====== ========== ====== ========= ======
 
 .. end generated spi
@@ -163,8 +163,8 @@ after the launching edge and the setup that the host is left with.
 ====== =============== ============= ========== ======
 Corner Earliest change Latest change Host setup Margin
 ====== =============== ============= ========== ======
-slow   10.52           15.15         84.85      34.85
-fast   4.31            8.12          91.88      41.88
+slow   11.18           15.99         84.01      34.01
+fast   4.53            8.38          91.62      41.62
 ====== =============== ============= ========== ======
 
 .. end generated miso
@@ -189,8 +189,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.56                      3.38    0.60         0.25        2.38                  9.30
-fast   0.63                      1.34    4.83         0.08        1.00                  10.75
+slow   1.58                      3.77    0.34         0.27        3.10                  8.64
+fast   0.63                      1.50    4.77         0.04        1.21                  10.54
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -216,12 +216,12 @@ flop's clock pin.
 ============== ====== =============== ============= ===== ======
 Pin            Corner Earliest change Latest change Bound Margin
 ============== ====== =============== ============= ===== ======
-sys_frame_done slow   12.07           13.59         23.50 13.20
-sys_error      slow   12.13           13.75         23.50 12.74
-spi_irq        slow   11.47           13.00         23.50 13.50
-sys_frame_done fast   4.96            5.71          23.50 19.10
-sys_error      fast   4.99            5.76          23.50 18.96
-spi_irq        fast   4.76            5.51          23.50 19.21
+sys_frame_done slow   12.98           14.58         23.50 12.61
+sys_error      slow   13.29           15.03         23.50 12.04
+spi_irq        slow   12.57           14.21         23.50 12.85
+sys_frame_done fast   5.31            6.08          23.50 18.91
+sys_error      fast   5.38            6.20          23.50 18.73
+spi_irq        fast   5.14            5.92          23.50 19.00
 ============== ====== =============== ============= ===== ======
 
 .. end generated status
@@ -244,7 +244,7 @@ VDD    8    E02, E15, N05, N11, N15, S04, S08, S13
 VSS    8    E01, E16, N04, N12, N16, S03, S06, S14
 ====== ==== ======================================
 
-The sign-off's power on its workload at the typical corner is 47.16 mW, of which 11.66 mW is in the pad cells.
+The sign-off's power on its workload at the typical corner is 47.47 mW, of which 11.51 mW is in the pad cells.
 
 .. end generated supplies
 
@@ -283,38 +283,38 @@ tester's 5 ns and 10 ns.
 ======= ========= ====== ================ ====== ============= ======
 Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
-shift   scan_in   slow   2.06             2.94   38.56         28.56
-shift   scan_in   fast   0.93             4.07   38.84         28.84
-shift   sys_rst_n slow   1.51             3.49   16.50         6.50
-shift   sys_rst_n fast   0.64             4.36   17.94         7.94
-shift   pix_d     slow   1.85             3.15   18.80         8.80
-shift   pix_d     fast   0.86             4.14   18.88         8.88
-shift   pix_lval  slow   1.74             3.26   39.15         29.15
-shift   pix_lval  fast   0.77             4.23   38.98         28.98
-shift   pix_fval  slow   1.61             3.39   39.05         29.05
-shift   pix_fval  fast   0.74             4.26   38.95         28.95
-shift   lnk_ready slow   0.59             4.41   37.83         27.83
-shift   lnk_ready fast   0.24             4.76   38.40         28.40
+shift   scan_in   slow   1.95             3.05   38.38         28.38
+shift   scan_in   fast   0.87             4.13   38.77         28.77
+shift   sys_rst_n slow   1.77             3.23   17.95         7.95
+shift   sys_rst_n fast   0.79             4.21   18.56         8.56
+shift   pix_d     slow   1.79             3.21   18.62         8.62
+shift   pix_d     fast   0.86             4.14   18.80         8.80
+shift   pix_lval  slow   1.66             3.34   38.69         28.68
+shift   pix_lval  fast   0.75             4.25   38.84         28.84
+shift   pix_fval  slow   1.44             3.56   38.49         28.49
+shift   pix_fval  fast   0.69             4.31   38.78         28.78
+shift   lnk_ready slow   0.63             4.37   37.50         27.50
+shift   lnk_ready fast   0.29             4.71   38.33         28.33
 shift   spi_cs_n  slow   held by the mode
 shift   spi_cs_n  fast   held by the mode
-shift   spi_mosi  slow   0.48             4.52   37.40         27.40
-shift   spi_mosi  fast   0.20             4.80   38.23         28.23
-capture scan_in   slow   2.06             2.94   38.56         28.56
-capture scan_in   fast   0.93             4.07   38.84         28.84
-capture sys_rst_n slow   1.51             3.49   16.50         6.50
-capture sys_rst_n fast   0.64             4.36   17.94         7.94
-capture pix_d     slow   1.85             3.15   18.80         8.80
-capture pix_d     fast   0.86             4.14   18.88         8.88
-capture pix_lval  slow   1.74             3.26   39.15         29.15
-capture pix_lval  fast   0.77             4.23   38.98         28.98
-capture pix_fval  slow   1.61             3.39   39.05         29.05
-capture pix_fval  fast   0.74             4.26   38.95         28.95
-capture lnk_ready slow   0.59             4.41   37.83         27.83
-capture lnk_ready fast   0.24             4.76   38.40         28.40
+shift   spi_mosi  slow   0.93             4.07   37.79         27.79
+shift   spi_mosi  fast   0.43             4.57   38.47         28.47
+capture scan_in   slow   1.95             3.05   38.38         28.38
+capture scan_in   fast   0.87             4.13   38.77         28.77
+capture sys_rst_n slow   1.77             3.23   17.95         7.95
+capture sys_rst_n fast   0.79             4.21   18.56         8.56
+capture pix_d     slow   1.79             3.21   18.62         8.62
+capture pix_d     fast   0.86             4.14   18.80         8.80
+capture pix_lval  slow   1.66             3.34   38.69         28.68
+capture pix_lval  fast   0.75             4.25   38.84         28.84
+capture pix_fval  slow   1.44             3.56   38.49         28.49
+capture pix_fval  fast   0.69             4.31   38.78         28.78
+capture lnk_ready slow   0.63             4.37   37.50         27.50
+capture lnk_ready fast   0.29             4.71   38.33         28.33
 capture spi_cs_n  slow   held by the mode
 capture spi_cs_n  fast   held by the mode
-capture spi_mosi  slow   0.48             4.52   37.40         27.40
-capture spi_mosi  fast   0.20             4.80   38.23         28.23
+capture spi_mosi  slow   0.93             4.07   37.79         27.79
+capture spi_mosi  fast   0.43             4.57   38.47         28.47
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_inputs
@@ -329,26 +329,26 @@ latest change is the falling edge of sys_clk passed through the pads.
 ======= ========= ====== =============== ====== ============= ======
 Mode    Pin       Corner Earliest change Margin Latest change Margin
 ======= ========= ====== =============== ====== ============= ======
-shift   scan_out  slow   7.01            7.01   10.75         19.25
-shift   scan_out  fast   2.68            2.68   5.07          24.93
-shift   lnk_d     slow   15.19           15.19  18.41         11.59
-shift   lnk_d     fast   6.16            6.16   8.46          21.54
-shift   lnk_valid slow   15.40           15.40  18.51         11.49
-shift   lnk_valid fast   6.23            6.23   8.50          21.50
-shift   lnk_fclk  slow   6.46            6.46   28.97         1.03
-shift   lnk_fclk  fast   2.73            2.73   24.23         5.77
-shift   spi_miso  slow   11.77           11.77  14.73         15.27
-shift   spi_miso  fast   4.83            4.83   6.89          23.11
-capture scan_out  slow   7.01            7.01   10.75         19.25
-capture scan_out  fast   2.68            2.68   5.07          24.93
-capture lnk_d     slow   15.19           15.19  18.41         11.59
-capture lnk_d     fast   6.16            6.16   8.46          21.54
-capture lnk_valid slow   15.40           15.40  18.51         11.49
-capture lnk_valid fast   6.23            6.23   8.50          21.50
-capture lnk_fclk  slow   6.46            6.46   28.97         1.03
-capture lnk_fclk  fast   2.73            2.73   24.23         5.77
-capture spi_miso  slow   11.77           11.77  14.73         15.27
-capture spi_miso  fast   4.83            4.83   6.89          23.11
+shift   scan_out  slow   7.62            7.62   11.68         18.32
+shift   scan_out  fast   2.92            2.92   5.38          24.62
+shift   lnk_d     slow   15.80           15.80  19.14         10.86
+shift   lnk_d     fast   6.37            6.37   8.77          21.23
+shift   lnk_valid slow   15.66           15.66  18.83         11.17
+shift   lnk_valid fast   6.35            6.35   8.62          21.38
+shift   lnk_fclk  slow   6.93            6.93   29.76         0.24
+shift   lnk_fclk  fast   2.92            2.92   24.51         5.49
+shift   spi_miso  slow   12.53           12.53  15.68         14.32
+shift   spi_miso  fast   5.12            5.12   7.23          22.77
+capture scan_out  slow   7.62            7.62   11.68         18.32
+capture scan_out  fast   2.92            2.92   5.38          24.62
+capture lnk_d     slow   15.80           15.80  19.14         10.86
+capture lnk_d     fast   6.37            6.37   8.77          21.23
+capture lnk_valid slow   15.66           15.66  18.83         11.17
+capture lnk_valid fast   6.35            6.35   8.62          21.38
+capture lnk_fclk  slow   6.93            6.93   29.76         0.24
+capture lnk_fclk  fast   2.92            2.92   24.51         5.49
+capture spi_miso  slow   12.53           12.53  15.68         14.32
+capture spi_miso  fast   5.12            5.12   7.23          22.77
 ======= ========= ====== =============== ====== ============= ======
 
 .. end generated tester_outputs

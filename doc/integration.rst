@@ -116,10 +116,12 @@ The lane's Liberty was characterised on the layout flow's own extraction
 of the lane, while the SPEF handed off is the flat timing's, so that the
 chip can be timed flat as the board timing sheet was.
 
-The SPEF of each level is extracted without the chip's metal fill, which
-only the GDS holds. ``make flat-timing`` counts it: the fill squares are
-listed from the GDS and loaded into both levels' layouts before extraction,
-each lane instance with the fill above it.
+The chip's metal fill is listed from the GDS (``make chip-fill-list``) and
+loaded into both levels' layouts before the flat timing's extraction, each
+lane instance with the squares within 10 um of it. The chip's SPEF in the
+hand-off is extracted in the same way and carries the top's share of the
+fill. The lane's SPEF is extracted without fill, because the fill over each
+lane instance differs.
 
 Bonding
 -------

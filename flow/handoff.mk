@@ -54,7 +54,8 @@ HANDOFF_REMADE = \
   $(HANDOFF_WORK)/wic_lane.lef=$(LANE_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/wic_lane_$(corner).lib=$(LANE_BUILD)/abstract/wic_lane_$(corner).lib)
 
-handoff:
+# The chip's SPEF carries the top's fill, as the flat timing extracts it
+handoff: $(FLAT_FILL)
 	@test -n "$(RUN)" || { echo "handoff: name the run, make handoff RUN=chip_NN" >&2; exit 1; }
 	@for file in $(HANDOFF_CHIP_ODB) $(HANDOFF_LANE_ODB) $(HANDOFF_CHIP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json; do \
 	  test -f $$file || { echo "handoff: no $$file" >&2; exit 1; }; done
@@ -81,6 +82,7 @@ handoff:
 	  FLAT_NETLIST=$(HANDOFF)/chip/wic_chip.v FLAT_SPEF=$(HANDOFF_WORK)/wic_chip \
 	  FLAT_OUTLINE=$(HANDOFF_WORK)/wic_chip.outline \
 	  FLAT_BLOCK_OUTLINES='wic_lane $(HANDOFF_WORK)/wic_lane.outline' \
+	  FLAT_FILL=$(FLAT_FILL) FLAT_FILL_REACH=$(FLAT_FILL_REACH) FLAT_BLOCK_FILL=$(HANDOFF_WORK)/wic_lane_fill \
 	  $(TOOL_PNR_RUN) scripts/flat_timing.tcl $(call handoff_run,chip_extract)
 	@for level in wic_lane wic_chip; do for corner in $(HANDOFF_CORNERS); do \
 	  mv $(HANDOFF_WORK)/$${level}_$$corner.spef $(HANDOFF)/$${level#wic_}/; done; done

@@ -190,13 +190,18 @@ def table(header, rows):
 
 
 def pad_rows(path):
+    # The header is the comment line with the column names; other comments are notes
     with open(path) as file:
         lines = [line for line in file if line.strip()]
-    header = lines[0].lstrip("#").strip().split("\t")
+    names = [line for line in lines if line.startswith("#") and "\t" in line]
+    if not names:
+        raise Missing(f"{path} has no header line")
+    header = names[0].lstrip("#").strip().split("\t")
     for column in ("position", "signal", "direction", "cell"):
         if column not in header:
             raise Missing(f"{path} has no column {column}")
-    return list(csv.DictReader(lines[1:], fieldnames=header, delimiter="\t"))
+    rows = [line for line in lines if not line.startswith("#")]
+    return list(csv.DictReader(rows, fieldnames=header, delimiter="\t"))
 
 
 def sha256(path):

@@ -80,16 +80,19 @@ def recorded(reports, source):
 
 
 def pad_counts(path, problems):
+    # The header is the comment line with the column names; other comments are notes
     with open(path) as file:
         lines = [line for line in file if line.strip()]
-    if not lines or not lines[0].startswith("#"):
+    names = [line for line in lines if line.startswith("#") and "\t" in line]
+    if not names:
         problems.append(f"{path} has no header line")
         return collections.Counter()
-    header = lines[0].lstrip("#").strip().split("\t")
+    header = names[0].lstrip("#").strip().split("\t")
     if "signal" not in header:
         problems.append(f"{path} has no 'signal' column")
         return collections.Counter()
-    rows = csv.DictReader(lines[1:], fieldnames=header, delimiter="\t")
+    rows = csv.DictReader([line for line in lines if not line.startswith("#")], fieldnames=header,
+                          delimiter="\t")
     return collections.Counter(row["signal"] for row in rows)
 
 
