@@ -39,4 +39,6 @@ wic_chip chip_05 GDS, clean        +0.527   0       +0.043   2        85    152,
 wic_chip chip_06 GDS, new fill     +0.527   0       +0.043   2        0     152,518     OPEN (tool row)
 wic_lane lane_10 GDS, as lane_09   +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_07 GDS, closure      +0.470   0       +0.055   0        0     150,479     PASS
+wic_lane lane_11 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
+wic_chip chip_08 GDS, clean        +0.470   0       +0.055   0        0     150,479     PASS
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

@@ -25,44 +25,48 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off at chip_07's layout: both levels SIGNOFF PASS, and every
-project check passes.** The chip (`wic_chip`, run chip_07) passed its whole
-sign-off with 30 checks and nothing pending, DRC and LVS included, and the
-lane (`wic_lane`, run lane_10) with 30 checks, the outline goals of RTL
-freeze included. The layout was made at commit cf80f23 and checked at
-02da54b (runs/chip_07.rst). The closing `make signoff` from a clean
-checkout (chip_08) is recorded in runs/chip_08.rst.
+**Signed off: both levels SIGNOFF PASS, and every project check passes.**
+`make signoff` built both levels from a clean checkout of commit e22f4ac
+with an empty build folder, signed them off whole and ran every project
+check (run chip_08, runs/chip_08.rst). The chip (`wic_chip`) passed with 31
+checks and nothing pending, DRC, LVS and the record of runs/signoff.csv
+included, and the lane (`wic_lane`, run lane_11) with 30, the outline goals
+of RTL freeze included. chip_08's layout equals chip_07's, the run that
+made and rehearsed the closure items (runs/chip_07.rst). The figures below
+are chip_08's and lane_11's unless a row says otherwise. The commits after
+e22f4ac change documents and the hand-off scripts, which `make signoff`
+does not run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_10, chip_07 |
-| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_10, chip_07 |
-| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_07 |
+| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_11, chip_08 |
+| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_11, chip_08 |
+| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_08 |
 | Strip read at placement, planned skew | within 5% of the period (-0.59 ns) | +1.132 to +1.245 ns | chip_07 |
-| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_07 |
-| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_07 |
-| Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_07 |
-| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_07 |
-| Sustained tiles at full rate | at least 128 | 128 | chip_07 |
-| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_07, lane_10 |
-| Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_07 |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_07 with lane_10 |
-| Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_07 |
-| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_07, lane_10 |
-| Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_07 |
-| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole | lane_10, chip_07 |
-| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_10, chip_07 |
+| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_08 |
+| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_08 |
+| Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_08 |
+| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_08 |
+| Sustained tiles at full rate | at least 128 | 128 | chip_08 |
+| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_08, lane_11 |
+| Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_08 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_08 with lane_11 |
+| Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_08 |
+| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_08, lane_11 |
+| Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_08 |
+| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole | lane_11, chip_08 |
+| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_11, chip_08 |
 
-Cells: 5,189 logic cells at the top and 7,114 in each lane, 33,645 at all
-levels (sign-off's count at chip_06, synthesis buffers aside); 5,559 and
-7,458 cells as synthesised. Three lanes (about 26,500 cells) would have come
+Cells: 5,179 logic cells at the top and 7,114 in each lane, 33,635 at all
+levels (sign-off's count, synthesis buffers aside); 5,559 and 7,458 cells
+as synthesised. Three lanes (about 26,500 cells) would have come
 nearer the 31,000 estimate but sustain only 15.9 Mpixel/s, below the
 required 21.25, so `NUM_LANES` is 4.
 
 ### Project checks
 
-`make signoff` runs these after the two sign-offs; their results on
-chip_07's layout:
+`make signoff` runs these after the two sign-offs; their results in
+chip_08:
 
 | Check | Target | Result |
 |---|---|---|
@@ -116,7 +120,9 @@ lane but the kit SRAM cell's off-grid Metal1 pins.
 
 - Release 1.0 has not been run: `make signoff`, `make handoff` and
   `signoff run --release` at both levels from a clean checkout of a release
-  commit. doc/board_timing.rst was last written from BOARD_RUN.
+  commit. `make handoff RUN=chip_08` passed on chip_08's layouts with the
+  hand-off scripts' fixes of commit bf9b796, and doc/board_timing.rst
+  holds chip_08's figures.
 - The sign-off's own extraction ignores fill shapes, so its slack is
   without fill; the flat timing carries it (fill costs 0.108 ns on the
   worst strip read).
@@ -178,10 +184,11 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
 
-`make signoff` from a clean checkout took about 1 hour 50 minutes on 15
-cores (chip_05): the lane's layout and its sign-off in about 10 minutes
-each, the chip's layout in about 15, 11 of them in the fill, the chip's
-sign-off in 83, most of it in DRC, and the project checks in a few minutes.
+`make signoff` from a clean checkout took 83 minutes on 15 cores
+(chip_08): the lane's layout and its sign-off in about 6 minutes, the
+chip's synthesis and layout in about 10, 8.5 of them in the seal ring and
+fill, the chip's sign-off in 57, most of it in DRC, and the project checks
+in 10.
 Stages are redone when the content of their inputs changes, so a second
 call repeats only the sign-offs and checks.
 
