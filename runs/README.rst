@@ -41,4 +41,6 @@ wic_lane lane_10 GDS, as lane_09   +0.295   0       +0.061   0        0     161,
 wic_chip chip_07 GDS, closure      +0.470   0       +0.055   0        0     150,479     PASS
 wic_lane lane_11 GDS, clean        +0.295   0       +0.061   0        0     161,890     PASS
 wic_chip chip_08 GDS, clean        +0.470   0       +0.055   0        0     150,479     PASS
+wic_lane lane_12 GDS, release 1.0  +0.295   0       +0.061   0        0     161,890     PASS, release
+wic_chip chip_09 GDS, release 1.0  +0.470   0       +0.055   0        0     150,479     PASS, release
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

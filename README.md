@@ -25,7 +25,13 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Signed off: both levels SIGNOFF PASS, and every project check passes.**
+**Release 1.0 is commit 0d810b3, signed off: both levels SIGNOFF PASS as
+release runs, and every project check passes** (run chip_09,
+runs/chip_09.rst). From a clean checkout of that commit, `make signoff`
+with release sign-offs and `make handoff RUN=chip_09 HANDOFF_RELEASE=1`
+rebuilt every level and collected the hand-off.
+
+The closure before it:
 `make signoff` built both levels from a clean checkout of commit e22f4ac
 with an empty build folder, signed them off whole and ran every project
 check (run chip_08, runs/chip_08.rst). The chip (`wic_chip`) passed with 31
@@ -118,11 +124,10 @@ lane but the kit SRAM cell's off-grid Metal1 pins.
 
 ### Open
 
-- Release 1.0 has not been run: `make signoff`, `make handoff` and
-  `signoff run --release` at both levels from a clean checkout of a release
-  commit. `make handoff RUN=chip_08` passed on chip_08's layouts with the
-  hand-off scripts' fixes of commit bf9b796, and doc/board_timing.rst
-  holds chip_08's figures.
+- doc/board_timing.rst holds chip_08's figures, which chip_09's flat
+  timing reproduces (the hand-off compared their netlists and SPEF). The
+  README's targets table and doc/specification.rst are not yet checked
+  line by line against every target of the requirements.
 - The sign-off's own extraction ignores fill shapes, so its slack is
   without fill; the flat timing carries it (fill costs 0.108 ns on the
   worst strip read).
@@ -191,6 +196,14 @@ fill, the chip's sign-off in 57, most of it in DRC, and the project checks
 in 10.
 Stages are redone when the content of their inputs changes, so a second
 call repeats only the sign-offs and checks.
+
+Release 1.0 was built with
+
+    make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
+    make handoff RUN=chip_09 HANDOFF_RELEASE=1
+
+which took 76 minutes and put the hand-off and its manifest in
+build/handoff/ (runs/chip_09.rst).
 
 ## Test command
 
