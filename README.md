@@ -39,29 +39,30 @@ checks and nothing pending, DRC, LVS and the record of runs/signoff.csv
 included, and the lane (`wic_lane`, run lane_11) with 30, the outline goals
 of RTL freeze included. chip_08's layout equals chip_07's, the run that
 made and rehearsed the closure items (runs/chip_07.rst). The figures below
-are chip_08's and lane_11's unless a row says otherwise. The commits after
-e22f4ac change documents and the hand-off scripts, which `make signoff`
-does not run.
+are those of the release run (chip_09 and lane_12 at 0d810b3),
+which equal chip_08's; a row that names another run says so. The commits
+between e22f4ac and 0d810b3 change documents and the hand-off scripts,
+which `make signoff` does not run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_11, chip_08 |
-| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_11, chip_08 |
-| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_08 |
+| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_12, chip_09 |
+| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_12, chip_09 |
+| Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_09 |
 | Strip read at placement, planned skew | within 5% of the period (-0.59 ns) | +1.132 to +1.245 ns | chip_07 |
-| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_08 |
-| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_08 |
-| Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_08 |
-| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_08 |
-| Sustained tiles at full rate | at least 128 | 128 | chip_08 |
-| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_08, lane_11 |
-| Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_08 |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_08 with lane_11 |
-| Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_08 |
-| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_08, lane_11 |
-| Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_08 |
-| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole | lane_11, chip_08 |
-| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_11, chip_08 |
+| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_09 |
+| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_09 |
+| Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_09 |
+| Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_09 |
+| Sustained tiles at full rate | at least 128 | 128 | chip_09 |
+| Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_09, lane_12 |
+| Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_09 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_09 with lane_12 |
+| Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_09 |
+| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_09, lane_12 |
+| Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_09 |
+| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole (own check, chip_07's GDS) | lane_12, chip_09 |
+| Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_12, chip_09 |
 
 Cells: 5,179 logic cells at the top and 7,114 in each lane, 33,635 at all
 levels (sign-off's count, synthesis buffers aside); 5,559 and 7,458 cells
@@ -71,8 +72,8 @@ required 21.25, so `NUM_LANES` is 4.
 
 ### Project checks
 
-`make signoff` runs these after the two sign-offs; their results in
-chip_08:
+`make signoff` runs these after the two sign-offs; their results in the
+release run chip_09 (commit 0d810b3), equal to chip_08's:
 
 | Check | Target | Result |
 |---|---|---|
