@@ -14,6 +14,7 @@ include tools/sim.mk
 include flow/common.mk
 include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
+include flow/eco_source.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make cases-check  the committed cases equal a fresh generation"
 	@echo "make bench        both testbenches on the RTL"
+	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
