@@ -122,23 +122,44 @@ Word   Bits    Field
 0      7-0     strip number within the frame, from 0, modulo 256
 1      31-24   tile column, 0 to 63
 1      23-20   top bit plane N, 0 to 15
-1      19-17   0
+1      19-18   0
+1      17      release 1.1: 1 when a trailer word follows the payload, as
+               set by ``TILE_CHECK`` for the tile's strip (0 in release 1.0)
 1      16      1 on the last tile of a frame
 1      15-8    payload bytes, 1 to 248
 1      7-0     header check: XOR of the seven bytes above (word 0 bits 31-24,
                23-16, 15-8, 7-0 and word 1 bits 31-24, 23-16, 15-8)
 2...   31-0    payload, ceil(bytes / 4) words, first coded bit in bit 31 of
                word 2, padded with zeros
+last   31-0    release 1.1, only when word 1 bit 17 is set: trailer, the CRC
+               of the tile's words before it
 ====== ======= ==============================================================
 
-A tile therefore has 2 + ceil(bytes / 4) words, 3 to 64. The strip number
-counts discarded strips, so a gap in it shows an overrun. The payload is
-decoded by the passes of the specification, section 6, starting from plane
-N with the tile's budget unknown: the decoder stops where the payload ends.
+A tile therefore has 2 + ceil(bytes / 4) words, 3 to 64, and one more with
+the trailer, 4 to 65. The strip number counts discarded strips, so a gap in
+it shows an overrun. The payload is decoded by the passes of the
+specification, section 6, starting from plane N with the tile's budget
+unknown: the decoder stops where the payload ends.
+
+Trailer (release 1.1). The trailer is the CRC-32/MPEG-2 of every nibble
+that the tile sent before it, header words included, in the order they
+were sent. Its parameters are polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, no reflection of input or output, and no final XOR, and the CRC
+of the ASCII string "123456789" is 0x0376E6E7. It is sent most significant
+nibble first like any word, so the same CRC run over the whole tile,
+trailer included, leaves zero. For example, the tile 0xA5C30000,
+0x00520430, 0x9C400000 (column 0, plane 5, 4 bytes, trailer on) is followed
+by the trailer 0x35882D0F. The trailer's nibbles wait for lnk_ready like any
+others, and the tile ends with the trailer's last nibble.
 
 Link reset. While ``CTRL.LNK_RST`` is set lnk_valid is low. On release the
 tile that was in progress is sent again from word 0, so the formatter must
-drop a tile that it received in part before a reset.
+drop a tile that it received in part before a reset. In release 1.1 this
+holds during the trailer too: the tile is sent again from word 0 with its
+whole trailer. The one exception is a reset that arrives within one lnk_clk
+cycle after the tile's last nibble was launched. It can take lnk_valid low
+before the formatter takes that nibble, while the tile already counts as
+sent, and the tile is then not sent again (specification, section 13).
 
 SPI
 ---
@@ -204,7 +225,16 @@ Address Name         Bits   Reset   Meaning
 0x09    TILE_CYCLES  15-0   0       most cycles a lane spent on one tile; a
                                     write clears it
 0x0A    LANES        3-0    4       NUM_LANES, read only
+0x0C    TILE_CHECK   0      0       release 1.1: the tiles of each strip
+                                    opened while it is 1 end with a trailer
+                                    word (stream format)
 ======= ============ ====== ======= ==============================================
+
+Release 1.1 adds ``TILE_CHECK`` and leaves ``CTRL`` with only its two
+reset bits, since a release 1.0 host may write ones into CTRL's other bits
+and rewrites the whole of CTRL to pulse a reset. Such a host never turns the
+trailer on, and its stream stays release 1.0's bit for bit. Address 0x0B
+stays unused.
 
 sys_error is the OR of STATUS bits 3 to 0. spi_irq is (FRAME_DONE and
 IRQ_EN[0]) or (sys_error and IRQ_EN[1]).
@@ -235,6 +265,14 @@ within 16 cycles of its rise                 or at that start if later
 The frame's last strip is discarded          no frame done for that frame
 Register write to WIDTH or BUDGET while a    takes effect at the next strip
 strip is open                                opened
+Release 1.1: write to TILE_CHECK while a     takes effect at the next strip
+strip is open                                opened; a strip's tiles all
+                                             have the trailer or none has
+Release 1.1: link reset during a trailer     the tile is sent again from word
+                                             0, trailer included
+Release 1.1: lnk_ready low during a trailer  the trailer waits as any nibble
+                                             does, at most two more nibbles
+                                             follow
 ============================================ ===================================
 
 Lane ports

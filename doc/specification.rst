@@ -616,3 +616,119 @@ segments. No memory is in a chain. Scan flops are swapped after the
 floorplan and chains are stitched by location after global placement, with
 lockup latches where a chain changes clock branch, and no chain ends on a
 synchroniser's first stage.
+
+13. Release 1.1: tile check
+---------------------------
+
+A tile hit by a downlink error still decodes, into a wrong tile, because
+release 1.0's stream checks only its header. Release 1.1 ends each tile
+with a trailer word that holds a CRC of everything the tile sent before
+it, when the new register ``TILE_CHECK`` asks for it. The change is an ECO
+on release 1.0's routed chip. The lane, the output memory's slots, the
+clocks and the chip's ports are unchanged, and with ``TILE_CHECK`` at 0,
+its reset value, the stream is release 1.0's bit for bit. The stream
+format, the CRC's parameters and the rules at the pins are in the interface
+document (stream format, registers, and where requests meet).
+
+Register and descriptor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``TILE_CHECK`` is bit 0 at address 0x0C, reset 0. The enable is not a bit of
+``CTRL``, because a release 1.0 host may write ones into CTRL's unused bits
+(0xFFFE to hold the link in reset) and rewrites the whole of CTRL to pulse
+a reset. Either would switch the trailer behind the host's back, and a
+formatter built for 1.0 takes a trailer for the next tile's word 0. So CTRL
+keeps only PIX_RST and LNK_RST, and still ignores its other bits. Address
+0x0B is left unused because release 1.0's testbench writes ones there, and
+to 0x41 and 0x7F, to show that writes to undefined addresses are ignored.
+
+The strip writer latches ``TILE_CHECK`` into the strip's descriptor at the
+opening, beside the budget, and read select hands it on with each grant.
+The packer keeps it per output slot, like the last-tile flag, and writes it
+into header word 1 bit 17. The header check is the XOR of the header bytes,
+so it covers bit 17 like every other header bit. A write in the middle of a
+strip therefore takes effect at the next strip opened, and all tiles of one
+strip have the trailer or none has.
+
+Link transmitter
+~~~~~~~~~~~~~~~~
+
+``lnk_tx`` reads bit 17 together with the tile's length when header word 1
+arrives from the output memory. A 32-bit CRC register starts at 0xFFFFFFFF
+and takes each nibble in the cycle it is launched, from word 0 on. After
+the eighth nibble of the last payload word the transmitter launches the
+register's own nibbles, top first, eight of them, each only when lnk_ready
+allows as for any nibble. Feeding a CRC its own top nibble makes the update
+a plain four-bit shift, so that is what the register does in these cycles,
+and it ends at zero.
+
+The shift register keeps the last payload word through the trailer, and the
+next tile's word 0 waits in the prefetch register. The trailer is never
+read from the memory, so the reader's word count and its last word are as
+in release 1.0, 63 at most. Counting the trailer there would wrap 64 to 0
+in six bits. The tile ends at the trailer's last nibble. There the sent
+count steps, which releases the slot, and the CRC register goes back to
+0xFFFFFFFF. A link reset during the trailer therefore finds the tile still
+in progress, and it is sent again from word 0 with the CRC register back at
+its initial value.
+
+The choice between the shift register's and the CRC register's top nibble
+is made before the lnk_d flops, so the paths from those flops to the pads
+are release 1.0's. The flag reaches the link domain in the output memory
+with its tile, so no clock crossing is added.
+
+=========== ============= ==== ========= ===================================
+Unit        Register      Bits Clock     Holds
+=========== ============= ==== ========= ===================================
+wic_cfg     tile_check    1    sys_clk   the register
+strip_wr    open_check    1    sys_clk   the open strip's flag
+strip_rd    strip_check   2    sys_clk   the flag of each closed strip
+strip_rd    grant_check   1    sys_clk   the granted tile's flag
+packer      slot_check    8    sys_clk   the flag of each output slot
+lnk_tx      read_check    1    lnk_clk   bit 17 of the tile being read
+lnk_tx      trailer       1    lnk_clk   the trailer is being sent
+lnk_tx      crc           32   lnk_clk   the CRC, reset to all ones
+=========== ============= ==== ========= ===================================
+
+These 47 flops are all that the change adds, and no register of release 1.0
+changes its name, width or reset value. The top synthesises to 5,872 cells
+against release 1.0's 5,596, pads and macros included, with 276 more
+standard cells. The 47 registers of release 1.0 whose inputs change are
+lnk_tx's shift register, its valid and last flags, the prefetch valid flag,
+lnk_d, read_ahead and the sent count, the packer's header write data (bits
+17 and 1), and bit 0 of the SPI read value, whose register mux gains
+address 0x0C.
+
+Link load
+~~~~~~~~~
+
+A tile is 256 pixels, so at 21.25 Mpixel/s one tile is due every 12.05 us,
+602 lnk_clk cycles at 50 MHz. The link sends one nibble a cycle while
+lnk_ready is high.
+
+=================================== =========== ===========================
+Largest tile                        Release 1.0 Release 1.1, trailer on
+=================================== =========== ===========================
+Words                               64          65
+Nibbles                             512         520
+Time at 50 MHz                      10.24 us    10.40 us
+Share of 12.05 us                   85%         86%
+lnk_clk cycles left per tile        90          82
+=================================== =========== ===========================
+
+The cycles left are the formatter's room for throttling: it may hold
+lnk_ready low for about 82 cycles a tile on average, at the largest budget
+and the full pixel rate, before tiles wait for their slots. The interface
+bounds neither the load nor the throttling.
+
+A known weakness
+~~~~~~~~~~~~~~~~
+
+A link reset is asserted asynchronously. If it arrives within one lnk_clk
+cycle after a tile's last nibble was launched, it clears lnk_valid before
+the formatter takes that nibble, while the sent count has already stepped.
+The tile then arrives one nibble short and is not sent again. This is
+release 1.0's behaviour at the last payload nibble, and in release 1.1 it
+moves to the trailer's last nibble unchanged. The window is one lnk_clk
+cycle in each tile's 24 to 520. It stays open as case R7 of the design
+review.
