@@ -9,6 +9,12 @@ columns name the test or run that covers each case and what it gave on the
 design as it stands (runs chip_02, chip_03 and chip_07, benches at commit
 8b73b08).
 
+The release 1.1 tile check (specification, section 13) was read in the
+same way against the requirements, its plan and release 1.0's RTL and
+documents, which gave cases 12 to 14. Case R7 came up while the change was
+designed. Their status is that of the patched RTL in eco/tile_crc/ before
+the ECO stage exists.
+
 Findings
 --------
 
@@ -170,3 +176,59 @@ Findings
      - met: capture hold +0.055 ns in sign-off and +0.045 ns flat with fill
        at the fast corner; capture cycle passes at both corners on 91
        crossing flops (chip_07)
+   * - 12
+     - The enable shared CTRL with the domain resets. A release 1.0 host
+       holds the link with CTRL = 0xFFFE and releases it with 0xFFFC, which
+       turns the trailer on, and a 1.0 formatter then takes the trailer for
+       the next tile's word 0. A 1.1 host pulsing a reset with 0x0002 and
+       0x0000 turns the trailer off.
+     - loses data
+     - The enable is a register of its own, TILE_CHECK (0x0C, bit 0); CTRL
+       keeps only its two reset bits (section 13).
+     - chip bench with the tile check patch: CTRL written with all ones and
+       then its reset bits alone while TILE_CHECK is 0, stream equal to
+       release 1.0's; each reset pulsed through CTRL while TILE_CHECK is 1,
+       trailer kept. Release 1.0's chip bench on the patched RTL.
+     - release 1.0's chip bench passes on the patched RTL, all twelve runs
+       (run spi writes CTRL with 0xFFFE); the bench patch's runs are not yet
+       written
+   * - 13
+     - A spare flop would have no RTL register for the equivalence pairing,
+       would stand outside the four chains and would leave an unclocked
+       endpoint.
+     - blocks sign-off
+     - Spares are combinational only (NAND2, NOR2, inverters, MUX2,
+       buffers), inputs tied, outputs open, counted apart from the design's
+       cells.
+     - sign-off of wic_chip_tile_crc with the spares in; the ECO's record
+       counts them
+     - open: the ECO stage is not built yet
+   * - 14
+     - A frozen comparison that excepts only the replaced cones fails: the
+       new link flops need new leaf buffers on existing clock nets, each
+       insertion into a chain reconnects the next scan input or a scan_out
+       pad's input, and new cells replace fillers near the link logic.
+     - blocks sign-off
+     - Under except, each with its reason: the replaced cones, the replaced
+       fillers, the clock nets that take new leaf buffers, the scan links
+       that the new flops split, and the spares.
+     - the frozen check of wic_chip_tile_crc, with its except list shown in
+       the ECO's record
+     - open: the ECO stage is not built yet; the cones to replace are those
+       listed in section 13 (47 new flops, 47 registers of release 1.0
+       whose inputs change)
+   * - R7
+     - A link reset is asserted asynchronously. Arriving within one lnk_clk
+       cycle after a tile's last nibble was launched, it clears lnk_valid
+       before the formatter takes that nibble, while the sent count has
+       stepped: the tile arrives one nibble short and is never sent again.
+       Release 1.0 does this at the last payload nibble, release 1.1 at the
+       trailer's last nibble.
+     - loses data
+     - none yet; stepping the sent count one cycle later, when the
+       formatter has taken the last nibble, would close the window without
+       changing the stream
+     - a unit simulation of lnk_tx with link resets aimed at the last
+       nibble, made while designing and not in the repository; no chip
+       bench run yet
+     - open: release 1.0's and the patched lnk_tx both lose such tiles
