@@ -15,6 +15,7 @@ include flow/common.mk
 include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
 include flow/eco_source.mk
+include flow/wic_chip_tile_crc/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
