@@ -1,19 +1,19 @@
 # Roscoff-WIC chip level, release 1.1: release 1.0's chip with the tile check as an ECO
-include = "signoff/wic_chip.limits.toml"
+include = ["signoff/wic_chip.limits.toml", "signoff/wic_chip_tile_crc.frozen.toml"]
 design = "build/eco/tile_crc/src/design.json"
 
 # The 3.43 mm die takes the decks well past their default time-outs
 patience = 3
 
 [vars]
-results = "build/eco/tile_crc/results"
+results = "build/wic_chip/orfs/results/ihp-sg13g2/wic_chip/tile_crc"
 stage = "6_final"
 lane = "build/wic_lane/abstract"
 lane_gds = "build/wic_lane/wic_lane.gds"
 io_lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
-# The ECO stage writes the layout
+# The ECO stage writes the layout as a variant of the stock flow
 [files]
 synth = "build/eco/tile_crc/synth/wic_chip.v"
 def = "build/eco/tile_crc/wic_chip_$stage.def"
@@ -156,3 +156,9 @@ reason = "The top's flops become scan flops after the floorplan and are stitched
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock branch to another (specification section 12)."
+
+# Release 1.0's routed chip is the start of the ECO
+[frozen]
+start = "build/wic_chip/wic_chip_6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+reason = "Release 1.1 is a functional ECO on release 1.0's routed chip."

@@ -25,10 +25,36 @@ set_mode func
 # No cell of the start moves: its placed cells stay locked through every
 # legalisation, repair and antenna cure of the ECO
 set block [ord::get_db_block]
+proc input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set source -
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set source "[[$other getInst] getName]/[[$other getMTerm] getName]" }
+      }
+    }
+    lappend drivers [[$iterm getMTerm] getName] $source
+  }
+  return $drivers
+}
+
+set start_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  dict set start_wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+}
+
 set start_insts_set {}
 set start_placed {}
+set start_inputs {}
 foreach inst [$block getInsts] {
   dict set start_insts_set [$inst getName] [$inst isDoNotTouch]
+  if {![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    dict set start_inputs [$inst getName] [input_drivers $inst]
+  }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend start_placed [$inst getName]
@@ -108,4 +134,56 @@ foreach name $start_placed {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
+
+# Cells of repair, diodes and fillers that the ECO added carry its prefix, like
+# the cells of its edit, so that its record and the frozen comparison tell them
+# from the start's
+set record [open $::env(ECO_RECORD) a]
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts_set $name] || [string match eco_* $name] || [string match spare_* $name]
+      || [string match u_core.* $name]} continue
+  $inst rename "eco_$name"
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_antennanp sg13g2_fill_1 sg13g2_fill_2}} {
+    puts $record "repair: eco_$name $master"
+    incr repair_cells
+  }
+}
+puts $record "repair cells: $repair_cells"
+
+# Start cells whose inputs the ECO changed, by kind
+dict for {name drivers} $start_inputs {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set now [input_drivers $inst]
+  if {$now eq $drivers || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+  set kinds {}
+  foreach {pin was} $drivers {pin_now is} $now {
+    if {$was eq $is} continue
+    if {$pin eq "SCD"} {
+      lappend kinds "scan link"
+    } elseif {$pin eq "CLK" || $pin eq "A" && [string match clk* $name]} {
+      lappend kinds "clock"
+    } elseif {[dict exists $cut "$name/$pin"]} {
+      lappend kinds "endpoint"
+    } else {
+      lappend kinds "buffered input"
+    }
+  }
+  puts $record "changed: $name ([join [lsort -unique $kinds] {, }])"
+}
+
+# Nets whose wires are new or of another length than at the start
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  if {![dict exists $start_wires [$net getName]] || [dict get $start_wires [$net getName]] != $length} {
+    incr rerouted
+  }
+}
+puts $record "nets rerouted: $rerouted"
+close $record
 write_db $::env(ECO_RESULTS)/5_route.odb

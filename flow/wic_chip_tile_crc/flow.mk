@@ -109,3 +109,18 @@ eco-route-image: $(ECO_GDS)
 	GDS=$(ECO_RESULTS)/6_1_merged.gds LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp \
 	  IMAGE=$(ECO_LAYOUT)/wic_chip_tile_crc_route.png $(TOOL_GDS_SCRIPT) flow/route_image.py \
 	  > $(ECO_LAYOUT)/route_image.log 2>&1 || { tail -20 $(ECO_LAYOUT)/route_image.log; exit 1; }
+
+# The sign-off's [frozen] exceptions, from the ECO's record. The committed list must equal the
+# one that the ECO just wrote: make eco-frozen-except rewrites it, eco-frozen-check compares.
+ECO_FROZEN_EXCEPT = signoff/wic_chip_tile_crc.frozen.toml
+
+$(ECO_LAYOUT)/frozen.toml: $(ECO_RESULTS)/5_route.odb $(ECO_DIR)/frozen_except.py
+	$(PYTHON) $(ECO_DIR)/frozen_except.py $(ECO_LAYOUT)/record.txt --out $@
+
+.PHONY: eco-frozen-except eco-frozen-check
+eco-frozen-except: $(ECO_LAYOUT)/frozen.toml
+	cp $< $(ECO_FROZEN_EXCEPT)
+
+eco-frozen-check: $(ECO_LAYOUT)/frozen.toml
+	diff $< $(ECO_FROZEN_EXCEPT) > /dev/null || { echo "eco-frozen-check: $(ECO_FROZEN_EXCEPT) differs" \
+	  "from the ECO's record; make eco-frozen-except writes it" >&2; exit 1; }
