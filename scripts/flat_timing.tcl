@@ -189,6 +189,42 @@ proc extract_level {} {
   }
   write_verilog -remove_cells $physical [setting FLAT_NETLIST]
 
+  # Signal ports on their bond pads
+  # A port is drawn over its whole bond pad (70 um on Metal5), and the extraction gives such a
+  # shape the capacitance of as many minimum-width wires side by side: 0.39 pF to ground, eight
+  # times what the kit's layer capacitance gives the plate, on metal that is the bond pad itself.
+  # Each such port is cut to a square of its layer's minimum width at its centre, which still
+  # joins the pad cell and the bond pad, so the pad's net carries no wire, as in the sign-off.
+  set cut 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set on_bond_pad 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "COVER"} {
+        set on_bond_pad 1
+      }
+    }
+    if {!$on_bond_pad} continue
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+      fail "port [$bterm getName] on a bond pad is not one shape"
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set half [expr {[$layer getWidth] / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbBPin_destroy [lindex $pins 0]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    $pin setPlacementStatus FIRM
+    incr cut
+  }
+  if {$cut} {
+    puts "flat: [$block getName] $cut ports on bond pads cut to their centre"
+  }
+
   # Routed metal only, as the sign-off extracts it. Liberty is not loaded here on purpose:
   # with it, the extraction also counts the cells' pin metal (1.6 pF on each pad's net).
   extract_parasitics -ext_model_file [input_file FLAT_RULES]
