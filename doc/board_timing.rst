@@ -19,14 +19,42 @@ already contain the clock uncertainty of the specification (3% of the
 period for setup, 50 ps for hold), and the margin is what the measured
 figure leaves of the budget.
 
+A pin's net inside the chip is its bond pad, which joins the pad cell, and
+the timing takes the bond pad as a point of that net, so the net carries no
+wire capacitance, as in the sign-off. The pad ring draws each signal port as
+a 70 um Metal5 square over its bond pad, and the extraction, whose rules
+hold only a 0.2 um wire on that layer, gave each square 0.39 pF to ground.
+Release 1.0's hand-off and the flat timing at its own commit still carry
+that, which made the sys_clk pad's input 0.42 ns slower at the slow corner
+than here. The bond pad's real capacitance to the substrate, about 0.1 pF
+by the kit's layer capacitance, is left out. Put on every pad's net, it
+would take at most 0.2 ns from a margin of this sheet, the most from
+lnk_fclk in the shift mode (1.09 to 0.89 ns at the slow corner).
+
+At the fast corner the kit's SRAM views are characterised at -55 C, while
+the cells and pads are timed at -40 C. In these views colder is faster.
+From the slow view to the typical one and on to the fast one, a strip
+SRAM's clock-to-output falls from 9.0 to 5.4 to 3.3 ns, and every hold
+constraint at the inputs of all three SRAM types falls with it (the
+address's from 0.85 to 0.52 to 0.34 ns at 50 ps slews). At -40 C an SRAM's
+outputs therefore change a little later than timed, which only adds to the
+hold margin of paths out of it. Its inputs need to be held a little longer
+than timed, and the hold margins into it do not cover that. The kit has no
+view at -40 C. If the whole fall of the hold constraints between the
+typical and the fast view (at most 0.23 ns for slews of 20 to 100 ps) came
+from temperature, 15 C would be worth about 0.04 ns, against a worst hold
+margin into an SRAM of 0.083 ns (a lane's tile SRAM, data input), which a
+timing session on this sheet's netlists and parasitics found. No pin of
+this sheet is timed through an SRAM.
+
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_08, at commit e22f4ac18de1 with changes to the flow, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_09, at commit bd9a8995bc7f, in the modes func, shift, capture at the slow and fast corners.
 
 .. flat input wic_chip.v sha256 02aaffea07c1b14cbad55e298b9d916eded1294eed8793cce48cb72b30b68eec
 .. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
-.. flat input wic_chip_slow.spef sha256 6f52d5f73a06e9b876ac54c7a7a049dcaac55848650b2c02ad26d5dccb8f3d43
-.. flat input wic_chip_fast.spef sha256 9c844386d1d08ff7ff5d5168f4b9c349ea2b0b29585427c7bf36a4e5fd3b5935
+.. flat input wic_chip_slow.spef sha256 7f070c1e10bf9d5b407fa61a97fe2cc9e3132316f034324d627f2aaae9d00013
+.. flat input wic_chip_fast.spef sha256 e0ea2d4537552ae6ed654356cfa00b124bf48f37e5389af9a96743e7a2f96da1
 .. flat input wic_lane_slow.spef sha256 1a3116ce6268a57c86b578d670ab66453c4e2434c7ba50a3f77b9bce48675733
 .. flat input wic_lane_fast.spef sha256 06cb4b9e09836ba30619c47d9632570f9e32d98d204cfa630064603b6ef1f400
 .. flat modes func shift capture
@@ -48,14 +76,14 @@ input change between 2 ns and 9 ns after either edge, which leaves a DDR bit
 =================== ====== ========== ====== ========= ======
 Pin, capturing edge Corner Setup (ns) Margin Hold (ns) Margin
 =================== ====== ========== ====== ========= ======
-pix_d, rising edge  slow   2.42       12.11  1.06      0.94
-pix_d, falling edge slow   2.23       12.30  1.35      0.65
-pix_lval            slow   2.18       35.88  0.94      1.06
-pix_fval            slow   2.37       35.68  0.72      1.28
-pix_d, rising edge  fast   1.76       12.77  0.53      1.47
-pix_d, falling edge fast   1.71       12.82  0.61      1.39
-pix_lval            fast   1.67       36.39  0.42      1.58
-pix_fval            fast   1.73       36.32  0.36      1.64
+pix_d, rising edge  slow   2.07       12.46  1.02      0.98
+pix_d, falling edge slow   2.14       12.38  1.00      1.00
+pix_lval            slow   1.83       36.23  0.89      1.11
+pix_fval            slow   2.02       36.04  0.67      1.33
+pix_d, rising edge  fast   1.64       12.88  0.51      1.49
+pix_d, falling edge fast   1.68       12.85  0.50      1.50
+pix_lval            fast   1.56       36.50  0.41      1.59
+pix_fval            fast   1.62       36.44  0.35      1.65
 =================== ====== ========== ====== ========= ======
 
 .. end generated pixel
@@ -82,7 +110,7 @@ and 2 ns of hold.
 Corner Earliest change Latest change Formatter setup Margin Formatter hold Margin
 ====== =============== ============= =============== ====== ============== ======
 slow   8.23            11.22         8.78            0.78   8.23           6.23
-fast   3.18            5.06          14.94           6.94   3.18           1.18
+fast   3.19            5.06          14.94           6.94   3.19           1.19
 ====== =============== ============= =============== ====== ============== ======
 
 .. end generated stream
@@ -95,8 +123,8 @@ the 30 mA output pad. Its delay from lnk_clk at the pins is:
 ====== ============= ============
 Corner Shortest (ns) Longest (ns)
 ====== ============= ============
-slow   5.85          6.52
-fast   2.46          2.74
+slow   5.35          5.97
+fast   2.30          2.56
 ====== ============= ============
 
 .. end generated forwarded
@@ -109,8 +137,8 @@ after the edge before it:
 ========= ====== ========== ====== ========= ======
 Pin       Corner Setup (ns) Margin Hold (ns) Margin
 ========= ====== ========== ====== ========= ======
-lnk_ready slow   3.04       7.96   -0.63     0.63
-lnk_ready fast   1.58       9.42   -0.27     0.27
+lnk_ready slow   2.68       8.32   -0.67     0.67
+lnk_ready fast   1.46       9.54   -0.29     0.29
 ========= ====== ========== ====== ========= ======
 
 .. end generated ready
@@ -146,10 +174,10 @@ of the SPI bit counter, which spi_cs_n resets while it is high.
 ======== ====== ========== ====== ========= ======
 Pin      Corner Setup (ns) Margin Hold (ns) Margin
 ======== ====== ========== ====== ========= ======
-spi_mosi slow   5.36       54.64  -0.56     0.56
-spi_cs_n slow   6.13       53.87  -1.89     1.89
-spi_mosi fast   3.92       56.08  -0.21     0.21
-spi_cs_n fast   4.22       55.78  -0.70     0.70
+spi_mosi slow   5.01       54.99  -0.61     0.61
+spi_cs_n slow   5.78       54.22  -1.67     1.67
+spi_mosi fast   3.81       56.19  -0.23     0.23
+spi_cs_n fast   4.11       55.89  -0.63     0.63
 ======== ====== ========== ====== ========= ======
 
 .. end generated spi
@@ -163,8 +191,8 @@ after the launching edge and the setup that the host is left with.
 ====== =============== ============= ========== ======
 Corner Earliest change Latest change Host setup Margin
 ====== =============== ============= ========== ======
-slow   11.18           15.99         84.01      34.01
-fast   4.53            8.38          91.62      41.62
+slow   10.45           15.18         84.82      34.82
+fast   4.28            8.11          91.89      41.89
 ====== =============== ============= ========== ======
 
 .. end generated miso
@@ -189,8 +217,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.58                      3.77    0.34         0.27        3.10                  8.64
-fast   0.63                      1.50    4.77         0.04        1.21                  10.54
+slow   1.12                      3.26    0.34         0.27        2.36                  9.15
+fast   0.48                      1.34    4.87         0.04        0.97                  10.70
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -216,12 +244,12 @@ flop's clock pin.
 ============== ====== =============== ============= ===== ======
 Pin            Corner Earliest change Latest change Bound Margin
 ============== ====== =============== ============= ===== ======
-sys_frame_done slow   12.98           14.58         23.50 12.61
-sys_error      slow   13.29           15.03         23.50 12.04
-spi_irq        slow   12.57           14.21         23.50 12.85
-sys_frame_done fast   5.31            6.08          23.50 18.91
-sys_error      fast   5.38            6.20          23.50 18.73
-spi_irq        fast   5.14            5.92          23.50 19.00
+sys_frame_done slow   12.25           13.77         23.50 12.91
+sys_error      slow   12.56           14.22         23.50 12.35
+spi_irq        slow   11.84           13.40         23.50 13.15
+sys_frame_done fast   5.07            5.81          23.50 19.02
+sys_error      fast   5.14            5.93          23.50 18.83
+spi_irq        fast   4.89            5.65          23.50 19.11
 ============== ====== =============== ============= ===== ======
 
 .. end generated status
@@ -283,38 +311,38 @@ tester's 5 ns and 10 ns.
 ======= ========= ====== ================ ====== ============= ======
 Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
-shift   scan_in   slow   1.95             3.05   38.38         28.38
-shift   scan_in   fast   0.87             4.13   38.77         28.77
-shift   sys_rst_n slow   1.77             3.23   17.95         7.95
-shift   sys_rst_n fast   0.79             4.21   18.56         8.56
-shift   pix_d     slow   1.79             3.21   18.62         8.62
-shift   pix_d     fast   0.86             4.14   18.80         8.80
-shift   pix_lval  slow   1.66             3.34   38.69         28.68
-shift   pix_lval  fast   0.75             4.25   38.84         28.84
-shift   pix_fval  slow   1.44             3.56   38.49         28.49
-shift   pix_fval  fast   0.69             4.31   38.78         28.78
-shift   lnk_ready slow   0.63             4.37   37.50         27.50
-shift   lnk_ready fast   0.29             4.71   38.33         28.33
+shift   scan_in   slow   1.90             3.10   38.73         28.73
+shift   scan_in   fast   0.85             4.15   38.88         28.88
+shift   sys_rst_n slow   1.72             3.28   17.73         7.72
+shift   sys_rst_n fast   0.78             4.22   18.49         8.49
+shift   pix_d     slow   1.73             3.27   18.71         8.71
+shift   pix_d     fast   0.84             4.16   18.83         8.83
+shift   pix_lval  slow   1.61             3.39   39.04         29.04
+shift   pix_lval  fast   0.74             4.26   38.95         28.95
+shift   pix_fval  slow   1.39             3.61   38.84         28.84
+shift   pix_fval  fast   0.67             4.33   38.89         28.89
+shift   lnk_ready slow   0.58             4.42   37.85         27.85
+shift   lnk_ready fast   0.28             4.72   38.45         28.45
 shift   spi_cs_n  slow   held by the mode
 shift   spi_cs_n  fast   held by the mode
-shift   spi_mosi  slow   0.93             4.07   37.79         27.79
-shift   spi_mosi  fast   0.43             4.57   38.47         28.47
-capture scan_in   slow   1.95             3.05   38.38         28.38
-capture scan_in   fast   0.87             4.13   38.77         28.77
-capture sys_rst_n slow   1.77             3.23   17.95         7.95
-capture sys_rst_n fast   0.79             4.21   18.56         8.56
-capture pix_d     slow   1.79             3.21   18.62         8.62
-capture pix_d     fast   0.86             4.14   18.80         8.80
-capture pix_lval  slow   1.66             3.34   38.69         28.68
-capture pix_lval  fast   0.75             4.25   38.84         28.84
-capture pix_fval  slow   1.44             3.56   38.49         28.49
-capture pix_fval  fast   0.69             4.31   38.78         28.78
-capture lnk_ready slow   0.63             4.37   37.50         27.50
-capture lnk_ready fast   0.29             4.71   38.33         28.33
+shift   spi_mosi  slow   0.88             4.12   38.14         28.14
+shift   spi_mosi  fast   0.42             4.58   38.58         28.58
+capture scan_in   slow   1.90             3.10   38.73         28.73
+capture scan_in   fast   0.85             4.15   38.88         28.88
+capture sys_rst_n slow   1.72             3.28   17.73         7.72
+capture sys_rst_n fast   0.78             4.22   18.49         8.49
+capture pix_d     slow   1.73             3.27   18.71         8.71
+capture pix_d     fast   0.84             4.16   18.83         8.83
+capture pix_lval  slow   1.61             3.39   39.04         29.04
+capture pix_lval  fast   0.74             4.26   38.95         28.95
+capture pix_fval  slow   1.39             3.61   38.84         28.84
+capture pix_fval  fast   0.67             4.33   38.89         28.89
+capture lnk_ready slow   0.58             4.42   37.85         27.85
+capture lnk_ready fast   0.28             4.72   38.45         28.45
 capture spi_cs_n  slow   held by the mode
 capture spi_cs_n  fast   held by the mode
-capture spi_mosi  slow   0.93             4.07   37.79         27.79
-capture spi_mosi  fast   0.43             4.57   38.47         28.47
+capture spi_mosi  slow   0.88             4.12   38.14         28.14
+capture spi_mosi  fast   0.42             4.58   38.58         28.58
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_inputs
@@ -329,26 +357,26 @@ latest change is the falling edge of sys_clk passed through the pads.
 ======= ========= ====== =============== ====== ============= ======
 Mode    Pin       Corner Earliest change Margin Latest change Margin
 ======= ========= ====== =============== ====== ============= ======
-shift   scan_out  slow   7.62            7.62   11.68         18.32
-shift   scan_out  fast   2.92            2.92   5.38          24.62
-shift   lnk_d     slow   15.80           15.80  19.14         10.86
-shift   lnk_d     fast   6.37            6.37   8.77          21.23
-shift   lnk_valid slow   15.66           15.66  18.83         11.17
-shift   lnk_valid fast   6.35            6.35   8.62          21.38
-shift   lnk_fclk  slow   6.93            6.93   29.76         0.24
-shift   lnk_fclk  fast   2.92            2.92   24.51         5.49
-shift   spi_miso  slow   12.53           12.53  15.68         14.32
-shift   spi_miso  fast   5.12            5.12   7.23          22.77
-capture scan_out  slow   7.62            7.62   11.68         18.32
-capture scan_out  fast   2.92            2.92   5.38          24.62
-capture lnk_d     slow   15.80           15.80  19.14         10.86
-capture lnk_d     fast   6.37            6.37   8.77          21.23
-capture lnk_valid slow   15.66           15.66  18.83         11.17
-capture lnk_valid fast   6.35            6.35   8.62          21.38
-capture lnk_fclk  slow   6.93            6.93   29.76         0.24
-capture lnk_fclk  fast   2.92            2.92   24.51         5.49
-capture spi_miso  slow   12.53           12.53  15.68         14.32
-capture spi_miso  fast   5.12            5.12   7.23          22.77
+shift   scan_out  slow   7.09            7.09   11.10         18.90
+shift   scan_out  fast   2.75            2.75   5.19          24.81
+shift   lnk_d     slow   15.30           15.30  18.60         11.40
+shift   lnk_d     fast   6.21            6.21   8.59          21.41
+shift   lnk_valid slow   15.16           15.16  18.28         11.72
+shift   lnk_valid fast   6.19            6.19   8.44          21.56
+shift   lnk_fclk  slow   6.43            6.43   28.91         1.09
+shift   lnk_fclk  fast   2.76            2.76   24.24         5.76
+shift   spi_miso  slow   11.80           11.80  14.87         15.13
+shift   spi_miso  fast   4.87            4.87   6.96          23.04
+capture scan_out  slow   7.09            7.09   11.10         18.90
+capture scan_out  fast   2.75            2.75   5.19          24.81
+capture lnk_d     slow   15.30           15.30  18.60         11.40
+capture lnk_d     fast   6.21            6.21   8.59          21.41
+capture lnk_valid slow   15.16           15.16  18.28         11.72
+capture lnk_valid fast   6.19            6.19   8.44          21.56
+capture lnk_fclk  slow   6.43            6.43   28.91         1.09
+capture lnk_fclk  fast   2.76            2.76   24.24         5.76
+capture spi_miso  slow   11.80           11.80  14.87         15.13
+capture spi_miso  fast   4.87            4.87   6.96          23.04
 ======= ========= ====== =============== ====== ============= ======
 
 .. end generated tester_outputs
