@@ -31,12 +31,12 @@ The lane is hardened once and placed as a macro at the top.
 Level      Top module Holds                                        Own cells Own cells,
                                                                    planned   synthesised
 ========== ========== ============================================ ========= ===========
-wic_chip   wic_chip   64 pads, pixel receiver, strip writer, read  7,000     5,551
+wic_chip   wic_chip   64 pads, pixel receiver, strip writer, read  7,000     5,559
                       select, four strip SRAMs, packer, output
                       SRAM, link transmitter, SPI slave,
                       configuration, reset and test control, the
                       lanes as macros
-wic_lane   wic_lane   tile loader, wavelet, significance tables,   7,500     7,687
+wic_lane   wic_lane   tile loader, wavelet, significance tables,   7,500     7,458
                       coder, bit packer, one 64x64 SRAM, four scan
                       segments
 ========== ========== ============================================ ========= ===========
@@ -44,12 +44,13 @@ wic_lane   wic_lane   tile loader, wavelet, significance tables,   7,500     7,6
 The lane was planned at 6,000 cells and first synthesised to 11,100. A coder
 that keeps one list flag per word instead of one per coefficient, and a
 wavelet line buffer built as a ring, brought it to about 7,500, which is now
-its planned size. The synthesised counts include the tie cells of the SRAM
-wrappers and exclude pads and macros.
+its planned size. The synthesised counts are release 1.0's (runs chip_09 and
+lane_12). They include the tie cells of the SRAM wrappers and exclude pads
+and macros.
 
 ``NUM_LANES`` is a parameter of the package ``wic_pkg``. It may be 3 to 5 and
 is 4. The plan sets it to the count whose total comes nearest 31,000 cells:
-three lanes give about 28,600 and four about 36,300. Three lanes would sustain
+three lanes give about 27,900 and four about 35,400. Three lanes would sustain
 only 3/16 pixel a cycle (15.9 Mpixel/s), below the required 21.25 Mpixel/s,
 and a cell estimate never cuts function, so the count is four, the smallest
 that meets the rate. Lane instances take no parameter override. A lane codes 256 pixels in
@@ -93,6 +94,21 @@ The four input clocks are mutually asynchronous. Setup uncertainty is 3% of
 each period and hold uncertainty 50 ps. lnk_fclk is lnk_clk forwarded
 without inversion (section 8).
 
+Setup and hold must be met at the slow corner (1.08 V core, 3.0 V pads,
+125 C, maximum RC) and hold also at the fast corner (1.32 V, 3.6 V, -40 C,
+minimum RC), with 5% on-chip variation, in every mode. Power is taken at the
+typical corner (1.2 V, 3.3 V, 25 C). The budgets at the pins, with the
+10 pF board load on every output, are those of the interface document,
+section "Board timing".
+
+The kit's SRAM views for the fast corner are characterised at -55 C, and
+the chip and the lane are timed at the fast corner with them. In these
+views colder is faster. Both the clock-to-output and the hold that the
+inputs need fall from the slow view to the typical one and again to the
+fast one, at every slew. At -40 C an SRAM is therefore slower than timed,
+so hold out of an SRAM is timed pessimistically and hold into one
+optimistically. The board timing sheet gives the margins at stake.
+
 There are three modes. In ``func`` test_mode and scan_en are 0. In
 ``shift`` both are 1 and sys_clk runs at 40 ns (25 MHz). In test mode a
 static clock mux in each of the pixel, link and SPI domains selects sys_clk,
@@ -101,9 +117,10 @@ sys_rst_n. Between shifts the tester gives capture pulses in ``capture``
 (test_mode 1, scan_en 0, sys_clk at 40 ns). All four domains then run on
 sys_clk through their own branches, so the crossings between them are paths
 of one clock whose hold must be met. The chip is timed in all three modes;
-the lane has no clock mux and is timed in ``func`` and ``shift``. The chip has full scan in four chains and gates the clocks of the
-lane phases and of idle top units with ``sg13g2_slgcp_1`` cells behind the
-``wic_clkgate`` wrapper, whose test enable is scan_en.
+the lane has no clock mux and is timed in ``func`` and ``shift``. The chip
+has full scan in four chains (section 12). Each lane gates the clocks of its
+phases with ten ``sg13g2_slgcp_1`` cells behind the ``wic_clkgate`` wrapper,
+whose test enable is scan_en. The top's units are not clock gated.
 
 Resets
 ~~~~~~
@@ -527,9 +544,10 @@ are listed in model/README.rst:
 10. Floorplan
 -------------
 
-The die is square and is fixed at RTL freeze from 53% utilisation, counted as
-the top's standard cells, the top's SRAMs and the lanes' outlines over the
-chip's core. The pads are outside the core.
+The die is square. Its outline is fixed at RTL freeze from 53% utilisation,
+counted as the top's standard cells, the top's SRAMs and the lanes' outlines
+over the chip's core, and never grows after it. The pads are outside the
+core.
 
 ==================================== ============ =====================
 Item                                 Estimate     Source
@@ -548,7 +566,7 @@ Die                                  3.43 mm      0.38 mm a side for pad,
 ==================================== ============ =====================
 
 The ring needs only 16 x 80 um plus two corners of 180 um, 1.64 mm of edge
-a side.
+a side, so it does not call for a larger die.
 
 - Strip block, south-west: two rows of two strip SRAMs with one horizontal
   channel of about 150 um. The upper row (p0b0 west, p0b1 east) stands in R0
@@ -571,6 +589,28 @@ a side.
   SRAM and the lanes' north end, SPI and configuration under pads N06 to N10.
 - SRAM halos of at least 40 um, soft blockages in narrow channels, macros on
   the manufacturing grid.
+
+Pad ring
+~~~~~~~~
+
+The chip goes into the previous part's 64-lead ceramic quad flat pack, with
+16 pads a side. 36 pads carry the chip pins of the interface document: the
+pixel port (9, its clock included), the stream link (8, lnk_clk included),
+SPI with its interrupt (5), the core clock, reset, frame done and error (4),
+and test mode, scan enable and four scan inputs and outputs (10). The other
+28 are supplies, 8 VDD and 8 VSS pads for the core and 6 IOVDD and 6 IOVSS
+pads for the pad ring. The pixel port and the link's data, valid, ready and
+forwarded clock fill the west edge, W01 to W16, in the previous part's pin
+order, because the board is reused, and lnk_clk comes in on N03. The pad
+list (pads/wic_chip_pads.tsv) gives each pad's ring position, cell, package
+lead and bond pad centre. The pad ring script places the ring from it, and
+``make chip-pads`` holds the routed layout to the list and to the inherited
+west edge.
+
+Signals are routed on Metal1 to Metal5, and each signal port is drawn on its
+bond pad's Metal5. TopMetal1 and TopMetal2 carry the core grid and the ring
+supply (section 11). The seal ring and the metal fill are ours, drawn into
+the top cell after routing.
 
 Strip-read budget
 ~~~~~~~~~~~~~~~~~
@@ -600,12 +640,42 @@ by the load strobe.
 A core ring on TopMetal1 and TopMetal2 is fed by the 8 VDD and 8 VSS pads.
 The grid has Metal1 followpins, TopMetal1 and TopMetal2 straps, and Metal5
 straps across each SRAM's Metal4 supply pins. A lane's supply pins are on
-TopMetal1, and the top joins them from TopMetal2. The 3% static IR limit is
-shared: 2% at the top, to every cell and lane pin, and 1% inside a lane. No
-decap cells are used as fill, because they break rule M1.b.
+TopMetal1, and the top joins them from TopMetal2. Apart from the followpins
+and the Metal5 straps that the SRAMs' Metal4 pins need, the grid keeps to
+TopMetal1 and TopMetal2. The 3% static IR limit of each rail is shared: 2%
+at the top, to every cell and lane pin, and 1% inside a lane. Every layer
+and via of both levels' grids must also stay within the DC current density
+limits of the kit's technology LEF, and ``make ir-em`` checks the drops of
+both levels added and the current density together. No decap cells are
+used as fill, because they break rule M1.b.
 
-12. Test
---------
+12. Test and sign-off
+---------------------
+
+The chip is finished when one ``make signoff`` from a clean checkout, with
+an empty build folder, rebuilds every level to GDS and passes all of the
+following, and ``make handoff`` collects the hand-off from that run:
+
+- the sign-off of the lane and of the chip, the chip's on its GDS with seal
+  ring and metal fill and with no DRC waiver;
+- the pad ring against the pad list and the inherited west edge (``make
+  chip-pads``);
+- the flat timing of the chip with its lanes, pad cells and extracted
+  parasitics, which meets every budget of section 2 at both corners in
+  every mode (``make flat-timing``);
+- the stream equal to the reference model's bit for bit, and a sustained
+  run in which no lane spends more than 4,096 cycles on a tile of 256
+  pixels, both in the chip's testbench under the sign-off;
+- the targets that the sign-off does not measure, each by a check of its
+  own: utilisation, static drop and current density, signal layers, scan
+  shift and capture, and no control output unknown after reset.
+
+The hand-off holds the GDS with seal ring and fill, the pad list with ring
+positions and bond order, and the board timing sheet, together with the
+views that the integration notes list.
+
+Scan
+~~~~
 
 Full scan in four chains, scan_in[k] to scan_out[k], shifted at 25 MHz. Each
 lane has four scan segments, so chain k holds a quarter of the top's flops
