@@ -38,30 +38,48 @@ check (run chip_08, runs/chip_08.rst). The chip (`wic_chip`) passed with 31
 checks and nothing pending, DRC, LVS and the record of runs/signoff.csv
 included, and the lane (`wic_lane`, run lane_11) with 30, the outline goals
 of RTL freeze included. chip_08's layout equals chip_07's, the run that
-made and rehearsed the closure items (runs/chip_07.rst). The figures below
-are those of the release run (chip_09 and lane_12 at 0d810b3),
-which equal chip_08's; a row that names another run says so. The commits
-between e22f4ac and 0d810b3 change documents and the hand-off scripts,
-which `make signoff` does not run.
+made and rehearsed the closure items (runs/chip_07.rst).
+
+The figures below are those of the release run (chip_09 and lane_12 at
+0d810b3), which equal chip_08's; a row that names another run says so. The
+pin budgets' flat figures come from chip_09's layouts timed again at commit
+bd9a899 ("chip_09, flat at bd9a899"), which extracts each signal port on its
+bond pad as a point. The release's own flat timing put 0.39 pF of
+extraction error on every pad's net and gave the same figures for every
+path that passes no pad (runs/chip_09.rst). The commits between e22f4ac and
+0d810b3 change documents and the hand-off scripts, which `make signoff`
+does not run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
+| Chip-level sign-off with seal ring and fill | SIGNOFF PASS, no DRC waiver | chip PASS with 31 checks, lane with 30, both as release runs; DRC and LVS pass at both levels with no waiver, and the chip's GDS checked whole has no marker inside the lanes (own check, chip_07's GDS) | chip_09, lane_12 |
+| Pad ring against the pad list and the inherited west edge | 0 misses | 64 pads placed, 4 corners, 308 fillers, 0 misses | chip_09 |
+| Package, 64 leads | 16 pads a side: 36 signal, 16 core and 12 I/O supply | 22 inputs and 14 outputs; 8 VDD, 8 VSS, 6 IOVDD and 6 IOVSS; the pixel port and the link's pins but lnk_clk fill the west edge in the previous part's order | chip_09 |
+| Clocks, mutually asynchronous | sys_clk 85 MHz from its pad, pix_clk up to 21.25 MHz, lnk_clk 50 MHz, spi_sclk 10 MHz; setup uncertainty 3% of each period, hold 50 ps | so constrained in every mode; the sign-off's constraint check holds periods, uncertainty, pin delays, drivers and loads at all three corners | chip_09 |
 | Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.295 ns; chip +0.470 ns (sign-off), +0.341 ns flat with fill | lane_12, chip_09 |
-| Hold, fast corner, every mode | slack >= 0 | lane +0.061 ns; chip +0.055 ns (sign-off), +0.045 ns flat with fill | lane_12, chip_09 |
+| Hold, slow and fast corners, every mode | slack >= 0 | slow: lane +0.260 ns, chip +0.194 ns (sign-off), +0.188 ns flat; fast: lane +0.061 ns, chip +0.055 ns (sign-off), +0.045 ns flat | lane_12, chip_09 |
 | Strip read, SRAM clock to lane flop, one cycle | slack >= 0 | +0.913, +1.080, +0.341, +0.362 ns for lanes 0 to 3, flat with fill, slow corner | chip_09 |
 | Strip read at placement, planned skew | within 5% of the period (-0.59 ns) | +1.132 to +1.245 ns | chip_07 |
-| Pixel, link, SPI budgets, both corners, every mode | requirements section 4 | every port budget met, flat and in sign-off | chip_09 |
-| Scan shift at 25 MHz | slack >= 0; every chain shifts | met; four chains of 1,833 to 1,838 shifts | chip_09 |
+| Pixel inputs, both corners | input delay 9 ns maximum, 2 ns minimum, to each edge of pix_clk | margins +12.384 ns setup, +0.985 ns hold, flat | chip_09, flat at bd9a899 |
+| Stream outputs, both corners | output delay 8 ns to lnk_fclk, held 2 ns after it, into 10 pF | margins +0.780 ns setup, +1.188 ns hold, flat; +0.857 and +1.159 ns in the sign-off | chip_09, flat at bd9a899 |
+| lnk_ready, both corners | input delay 9 ns | margins +8.317 ns setup, +0.288 ns hold, flat | chip_09, flat at bd9a899 |
+| SPI, both corners | input delay 40 ns, output delay 50 ns | inputs +54.219 ns setup and +0.230 ns hold, spi_miso +34.823 ns setup, flat | chip_09, flat at bd9a899 |
+| Board load | 10 pF on every output | every output timed into 10 pF, in the sign-off and flat | chip_09 |
+| Flat timing with pad cells and extracted parasitics | every budget met at both corners | passes in the func, shift and capture modes at both corners | chip_09, and flat at bd9a899 |
+| Scan shift at 25 MHz through the sys_clk pad | slack >= 0; every chain shifts | setup +1.076 ns (sign-off), +1.088 ns flat at bd9a899 (+0.239 ns in chip_09's flat timing); four chains of 1,833 to 1,838 shifts, 0 mismatches | chip_09 |
+| Full scan and clock gating | every register on a chain | 7,343 registers on four chains, 1,239 at the top and 1,526 in each lane; ten clock gates in each lane, none at the top | chip_09 |
 | Scan capture between domains | hold met; capture equals zero delay | capture hold +0.055 ns (fast); 91 crossing flops, 0 bits differ at both corners | chip_09 |
 | Sustained rate, per lane | at most 4,096 cycles a tile | 2,124 cycles, most of any tile | chip_09 |
 | Sustained tiles at full rate | at least 128 | 128 | chip_09 |
 | Stream against the model | bit for bit | every chip and lane run passes, RTL and gate netlists | chip_09, lane_12 |
 | Power on the workload, 85 MHz | (figure) | chip 47.47 mW with each lane's 7.12 mW | chip_09 |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added; grid current at most 0.69 of the LEF's limit | chip_09 with lane_12 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.32%, VSS 0.33%, both levels added | chip_09 with lane_12 |
+| Supply grid current density | within the technology LEF's DC limits | at most 0.69 of the limit, in pad E02's Metal2 to Metal5; the core's Metal1 rails at most 0.17 | chip_09 with lane_12 |
 | Signal layers | Metal1 to Metal5 | 9,348 signal nets on Metal1 to Metal5; 36 signal ports on their bond pads' Metal5 | chip_09 |
-| Outline at RTL freeze | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2 | chip_09, lane_12 |
+| Supply layers | TopMetal1 and TopMetal2 for the core grid and ring | the top's ring and grid on TopMetal1 and TopMetal2, apart from the Metal1 rails and the Metal5 straps over the SRAMs' Metal4 pins (specification, section 11); no net above TopMetal2 | chip_09 |
+| Square die, outline at RTL freeze, never grows | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2 (3,430 x 3,430 um); 379,776 um2 | chip_09, lane_12 |
 | Utilisation at RTL freeze | 53% | 53.0% as the specification counts it, 43.3% flat | chip_09 |
-| DRC and LVS with seal ring and fill | no marker, no waiver | both levels pass; no marker inside the lanes with the chip's GDS checked whole (own check, chip_07's GDS) | lane_12, chip_09 |
+| Hand-off | GDS with seal ring and fill, pad list with ring positions and bond order, board timing sheet | 20 files with their manifest, from both release sign-offs | chip_09 |
 | Coverage, both levels | 90% of lines and branches | lane 99.7% and 99.6%; chip 99.6% and 99.5% | lane_12, chip_09 |
 
 Cells: 5,179 logic cells at the top and 7,114 in each lane, 33,635 at all
@@ -85,6 +103,11 @@ release run chip_09 (commit 0d810b3), equal to chip_08's:
 | Flat timing with metal fill, all three modes and both corners, every port budget | `make flat-timing` | passes; worst setup +0.239 ns (shift, lnk_fclk), worst hold +0.045 ns |
 | Static drop of both levels added, and grid current density | `make ir-em` | VDD 0.32%, VSS 0.33% (limit 3%); at most 0.69 of the current limit |
 | Signal routing on Metal1 to Metal5 | `make signal-layers` | 9,348 signal nets; 36 signal ports on Metal5 |
+
+The flat timing of chip_09's layouts at commit bd9a899, which extracts each
+signal port on its bond pad as a point, also passes. Its worst setup is the
+strip read's +0.341 ns, and lnk_fclk in the shift mode rises to +1.088 ns,
+against the sign-off's +1.076 ns (runs/chip_09.rst).
 
 Each was seen to fail on a bad input when it was written. Two probes are
 not part of `make signoff`: a stricter copy of the kit's antenna deck, which
@@ -125,10 +148,12 @@ lane but the kit SRAM cell's off-grid Metal1 pins.
 
 ### Open
 
-- doc/board_timing.rst holds chip_08's figures, which chip_09's flat
-  timing reproduces (the hand-off compared their netlists and SPEF). The
-  README's targets table and doc/specification.rst are not yet checked
-  line by line against every target of the requirements.
+- Release 1.0's hand-off (chip_09) carries the board timing sheet with
+  chip_08's tables and a chip SPEF in which every signal pad's net holds
+  0.39 pF from its port's 70 um square, an extraction error that made the
+  sys_clk pad's input 0.42 ns slow at the slow corner. doc/board_timing.rst
+  now holds chip_09's layouts timed at bd9a899 without it, and the next
+  `make handoff` extracts the same way (runs/chip_09.rst).
 - The sign-off's own extraction ignores fill shapes, so its slack is
   without fill; the flat timing carries it (fill costs 0.108 ns on the
   worst strip read).
@@ -140,9 +165,14 @@ lane but the kit SRAM cell's off-grid Metal1 pins.
 - The scan capture check compares with the same simulator in zero delay and
   checks only direct flop-to-flop captures against the source's old value;
   memories read as X in it, and no input pin changes at the capture edge.
-- The flat timing counts each signal port's Metal5 square as metal of its
-  net and the sign-off does not; on the forwarded clock this puts the flat
-  figure 0.84 ns below the sign-off's (both pass).
+- Neither the flat timing nor the sign-off counts a bond pad's own
+  capacitance to the substrate, about 0.1 pF by the kit's layer
+  capacitance. Put on every pad's net it would take at most 0.21 ns from a
+  pin margin, the most from lnk_fclk in the shift mode (runs/chip_09.rst).
+- The kit's SRAM views for the fast corner are characterised at -55 C,
+  not -40 C, so hold into an SRAM is timed optimistically. We estimate the
+  difference at about 0.04 ns, against a worst hold margin into an SRAM of
+  +0.083 ns (specification, section 2; runs/chip_09.rst).
 
 ### RTL freeze
 
