@@ -41,8 +41,10 @@ of RTL freeze included. chip_08's layout equals chip_07's, the run that
 made and rehearsed the closure items (runs/chip_07.rst).
 
 The figures below are those of the release run (chip_09 and lane_12 at
-0d810b3), which equal chip_08's; a row that names another run says so. The
-pin budgets' flat figures come from chip_09's layouts timed again at commit
+0d810b3), which equal chip_08's; a row that names another run says so.
+Setup is timed at the slow corner (1.08 V, 125 C, maximum RC) and hold at
+both it and the fast corner (1.32 V, -40 C, minimum RC), with 5% on-chip
+variation in every mode. The pin budgets' flat figures come from chip_09's layouts timed again at commit
 bd9a899 ("chip_09, flat at bd9a899"), which extracts each signal port on its
 bond pad as a point. The release's own flat timing put 0.39 pF of
 extraction error on every pad's net and gave the same figures for every
