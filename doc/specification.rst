@@ -105,7 +105,7 @@ The kit's SRAM views for the fast corner are characterised at -55 C, and
 the chip and the lane are timed at the fast corner with them. In these
 views colder is faster. Both the clock-to-output and the hold that the
 inputs need fall from the slow view to the typical one and again to the
-fast one, at every slew. At -40 C an SRAM is therefore slower than timed,
+fast one, at every slew compared. At -40 C an SRAM is therefore slower than timed,
 so hold out of an SRAM is timed pessimistically and hold into one
 optimistically. The board timing sheet gives the margins at stake.
 

@@ -161,12 +161,12 @@ Into a strip SRAM                      +0.477         p1b1, A_DIN[7]
 Out of any SRAM                        +1.741         lane 0's tile SRAM to read_q
 ====================================== ============== ============================
 
-In all three SRAMs' views, at every pair of clock and data slews from
-10 to 380 ps, every hold constraint is largest in the slow view, smaller in
-the typical one and smallest in the fast one, and the clock-to-output falls
-the same way. A -40 C view would lie between the typical and the fast one,
-so the -55 C view times hold out of an SRAM pessimistically and hold into
-it optimistically. Between the typical and the fast view the constraints
+In the views of all three SRAM types, at 36 pairs of clock and data slews
+from 10 to 380 ps, every hold constraint is largest in the slow view,
+smaller in the typical one and smallest in the fast one, and every entry of
+the clock-to-output tables falls the same way. A -40 C view should lie
+between the typical and the fast one, so the -55 C view times hold out of
+an SRAM pessimistically and hold into it optimistically. Between the typical and the fast view the constraints
 fall by at most 0.23 ns for slews of 20 to 100 ps, and 15 C of the 80 C
 between them would be about 0.04 ns if temperature alone made the
 difference. This estimate is below the 0.083 ns above, but the kit gives no
