@@ -135,7 +135,12 @@ now arrives earlier (spi_miso 11.18 to 10.45 ns, lnk_fclk in the shift mode
 RUN=chip_09`` then wrote the board timing sheet's tables from this flat
 timing. The hand-off of chip_09 still carries the squares' capacitance in
 its chip SPEF and the sheet of chip_08's tables. The next ``make handoff``
-extracts the same way as this flat timing.
+extracts the same way as this flat timing, and its chip SPEF at both
+corners equals the flat timing's byte for byte (checked by running its
+extraction step alone). ``make scan-capture`` takes its delays from the same
+extraction, and passed again on chip_09's layouts at bd9a899 in 7 minutes
+with two threads: 41,741 cells annotated at each corner, no timing check
+violated and no sample different from zero delay.
 
 To bound what the model leaves out, the extraction was run once more with
 each port cut to a 35.7 um square instead, which gives the pad's net
