@@ -44,7 +44,7 @@ proc input_drivers {inst} {
 set start_wires {}
 foreach net [$block getNets] {
   set wire [$net getWire]
-  dict set start_wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  dict set start_wires [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire getLength] [$wire length] [$wire count]"}]
 }
 
 set start_insts_set {}
@@ -175,14 +175,17 @@ dict for {name drivers} $start_inputs {
   puts $record "changed: $name ([join [lsort -unique $kinds] {, }])"
 }
 
-# Nets whose wires are new or of another length than at the start
+# Nets whose wires are new, gone, or differ from the start's in length or in their segments and vias
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  if {![dict exists $start_wires [$net getName]] || [dict get $start_wires [$net getName]] != $length} {
+  set shape [expr {$wire eq "NULL" ? "" : "[$wire getLength] [$wire length] [$wire count]"}]
+  if {![dict exists $start_wires [$net getName]] || [dict get $start_wires [$net getName]] ne $shape} {
     incr rerouted
   }
+}
+dict for {name shape} $start_wires {
+  if {$shape ne "" && [$block findNet $name] eq "NULL"} { incr rerouted }
 }
 puts $record "nets rerouted: $rerouted"
 close $record
