@@ -355,6 +355,8 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl script for the ECO")
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
+    parser.add_argument("--database", required=True,
+                        help="netlist of the routed database; only its nets with their synthesis drivers are taken")
     parser.add_argument("--solver", default="z3", help="an SMT-LIB solver that reads its script on stdin")
     args = parser.parse_args()
 
@@ -449,8 +451,37 @@ def main():
                 counts["proved different" if answer == "sat" else "undecided, replaced"] += 1
                 changed.append((target, pin, net))
 
-    # New logic: every cell between the changed endpoints and the boundary
+    # Nets of the start that the new cones can take as they are: a new net with the
+    # same values as a start net that logic drives, proved equal by the solver. Wires
+    # that the start has already laid then carry the new logic's shared parts.
+    database = Netlist(args.database)
+    by_value = {}
+    for net, (name, pin) in sorted(start.drivers.items()):
+        master = start.cells[name][0]
+        if database.drivers.get(net, (None,))[0] != name:
+            continue
+        if not is_boundary(master, name) and not is_tie(master):
+            by_value.setdefault(start_values.value(net), []).append(net)
+    proofs = {}
+
+    def equal_in_start(net):
+        for candidate in by_value.get(new_values.value(net), [])[:4]:
+            if (net, candidate) not in proofs:
+                proof = Proof(functions)
+                left = proof.define(start, "s ", identity, candidate)
+                right = proof.define(new, "n ", database_name, net)
+                script = proof.lines + [f"(assert (not (= {left} {right})))", "(check-sat)"]
+                run = subprocess.run([args.solver, "-in", "-smt2"], input="\n".join(script) + "\n",
+                                     capture_output=True, text=True, timeout=600)
+                proofs[net, candidate] = run.stdout.split() == ["unsat"]
+            if proofs[net, candidate]:
+                return candidate
+        return None
+
+    # New logic: every cell between the changed endpoints and the boundary, or the
+    # start's nets that carry the same function
     cells = {}
+    reused = {}
     ties = Counter()
 
     def reference(net):
@@ -463,6 +494,13 @@ def main():
             return f"@{database_name(name)}/{pin}"
         if is_tie(master):
             return "@" + ("TIEHI" if pin == "L_HI" else "TIELO")
+        if name not in cells and net not in reused:
+            same = equal_in_start(net)
+            if same is not None:
+                reused[net] = same
+        if net in reused:
+            driver_name = start.drivers[reused[net]][0]
+            return f"@NET|{reused[net]}|{driver_name}"
         if name not in cells:
             cells[name] = None
             connections = []
@@ -520,11 +558,12 @@ def main():
         report.write(f"endpoints changed: {len(endpoints)}\n")
         for target, pin, source in endpoints:
             report.write(f"  {target}/{pin}\n")
+        report.write(f"nets of the start taken by the new cones: {len(set(reused.values()))}\n")
         report.write(f"cells of the new cones: {len(cells)}\n")
         for master, count in sorted(masters.items()):
             report.write(f"  {master} {count}\n")
     print(f"cones: {len(removed)} flops removed, {len(added)} added, {len(endpoints)} endpoints changed, "
-          f"{len(cells)} cells in the new cones")
+          f"{len(cells)} cells in the new cones, {len(set(reused.values()))} nets of the start taken")
 
 
 if __name__ == "__main__":

@@ -92,6 +92,27 @@ if {[llength $eco_removed_flops]} {
   utl::error FLW 972 "ECO: removing flops ([llength $eco_removed_flops]) is not supported; keep the RTL's registers"
 }
 
+# Nets of the start that the new cones take as they are keep their drivers
+proc start_net {reference} {
+  lassign [split $reference |] - net_name driver_name
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL" || [driver $net] eq ""} {
+    utl::error FLW 981 "ECO: the database has no driven net $net_name"
+  }
+  set inst [[driver $net] getInst]
+  if {[string map {\\ {}} [$inst getName]] ne $driver_name} {
+    utl::error FLW 982 "ECO: $net_name is driven by [$inst getName], not by $driver_name as in synthesis"
+  }
+  return $net
+}
+set reused_nets {}
+foreach reference [concat {*}[lmap cell $eco_cells { lindex $cell 2 }] [lmap endpoint $eco_endpoints { lindex $endpoint 2 }]] {
+  if {![string match @NET|* $reference]} continue
+  set net [start_net $reference]
+  dict set reused_nets [$net getName] 1
+  dict unset cone [[[driver $net] getInst] getName]
+}
+
 set changed 1
 while {$changed} {
   set changed 0
@@ -169,6 +190,11 @@ proc source_net {reference} {
   if {![string match @* $reference]} {
     set net [$::block findNet $reference]
     if {$net eq "NULL"} { set net [odb::dbNet_create $::block $reference] }
+    return $net
+  }
+  if {[string match @NET|* $reference]} {
+    set net [start_net $reference]
+    touch $net
     return $net
   }
   set reference [string range $reference 1 end]

@@ -20,22 +20,26 @@ ECO_START    = $(CHIP_RESULTS)/6_final.odb
 ECO_START_CHAINS = $(CHIP_ORFS)/reports/ihp-sg13g2/wic_chip/base/scan_chains.txt
 eco_log = $(ECO_LAYOUT)/$(1).log
 
-.PHONY: eco-cones eco-route eco-final eco-gds eco-fill-list eco-signoff eco-route-image
+.PHONY: eco-cones eco-route eco-final eco-gds eco-fill-list eco-signoff eco-route-image eco-congestion
 
-# Changed logic: the patched RTL's netlist against the one that release 1.0 was built from
+# Changed logic: the patched RTL's netlist against the one that release 1.0 was built from, and
+# the nets of release 1.0's database that the new logic can take
 ECO_CONES = $(ECO_LAYOUT)/cones.tcl
 ECO_STD_LIB_SLOW = $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_STAMPS)/cones.stamp: $(CHIP_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/cones.py $(CHIP_LANE_LEF) $(ECO_STD_LIB_SLOW)
+$(ECO_STAMPS)/cones.stamp: $(CHIP_NETLIST) $(ECO_NETLIST) $(ECO_DIR)/cones.py $(CHIP_LANE_LEF) $(ECO_STD_LIB_SLOW) \
+                           $(CHIP_RESULTS)/6_final.v
 
 $(ECO_CONES): $(ECO_STAMPS)/cones.stamp
 	mkdir -p $(ECO_LAYOUT)
 	$(PYTHON) $(ECO_DIR)/cones.py $(CHIP_NETLIST) $(ECO_NETLIST) --lane-lef $(CHIP_LANE_LEF) \
-	  --liberty $(ECO_STD_LIB_SLOW) --out $@ --report $(ECO_LAYOUT)/cones.txt
+	  --liberty $(ECO_STD_LIB_SLOW) --database $(CHIP_RESULTS)/6_final.v --out $@ --report $(ECO_LAYOUT)/cones.txt
 
 eco-cones: $(ECO_CONES)
 
-# The ECO stage: edit, repair on global routes, detailed route, as routed database of the variant
+# The ECO stage: edit, repair on global routes, detailed route, as routed database of the variant.
+# The router writes a congestion report where an incremental route ends with overflow; the stage
+# fails on any, as release 1.0's global route does.
 ECO_SESSION = $(CHIP_SESSION) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) CHIP_FLOW_DIR=flow/wic_chip CHIP_ECO_DIR=$(ECO_DIR) \
   CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=constraints/wic_chip_shift.sdc CHIP_CAPTURE_SDC=$(CHIP_CAPTURE_SDC) \
   HOLD_SLACK_MARGIN=0.1 CHIP_FILL_CELLS='sg13g2_fill_2 sg13g2_fill_1' CHIP_FILL_REACH=5.0 \
@@ -49,8 +53,11 @@ $(ECO_STAMPS)/route.stamp: $(ECO_START) $(ECO_START_CHAINS) $(ECO_CONES) $(wildc
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.stamp
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT)
+	rm -f $(ECO_REPORTS)/congestion_*.rpt
 	$(ECO_SESSION) $(TOOL_PNR_RUN) $(ECO_DIR)/eco.tcl > $(call eco_log,eco) 2>&1 \
 	  || { tail -30 $(call eco_log,eco); exit 1; }
+	@if ls $(ECO_REPORTS)/congestion_*.rpt > /dev/null 2>&1; then \
+	  echo "eco-route: overflow left at the end of an incremental route, see $(ECO_REPORTS)" >&2; exit 1; fi
 	cp $(CHIP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@grep -h -E "^eco:|FLW-09[78]" $(call eco_log,eco)
 	@markers=$$(grep -c "violation type" $(ECO_REPORTS)/eco_route_drc.rpt) || true; \
@@ -124,3 +131,13 @@ eco-frozen-except: $(ECO_LAYOUT)/frozen.toml
 eco-frozen-check: $(ECO_LAYOUT)/frozen.toml
 	diff $< $(ECO_FROZEN_EXCEPT) > /dev/null || { echo "eco-frozen-check: $(ECO_FROZEN_EXCEPT) differs" \
 	  "from the ECO's record; make eco-frozen-except writes it" >&2; exit 1; }
+
+# The tightest area of global routing, on release 1.0's chip and on the ECO's, each routed again
+# from scratch with release 1.0's settings
+eco-congestion: $(ECO_RESULTS)/5_route.odb
+	for odb in $(ECO_START) $(ECO_RESULTS)/5_route.odb; do \
+	  CONGESTION_ODB=$$odb CHIP_FLOW_DIR=flow/wic_chip MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    $(TOOL_PNR_RUN) $(ECO_DIR)/congestion.tcl > $(ECO_LAYOUT)/congestion.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/congestion.log; exit 1; }; \
+	  echo "$$odb: $$($(TOOL_GRT_SUMMARY) $(ECO_LAYOUT)/congestion.log | tail -2 | tr '\n' ' ')"; \
+	done | tee $(ECO_LAYOUT)/congestion.txt
