@@ -64,7 +64,9 @@ bench-chip:
 # Signal wires, vias and ports on Metal1 to Metal5
 SIGNAL_DIE_UM = $(shell sed -n 's/^export CHIP_DIE_SIZE *?= *//p' flow/wic_chip/config.mk)
 
-signal-layers: $(CHIP_BUILD)/wic_chip_6_final.def
+SIGNAL_LAYERS_DEF ?= $(CHIP_BUILD)/wic_chip_6_final.def
+
+signal-layers: $(SIGNAL_LAYERS_DEF)
 	$(PYTHON) scripts/check_signal_layers.py $< --die-um $(SIGNAL_DIE_UM)
 
 # Sign-off: constraints early at every level, then whole runs

@@ -121,7 +121,9 @@ chip-pads: $(CHIP_PADS_DEF)
 chip-pad-centres: $(CHIP_BUILD)/wic_chip_2_floorplan.def
 	scripts/pad_centres $(CHIP_PADS) $< --lef $(FLOW_PLATFORM_DIR)/lef/bondpad_70x70.lef
 
-chip-utilisation: $(CHIP_BUILD)/wic_chip_3_place.def $(LANE_PLACED_DEF)
+CHIP_UTILISATION_DEF ?= $(CHIP_BUILD)/wic_chip_3_place.def
+
+chip-utilisation: $(CHIP_UTILISATION_DEF) $(LANE_PLACED_DEF)
 	scripts/utilisation $< --lefs $(CHIP_LEFS) --lane-def $(LANE_PLACED_DEF) --lane-lefs $(LANE_LEFS)
 
 # Sign-off's early checks: on the placed layout where there is one, else on the netlist
