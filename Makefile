@@ -18,6 +18,7 @@ include flow/eco_source.mk
 include flow/wic_chip_tile_crc/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/eco_checks.mk
 include flow/handoff.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
@@ -28,6 +29,7 @@ help:
 	@echo "make cases-check  the committed cases equal a fresh generation"
 	@echo "make bench        both testbenches on the RTL"
 	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
+	@echo "make eco-checks   the project checks on release 1.1's chip (eco-pads, eco-scan-shift ...)"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
