@@ -85,10 +85,12 @@ ci: model cases-check
 	$(MAKE) chip-early
 
 # Every level from a clean checkout: the lane's layout and its whole sign-off, the chip's
-# layout and its whole sign-off, then the project's own checks across both levels. Every step
-# runs even where an earlier one failed; the target fails if any step did.
+# layout and its whole sign-off, then the project's own checks across both levels. Release
+# 1.1's ECO follows on release 1.0's routed chip, with its whole sign-off and the same checks.
+# Every step runs even where an earlier one failed; the target fails if any step did.
 SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
-                flat-timing ir-em signal-layers
+                flat-timing ir-em signal-layers \
+                eco-gds eco-signoff $(ECO_CHECK_STEPS)
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
