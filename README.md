@@ -118,6 +118,15 @@ in chip_05's GDS, and the kit's back-end deck run on each lane's window of
 chip_07's GDS, with nothing taken as a black box, found no marker inside a
 lane but the kit SRAM cell's off-grid Metal1 pins.
 
+Release 1.1's chip takes the same checks on the ECO's final database and
+DEF, its stitching report, its fill list and the patched RTL:
+`make eco-pads`, `eco-utilisation`, `eco-scan-shift`, `eco-scan-capture`,
+`eco-xcheck`, `eco-flat-timing`, `eco-ir-em` and `eco-signal-layers`, or
+all of them with `make eco-checks`. Their outputs go to build/eco/tile_crc.
+`make eco-ir-em` reads the whole sign-off run of wic_chip_tile_crc, so
+`make eco-signoff` must have run first. `make signoff` runs the ECO
+(`make eco-gds`), that sign-off and these checks after release 1.0's steps.
+
 ### Closed
 
 - Specification, interface and review table; reference model with decoder
@@ -219,6 +228,8 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make chip-gds         the chip from RTL to GDS with seal ring and fill
     make chip-signoff     the chip's sign-off
     make signoff          both levels from RTL to GDS, both sign-offs, then the project checks
+                          (then release 1.1's ECO, its sign-off and its checks)
+    make eco-checks       the project checks on release 1.1's chip
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
 
