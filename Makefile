@@ -18,6 +18,7 @@ include flow/eco_source.mk
 include flow/wic_chip_tile_crc/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
+include flow/eco_checks.mk
 include flow/handoff.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
@@ -28,6 +29,7 @@ help:
 	@echo "make cases-check  the committed cases equal a fresh generation"
 	@echo "make bench        both testbenches on the RTL"
 	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
+	@echo "make eco-checks   the project checks on release 1.1's chip (eco-pads, eco-scan-shift ...)"
 	@echo "make ci           what CI runs on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
@@ -64,7 +66,9 @@ bench-chip:
 # Signal wires, vias and ports on Metal1 to Metal5
 SIGNAL_DIE_UM = $(shell sed -n 's/^export CHIP_DIE_SIZE *?= *//p' flow/wic_chip/config.mk)
 
-signal-layers: $(CHIP_BUILD)/wic_chip_6_final.def
+SIGNAL_LAYERS_DEF ?= $(CHIP_BUILD)/wic_chip_6_final.def
+
+signal-layers: $(SIGNAL_LAYERS_DEF)
 	$(PYTHON) scripts/check_signal_layers.py $< --die-um $(SIGNAL_DIE_UM)
 
 # Sign-off: constraints early at every level, then whole runs
@@ -81,10 +85,12 @@ ci: model cases-check
 	$(MAKE) chip-early
 
 # Every level from a clean checkout: the lane's layout and its whole sign-off, the chip's
-# layout and its whole sign-off, then the project's own checks across both levels. Every step
-# runs even where an earlier one failed; the target fails if any step did.
+# layout and its whole sign-off, then the project's own checks across both levels. Release
+# 1.1's ECO follows on release 1.0's routed chip, with its whole sign-off and the same checks.
+# Every step runs even where an earlier one failed; the target fails if any step did.
 SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
-                flat-timing ir-em signal-layers
+                flat-timing ir-em signal-layers \
+                eco-gds eco-signoff $(ECO_CHECK_STEPS)
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
