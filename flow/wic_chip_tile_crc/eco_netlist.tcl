@@ -236,27 +236,53 @@ utl::info FLW 975 "ECO: [llength $eco_cells] cells of new cones, [llength $eco_a
 # Each new cell goes to the mean place of the cells that it is wired to, found
 # in a few rounds, since new cells also lean on each other. An existing net
 # pulls by its driver and by the endpoints that the ECO joined to it, not by
-# its other loads.
+# its other loads. A register whose cone is replaced pulls four times as hard,
+# by its input and by its output, so that a cone ends beside its register: the
+# link's output flops stand at their pads, and the gates that hold their value
+# must not load them from far away.
+set endpoint_weight 4
+set cut_insts {}
+foreach key [dict keys $cut] {
+  dict set cut_insts [string range $key 0 [expr {[string last / $key] - 1}]] 1
+}
 proc net_insts {net} {
   set insts {}
   foreach iterm [signal_iterms $net] {
     set inst [$iterm getInst]
     set name [$inst getName]
-    if {[$iterm isOutputSignal] || [dict exists $::new_insts $name]
-        || [dict exists $::cut "$name/[[$iterm getMTerm] getName]"]} {
-      lappend insts $inst
+    if {[dict exists $::cut_insts $name]} {
+      lappend insts [list $inst $::endpoint_weight]
+    } elseif {[$iterm isOutputSignal] || [dict exists $::new_insts $name]} {
+      lappend insts [list $inst 1]
     }
   }
   return $insts
 }
+# A gate that takes the output of the register whose cone it belongs to holds
+# that register's value, and it stands beside the register
 set place {}
+set held {}
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  foreach {pin_name reference} $connections {
+    if {![string match @*/Q $reference]} continue
+    set register [find_inst [string range $reference 1 end-2]]
+    if {[dict exists $cut_insts [$register getName]]} {
+      set box [$register getBBox]
+      dict set place $name [list [$box xCenter] [$box yCenter]]
+      dict set held $name 1
+    }
+  }
+}
 foreach round {1 2 3 4 5 6 7 8} {
   dict for {name inst} $new_insts {
+    if {[dict exists $held $name]} continue
     set sum_x 0.0
     set sum_y 0.0
     set count 0
     foreach iterm [signal_iterms_of $inst] {
-      foreach other [net_insts [$iterm getNet]] {
+      foreach entry [net_insts [$iterm getNet]] {
+        lassign $entry other weight
         if {$other eq $inst} continue
         set other_name [$other getName]
         if {[dict exists $new_insts $other_name]} {
@@ -267,9 +293,9 @@ foreach round {1 2 3 4 5 6 7 8} {
           set x [$box xCenter]
           set y [$box yCenter]
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        incr count $weight
       }
     }
     if {$count} {

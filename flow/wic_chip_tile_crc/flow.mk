@@ -39,13 +39,14 @@ eco-cones: $(ECO_CONES)
 
 # The ECO stage: edit, repair on global routes, detailed route, as routed database of the variant.
 # The router writes a congestion report where an incremental route ends with overflow; the stage
-# fails on any, as release 1.0's global route does.
+# fails on any, as release 1.0's global route does. The chain report is copied only when it changes,
+# since the scan checks take a report newer than the final database for a stale one.
 ECO_SESSION = $(CHIP_SESSION) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) CHIP_FLOW_DIR=flow/wic_chip CHIP_ECO_DIR=$(ECO_DIR) \
   CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=constraints/wic_chip_shift.sdc CHIP_CAPTURE_SDC=$(CHIP_CAPTURE_SDC) \
   HOLD_SLACK_MARGIN=0.1 CHIP_FILL_CELLS='sg13g2_fill_2 sg13g2_fill_1' CHIP_FILL_REACH=5.0 \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   ECO_START_ODB=$(ECO_START) ECO_CONES=$(ECO_CONES) ECO_RECORD=$(ECO_LAYOUT)/record.txt \
-  ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+  ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
   ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS)
 
 $(ECO_STAMPS)/route.stamp: $(ECO_START) $(ECO_START_CHAINS) $(ECO_CONES) $(wildcard $(ECO_DIR)/*.tcl) \
@@ -59,6 +60,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.stamp
 	@if ls $(ECO_REPORTS)/congestion_*.rpt > /dev/null 2>&1; then \
 	  echo "eco-route: overflow left at the end of an incremental route, see $(ECO_REPORTS)" >&2; exit 1; fi
 	cp $(CHIP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cmp -s $(ECO_LAYOUT)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt \
+	  || cp $(ECO_LAYOUT)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	@grep -h -E "^eco:|FLW-09[78]" $(call eco_log,eco)
 	@markers=$$(grep -c "violation type" $(ECO_REPORTS)/eco_route_drc.rpt) || true; \
 	  antennas=$$(grep -h "ANT-0002" $(call eco_log,eco) | tail -1 | grep -o "Found [0-9]*" | grep -o "[0-9]*") || true; \
