@@ -144,3 +144,13 @@ eco-congestion: $(ECO_RESULTS)/5_route.odb
 	    || { tail -20 $(ECO_LAYOUT)/congestion.log; exit 1; }; \
 	  echo "$$odb: $$($(TOOL_GRT_SUMMARY) $(ECO_LAYOUT)/congestion.log | tail -2 | tr '\n' ' ')"; \
 	done | tee $(ECO_LAYOUT)/congestion.txt
+
+# The ECO's start must be release 1.0's layout: the rebuilt chip's final DEF has release 1.0's checksum
+ECO_START_SHA256 = eco/tile_crc/start.sha256
+
+.PHONY: eco-start-check
+eco-start-check: $(CHIP_BUILD)/wic_chip_6_final.def
+	@expected=$$(grep -v '^#' $(ECO_START_SHA256)); actual=$$(sha256sum < $< | cut -c1-64); \
+	  if [ "$$expected" != "$$actual" ]; then \
+	    echo "eco-start-check: $< is not release 1.0's final DEF ($$actual)" >&2; exit 1; fi; \
+	  echo "eco-start-check: the ECO starts from release 1.0's final DEF"
