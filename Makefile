@@ -90,7 +90,7 @@ ci: model cases-check
 # Every step runs even where an earlier one failed; the target fails if any step did.
 SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
                 flat-timing ir-em signal-layers \
-                eco-start-check eco-gds eco-signoff $(ECO_CHECK_STEPS)
+                eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \

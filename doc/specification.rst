@@ -802,3 +802,63 @@ release 1.0's behaviour at the last payload nibble, and in release 1.1 it
 moves to the trailer's last nibble unchanged. The window is one lnk_clk
 cycle in each tile's 24 to 520. It stays open as case R7 of the design
 review.
+
+The ECO
+~~~~~~~
+
+Release 1.0's RTL, constraints and flow stay as they are, and ``make`` still
+builds its chip first. The change lives in ``eco/tile_crc/`` as patches that
+``make eco-source`` applies to a copy of the sources, which is synthesised
+by the chip's own synthesis (``make eco-synth``). The ECO stage
+(``flow/wic_chip_tile_crc/``) then works on release 1.0's final database.
+``make eco-start-check`` holds that database's DEF to release 1.0's
+checksum.
+
+First the two netlists are compared endpoint by endpoint (``cones.py``).
+An endpoint is an input pin of a register, macro, pad or named cell of the
+RTL. Synthesis maps the whole top again, so about a quarter of the
+endpoints come out with another structure for the same logic. Their
+function is compared on 4,096 random values of every register output and
+port, and the solver proves the rest equal. What is left are the changed
+endpoints: the D and reset pins of the 47 new flops and the 47 registers
+listed above whose logic changed. Their new cones are written out down to
+registers, macros and pads, or down to a net of release 1.0's database
+that carries the same function, which the solver also proves. Those nets
+keep their wires, so the shared parts of the logic are not built twice.
+
+On the database the changed endpoints are cut from their nets, and the
+cells that fed nothing else go. The new cells are placed at the mean place
+of what they are wired to, the register whose cone they end in pulling
+four times as hard. A gate that holds a register's value (its own output
+back through the enable mux) stands beside that register: the link's
+output flops sit at their pads, and a holding gate half a millimetre away
+loaded their pad nets and took 0.29 ns off the lnk_d output budget. Every
+cell of release 1.0 stays locked while the new ones are legalised; only
+fillers within a few microns of a new cell make room.
+
+A new flop joins the nearest leaf net of its own clock that has room under
+the fanout of 8 and clocks only flops. Where the leaves near it are full, a
+new leaf buffer of the same cell hangs on the leaf's parent net. Nets on
+the way to the lnk_fclk pad are never joined. In the scan chain a new flop
+goes just ahead of the nearest flop of its own clock branch, never between
+the two stages of a synchroniser, so no lockup latch is needed. Spare gates
+(two NAND2, two NOR2, two inverters, a MUX2 and a buffer in each cluster,
+inputs tied low, outputs open) stand in four clusters in each of the strip
+channel, the channel west of the lanes and the band north of the strip
+block. No spare flop is added, since it would stand outside the chains.
+
+Setup and hold are then repaired in the three modes on global routes, with
+release 1.0's cells held, and the touched nets are routed incrementally and
+in detail. Fillers refill the gaps near the new cells, and release 1.0's
+final, GDS, seal ring and fill stages make the GDS. The stage fails on
+router markers, on antenna violations and on overflow left at the end of an
+incremental route.
+
+The sign-off of release 1.1 is ``signoff/wic_chip_tile_crc.toml``, with the
+same locked limits. Its ``[frozen]`` table compares the result with release
+1.0's final DEF. Ports, pins, pin order and the outline are kept, and no
+cell of release 1.0 moves. The exceptions are written from the ECO's record
+into ``signoff/wic_chip_tile_crc.frozen.toml`` with a reason for each
+group, together with goals that bound the ECO's figures by the record's
+counts. ``make eco-frozen-check`` compares the committed list with the one
+that the ECO wrote.
