@@ -31,7 +31,8 @@ help:
 	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
 	@echo "make eco-checks   the project checks on release 1.1's chip (eco-pads, eco-scan-shift ...)"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
+	@echo "make signoff      every level of release 1.1 from a clean checkout to GDS, and sign-off"
+	@echo "make signoff-1.0  release 1.0's chip signed off, with its project checks"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
 	@echo "make board-timing the board timing sheet's tables from the flat timing (RUN=chip_NN)"
 
@@ -84,17 +85,24 @@ ci: model cases-check
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 
-# Every level from a clean checkout: the lane's layout and its whole sign-off, the chip's
-# layout and its whole sign-off, then the project's own checks across both levels. Release
-# 1.1's ECO follows on release 1.0's routed chip, with its whole sign-off and the same checks.
-# Every step runs even where an earlier one failed; the target fails if any step did.
-SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
-                flat-timing ir-em signal-layers \
-                eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
+# Every level as release 1.1 ships it, from a clean checkout: the lane's layout and its whole
+# sign-off; release 1.0's chip, rebuilt as the ECO's start and held to release 1.0's final DEF;
+# the ECO, its whole sign-off and the project's own checks on its layout. make signoff-1.0 signs
+# off release 1.0's chip and runs the same checks on it. Every step runs even where an earlier
+# one failed; the target fails if any step did.
+SIGNOFF_STEPS = lane-signoff eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
+SIGNOFF_1_0_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
+                    flat-timing ir-em signal-layers
 
-signoff:
-	@failed=; for step in $(SIGNOFF_STEPS); do \
-	  echo "make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+signoff_steps = @failed=; for step in $(1); do \
+	  echo "make $@: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: every step ended without error"
+	if [ -n "$$failed" ]; then echo "make $@: failed:$$failed" >&2; exit 1; fi; \
+	echo "make $@: every step ended without error"
+
+.PHONY: signoff-1.0
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.0:
+	$(call signoff_steps,$(SIGNOFF_1_0_STEPS))
