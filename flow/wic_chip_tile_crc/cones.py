@@ -356,7 +356,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, for their functions")
     parser.add_argument("--database", required=True,
-                        help="netlist of the routed database; only its nets with their synthesis drivers are taken")
+                        help="netlist of the routed database, whose nets the new cones may take")
     parser.add_argument("--solver", default="z3", help="an SMT-LIB solver that reads its script on stdin")
     args = parser.parse_args()
 
@@ -452,23 +452,26 @@ def main():
                 changed.append((target, pin, net))
 
     # Nets of the start that the new cones can take as they are: a new net with the
-    # same values as a start net that logic drives, proved equal by the solver. Wires
-    # that the start has already laid then carry the new logic's shared parts.
+    # same values as a net that logic drives in the routed database, proved equal by
+    # the solver. Wires that the start has already laid then carry the new logic's
+    # shared parts.
+    # The nets are taken from the routed database's own netlist, whose logic repair has
+    # changed in places: an inverter moved across a gate leaves a net of synthesis's name
+    # with the other polarity.
     database = Netlist(args.database)
+    database_values = Simulation(database, functions, identity)
     by_value = {}
-    for net, (name, pin) in sorted(start.drivers.items()):
-        master = start.cells[name][0]
-        if database.drivers.get(net, (None,))[0] != name:
-            continue
-        if not is_boundary(master, name) and not is_tie(master):
-            by_value.setdefault(start_values.value(net), []).append(net)
+    for net, (name, pin) in sorted(database.drivers.items()):
+        master = database.cells[name][0]
+        if not is_boundary(master, name) and not is_tie(master) and master in functions:
+            by_value.setdefault(database_values.value(net), []).append(net)
     proofs = {}
 
     def equal_in_start(net):
         for candidate in by_value.get(new_values.value(net), [])[:4]:
             if (net, candidate) not in proofs:
                 proof = Proof(functions)
-                left = proof.define(start, "s ", identity, candidate)
+                left = proof.define(database, "s ", identity, candidate)
                 right = proof.define(new, "n ", database_name, net)
                 script = proof.lines + [f"(assert (not (= {left} {right})))", "(check-sat)"]
                 run = subprocess.run([args.solver, "-in", "-smt2"], input="\n".join(script) + "\n",
@@ -499,7 +502,7 @@ def main():
             if same is not None:
                 reused[net] = same
         if net in reused:
-            driver_name = start.drivers[reused[net]][0]
+            driver_name = database.drivers[reused[net]][0]
             return f"@NET|{reused[net]}|{driver_name}"
         if name not in cells:
             cells[name] = None
