@@ -19,12 +19,13 @@ include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/handoff.mk
 
-.PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
+.PHONY: help model cases cases-check eco-model bench bench-lane bench-chip early ci signoff signal-layers
 
 help:
 	@echo "make model        reference model checks"
 	@echo "make cases        regenerate tests/cases from the model"
 	@echo "make cases-check  the committed cases equal a fresh generation"
+	@echo "make eco-model    release 1.1's model checks and cases in the patched copy"
 	@echo "make bench        both testbenches on the RTL"
 	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
 	@echo "make ci           what CI runs on every landing"
@@ -49,6 +50,15 @@ cases-check:
 	mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+# Release 1.1's model checks in the patched copy, whose cases its own model wrote. Release 1.0's
+# cases must have come out unchanged, since the stream is 1.0's with TILE_CHECK at 0. Only the
+# checks that the patch touches run again.
+eco-model: eco-source
+	diff -r --exclude=README.rst --exclude='crc_*' tests/cases $(ECO_SOURCE)/tests/cases
+	$(PYTHON) $(ECO_SOURCE)/model/check_trailer.py
+	$(PYTHON) $(ECO_SOURCE)/model/check_blanking.py
+	$(PYTHON) $(ECO_SOURCE)/model/check_cases.py
 
 # Testbenches on the RTL
 bench: bench-lane bench-chip

@@ -10,7 +10,8 @@ ECO_COPIED  = design.json $(sort $(shell find rtl tb model tests -type f ! -name
 
 # The copy is built beside its place and moved there whole, so that a failed patch leaves no
 # design file behind that looks up to date. Patches apply in name order, and a reject or a
-# hunk that needs fuzz fails the copy.
+# hunk that needs fuzz fails the copy. The copy's cases are then written by the copy's model,
+# since release 1.1's bench reads the cases beside it and some of them exist only there.
 $(ECO_STAMPS)/source.stamp: $(ECO_COPIED) $(ECO_PATCHES)
 $(ECO_STAMPS)/source.stamp: private STAMP_SETTINGS = $(ECO_SOURCE) $(ECO_PATCHES)
 
@@ -30,6 +31,7 @@ $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.stamp
 	  bench["files"], bench["inc"], bench["data"] = moved(bench["files"]), moved(bench["inc"]), moved(bench["data"]); \
 	  design["model"] = prefix + design["model"]; \
 	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SOURCE) $(ECO_SOURCE).new/design.json
+	$(PYTHON) $(ECO_SOURCE).new/model/gen_cases.py --out $(ECO_SOURCE).new/tests/cases
 	rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE)
 
 eco-source: $(ECO_SOURCE)/design.json
