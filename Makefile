@@ -86,6 +86,8 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 ci: model cases-check
 	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-lane
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
+	$(MAKE) eco-source eco-model
+	signoff run signoff/wic_chip_tile_crc.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-tile-crc
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 
