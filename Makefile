@@ -96,6 +96,7 @@ ci: model cases-check
 	signoff run signoff/wic_chip_tile_crc.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-tile-crc
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
+	$(MAKE) eco-early
 
 # Every level as release 1.1 ships it, from a clean checkout: the lane's layout and its whole
 # sign-off; release 1.0's chip, rebuilt as the ECO's start and held to release 1.0's final DEF;

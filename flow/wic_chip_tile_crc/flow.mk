@@ -154,3 +154,8 @@ eco-start-check: $(CHIP_BUILD)/wic_chip_6_final.def
 	  if [ "$$expected" != "$$actual" ]; then \
 	    echo "eco-start-check: $< is not release 1.0's final DEF ($$actual)" >&2; exit 1; fi; \
 	  echo "eco-start-check: the ECO starts from release 1.0's final DEF"
+
+# Sign-off's early checks of release 1.1, on the patched RTL's netlist
+.PHONY: eco-early
+eco-early: $(ECO_NETLIST)
+	signoff run $(ECO_SIGNOFF) -j $(TOOL_THREADS) --early $<
