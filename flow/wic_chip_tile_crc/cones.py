@@ -538,6 +538,13 @@ def main():
                 raise SystemExit(f"new flop {name} shares its clock with no flop of the start")
             out.write(f"  {{{tcl_word(name)} {tcl_list(siblings)}}}\n")
         out.write("}\n\n")
+        out.write("set eco_reset_siblings {\n")
+        for name in added:
+            reset = new.cells[name][1].get("RESET_B")
+            siblings = sorted(database_name(load) for load, pin in new.loads.get(reset, [])
+                              if pin == "RESET_B" and load not in added and database_name(load) in start.cells)
+            out.write(f"  {{{tcl_word(name)} {tcl_list(siblings)}}}\n")
+        out.write("}\n\n")
         out.write("set eco_cells {\n")
         for name, (master, connections) in sorted(cells.items()):
             out.write(f"  {{{tcl_word('eco_' + name)} {master} {tcl_list(connections)}}}\n")

@@ -239,7 +239,8 @@ utl::info FLW 975 "ECO: [llength $eco_cells] cells of new cones, [llength $eco_a
 # its other loads. A register whose cone is replaced pulls four times as hard,
 # by its input and by its output, so that a cone ends beside its register: the
 # link's output flops stand at their pads, and the gates that hold their value
-# must not load them from far away.
+# must not load them from far away. A new flop's reset pulls nothing: it is
+# joined below to the reset net of a flop nearby.
 set endpoint_weight 4
 set cut_insts {}
 foreach key [dict keys $cut] {
@@ -281,6 +282,7 @@ foreach round {1 2 3 4 5 6 7 8} {
     set sum_y 0.0
     set count 0
     foreach iterm [signal_iterms_of $inst] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} continue
       foreach entry [net_insts [$iterm getNet]] {
         lassign $entry other weight
         if {$other eq $inst} continue
@@ -458,6 +460,32 @@ foreach entry $eco_clock_siblings {
   [pin $flop CLK] connect $best
   touch $best
   puts $record "clock: $name on [$best getName]"
+}
+
+# Reset
+# A new flop takes the reset of the nearest flop that synthesis put on the same
+# reset net, from the tree that layout built for it, not from that tree's root.
+foreach entry $eco_reset_siblings {
+  lassign $entry name siblings
+  set flop [find_inst $name]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach sibling $siblings {
+    set other [find_inst $sibling]
+    set gap [distance $flop $other]
+    if {$gap < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $gap
+    }
+  }
+  if {$nearest eq ""} continue
+  set reset [[pin $nearest RESET_B] getNet]
+  set reset_pin [pin $flop RESET_B]
+  touch [$reset_pin getNet]
+  $reset_pin disconnect
+  $reset_pin connect $reset
+  touch $reset
+  puts $record "reset: [$flop getName] on [$reset getName], as [$nearest getName]"
 }
 
 # Scan
