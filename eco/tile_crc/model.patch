@@ -518,7 +518,7 @@ index 803d66f..1c8e4d4 100644
  
  
 diff --git a/model/wic_model.py b/model/wic_model.py
-index df42f86..0338459 100644
+index df42f86..422fa45 100644
 --- a/model/wic_model.py
 +++ b/model/wic_model.py
 @@ -3,6 +3,7 @@
@@ -620,10 +620,10 @@ index df42f86..0338459 100644
  
  
 -def header(frame, strip, column, plane, last, nbytes):
-+def header(frame, strip, column, plane, last, nbytes, check=0):
++def header(frame, strip, column, plane, last, nbytes, trailer=0):
      word0 = (SYNC << 16) | ((frame & 0xFF) << 8) | (strip & 0xFF)
      word1 = ((column & 0xFF) << 24) | ((plane & 0xF) << 20) | ((last & 1) << 16) | ((nbytes & 0xFF) << 8)
-+    if check:
++    if trailer:
 +        word1 |= TRAILER
      check = 0
      for shift in (24, 16, 8, 0):
