@@ -12,8 +12,7 @@ design as it stands (runs chip_02, chip_03 and chip_07, benches at commit
 The release 1.1 tile check (specification, section 13) was read in the
 same way against the requirements, its plan and release 1.0's RTL and
 documents, which gave cases 12 to 14. Case R7 came up while the change was
-designed. Their status is that of the patched RTL in eco/tile_crc/ before
-the ECO stage exists.
+designed. Their status is that of release 1.1's layout in run chip_10.
 
 Findings
 --------
@@ -189,9 +188,10 @@ Findings
        then its reset bits alone while TILE_CHECK is 0, stream equal to
        release 1.0's; each reset pulsed through CTRL while TILE_CHECK is 1,
        trailer kept. Release 1.0's chip bench on the patched RTL.
-     - release 1.0's chip bench passes on the patched RTL, all twelve runs
-       (run spi writes CTRL with 0xFFFE); the bench patch's runs are not yet
-       written
+     - met: release 1.0's chip bench passes on the patched RTL, all twelve
+       runs; the patched bench's config run (CTRL 0xFFFF, 0xFFFC, 0x0003,
+       0x0000 and a 0xFFFE/0xFFFC link hold, stream equal to release 1.0's)
+       and pixreset and lnkreset runs (trailer kept) pass (chip_10)
    * - 13
      - A spare flop would have no RTL register for the equivalence pairing,
        would stand outside the four chains and would leave an unclocked
@@ -202,7 +202,9 @@ Findings
        cells.
      - sign-off of wic_chip_tile_crc with the spares in; the ECO's record
        counts them
-     - open: the ECO stage is not built yet
+     - met: 108 spare gates (24 NAND2, 24 NOR2, 24 inverters, 12 MUX2, 12
+       buffers) and no spare flop; the sign-off of wic_chip_tile_crc passes
+       with them in (chip_10)
    * - 14
      - A frozen comparison that excepts only the replaced cones fails: the
        new link flops need new leaf buffers on existing clock nets, each
@@ -214,9 +216,10 @@ Findings
        that the new flops split, and the spares.
      - the frozen check of wic_chip_tile_crc, with its except list shown in
        the ECO's record
-     - open: the ECO stage is not built yet; the cones to replace are those
-       listed in section 13 (47 new flops, 47 registers of release 1.0
-       whose inputs change)
+     - met: the frozen check passes with the exceptions that the ECO's
+       record lists in signoff/wic_chip_tile_crc.frozen.toml; fillers are
+       outside the comparison, so the record counts the replaced ones
+       (chip_10)
    * - R7
      - A link reset is asserted asynchronously. Arriving within one lnk_clk
        cycle after a tile's last nibble was launched, it clears lnk_valid
@@ -228,7 +231,9 @@ Findings
      - none yet; stepping the sent count one cycle later, when the
        formatter has taken the last nibble, would close the window without
        changing the stream
-     - a unit simulation of lnk_tx with link resets aimed at the last
-       nibble, made while designing and not in the repository; no chip
-       bench run yet
-     - open: release 1.0's and the patched lnk_tx both lose such tiles
+     - the patched chip bench's run lastnibble, which aims twelve link
+       resets at a trailer's last nibble; it is kept out of the sign-off's
+       list of runs, where a failing run would stop the mutant check
+     - open: the run fails, tile 18 is cut after 7 trailer nibbles and not
+       sent again; release 1.0's lnk_tx loses tiles the same way at the last
+       payload nibble

@@ -49,8 +49,13 @@ ECO_SESSION = $(CHIP_SESSION) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) CHIP_FLOW_DIR=fl
   ECO_START_CHAINS=$(ECO_START_CHAINS) ECO_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
   ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS)
 
+# The router repeats its results exactly only at one thread count, so the stage has its own
+ECO_THREADS = 4
+
 $(ECO_STAMPS)/route.stamp: $(ECO_START) $(ECO_START_CHAINS) $(ECO_CONES) $(wildcard $(ECO_DIR)/*.tcl) \
                            flow/wic_chip/fill_rows.tcl flow/wic_chip/fastroute.tcl $(CHIP_MODES)
+$(ECO_STAMPS)/route.stamp: private STAMP_SETTINGS = threads $(ECO_THREADS)
+$(ECO_RESULTS)/5_route.odb: override TOOL_THREADS = $(ECO_THREADS)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.stamp
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT)
