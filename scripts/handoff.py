@@ -48,6 +48,11 @@ def commit():
     return head, bool(changes)
 
 
+def tracked(path):
+    result = subprocess.run(["git", "ls-files", "--error-unmatch", "--", path], capture_output=True)
+    return result.returncode == 0
+
+
 def read_reports(entries, problems):
     reports = {}
     for level, path in entries:
@@ -119,6 +124,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--report", action="append", default=[], help="LEVEL=report.json")
+    parser.add_argument("--signoff-name", action="append", default=[],
+                        help="LEVEL=NAME, the sign-off configuration that LEVEL's run must be of")
+    parser.add_argument("--chip-release", help="the release that the hand-off delivers, as in 1.1")
+    parser.add_argument("--level", help="the chip's sign-off level, where it is not the chip itself")
     parser.add_argument("--collect", action="append", default=[], help="DEST=SOURCE, copied")
     parser.add_argument("--remade", action="append", default=[],
                         help="FILE=SOURCE, FILE must equal SOURCE as the sign-off read it")
@@ -143,6 +152,11 @@ def main():
         problems.append(f"the checkout at {head} has uncommitted changes")
 
     reports = read_reports(pairs(args.report, "--report"), problems)
+    for level, name in pairs(args.signoff_name, "--signoff-name"):
+        if level not in reports:
+            problems.append(f"no sign-off run of {level} to hold to {name}")
+        elif reports[level]["name"] != name:
+            problems.append(f"{reports[level]['path']} is the sign-off of {reports[level]['name']}, not {name}")
     if args.release:
         for level, report in reports.items():
             if report["verdict"] != "PASS" or not report["release"]:
@@ -195,6 +209,8 @@ def main():
             origin = f"{source}, not read by a sign-off run"
             if args.release and dest.endswith((".gds", ".sdc", ".lef", ".lib")):
                 problems.append(f"{dest}: no sign-off run read {source}")
+            elif args.release and not tracked(source):
+                problems.append(f"{dest}: {source} is not a file of the commit")
         entries.append((dest, origin))
 
     # Files written here from the routed databases
@@ -253,7 +269,12 @@ def main():
         print(f"handoff: FAIL, no manifest written (problems: {len(problems)})", file=sys.stderr)
         sys.exit(1)
 
-    lines = [f"Roscoff-WIC hand-off of run {args.run}",
+    title = f"Roscoff-WIC hand-off of run {args.run}"
+    if args.chip_release:
+        title = f"Roscoff-WIC release {args.chip_release} hand-off of run {args.run}"
+    if args.level:
+        title += f", chip level {args.level}"
+    lines = [title,
              f"Written by scripts/handoff.py (make handoff) at commit {head}"
              + (", with uncommitted changes" if changed else ""),
              "", "Sign-off runs"]
