@@ -218,6 +218,8 @@ def main():
     parser.add_argument("--pads", required=True)
     parser.add_argument("--signoff", required=True, help="the chip's sign-off report.json")
     parser.add_argument("--sheet", required=True)
+    parser.add_argument("--chip-release", help="the release of the chip's layout, as in 1.1")
+    parser.add_argument("--level", help="the chip's sign-off level, where it is not the chip itself")
     args = parser.parse_args()
 
     for needed in ("func", "shift"):
@@ -392,9 +394,14 @@ def main():
     for name in inputs:
         if not os.path.isfile(os.path.join(args.flat, name)):
             sys.exit(f"board-timing: no {name} in {args.flat}")
+    layout = f"run {args.run}"
+    if args.chip_release:
+        layout = f"release {args.chip_release}'s chip in run {args.run}"
+    if args.level:
+        layout += f" (sign-off level {args.level})"
     sections["source"] = [
         f"The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the "
-        f"flat timing of run {args.run}, at commit {head}{' with changes to the flow' if changed else ''}, in the modes "
+        f"flat timing of {layout}, at commit {head}{' with changes to the flow' if changed else ''}, in the modes "
         f"{', '.join(args.modes)} at the {' and '.join(corners)} corners.", ""] + [
         f".. flat input {name} sha256 {sha256(os.path.join(args.flat, name))}" for name in inputs] + [
         f".. flat modes {' '.join(args.modes)}"]
