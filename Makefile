@@ -34,6 +34,7 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS, and sign-off"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
 	@echo "make board-timing the board timing sheet's tables from the flat timing (RUN=chip_NN)"
+	@echo "make eco-handoff  release 1.1's hand-off in $(BUILD)/handoff_tile_crc (eco-board-timing: its sheet)"
 
 # Reference model
 model:

@@ -2,16 +2,43 @@
 
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff board-timing
+.PHONY: handoff board-timing eco-handoff eco-board-timing
 
+# The chip's layout by level: release 1.0's (HANDOFF_LEVEL empty), or release 1.1's ECO
+# (tile_crc) with its own sign-off, fill and flat timing. The lane, the pad list and the
+# constraints of every mode are release 1.0's in both.
+HANDOFF_LEVEL ?=
+
+ifeq ($(HANDOFF_LEVEL),)
 HANDOFF          = $(or $(BUILD),build)/handoff
 HANDOFF_WORK     = $(or $(BUILD),build)/handoff_work
 HANDOFF_CHIP_RUN ?= $(or $(BUILD),build)/signoff/wic_chip
+HANDOFF_CHIP_ODB = $(CHIP_RESULTS)/6_final.odb
+HANDOFF_CHIP_GDS = $(CHIP_GDS)
+HANDOFF_CHIP_DEF = $(CHIP_BUILD)/wic_chip_6_final.def
+HANDOFF_FILL     = $(FLAT_FILL)
+HANDOFF_FLAT     = $(FLAT_BUILD)
+HANDOFF_ARGS     =
+BOARD_TIMING_ARGS =
+else ifeq ($(HANDOFF_LEVEL),tile_crc)
+HANDOFF          = $(or $(BUILD),build)/handoff_tile_crc
+HANDOFF_WORK     = $(or $(BUILD),build)/handoff_tile_crc_work
+HANDOFF_CHIP_RUN ?= $(ECO_CHECK_RUN)
+HANDOFF_CHIP_ODB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_CHIP_GDS = $(ECO_GDS)
+HANDOFF_CHIP_DEF = $(ECO_DEF)
+HANDOFF_FILL     = $(ECO_FILL_LIST)
+HANDOFF_FLAT     = $(ECO_BUILD)/flat
+BOARD_TIMING_ARGS = --chip-release 1.1 --level wic_chip_tile_crc
+HANDOFF_ARGS     = --signoff-name wic_chip=wic_chip_tile_crc $(BOARD_TIMING_ARGS)
+else
+$(error HANDOFF_LEVEL=$(HANDOFF_LEVEL): the chip's levels are release 1.0's (empty) and tile_crc)
+endif
+
 HANDOFF_LANE_RUN ?= $(or $(BUILD),build)/signoff/wic_lane
 HANDOFF_CORNERS  = slow typ fast
 HANDOFF_MODES    = $(patsubst constraints/wic_chip_%.sdc,%,$(wildcard constraints/wic_chip_*.sdc))
 HANDOFF_RELEASE ?=
-HANDOFF_CHIP_ODB = $(CHIP_RESULTS)/6_final.odb
 HANDOFF_LANE_ODB = $(LANE_RESULTS)/6_final.odb
 BOARD_TIMING = doc/board_timing.rst
 
@@ -35,7 +62,7 @@ HANDOFF_MADE = \
 
 # Files taken as they stand; the sign-off reports record most of them
 HANDOFF_COLLECT = \
-  chip/wic_chip.gds=$(call handoff_relative,$(CHIP_GDS)) \
+  chip/wic_chip.gds=$(call handoff_relative,$(HANDOFF_CHIP_GDS)) \
   $(foreach mode,$(HANDOFF_MODES),chip/wic_chip_$(mode).sdc=constraints/wic_chip_$(mode).sdc) \
   chip/wic_chip_pads.tsv=$(CHIP_PADS) \
   lane/wic_lane.gds=$(LANE_GDS) \
@@ -49,13 +76,13 @@ HANDOFF_COLLECT = \
 # abstract must equal, byte for byte, the files that the sign-off read, which ties the views
 # written here to the signed-off layouts.
 HANDOFF_REMADE = \
-  $(HANDOFF_WORK)/wic_chip_6_final.def=$(CHIP_BUILD)/wic_chip_6_final.def \
+  $(HANDOFF_WORK)/wic_chip_6_final.def=$(HANDOFF_CHIP_DEF) \
   $(HANDOFF_WORK)/wic_lane_final.def=$(LANE_FINAL_DEF) \
   $(HANDOFF_WORK)/wic_lane.lef=$(LANE_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/wic_lane_$(corner).lib=$(LANE_BUILD)/abstract/wic_lane_$(corner).lib)
 
 # The chip's SPEF carries the top's fill, as the flat timing extracts it
-handoff: $(FLAT_FILL)
+handoff: $(HANDOFF_FILL)
 	@test -n "$(RUN)" || { echo "handoff: name the run, make handoff RUN=chip_NN" >&2; exit 1; }
 	@for file in $(HANDOFF_CHIP_ODB) $(HANDOFF_LANE_ODB) $(HANDOFF_CHIP_RUN)/report.json $(HANDOFF_LANE_RUN)/report.json; do \
 	  test -f $$file || { echo "handoff: no $$file" >&2; exit 1; }; done
@@ -82,7 +109,7 @@ handoff: $(FLAT_FILL)
 	  FLAT_NETLIST=$(HANDOFF)/chip/wic_chip.v FLAT_SPEF=$(HANDOFF_WORK)/wic_chip \
 	  FLAT_OUTLINE=$(HANDOFF_WORK)/wic_chip.outline \
 	  FLAT_BLOCK_OUTLINES='wic_lane $(HANDOFF_WORK)/wic_lane.outline' \
-	  FLAT_FILL=$(FLAT_FILL) FLAT_FILL_REACH=$(FLAT_FILL_REACH) FLAT_BLOCK_FILL=$(HANDOFF_WORK)/wic_lane_fill \
+	  FLAT_FILL=$(HANDOFF_FILL) FLAT_FILL_REACH=$(FLAT_FILL_REACH) FLAT_BLOCK_FILL=$(HANDOFF_WORK)/wic_lane_fill \
 	  $(TOOL_PNR_RUN) scripts/flat_timing.tcl $(call handoff_run,chip_extract)
 	@for level in wic_lane wic_chip; do for corner in $(HANDOFF_CORNERS); do \
 	  mv $(HANDOFF_WORK)/$${level}_$$corner.spef $(HANDOFF)/$${level#wic_}/; done; done
@@ -96,13 +123,17 @@ handoff: $(FLAT_FILL)
 	  $(addprefix --collect ,$(HANDOFF_COLLECT)) $(addprefix --remade ,$(HANDOFF_REMADE)) \
 	  $(addprefix --made ,$(HANDOFF_MADE)) \
 	  --pads chip/wic_chip_pads.tsv --die-lef chip/wic_chip_die.lef --board board/board_timing.rst \
-	  --modes $(HANDOFF_MODES) $(if $(HANDOFF_RELEASE),--release)
+	  --modes $(HANDOFF_MODES) $(if $(HANDOFF_RELEASE),--release)$(if $(HANDOFF_ARGS), $(HANDOFF_ARGS))
 
 # Board timing sheet: its tables from the flat timing runs, written between the sheet's markers
 board-timing:
 	@test -n "$(RUN)" || { echo "board-timing: name the run, make board-timing RUN=chip_NN" >&2; exit 1; }
-	$(PYTHON) scripts/board_timing.py --flat $(FLAT_BUILD) --run $(RUN) --modes $(FLAT_MODES) \
+	$(PYTHON) scripts/board_timing.py --flat $(HANDOFF_FLAT) --run $(RUN) --modes $(FLAT_MODES) \
 	  --corners $(FLAT_CORNERS) --pads $(CHIP_PADS) --signoff $(HANDOFF_CHIP_RUN)/report.json \
-	  --sheet $(BOARD_TIMING)
+	  --sheet $(BOARD_TIMING)$(if $(BOARD_TIMING_ARGS), $(BOARD_TIMING_ARGS))
+
+# Release 1.1's chip, as HANDOFF_LEVEL=tile_crc
+eco-handoff eco-board-timing:
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) HANDOFF_LEVEL=tile_crc
 
 .DEFAULT_GOAL := $(handoff_default_goal)
