@@ -259,9 +259,15 @@ At each level, one sign-off run then takes the lock, design, bench,
 coverage and mutant checks. The lane is taken through placement with its
 floorplan, constraint and equivalence checks and its early sign-off. The
 chip's early sign-off runs on its synthesized netlist, which needs the
-lane's timing views, so the lane is also routed.
+lane's timing views, so the lane is also routed. For release 1.1 it then
+builds the patched copy (`make eco-source`), runs its model checks
+(`make eco-model`) and one sign-off run of `wic_chip_tile_crc` with the same
+checks and bars, and the early sign-off on the patched netlist. Release
+1.0's RTL keeps running release 1.0's benches unchanged.
 
-From a fresh clone at commit 26b1bd6, `.ci/run` took 13 minutes 10 seconds:
+From a fresh clone at commit 38dfd59, with a whole sign-off running beside
+it, `.ci/run` took 20 minutes 33 seconds. The release 1.1 steps added
+about 7 minutes to the 13 minutes 10 seconds measured at commit 26b1bd6:
 
 | Step | Time |
 |---|---|
@@ -271,6 +277,9 @@ From a fresh clone at commit 26b1bd6, `.ci/run` took 13 minutes 10 seconds:
 | Chip sign-off run: lock, design, bench, coverage, mutants | 7 min 54 s |
 | Lane through placement, its checks, equivalence and early sign-off | 52 s |
 | Lane routing and views, chip synthesis, chip early sign-off | 1 min 12 s |
+| Release 1.1: patched copy and its model checks | 39 s |
+| Release 1.1: sign-off run of wic_chip_tile_crc (lock, design, bench, coverage, mutants) | 5 min 38 s on a quiet machine |
+| Release 1.1: synthesis and early sign-off | about 40 s |
 
 Coverage builds its own instrumented bench, which runs beside the plain
 one, so the two sign-off runs took about a minute and a half longer than
