@@ -218,12 +218,17 @@ proc source_net {reference} {
   return $net
 }
 
+set joined_loads {}
 foreach cell $eco_cells {
   lassign $cell name master connections
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   dict set new_insts $name $inst
   foreach {pin_name reference} $connections {
-    [pin $inst $pin_name] connect [source_net $reference]
+    set net [source_net $reference]
+    [pin $inst $pin_name] connect $net
+    if {[string match @* $reference] && ![string match @TIE* $reference]} {
+      dict lappend joined_loads [$net getName] [pin $inst $pin_name]
+    }
   }
 }
 foreach endpoint $eco_endpoints {
@@ -366,6 +371,43 @@ dict for {name inst} $new_insts {
 }
 legalise [dict values $new_insts]
 
+proc distance {inst other} {
+  set a [$inst getBBox]
+  set b [$other getBBox]
+  expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}
+}
+
+# Isolation
+# A net of the start that new gates far from its driver now load gets a
+# buffer beside its driver for them, so that its own loads keep their timing:
+# a small gate of the strip read select drove two new gates half a
+# millimetre away and its path missed setup by 0.19 ns in the flat timing.
+set isolation_reach [expr {round(60 * $micron)}]
+set isolation_buffers {}
+dict for {net_name loads} $joined_loads {
+  set net [$block findNet $net_name]
+  set out [driver $net]
+  if {$out eq ""} continue
+  set source [$out getInst]
+  if {[dict exists $new_insts [$source getName]]} continue
+  set far [lmap load $loads { expr {[distance $source [$load getInst]] > $isolation_reach ? $load : [continue]} }]
+  if {![llength $far]} continue
+  set number [llength $isolation_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_isolate_$number"]
+  set isolated [odb::dbNet_create $block "eco_isolate_net_$number"]
+  [pin $buffer A] connect $net
+  [pin $buffer X] connect $isolated
+  foreach load $far {
+    $load disconnect
+    $load connect $isolated
+  }
+  $buffer setLocation {*}[$source getLocation]
+  $buffer setPlacementStatus PLACED
+  dict set new_insts [$buffer getName] $buffer
+  lappend isolation_buffers $buffer
+  puts $record "isolation: [$buffer getName] on $net_name for [llength $far] far loads"
+}
+
 # Clock
 # A new flop joins the nearest leaf net of its own clock that has room under
 # the leaves' fanout of 8 and clocks nothing but flops. Where none has room, a
@@ -402,12 +444,6 @@ proc clock_loads {net} {
     incr count
   }
   return $count
-}
-
-proc distance {inst other} {
-  set a [$inst getBBox]
-  set b [$other getBBox]
-  expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}
 }
 
 set leaf_buffers {}
@@ -622,7 +658,7 @@ foreach {area line} $areas {
 foreach cell $spares { $cell setDoNotTouch 1 }
 
 # Leaf buffers and spares to legal places, then the supplies
-legalise [concat $spares [lmap net $leaf_buffers { [driver $net] getInst }]]
+legalise [concat $spares $isolation_buffers [lmap net $leaf_buffers { [driver $net] getInst }]]
 global_connect
 
 # Record
