@@ -834,12 +834,21 @@ back through the enable mux) stands beside that register: the link's
 output flops sit at their pads, and a holding gate half a millimetre away
 loaded their pad nets and took 0.29 ns off the lnk_d output budget. Every
 cell of release 1.0 stays locked while the new ones are legalised; only
-fillers within a few microns of a new cell make room.
+fillers within a few microns of a new cell make room. Where new gates more
+than 60 um from a start net's driver load that net, they hang on a new
+buffer beside the driver, so that the net's own loads keep their timing. A
+small gate of the strip read select loaded with two gates half a
+millimetre away had put lane 3's busy flag to grant_strip 0.19 ns short of
+setup in the flat timing.
 
 A new flop joins the nearest leaf net of its own clock that has room under
 the fanout of 8 and clocks only flops. Where the leaves near it are full, a
 new leaf buffer of the same cell hangs on the leaf's parent net. Nets on
-the way to the lnk_fclk pad are never joined. In the scan chain a new flop
+the way to the lnk_fclk pad are never joined. A new flop's reset comes
+from the reset net of the nearest flop on the same reset, a leaf of the
+tree that release 1.0's layout built, and pulls nothing in placement. Joined
+to the tree's root, it had drawn the CRC flops 400 um from the link's logic
+and stretched ten clock leaves from about 80 um to a millimetre. In the scan chain a new flop
 goes just ahead of the nearest flop of its own clock branch, never between
 the two stages of a synchroniser, so no lockup latch is needed. Spare gates
 (two NAND2, two NOR2, two inverters, a MUX2 and a buffer in each cluster,
