@@ -120,10 +120,12 @@ ECO_SIGNOFF_ARGS ?=
 eco-signoff: $(ECO_GDS) $(ECO_DEF) $(ECO_NETLIST)
 	signoff run $(ECO_SIGNOFF) -j $(CHIP_SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS)
 
-eco-route-image: $(ECO_GDS)
-	GDS=$(ECO_RESULTS)/6_1_merged.gds LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp \
-	  IMAGE=$(ECO_LAYOUT)/wic_chip_tile_crc_route.png $(TOOL_GDS_SCRIPT) flow/route_image.py \
+# Picture of the routed chip with the ECO's cells marked, from the merged GDS before the fill
+eco-route-image: $(ECO_GDS) $(ECO_DEF)
+	GDS=$(ECO_RESULTS)/6_1_merged.gds DEF=$(ECO_DEF) LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp IMAGE_SIZE=700 MARK_UM=14 \
+	  IMAGE=$(ECO_LAYOUT)/wic_chip_tile_crc_route.png $(TOOL_GDS_SCRIPT) $(ECO_DIR)/eco_image.py \
 	  > $(ECO_LAYOUT)/route_image.log 2>&1 || { tail -20 $(ECO_LAYOUT)/route_image.log; exit 1; }
+	@grep "eco_image:" $(ECO_LAYOUT)/route_image.log
 
 # The sign-off's [frozen] exceptions, from the ECO's record. The committed list must equal the
 # one that the ECO just wrote: make eco-frozen-except rewrites it, eco-frozen-check compares.
