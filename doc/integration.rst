@@ -123,6 +123,18 @@ hand-off is extracted in the same way and carries the top's share of the
 fill. The lane's SPEF is extracted without fill, because the fill over each
 lane instance differs.
 
+Release 1.1's hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff RUN=chip_NN HANDOFF_LEVEL=tile_crc`` (or ``make
+eco-handoff``) collects release 1.1's hand-off into build/handoff_tile_crc/
+in the same way. The chip's GDS, netlist and SPEF come from the ECO's layout
+and its sign-off run (``wic_chip_tile_crc``), and the board timing sheet
+from that layout's flat timing (``make board-timing HANDOFF_LEVEL=tile_crc
+RUN=chip_NN``). The die LEF, the pad list, the constraints and the lane's
+views are release 1.0's, since the ECO keeps the ports, pins, outline and
+lanes. The manifest names the release and the chip's level.
+
 Bonding
 -------
 
