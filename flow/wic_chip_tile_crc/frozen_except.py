@@ -36,13 +36,15 @@ def main():
          changed(args.record, "endpoint")),
         ("Flops after a scan link that a new flop splits",
          changed(args.record, "scan link")),
-        ("Cells on clock nets that take new flops or new leaf buffers",
+        ("Start cells with a clock input that the ECO changed; the clock nets that take new flops "
+         "and new leaf buffers show as those cells added, in the groups below",
          changed(args.record, "clock")),
-        ("Loads of nets that the ECO's repair buffered, after new loads joined them",
+        ("Loads of start nets that the ECO buffered, with a buffer beside the driver or by repair, "
+         "after new loads joined them",
          changed(args.record, "buffered input")),
-        ("New flops of the patched RTL", added_flops),
-        ("Cells that the ECO adds: new cones, leaf buffers, ties, repair buffers, diodes and the fillers "
-         "that fill the gaps beside them", ["eco_*"]),
+        ("New flops of the patched RTL, each on a clock leaf and in a scan chain", added_flops),
+        ("Cells that the ECO adds: new cones, leaf buffers, buffers beside start drivers, ties, repair "
+         "buffers, diodes and the fillers that fill the gaps beside them", ["eco_*"]),
         ("Spare gates for metal-only fixes, inputs tied low, outputs open", ["spare_*"]),
     ]
     with open(args.out, "w") as out:
