@@ -371,6 +371,11 @@ dict for {name inst} $new_insts {
 }
 legalise [dict values $new_insts]
 
+# Loads of a net of the tree, of any kind
+proc clock_loads_any {net} {
+  llength [lmap iterm [signal_iterms $net] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+}
+
 proc distance {inst other} {
   set a [$inst getBBox]
   set b [$other getBBox]
@@ -411,8 +416,9 @@ dict for {net_name loads} $joined_loads {
 # Clock
 # A new flop joins the nearest leaf net of its own clock that has room under
 # the leaves' fanout of 8 and clocks nothing but flops. Where none has room, a
-# new leaf buffer of the same cell hangs on that leaf's parent net, unless the
-# parent is on the way to the lnk_fclk pad, which the new flops must not load.
+# new leaf buffer of the same cell hangs on the parent net of the nearest leaf
+# whose parent has room under the same fanout, unless the parent is on the
+# way to the lnk_fclk pad, which the new flops must not load.
 set leaf_fanout 8
 proc fclk_nets {} {
   set nets {}
@@ -455,6 +461,7 @@ foreach entry $eco_clock_siblings {
   set best_distance 1e18
   set nearest_leaf ""
   set nearest_distance 1e18
+  set room_distance 1e18
   set leaves [concat $leaf_buffers [lmap sibling $siblings { [pin [find_inst $sibling] CLK] getNet }]]
   foreach net [lsort -unique $leaves] {
     set out [driver $net]
@@ -463,8 +470,13 @@ foreach entry $eco_clock_siblings {
     if {$loads < 0} continue
     set gap [distance $flop [$out getInst]]
     if {$gap < $nearest_distance} {
-      set nearest_leaf $net
       set nearest_distance $gap
+    }
+    set input [[$out getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [clock_loads_any [$input getNet]] < $leaf_fanout
+        && ![dict exists $fclk [[$input getNet] getName]] && $gap < $room_distance} {
+      set nearest_leaf $net
+      set room_distance $gap
     }
     if {$loads < $leaf_fanout && $gap < $best_distance} {
       set best $net
@@ -472,7 +484,9 @@ foreach entry $eco_clock_siblings {
     }
   }
   if {$best eq "" || $best_distance > 4 * $nearest_distance + round(50 * $micron)} {
-    if {$nearest_leaf eq ""} { utl::error FLW 977 "ECO: no leaf of the clock of $name" }
+    if {$nearest_leaf eq ""} {
+      utl::error FLW 977 "ECO: no leaf of the clock of $name whose parent has room and feeds no lnk_fclk pad"
+    }
     set parent_buffer [[driver $nearest_leaf] getInst]
     set parent [[pin $parent_buffer A] getNet]
     if {[dict exists $fclk [$parent getName]]} {
