@@ -18,6 +18,13 @@ lane_07, `make lane-route-image`, scaled to 1000 pixels) is
 [doc/img/wic_lane_layout.png](doc/img/wic_lane_layout.png): its tile
 SRAM along the north edge and the coder's logic below it.
 
+Release 1.1's chip, run chip_11 (`make eco-route-image`), is
+[doc/img/wic_chip_tile_crc_layout.png](doc/img/wic_chip_tile_crc_layout.png):
+the same layout with the 703 cells that its ECO added marked in white, by
+the link's output flops at the west pads, the link and CRC logic in the
+north band, the packer's flops east of the lanes and the spares in the
+three channels.
+
 The design is described in [doc/specification.rst](doc/specification.rst),
 its pins, registers and stream in [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
@@ -25,11 +32,35 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.1 is not signed off yet.** It adds the tile check
+(specification, section 13) as an ECO on release 1.0's routed chip. Its
+release run (chip_11, runs/chip_11.rst) was made from a clean checkout of
+commit 12352f7 with an empty build folder:
+
+    make signoff LANE_SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release
+
+It rebuilt release 1.0's chip as the ECO's start, with its final DEF equal
+to chip_09's, and the lane (lane_13) passed as a release run. Release
+1.1's chip (`wic_chip_tile_crc`) passed 31 checks, DRC, LVS, the frozen
+comparison against release 1.0 and the record among them, and failed one:
+two new clock leaf buffers took one lnk_clk tree net to a fanout of 9,
+against 8. The ECO is fixed at the current commit, and the sign-off's
+checks of the fixed layout that it touches pass (electrical, frozen,
+equiv, rtl, slack, clocks, structure, crossings, placement), but its whole
+sign-off, the release run and the hand-off
+(`make handoff RUN=chip_NN HANDOFF_LEVEL=tile_crc HANDOFF_RELEASE=1`) are
+still to be made. Two items stand in signoff/pending: the tightest
+global-route area east of lane 2 reads 105% after the ECO against 104%
+before, and the bench's run lastnibble fails by design review case R7
+(below, Open).
+
 **Release 1.0 is commit 0d810b3, signed off: both levels SIGNOFF PASS as
 release runs, and every project check passes** (run chip_09,
 runs/chip_09.rst). From a clean checkout of that commit, `make signoff`
 with release sign-offs and `make handoff RUN=chip_09 HANDOFF_RELEASE=1`
-rebuilt every level and collected the hand-off.
+rebuilt every level and collected the hand-off. At later commits, `make
+signoff` builds release 1.0's chip only as the ECO's start, and `make
+signoff-1.0` signs it off with its project checks as before.
 
 The closure before it:
 `make signoff` built both levels from a clean checkout of commit e22f4ac
@@ -89,6 +120,36 @@ levels (sign-off's count, synthesis buffers aside); 5,559 and 7,458 cells
 as synthesised. Three lanes (about 26,500 cells) would have come
 nearer the 31,000 estimate but sustain only 15.9 Mpixel/s, below the
 required 21.25, so `NUM_LANES` is 4.
+
+### Release 1.1 against release 1.0
+
+Release 1.1 keeps the outline, ports, pins, pad ring, lanes and every cell
+of release 1.0 in place; the rows above hold for it unless this table says
+otherwise. Its figures are those of the release run chip_11, whose layout
+equals the working build's at commit 12352f7 (runs/chip_10.rst, with the
+ECO's own figures); the fix of the clock fanout after it moves none of them
+by more than the record's 2%.
+
+| Figure | Release 1.0 (chip_09) | Release 1.1 (chip_11) |
+|---|---|---|
+| Sign-off of the chip | wic_chip PASS, 31 checks | wic_chip_tile_crc FAIL: 31 checks pass, the frozen comparison against chip_09 among them; electrical fails on one clock net's fanout (9, at most 8), fixed since |
+| Setup, sign-off, slow | +0.470 ns | +0.345 ns |
+| Hold, sign-off, fast | +0.055 ns | +0.047 ns |
+| Setup, flat with fill, slow | +0.341 ns (strip read, lane 2) | +0.246 ns (strip read, lane 2) |
+| Hold, flat with fill, fast | +0.045 ns | +0.031 ns |
+| Strip read, lanes 0 to 3, flat | +0.913, +1.080, +0.341, +0.362 ns | +0.912, +1.075, +0.246, +0.267 ns |
+| Stream outputs, flat (lnk_d, lnk_valid) | +0.780, +1.094 ns | +0.738, +1.057 ns |
+| lnk_fclk in the shift mode, flat | +1.088 ns | +1.081 ns |
+| Scan chains | 1,833 to 1,838 shifts, 0 mismatches | 1,834 to 1,867 shifts (1.8% apart), 0 mismatches |
+| Scan capture | 91 crossing flops, 0 bits differ | 92 crossing flops, 0 bits differ |
+| Utilisation, as specified and flat | 53.0%, 43.3% (placement) | 53.3%, 43.6% (final layout) |
+| Signal nets on Metal1 to Metal5 | 9,348 | 9,823 |
+| Cells, synthesis; cell area | 5,559; 150,479 um2 | 5,835; 158,484 um2 |
+| Routed wire | 1,223,640 um | 1,308,030 um |
+| Power on the workload | 47.47 mW | 47.74 mW |
+| ECO: cells added, removed, moved, resized | -- | 702, 131, 0, 0 (108 of the added are spares) |
+| ECO: nets rerouted | -- | 1,174 |
+| Tightest global-route area east of lane 2, routed again from scratch | 104% | 105% (open) |
 
 ### Project checks
 
@@ -156,9 +217,35 @@ all of them with `make eco-checks`. Their outputs go to build/eco/tile_crc.
 - `make handoff` collects the hand-off views with their manifest, and
   `make board-timing` writes the board timing sheet's tables
   (doc/board_timing.rst).
+- Release 1.1, built: the tile check's RTL, model and bench as patches in
+  eco/tile_crc/ on a copy of release 1.0's sources; CI runs release 1.0's
+  benches unchanged and the patched level's bench, coverage and mutants at
+  the same bars; the ECO stage on release 1.0's routed chip
+  (flow/wic_chip_tile_crc/); its sign-off configuration with the frozen
+  comparison against release 1.0 and its own bounds; every project check
+  on its chip; its hand-off target. Its release run is open (Status).
 
 ### Open
 
+- Release 1.1's sign-off: the release run chip_11 failed on one clock
+  net's fanout, fixed since; the fixed ECO still needs its whole sign-off,
+  the release run and the hand-off (runs/chip_11.rst).
+- Release 1.1's ECO makes the tightest area of the chip's global route,
+  east of lane 2, a point tighter: routed again from scratch, 105% of what
+  detailed routing can fill against 104% before it, with 90 wires across it
+  against 85. Detailed routing leaves no marker there (signoff/pending,
+  runs/chip_10.rst).
+- Design review case R7: a link reset in the lnk_clk cycle after a tile's
+  last nibble clears lnk_valid before the formatter takes the nibble while
+  the sent count has stepped, so the tile is lost. Release 1.0 does this at
+  the last payload nibble and release 1.1 at the trailer's last nibble. The
+  patched bench's run lastnibble shows it and is kept out of the sign-off's
+  list of runs (signoff/pending).
+- Release 1.1's ECO takes 0.095 ns from the strip read of lanes 2 and 3 in
+  the flat timing (+0.246 ns against +0.341 ns); it passes.
+- At commits after release 1.1's hand-off, doc/board_timing.rst holds
+  release 1.1's tables, so release 1.0's hand-off is taken at commit
+  0d810b3.
 - Release 1.0's hand-off (chip_09) carries the board timing sheet with
   chip_08's tables and a chip SPEF in which every signal pad's net holds
   0.39 pF from its port's 70 um square, an extraction error that made the
@@ -215,7 +302,8 @@ named in its commit.
 ## Tools
 
 `signoff` is a required tool: it is the project's sign-off, and only its
-SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
+SIGNOFF PASS counts as signed off. Release 1.1's ECO stage also needs `z3`,
+the SMT solver that proves its logic cones equal. The tools that run synthesis, layout,
 simulation and equivalence checking are named in [tools/README.rst](tools/README.rst),
 together with their versions. OpenROAD-flow-scripts and the IHP SG13G2 kit
 are taken from the installation ($FLOW_HOME, $PDK_ROOT).
@@ -227,10 +315,15 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make lane-signoff     the lane from RTL to GDS, then its sign-off
     make chip-gds         the chip from RTL to GDS with seal ring and fill
     make chip-signoff     the chip's sign-off
-    make signoff          both levels from RTL to GDS, both sign-offs, then the project checks
-                          (then release 1.1's ECO, its sign-off and its checks)
+    make signoff          release 1.1 from RTL to GDS: the lane and its sign-off, release 1.0's
+                          chip as the ECO's start, the ECO, its sign-off and the project checks
+    make signoff-1.0      release 1.0's chip signed off, with its project checks
+    make eco-source       release 1.0's sources with the patches of eco/tile_crc/, in build/eco/tile_crc/src
+    make eco-gds          release 1.1's chip: the ECO on release 1.0's routed chip, to GDS
+    make eco-signoff      release 1.1's chip's sign-off (signoff/wic_chip_tile_crc.toml)
     make eco-checks       the project checks on release 1.1's chip
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
+                                    (HANDOFF_LEVEL=tile_crc for release 1.1's chip)
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
 
 `make signoff` from a clean checkout took 83 minutes on 15 cores
