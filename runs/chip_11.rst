@@ -1,5 +1,5 @@
 chip_11: the release run of release 1.1, failed on one clock net's fanout
-========================================================================
+=========================================================================
 
 The release run of release 1.1 was made at commit 12352f7. From a fresh
 clone of it with an empty build folder, ``make signoff`` ran with both
