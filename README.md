@@ -153,8 +153,9 @@ by more than the record's 2%.
 
 ### Project checks
 
-`make signoff` runs these after the two sign-offs; their results in the
-release run chip_09 (commit 0d810b3), equal to chip_08's:
+`make signoff-1.0` (at commit 0d810b3, `make signoff`) runs these on
+release 1.0's chip after the two sign-offs; their results in the release
+run chip_09 (commit 0d810b3), equal to chip_08's:
 
 | Check | Target | Result |
 |---|---|---|
@@ -185,8 +186,9 @@ DEF, its stitching report, its fill list and the patched RTL:
 `eco-xcheck`, `eco-flat-timing`, `eco-ir-em` and `eco-signal-layers`, or
 all of them with `make eco-checks`. Their outputs go to build/eco/tile_crc.
 `make eco-ir-em` reads the whole sign-off run of wic_chip_tile_crc, so
-`make eco-signoff` must have run first. `make signoff` runs the ECO
-(`make eco-gds`), that sign-off and these checks after release 1.0's steps.
+`make eco-signoff` must have run first. `make signoff` runs the lane's
+sign-off, the ECO (`make eco-gds`), that sign-off and these checks; in the
+release run chip_11 every one of them passed (runs/chip_11.rst).
 
 ### Closed
 
