@@ -62,8 +62,13 @@ of that layout pass::
     PASS  rtl          6 of 6 items passed, 40 s
     PASS  clocks       21 of 21 items passed, 57 s
 
-Its figures are written to runs/signoff.csv. The whole sign-off and the
-release run of the fixed ECO are still to be made.
+A second run of the checks that need no GDS passed too: lock, size,
+design, antenna, grid, parasitics, corners, macros, bench, power, routing,
+gatesim, constrained, sdc, exceptions, levels and record (its goals need
+the figures of the first run's checks). Coverage and mutants judge the RTL,
+which the fix does not touch. DRC, LVS and IR have not been run on the
+fixed layout. Its figures are written to runs/signoff.csv. The whole
+sign-off and the release run of the fixed ECO are still to be made.
 
 The project checks
 ------------------
