@@ -203,8 +203,10 @@ Findings
      - sign-off of wic_chip_tile_crc with the spares in; the ECO's record
        counts them
      - met: 108 spare gates (24 NAND2, 24 NOR2, 24 inverters, 12 MUX2, 12
-       buffers) and no spare flop; the sign-off of wic_chip_tile_crc passes
-       with them in (chip_10)
+       buffers) and no spare flop; with them in, the sign-off of
+       wic_chip_tile_crc passes every check but the record in chip_10 and
+       every check but one clock net's fanout in chip_11, which does not
+       bear on the spares
    * - 14
      - A frozen comparison that excepts only the replaced cones fails: the
        new link flops need new leaf buffers on existing clock nets, each
@@ -219,7 +221,7 @@ Findings
      - met: the frozen check passes with the exceptions that the ECO's
        record lists in signoff/wic_chip_tile_crc.frozen.toml; fillers are
        outside the comparison, so the record counts the replaced ones
-       (chip_10)
+       (chip_10, chip_11)
    * - R7
      - A link reset is asserted asynchronously. Arriving within one lnk_clk
        cycle after a tile's last nibble was launched, it clears lnk_valid
