@@ -66,9 +66,15 @@ A second run of the checks that need no GDS passed too: lock, size,
 design, antenna, grid, parasitics, corners, macros, bench, power, routing,
 gatesim, constrained, sdc, exceptions, levels and record (its goals need
 the figures of the first run's checks). Coverage and mutants judge the RTL,
-which the fix does not touch. DRC, LVS and IR have not been run on the
-fixed layout. Its figures are written to runs/signoff.csv. The whole
-sign-off and the release run of the fixed ECO are still to be made.
+which the fix does not touch. With the fixed layout's GDS, LVS and IR
+pass too::
+
+    PASS  ir           2 of 2 items passed, 1311 s
+    PASS  lvs          25 of 25 items passed, 1667 s
+
+DRC has not been run on the fixed layout. Its figures are written to
+runs/signoff.csv. The whole sign-off and the release run of the fixed ECO
+are still to be made.
 
 The project checks
 ------------------

@@ -45,9 +45,9 @@ to chip_09's, and the lane (lane_13) passed as a release run. Release
 comparison against release 1.0 and the record among them, and failed one:
 two new clock leaf buffers took one lnk_clk tree net to a fanout of 9,
 against 8. The ECO is fixed at the current commit (ab42fc8), and on the
-fixed layout electrical passes with every other check of the sign-off that
-needs no GDS (runs/chip_11.rst), but its whole sign-off, the release run
-and the hand-off
+fixed layout electrical passes with every other check of the sign-off but
+DRC, which has not been run on it (runs/chip_11.rst). Its whole sign-off,
+the release run and the hand-off
 (`make handoff RUN=chip_NN HANDOFF_LEVEL=tile_crc HANDOFF_RELEASE=1`) are
 still to be made. Two items stand in signoff/pending: the tightest
 global-route area east of lane 2 reads 105% after the ECO against 104%
