@@ -227,15 +227,18 @@ Findings
        cycle after a tile's last nibble was launched, it clears lnk_valid
        before the formatter takes that nibble, while the sent count has
        stepped: the tile arrives one nibble short and is never sent again.
-       Release 1.0 does this at the last payload nibble, release 1.1 at the
-       trailer's last nibble.
+       Release 1.0 does this at the last payload nibble, and release 1.1
+       would do it at the trailer's last nibble.
      - loses data
-     - none yet; stepping the sent count one cycle later, when the
-       formatter has taken the last nibble, would close the window without
-       changing the stream
-     - the patched chip bench's run lastnibble, which aims twelve link
-       resets at a trailer's last nibble; it is kept out of the sign-off's
-       list of runs, where a failing run would stop the mutant check
-     - open: the run fails, tile 18 is cut after 7 trailer nibbles and not
-       sent again; release 1.0's lnk_tx loses tiles the same way at the last
-       payload nibble
+     - Release 1.1 steps the sent count a cycle later, at the edge where
+       the formatter takes the last nibble, from a flag that the link reset
+       clears; the reader follows the same flag (specification, section
+       13). A race at that one edge stays, as with any reset asserted
+       asynchronously; its width has not been measured.
+     - the patched chip bench's run lnkreset, with twelve link resets aimed
+       at a trailer's last nibble; the bench takes each nibble just before
+       the rising edge of lnk_fclk where a formatter takes it
+     - met in release 1.1: the run passes, and fails on the patched RTL
+       without the fix (tile 36 cut after 7 trailer nibbles and not sent
+       again) and on two mutants of the fix; release 1.0 keeps the window;
+       the race at the edge is listed in signoff/pending

@@ -156,10 +156,13 @@ Link reset. While ``CTRL.LNK_RST`` is set lnk_valid is low. On release the
 tile that was in progress is sent again from word 0, so the formatter must
 drop a tile that it received in part before a reset. In release 1.1 this
 holds during the trailer too: the tile is sent again from word 0 with its
-whole trailer. The one exception is a reset that arrives within one lnk_clk
-cycle after the tile's last nibble was launched. It can take lnk_valid low
-before the formatter takes that nibble, while the tile already counts as
-sent, and the tile is then not sent again (specification, section 13).
+whole trailer. In release 1.0 a reset that arrives within one lnk_clk cycle
+after the tile's last nibble was launched can take lnk_valid low before the
+formatter takes that nibble, while the tile already counts as sent, and the
+tile is then not sent again. Release 1.1 counts the tile as sent only at the
+edge where the formatter takes its last nibble, so such a reset has the tile
+sent again; a reset that arrives at that edge itself races with it
+(specification, section 13).
 
 SPI
 ---

@@ -791,17 +791,23 @@ lnk_ready low for about 82 cycles a tile on average, at the largest budget
 and the full pixel rate, before tiles wait for their slots. The interface
 bounds neither the load nor the throttling.
 
-A known weakness
-~~~~~~~~~~~~~~~~
+Link reset at a tile's last nibble
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A link reset is asserted asynchronously. If it arrives within one lnk_clk
-cycle after a tile's last nibble was launched, it clears lnk_valid before
-the formatter takes that nibble, while the sent count has already stepped.
-The tile then arrives one nibble short and is not sent again. This is
-release 1.0's behaviour at the last payload nibble, and in release 1.1 it
-moves to the trailer's last nibble unchanged. The window is one lnk_clk
-cycle in each tile's 24 to 520. It stays open as case R7 of the design
-review.
+A link reset is asserted asynchronously. In release 1.0 the sent count steps
+when a tile's last nibble is launched, so a link reset in the lnk_clk cycle
+after that clears lnk_valid before the formatter takes the nibble while the
+tile already counts as sent: the tile arrives one nibble short and is not
+sent again (design review, case R7). The window is one lnk_clk cycle in each
+tile's 24 to 520. Release 1.1 steps the sent count a cycle later, at the
+edge where the formatter takes the last nibble, from a flag that the link
+reset clears, and the reader follows the same flag. A link reset in that
+cycle now has the tile sent again from word 0, and the stream is otherwise
+unchanged. What stays is a race at that one edge, as with any reset that is
+asserted asynchronously: a reset that arrives within the difference between
+its delay to the flag and its delay through the lnk_valid pad to the
+formatter can still have the tile lost or sent twice. That difference has
+not been measured.
 
 The ECO
 ~~~~~~~

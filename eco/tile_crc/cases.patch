@@ -1,5 +1,5 @@
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 0ab0ac2..031c3ee 100644
+index 0ab0ac2..d863160 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -64,7 +64,8 @@ File              Content
@@ -47,9 +47,9 @@ index 0ab0ac2..031c3ee 100644
 +             give the smallest and largest budgets with the trailer
 +crc_pixreset case pixreset with TILE_CHECK set before it
 +crc_mixed    case mixed with TILE_CHECK set before it
-+crc_lnkreset width 128, three frames of 32 lines, noise and flat tiles in a
-+             checkerboard as in case mixed, TILE_CHECK set before it: 48
-+             tiles, long enough for a dozen link resets
++crc_lnkreset width 128, six frames of 32 lines, noise and flat tiles in a
++             checkerboard as in case mixed, TILE_CHECK set before it: 96
++             tiles, long enough for two dozen link resets
 +crc_switch   the frames of case directed with TILE_CHECK written in the
 +             middle of line 8: 1 in frame 0, 0 in frame 1 and 1 in frame 2.
 +             The trailer is on from frame 0 strip 1 to frame 1 strip 0 and

@@ -386,7 +386,7 @@ index 0000000..1bf94f1
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 803d66f..1c8e4d4 100644
+index 803d66f..938d4c8 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -142,8 +142,12 @@ PIX_NS = 47.058
@@ -471,12 +471,12 @@ index 803d66f..1c8e4d4 100644
 +
 +
 +def case_lnkreset():
-+    """Noise and flat tiles as in case mixed, three frames of two strips, for a dozen link resets."""
++    """Noise and flat tiles as in case mixed, six frames of two strips, for two dozen link resets."""
 +    rng = random.Random(1313)
 +
 +    def tile_at(strip, column):
 +        return tiles.noise(rng) if (strip + column) % 2 == 0 else tiles.flat(rng.randint(0, 4095))
-+    return [frame(7, 248, 32, tile_at) for _ in range(3)]
++    return [frame(7, 248, 32, tile_at) for _ in range(6)]
 +
 +
 +def case_switch():
