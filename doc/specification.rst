@@ -758,9 +758,11 @@ packer      slot_check    8    sys_clk   the flag of each output slot
 lnk_tx      read_check    1    lnk_clk   bit 17 of the tile being read
 lnk_tx      trailer       1    lnk_clk   the trailer is being sent
 lnk_tx      crc           32   lnk_clk   the CRC, reset to all ones
+lnk_tx      sent_step     1    lnk_clk   a tile's last nibble was launched
+                                         in the cycle before (R7)
 =========== ============= ==== ========= ===================================
 
-These 47 flops are all that the change adds, and no register of release 1.0
+These 48 flops are all that the change adds, and no register of release 1.0
 changes its name, width or reset value. The top synthesises to 5,872 cells
 against release 1.0's 5,596, pads and macros included, with 276 more
 standard cells. The 47 registers of release 1.0 whose inputs change are
@@ -826,37 +828,48 @@ RTL. Synthesis maps the whole top again, so about a quarter of the
 endpoints come out with another structure for the same logic. Their
 function is compared on 4,096 random values of every register output and
 port, and the solver proves the rest equal. What is left are the changed
-endpoints: the D and reset pins of the 47 new flops and the 47 registers
+endpoints: the D and reset pins of the 48 new flops and the 47 registers
 listed above whose logic changed. Their new cones are written out down to
 registers, macros and pads, or down to a net of release 1.0's database
 that carries the same function, which the solver also proves. Those nets
 keep their wires, so the shared parts of the logic are not built twice.
 
 On the database the changed endpoints are cut from their nets, and the
-cells that fed nothing else go. The new cells are placed at the mean place
-of what they are wired to, the register whose cone they end in pulling
-four times as hard. A gate that holds a register's value (its own output
+cells that fed nothing else go. Each new cell is placed at the weighted
+median, in x and in y, of the pins that it is wired to, the register whose
+cone it ends in pulling four times as hard, since the median is where the
+sum of its wire lengths is least. A macro's or pad's pin counts where it
+stands on the block's edge, not at the block's middle. At the mean, one far
+input had pulled gates of the packer's cones into the lanes, and their
+wires back to the packer crossed the tightest area east of lane 2. A gate that holds a register's value (its own output
 back through the enable mux) stands beside that register: the link's
 output flops sit at their pads, and a holding gate half a millimetre away
 loaded their pad nets and took 0.29 ns off the lnk_d output budget. Every
 cell of release 1.0 stays locked while the new ones are legalised; only
 fillers within a few microns of a new cell make room. Where new gates more
-than 60 um from a start net's driver load that net, they hang on a new
-buffer beside the driver, so that the net's own loads keep their timing. A
-small gate of the strip read select loaded with two gates half a
-millimetre away had put lane 3's busy flag to grant_strip 0.19 ns short of
-setup in the flat timing.
+than 60 um from a start net's driver and from each of its own loads load
+that net, they hang on a new buffer beside the driver's pin, so that the
+net's own loads keep their timing. A small gate of the strip read select
+loaded with two gates half a millimetre away had put lane 3's busy flag to
+grant_strip 0.19 ns short of setup in the flat timing. A new gate near one
+of the net's own loads only adds a short branch; given a buffer, a lane's
+output would have run a second wire from its pin to the packer.
 
 A new flop joins the nearest leaf net of its own clock that has room under
-the fanout of 8 and clocks only flops. Where the leaves near it are full, a
-new leaf buffer of the same cell hangs on the leaf's parent net. Nets on
-the way to the lnk_fclk pad are never joined. A new flop's reset comes
+the fanout of 8, clocks only flops and clocks no flop that drives an output
+pad. Where the leaves near it are full, a new leaf buffer of the same cell
+hangs on the parent net of the nearest leaf whose parent has room. Nets on
+the way to the lnk_fclk pad are never joined. Four CRC flops on the leaf of
+the link's output flops had delayed it and taken 0.11 ns from lnk_d's
+output budget. A new flop's reset comes
 from the reset net of the nearest flop on the same reset, a leaf of the
 tree that release 1.0's layout built, and pulls nothing in placement. Joined
 to the tree's root, it had drawn the CRC flops 400 um from the link's logic
 and stretched ten clock leaves from about 80 um to a millimetre. In the scan chain a new flop
 goes just ahead of the nearest flop of its own clock branch, never between
-the two stages of a synchroniser, so no lockup latch is needed. Spare gates
+the two stages of a synchroniser, so no lockup latch is needed, and never
+just after a flop that drives an output pad, whose net a scan branch would
+load. Spare gates
 (two NAND2, two NOR2, two inverters, a MUX2 and a buffer in each cluster,
 inputs tied low, outputs open) stand in four clusters in each of the strip
 channel, the channel west of the lanes and the band north of the strip

@@ -16,19 +16,19 @@ wic_chip,timed_endpoints,12876
 wic_chip,wire_length_um,1.22364e+06
 wic_chip_tile_crc,bench_lane_tile_cycles,2124
 wic_chip_tile_crc,bench_sustained_tiles,128
-wic_chip_tile_crc,cell_area_um2,158508
+wic_chip_tile_crc,cell_area_um2,158063
 wic_chip_tile_crc,core_area_um2,7.11464e+06
 wic_chip_tile_crc,die_area_um2,1.17649e+07
 wic_chip_tile_crc,excepted_endpoints,388
 wic_chip_tile_crc,exceptions,20
-wic_chip_tile_crc,hold_slack_ns,0.047167
+wic_chip_tile_crc,hold_slack_ns,0.055725
 wic_chip_tile_crc,max_delays_ns,35.264
 wic_chip_tile_crc,period_ns,11.764
-wic_chip_tile_crc,power_mw,47.7379
-wic_chip_tile_crc,setup_slack_ns,0.337744
-wic_chip_tile_crc,synth_cells,5835
-wic_chip_tile_crc,timed_endpoints,13299
-wic_chip_tile_crc,wire_length_um,1.30825e+06
+wic_chip_tile_crc,power_mw,47.7601
+wic_chip_tile_crc,setup_slack_ns,0.464937
+wic_chip_tile_crc,synth_cells,5822
+wic_chip_tile_crc,timed_endpoints,13308
+wic_chip_tile_crc,wire_length_um,1.28317e+06
 wic_lane,bench_tile_cycles,2015
 wic_lane,cell_area_um2,161890
 wic_lane,core_area_um2,261216

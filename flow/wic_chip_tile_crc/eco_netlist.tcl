@@ -35,6 +35,19 @@ proc signal_iterms_of {inst} {
   }
 }
 
+# Place of a pin: its own shapes' middle on a macro or pad, whose pins stand
+# at its edges far from its middle, and the middle of its cell otherwise
+proc pin_place {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  list [$box xCenter] [$box yCenter]
+}
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -238,8 +251,13 @@ foreach endpoint $eco_endpoints {
 utl::info FLW 975 "ECO: [llength $eco_cells] cells of new cones, [llength $eco_added_flops] flops, $ties ties"
 
 # Places for the new cells
-# Each new cell goes to the mean place of the cells that it is wired to, found
-# in a few rounds, since new cells also lean on each other. An existing net
+# Each new cell goes to the weighted median, in x and in y, of the places of
+# the cells that it is wired to, found in a few rounds, since new cells also
+# lean on each other. The median is where the sum of the cell's wire lengths
+# is least. The mean is not: one input from the far side of the lanes pulled
+# gates of the packer's cones into the lanes, and legalisation left them in the
+# channel between lanes 2 and 3, whose wires back to the packer crossed the
+# tightest global-route area east of lane 2. An existing net
 # pulls by its driver and by the endpoints that the ECO joined to it, not by
 # its other loads. A register whose cone is replaced pulls four times as hard,
 # by its input and by its output, so that a cone ends beside its register: the
@@ -257,9 +275,9 @@ proc net_insts {net} {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {[dict exists $::cut_insts $name]} {
-      lappend insts [list $inst $::endpoint_weight]
+      lappend insts [list $inst $::endpoint_weight $iterm]
     } elseif {[$iterm isOutputSignal] || [dict exists $::new_insts $name]} {
-      lappend insts [list $inst 1]
+      lappend insts [list $inst 1 $iterm]
     }
   }
   return $insts
@@ -280,33 +298,46 @@ foreach cell $eco_cells {
     }
   }
 }
+# Middle of the interval of values below and above which lies at most half
+# of the weight: a list of {value weight}
+proc weighted_median {entries} {
+  set total 0
+  foreach entry $entries { incr total [lindex $entry 1] }
+  set below 0
+  set low {}
+  set high {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry value weight
+    if {$low eq "" && 2 * ($below + $weight) >= $total} { set low $value }
+    if {$high eq "" && 2 * ($below + $weight) > $total} { set high $value }
+    incr below $weight
+  }
+  expr {($low + $high) / 2}
+}
+
 foreach round {1 2 3 4 5 6 7 8} {
   dict for {name inst} $new_insts {
     if {[dict exists $held $name]} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
+    set xs {}
+    set ys {}
     foreach iterm [signal_iterms_of $inst] {
       if {[[$iterm getMTerm] getName] eq "RESET_B"} continue
       foreach entry [net_insts [$iterm getNet]] {
-        lassign $entry other weight
+        lassign $entry other weight other_iterm
         if {$other eq $inst} continue
         set other_name [$other getName]
         if {[dict exists $new_insts $other_name]} {
           if {![dict exists $place $other_name]} continue
           lassign [dict get $place $other_name] x y
         } else {
-          set box [$other getBBox]
-          set x [$box xCenter]
-          set y [$box yCenter]
+          lassign [pin_place $other_iterm] x y
         }
-        set sum_x [expr {$sum_x + $weight * $x}]
-        set sum_y [expr {$sum_y + $weight * $y}]
-        incr count $weight
+        lappend xs [list $x $weight]
+        lappend ys [list $y $weight]
       }
     }
-    if {$count} {
-      dict set place $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    if {[llength $xs]} {
+      dict set place $name [list [weighted_median $xs] [weighted_median $ys]]
     }
   }
 }
@@ -387,15 +418,35 @@ proc distance {inst other} {
 # buffer beside its driver for them, so that its own loads keep their timing:
 # a small gate of the strip read select drove two new gates half a
 # millimetre away and its path missed setup by 0.19 ns in the flat timing.
+# A new load near one of the net's own loads only adds a short branch to
+# wires that are there, and takes no buffer: a lane's output net, whose pin
+# stands at the lane's east edge and whose loads are at the packer, would
+# otherwise get a second wire from the pin to the packer.
 set isolation_reach [expr {round(60 * $micron)}]
 set isolation_buffers {}
+proc pin_distance {iterm other} {
+  lassign [pin_place $iterm] x y
+  lassign [pin_place $other] other_x other_y
+  expr {abs($x - $other_x) + abs($y - $other_y)}
+}
 dict for {net_name loads} $joined_loads {
   set net [$block findNet $net_name]
   set out [driver $net]
   if {$out eq ""} continue
   set source [$out getInst]
   if {[dict exists $new_insts [$source getName]]} continue
-  set far [lmap load $loads { expr {[distance $source [$load getInst]] > $isolation_reach ? $load : [continue]} }]
+  set own_loads [lmap iterm [signal_iterms $net] {
+    expr {$iterm eq $out || [lsearch -exact $loads $iterm] >= 0 ? [continue] : $iterm}
+  }]
+  set far {}
+  foreach load $loads {
+    if {[pin_distance $out $load] <= $isolation_reach} continue
+    set near 0
+    foreach own $own_loads {
+      if {[pin_distance $own $load] <= $isolation_reach} { set near 1; break }
+    }
+    if {!$near} { lappend far $load }
+  }
   if {![llength $far]} continue
   set number [llength $isolation_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_isolate_$number"]
@@ -406,16 +457,47 @@ dict for {net_name loads} $joined_loads {
     $load disconnect
     $load connect $isolated
   }
-  $buffer setLocation {*}[$source getLocation]
+  lassign [pin_place $out] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   dict set new_insts [$buffer getName] $buffer
   lappend isolation_buffers $buffer
   puts $record "isolation: [$buffer getName] on $net_name for [llength $far] far loads"
 }
 
+# Flops whose output reaches a pad's input through buffers and inverters only
+proc pad_flops {} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isPad]} continue
+    foreach iterm [signal_iterms_of $inst] {
+      if {[$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 64} {incr depth} {
+        set out [driver $net]
+        if {$out eq ""} break
+        set source [$out getInst]
+        if {[$source findITerm SCD] ne "NULL"} {
+          dict set flops [$source getName] 1
+          break
+        }
+        set inputs [lmap input [signal_iterms_of $source] {
+          expr {[$input isOutputSignal] ? [continue] : $input}
+        }]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+      }
+    }
+  }
+  return $flops
+}
+set pad_flops [pad_flops]
+
 # Clock
 # A new flop joins the nearest leaf net of its own clock that has room under
-# the leaves' fanout of 8 and clocks nothing but flops. Where none has room, a
+# the leaves' fanout of 8, clocks nothing but flops and clocks no flop that
+# drives an output pad: four CRC flops on the leaf of the link's output flops
+# delayed it and took 0.11 ns off lnk_d's output budget. Where none has room, a
 # new leaf buffer of the same cell hangs on the parent net of the nearest leaf
 # whose parent has room under the same fanout, unless the parent is on the
 # way to the lnk_fclk pad, which the new flops must not load.
@@ -478,7 +560,11 @@ foreach entry $eco_clock_siblings {
       set nearest_leaf $net
       set room_distance $gap
     }
-    if {$loads < $leaf_fanout && $gap < $best_distance} {
+    set pad_leaf 0
+    foreach iterm [signal_iterms $net] {
+      if {[dict exists $pad_flops [[$iterm getInst] getName]]} { set pad_leaf 1 }
+    }
+    if {$loads < $leaf_fanout && !$pad_leaf && $gap < $best_distance} {
       set best $net
       set best_distance $gap
     }
@@ -541,17 +627,24 @@ foreach entry $eco_reset_siblings {
 # Scan
 # Each new flop goes into the chain just ahead of the nearest flop of its own
 # clock branch, so that no lockup latch is needed, and never between the two
-# stages of a synchroniser.
+# stages of a synchroniser. Nor does it take its scan input from a flop that
+# drives an output pad, through buffers or not: a branch on that net loads the
+# pad's path, and one such branch 200 um long took 0.19 ns off lnk_d's output
+# budget. The chain report names the cells as the database does, brackets
+# escaped, so its lines are split at the first space and not read as lists.
 set chain_file $::env(ECO_START_CHAINS)
 set chains {}
 set chain_of {}
 set channel [open $chain_file]
 while {[gets $channel line] >= 0} {
-  lassign $line chain name
+  set gap [string first " " $line]
+  set chain [string range $line 0 [expr {$gap - 1}]]
+  set name [string range $line [expr {$gap + 1}] end]
   dict lappend chains $chain $name
   dict set chain_of $name $chain
 }
 close $channel
+
 
 set scan_links {}
 foreach entry $eco_clock_siblings {
@@ -563,6 +656,8 @@ foreach entry $eco_clock_siblings {
   foreach sibling $siblings {
     set sibling [[find_inst $sibling] getName]
     if {[string match *stage2* $sibling] || ![dict exists $chain_of $sibling]} continue
+    set before [driver [[pin [find_inst $sibling] SCD] getNet]]
+    if {$before ne "" && [dict exists $pad_flops [[$before getInst] getName]]} continue
     set gap [distance $flop [find_inst $sibling]]
     if {$gap < $next_distance} {
       set next $sibling
