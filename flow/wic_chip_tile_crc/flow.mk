@@ -143,14 +143,19 @@ eco-frozen-check: $(ECO_LAYOUT)/frozen.toml
 	  "from the ECO's record; make eco-frozen-except writes it" >&2; exit 1; }
 
 # The tightest area of global routing, on release 1.0's chip and on the ECO's, each routed again
-# from scratch with release 1.0's settings
-eco-congestion: $(ECO_RESULTS)/5_route.odb
+# from scratch with release 1.0's settings, and the routed nets across the hot spot east of
+# lane 2 in both final DEFs
+ECO_HOT_SPOT = --y 1440 --x0 2887 --x1 2923
+
+eco-congestion: $(ECO_RESULTS)/5_route.odb $(CHIP_BUILD)/wic_chip_6_final.def $(ECO_DEF)
 	for odb in $(ECO_START) $(ECO_RESULTS)/5_route.odb; do \
 	  CONGESTION_ODB=$$odb CHIP_FLOW_DIR=flow/wic_chip MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	    $(TOOL_PNR_RUN) $(ECO_DIR)/congestion.tcl > $(ECO_LAYOUT)/congestion.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/congestion.log; exit 1; }; \
 	  echo "$$odb: $$($(TOOL_GRT_SUMMARY) $(ECO_LAYOUT)/congestion.log | tail -2 | tr '\n' ' ')"; \
 	done | tee $(ECO_LAYOUT)/congestion.txt
+	$(PYTHON) scripts/wires_across.py $(CHIP_BUILD)/wic_chip_6_final.def $(ECO_DEF) $(ECO_HOT_SPOT) \
+	  | tee -a $(ECO_LAYOUT)/congestion.txt
 
 # The ECO's start must be release 1.0's layout: the rebuilt chip's final DEF has release 1.0's checksum
 ECO_START_SHA256 = eco/tile_crc/start.sha256
