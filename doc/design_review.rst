@@ -12,7 +12,7 @@ design as it stands (runs chip_02, chip_03 and chip_07, benches at commit
 The release 1.1 tile check (specification, section 13) was read in the
 same way against the requirements, its plan and release 1.0's RTL and
 documents, which gave cases 12 to 14. Case R7 came up while the change was
-designed. Their status is that of release 1.1's layout in run chip_10.
+designed. Their status is that of release 1.1's release run chip_13.
 
 Findings
 --------
@@ -191,7 +191,7 @@ Findings
      - met: release 1.0's chip bench passes on the patched RTL, all twelve
        runs; the patched bench's config run (CTRL 0xFFFF, 0xFFFC, 0x0003,
        0x0000 and a 0xFFFE/0xFFFC link hold, stream equal to release 1.0's)
-       and pixreset and lnkreset runs (trailer kept) pass (chip_10)
+       and pixreset and lnkreset runs (trailer kept) pass (chip_13)
    * - 13
      - A spare flop would have no RTL register for the equivalence pairing,
        would stand outside the four chains and would leave an unclocked
@@ -204,9 +204,7 @@ Findings
        counts them
      - met: 108 spare gates (24 NAND2, 24 NOR2, 24 inverters, 12 MUX2, 12
        buffers) and no spare flop; with them in, the sign-off of
-       wic_chip_tile_crc passes every check but the record in chip_10 and
-       every check but one clock net's fanout in chip_11, which does not
-       bear on the spares
+       wic_chip_tile_crc passes as a release run (chip_13)
    * - 14
      - A frozen comparison that excepts only the replaced cones fails: the
        new link flops need new leaf buffers on existing clock nets, each
@@ -221,7 +219,7 @@ Findings
      - met: the frozen check passes with the exceptions that the ECO's
        record lists in signoff/wic_chip_tile_crc.frozen.toml; fillers are
        outside the comparison, so the record counts the replaced ones
-       (chip_10, chip_11)
+       (chip_13)
    * - R7
      - A link reset is asserted asynchronously. Arriving within one lnk_clk
        cycle after a tile's last nibble was launched, it clears lnk_valid
@@ -238,7 +236,7 @@ Findings
      - the patched chip bench's run lnkreset, with twelve link resets aimed
        at a trailer's last nibble; the bench takes each nibble just before
        the rising edge of lnk_fclk where a formatter takes it
-     - met in release 1.1: the run passes, and fails on the patched RTL
+     - met in release 1.1 (chip_13): the run passes, and fails on the patched RTL
        without the fix (tile 36 cut after 7 trailer nibbles and not sent
        again) and on two mutants of the fix; release 1.0 keeps the window;
        the race at the edge is listed in signoff/pending
