@@ -49,12 +49,12 @@ this sheet is timed through an SRAM.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of run chip_09, at commit bd9a8995bc7f, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 1.1's chip in run chip_13 (sign-off level wic_chip_tile_crc), at commit 48a2747d07fe, in the modes func, shift, capture at the slow and fast corners.
 
-.. flat input wic_chip.v sha256 02aaffea07c1b14cbad55e298b9d916eded1294eed8793cce48cb72b30b68eec
+.. flat input wic_chip.v sha256 cfcc8a6ab90d1a224418ac1e61121b42ee6818f30eabb5bb35a96475100ca19e
 .. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
-.. flat input wic_chip_slow.spef sha256 7f070c1e10bf9d5b407fa61a97fe2cc9e3132316f034324d627f2aaae9d00013
-.. flat input wic_chip_fast.spef sha256 e0ea2d4537552ae6ed654356cfa00b124bf48f37e5389af9a96743e7a2f96da1
+.. flat input wic_chip_slow.spef sha256 5e1700f88d9a73160ae9098f75bd977ab9bf5edcedaeab56aed1e6923c3bd6cc
+.. flat input wic_chip_fast.spef sha256 93fa900a29626e6c65f478ade745e12e01b138c1a8d40169c06e618de0be1b86
 .. flat input wic_lane_slow.spef sha256 1a3116ce6268a57c86b578d670ab66453c4e2434c7ba50a3f77b9bce48675733
 .. flat input wic_lane_fast.spef sha256 06cb4b9e09836ba30619c47d9632570f9e32d98d204cfa630064603b6ef1f400
 .. flat modes func shift capture
@@ -76,12 +76,12 @@ input change between 2 ns and 9 ns after either edge, which leaves a DDR bit
 =================== ====== ========== ====== ========= ======
 Pin, capturing edge Corner Setup (ns) Margin Hold (ns) Margin
 =================== ====== ========== ====== ========= ======
-pix_d, rising edge  slow   2.07       12.46  1.02      0.98
-pix_d, falling edge slow   2.14       12.38  1.00      1.00
+pix_d, rising edge  slow   2.07       12.46  1.01      0.99
+pix_d, falling edge slow   2.40       12.13  0.75      1.25
 pix_lval            slow   1.83       36.23  0.89      1.11
 pix_fval            slow   2.02       36.04  0.67      1.33
 pix_d, rising edge  fast   1.64       12.88  0.51      1.49
-pix_d, falling edge fast   1.68       12.85  0.50      1.50
+pix_d, falling edge fast   1.78       12.75  0.39      1.61
 pix_lval            fast   1.56       36.50  0.41      1.59
 pix_fval            fast   1.62       36.44  0.35      1.65
 =================== ====== ========== ====== ========= ======
@@ -109,8 +109,8 @@ and 2 ns of hold.
 ====== =============== ============= =============== ====== ============== ======
 Corner Earliest change Latest change Formatter setup Margin Formatter hold Margin
 ====== =============== ============= =============== ====== ============== ======
-slow   8.23            11.22         8.78            0.78   8.23           6.23
-fast   3.19            5.06          14.94           6.94   3.19           1.19
+slow   8.35            11.35         8.65            0.65   8.35           6.35
+fast   3.21            5.11          14.89           6.89   3.21           1.21
 ====== =============== ============= =============== ====== ============== ======
 
 .. end generated stream
@@ -123,8 +123,8 @@ the 30 mA output pad. Its delay from lnk_clk at the pins is:
 ====== ============= ============
 Corner Shortest (ns) Longest (ns)
 ====== ============= ============
-slow   5.35          5.97
-fast   2.30          2.56
+slow   5.37          6.00
+fast   2.30          2.57
 ====== ============= ============
 
 .. end generated forwarded
@@ -137,8 +137,8 @@ after the edge before it:
 ========= ====== ========== ====== ========= ======
 Pin       Corner Setup (ns) Margin Hold (ns) Margin
 ========= ====== ========== ====== ========= ======
-lnk_ready slow   2.68       8.32   -0.67     0.67
-lnk_ready fast   1.46       9.54   -0.29     0.29
+lnk_ready slow   2.65       8.35   -0.62     0.62
+lnk_ready fast   1.46       9.54   -0.28     0.28
 ========= ====== ========== ====== ========= ======
 
 .. end generated ready
@@ -174,9 +174,9 @@ of the SPI bit counter, which spi_cs_n resets while it is high.
 ======== ====== ========== ====== ========= ======
 Pin      Corner Setup (ns) Margin Hold (ns) Margin
 ======== ====== ========== ====== ========= ======
-spi_mosi slow   5.01       54.99  -0.61     0.61
+spi_mosi slow   5.13       54.87  -0.73     0.73
 spi_cs_n slow   5.78       54.22  -1.67     1.67
-spi_mosi fast   3.81       56.19  -0.23     0.23
+spi_mosi fast   3.86       56.14  -0.27     0.27
 spi_cs_n fast   4.11       55.89  -0.63     0.63
 ======== ====== ========== ====== ========= ======
 
@@ -217,8 +217,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.12                      3.26    0.34         0.27        2.36                  9.15
-fast   0.48                      1.34    4.87         0.04        0.97                  10.70
+slow   1.12                      3.26    0.34         0.27        2.37                  9.14
+fast   0.48                      1.34    4.87         0.05        0.97                  10.70
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -245,11 +245,11 @@ flop's clock pin.
 Pin            Corner Earliest change Latest change Bound Margin
 ============== ====== =============== ============= ===== ======
 sys_frame_done slow   12.25           13.77         23.50 12.91
-sys_error      slow   12.56           14.22         23.50 12.35
-spi_irq        slow   11.84           13.40         23.50 13.15
+sys_error      slow   12.56           14.23         23.50 12.34
+spi_irq        slow   11.84           13.41         23.50 13.15
 sys_frame_done fast   5.07            5.81          23.50 19.02
 sys_error      fast   5.14            5.93          23.50 18.83
-spi_irq        fast   4.89            5.65          23.50 19.11
+spi_irq        fast   4.89            5.66          23.50 19.11
 ============== ====== =============== ============= ===== ======
 
 .. end generated status
@@ -272,7 +272,7 @@ VDD    8    E02, E15, N05, N11, N15, S04, S08, S13
 VSS    8    E01, E16, N04, N12, N16, S03, S06, S14
 ====== ==== ======================================
 
-The sign-off's power on its workload at the typical corner is 47.47 mW, of which 11.51 mW is in the pad cells.
+The sign-off's power on its workload at the typical corner is 47.76 mW, of which 11.56 mW is in the pad cells.
 
 .. end generated supplies
 
@@ -313,36 +313,36 @@ Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
 shift   scan_in   slow   1.90             3.10   38.73         28.73
 shift   scan_in   fast   0.85             4.15   38.88         28.88
-shift   sys_rst_n slow   1.72             3.28   17.73         7.72
-shift   sys_rst_n fast   0.78             4.22   18.49         8.49
-shift   pix_d     slow   1.73             3.27   18.71         8.71
-shift   pix_d     fast   0.84             4.16   18.83         8.83
+shift   sys_rst_n slow   1.72             3.28   17.67         7.67
+shift   sys_rst_n fast   0.78             4.22   18.46         8.46
+shift   pix_d     slow   1.73             3.27   18.45         8.45
+shift   pix_d     fast   0.84             4.16   18.73         8.73
 shift   pix_lval  slow   1.61             3.39   39.04         29.04
 shift   pix_lval  fast   0.74             4.26   38.95         28.95
 shift   pix_fval  slow   1.39             3.61   38.84         28.84
 shift   pix_fval  fast   0.67             4.33   38.89         28.89
-shift   lnk_ready slow   0.58             4.42   37.85         27.85
-shift   lnk_ready fast   0.28             4.72   38.45         28.45
+shift   lnk_ready slow   0.63             4.37   37.87         27.87
+shift   lnk_ready fast   0.29             4.71   38.45         28.45
 shift   spi_cs_n  slow   held by the mode
 shift   spi_cs_n  fast   held by the mode
-shift   spi_mosi  slow   0.88             4.12   38.14         28.14
-shift   spi_mosi  fast   0.42             4.58   38.58         28.58
+shift   spi_mosi  slow   0.77             4.23   38.02         28.02
+shift   spi_mosi  fast   0.38             4.62   38.53         28.53
 capture scan_in   slow   1.90             3.10   38.73         28.73
 capture scan_in   fast   0.85             4.15   38.88         28.88
-capture sys_rst_n slow   1.72             3.28   17.73         7.72
-capture sys_rst_n fast   0.78             4.22   18.49         8.49
-capture pix_d     slow   1.73             3.27   18.71         8.71
-capture pix_d     fast   0.84             4.16   18.83         8.83
+capture sys_rst_n slow   1.72             3.28   17.67         7.67
+capture sys_rst_n fast   0.78             4.22   18.46         8.46
+capture pix_d     slow   1.73             3.27   18.45         8.45
+capture pix_d     fast   0.84             4.16   18.73         8.73
 capture pix_lval  slow   1.61             3.39   39.04         29.04
 capture pix_lval  fast   0.74             4.26   38.95         28.95
 capture pix_fval  slow   1.39             3.61   38.84         28.84
 capture pix_fval  fast   0.67             4.33   38.89         28.89
-capture lnk_ready slow   0.58             4.42   37.85         27.85
-capture lnk_ready fast   0.28             4.72   38.45         28.45
+capture lnk_ready slow   0.63             4.37   37.87         27.87
+capture lnk_ready fast   0.29             4.71   38.45         28.45
 capture spi_cs_n  slow   held by the mode
 capture spi_cs_n  fast   held by the mode
-capture spi_mosi  slow   0.88             4.12   38.14         28.14
-capture spi_mosi  fast   0.42             4.58   38.58         28.58
+capture spi_mosi  slow   0.77             4.23   38.02         28.02
+capture spi_mosi  fast   0.38             4.62   38.53         28.53
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_inputs
@@ -357,24 +357,24 @@ latest change is the falling edge of sys_clk passed through the pads.
 ======= ========= ====== =============== ====== ============= ======
 Mode    Pin       Corner Earliest change Margin Latest change Margin
 ======= ========= ====== =============== ====== ============= ======
-shift   scan_out  slow   7.09            7.09   11.10         18.90
+shift   scan_out  slow   7.09            7.09   11.11         18.89
 shift   scan_out  fast   2.75            2.75   5.19          24.81
-shift   lnk_d     slow   15.30           15.30  18.60         11.40
-shift   lnk_d     fast   6.21            6.21   8.59          21.41
-shift   lnk_valid slow   15.16           15.16  18.28         11.72
-shift   lnk_valid fast   6.19            6.19   8.44          21.56
-shift   lnk_fclk  slow   6.43            6.43   28.91         1.09
-shift   lnk_fclk  fast   2.76            2.76   24.24         5.76
+shift   lnk_d     slow   15.32           15.32  18.75         11.25
+shift   lnk_d     fast   6.21            6.21   8.64          21.36
+shift   lnk_valid slow   15.29           15.29  18.43         11.57
+shift   lnk_valid fast   6.24            6.24   8.49          21.51
+shift   lnk_fclk  slow   6.45            6.45   28.93         1.07
+shift   lnk_fclk  fast   2.76            2.76   24.25         5.75
 shift   spi_miso  slow   11.80           11.80  14.87         15.13
 shift   spi_miso  fast   4.87            4.87   6.96          23.04
-capture scan_out  slow   7.09            7.09   11.10         18.90
+capture scan_out  slow   7.09            7.09   11.11         18.89
 capture scan_out  fast   2.75            2.75   5.19          24.81
-capture lnk_d     slow   15.30           15.30  18.60         11.40
-capture lnk_d     fast   6.21            6.21   8.59          21.41
-capture lnk_valid slow   15.16           15.16  18.28         11.72
-capture lnk_valid fast   6.19            6.19   8.44          21.56
-capture lnk_fclk  slow   6.43            6.43   28.91         1.09
-capture lnk_fclk  fast   2.76            2.76   24.24         5.76
+capture lnk_d     slow   15.32           15.32  18.75         11.25
+capture lnk_d     fast   6.21            6.21   8.64          21.36
+capture lnk_valid slow   15.29           15.29  18.43         11.57
+capture lnk_valid fast   6.24            6.24   8.49          21.51
+capture lnk_fclk  slow   6.45            6.45   28.93         1.07
+capture lnk_fclk  fast   2.76            2.76   24.25         5.75
 capture spi_miso  slow   11.80           11.80  14.87         15.13
 capture spi_miso  fast   4.87            4.87   6.96          23.04
 ======= ========= ====== =============== ====== ============= ======
