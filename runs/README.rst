@@ -46,4 +46,8 @@ wic_chip chip_09 GDS, release 1.0  +0.470   0       +0.055   0        0     150,
 wic_chip chip_10 GDS, ECO 1.1      +0.345   0       +0.047   0        0     158,484     FAIL (record)
 wic_lane lane_13 GDS, release 1.1  +0.295   0       +0.061   0        0     161,890     PASS, release
 wic_chip chip_11 GDS, release 1.1  +0.345   0       +0.047   0        0     158,484     FAIL (fanout)
+wic_lane lane_14 GDS, release 1.1  +0.295   0       +0.061   0        0     161,890     PASS, release
+wic_chip chip_12 GDS, release 1.1  +0.338   0       +0.047   0        0     158,508     PASS, superseded
+wic_lane lane_15 GDS, release 1.1  +0.295   0       +0.061   0        0     161,890     PASS, release
+wic_chip chip_13 GDS, release 1.1  +0.465   0       +0.056   0        0     158,063     PASS, release
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

@@ -18,12 +18,13 @@ lane_07, `make lane-route-image`, scaled to 1000 pixels) is
 [doc/img/wic_lane_layout.png](doc/img/wic_lane_layout.png): its tile
 SRAM along the north edge and the coder's logic below it.
 
-Release 1.1's chip, run chip_11 (`make eco-route-image`), is
+Release 1.1's chip (`make eco-route-image` on the working build at
+438a742, whose ECO inputs equal release 1.1's, run chip_13), is
 [doc/img/wic_chip_tile_crc_layout.png](doc/img/wic_chip_tile_crc_layout.png):
-the same layout with the 703 cells that its ECO added marked in white, by
-the link's output flops at the west pads, the link and CRC logic in the
-north band, the packer's flops east of the lanes and the spares in the
-three channels.
+the same layout with the cells that its ECO added marked in white, by the
+link's output flops at the west pads, the link and CRC logic in the north
+band, the packer's flops east of the lanes and the spares in the three
+channels.
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its pins, registers and stream in [doc/interface.rst](doc/interface.rst), the
@@ -32,27 +33,29 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1 is not signed off yet.** It adds the tile check
-(specification, section 13) as an ECO on release 1.0's routed chip. Its
-release run (chip_11, runs/chip_11.rst) was made from a clean checkout of
-commit 12352f7 with an empty build folder:
+**Release 1.1 is commit 48a2747, signed off: the lane and the chip
+(`wic_chip_tile_crc`) SIGNOFF PASS as release runs, and every project check
+passes** (run chip_13, runs/chip_13.rst). It adds the tile check
+(specification, section 13) as an ECO on release 1.0's routed chip, and
+steps the link's sent count when the formatter takes a tile's last nibble
+(design review, case R7). From a clean checkout of that commit with an
+empty build folder,
 
     make signoff LANE_SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release
+    make board-timing HANDOFF_LEVEL=tile_crc RUN=chip_13
+    make handoff RUN=chip_13 HANDOFF_LEVEL=tile_crc HANDOFF_RELEASE=1
 
-It rebuilt release 1.0's chip as the ECO's start, with its final DEF equal
-to chip_09's, and the lane (lane_13) passed as a release run. Release
-1.1's chip (`wic_chip_tile_crc`) passed 31 checks, DRC, LVS, the frozen
-comparison against release 1.0 and the record among them, and failed one:
-two new clock leaf buffers took one lnk_clk tree net to a fanout of 9,
-against 8. The ECO is fixed at the current commit (ab42fc8), and on the
-fixed layout electrical passes with every other check of the sign-off but
-DRC, which has not been run on it (runs/chip_11.rst). Its whole sign-off,
-the release run and the hand-off
-(`make handoff RUN=chip_NN HANDOFF_LEVEL=tile_crc HANDOFF_RELEASE=1`) are
-still to be made. Two items stand in signoff/pending: the tightest
-global-route area east of lane 2 reads 105% after the ECO against 104%
-before, and the bench's run lastnibble fails by design review case R7
-(below, Open).
+(the hand-off at the commit that holds the sheet) rebuilt release 1.0's
+chip as the ECO's start, with its final DEF equal to chip_09's, ran the ECO and both sign-offs and the project checks, and
+collected the hand-off. The board timing sheet of that hand-off is
+committed at f245821. One item stands in signoff/pending: a link reset that
+arrives at the very edge where the formatter takes a tile's last nibble
+still races with the sent count's step (Open). An earlier release run of
+the ECO, chip_12 at 11d8759, passed as well and was superseded before its
+hand-off (runs/chip_12.rst). In chip_13 the sign-off's lock check read
+not applicable, since the fresh clone had no locked limits beside it to
+compare with; run alone on that clone with them in place, it passed for
+both levels (runs/chip_13.rst).
 
 **Release 1.0 is commit 0d810b3, signed off: both levels SIGNOFF PASS as
 release runs, and every project check passes** (run chip_09,
@@ -125,31 +128,35 @@ required 21.25, so `NUM_LANES` is 4.
 
 Release 1.1 keeps the outline, ports, pins, pad ring, lanes and every cell
 of release 1.0 in place; the rows above hold for it unless this table says
-otherwise. Its figures are those of the release run chip_11, whose layout
-equals the working build's at commit 12352f7 (runs/chip_10.rst, with the
-ECO's own figures); the fix of the clock fanout after it moves none of them
-by more than the record's 2%.
+otherwise. Its figures are those of the release run chip_13 at commit
+48a2747 (runs/chip_13.rst).
 
-| Figure | Release 1.0 (chip_09) | Release 1.1 (chip_11) |
+| Figure | Release 1.0 (chip_09) | Release 1.1 (chip_13) |
 |---|---|---|
-| Sign-off of the chip | wic_chip PASS, 31 checks | wic_chip_tile_crc FAIL: 31 checks pass, the frozen comparison against chip_09 among them; electrical fails on one clock net's fanout (9, at most 8), fixed since |
-| Setup, sign-off, slow | +0.470 ns | +0.345 ns |
-| Hold, sign-off, fast | +0.055 ns | +0.047 ns |
-| Setup, flat with fill, slow | +0.341 ns (strip read, lane 2) | +0.246 ns (strip read, lane 2) |
-| Hold, flat with fill, fast | +0.045 ns | +0.031 ns |
-| Strip read, lanes 0 to 3, flat | +0.913, +1.080, +0.341, +0.362 ns | +0.912, +1.075, +0.246, +0.267 ns |
-| Stream outputs, flat (lnk_d, lnk_valid) | +0.780, +1.094 ns | +0.738, +1.057 ns |
-| lnk_fclk in the shift mode, flat | +1.088 ns | +1.081 ns |
-| Scan chains | 1,833 to 1,838 shifts, 0 mismatches | 1,834 to 1,867 shifts (1.8% apart), 0 mismatches |
+| Sign-off of the chip | wic_chip PASS, 31 checks, release | wic_chip_tile_crc PASS, 31 checks, release (lock run apart); the frozen comparison against chip_09 and the ECO's goals among them |
+| Setup, sign-off, slow | +0.470 ns | +0.465 ns |
+| Hold, sign-off, fast | +0.055 ns | +0.056 ns |
+| Setup, flat with fill, slow | +0.341 ns (strip read, lane 2) | +0.340 ns (strip read, lane 2) |
+| Hold, flat with fill, fast | +0.045 ns | +0.046 ns |
+| Strip read, lanes 0 to 3, flat | +0.913, +1.080, +0.341, +0.362 ns | +0.911, +1.078, +0.340, +0.361 ns |
+| Stream outputs, flat (lnk_d, lnk_valid) | +0.780, +1.094 ns | +0.647, +0.964 ns |
+| lnk_fclk in the shift mode, flat | +1.088 ns | +1.074 ns |
+| Scan chains | 1,833 to 1,838 shifts, 0 mismatches | 1,835 to 1,869 shifts (1.9% apart), 0 mismatches |
 | Scan capture | 91 crossing flops, 0 bits differ | 92 crossing flops, 0 bits differ |
 | Utilisation, as specified and flat | 53.0%, 43.3% (placement) | 53.3%, 43.6% (final layout) |
-| Signal nets on Metal1 to Metal5 | 9,348 | 9,823 |
-| Cells, synthesis; cell area | 5,559; 150,479 um2 | 5,835; 158,484 um2 |
-| Routed wire | 1,223,640 um | 1,308,030 um |
-| Power on the workload | 47.47 mW | 47.74 mW |
-| ECO: cells added, removed, moved, resized | -- | 702, 131, 0, 0 (108 of the added are spares) |
-| ECO: nets rerouted | -- | 1,174 |
-| Tightest global-route area east of lane 2, routed again from scratch | 104% | 105% (open) |
+| Signal nets on Metal1 to Metal5 | 9,348 | 9,767 |
+| Cells, synthesis; cell area | 5,559; 150,479 um2 | 5,822; 158,063 um2 |
+| Routed wire | 1,223,640 um | 1,283,166 um |
+| Power on the workload | 47.47 mW | 47.76 mW |
+| ECO: cells added, removed, moved, resized | -- | 644, 129, 0, 0 (108 of the added are spares, 132 are repair buffers) |
+| ECO: nets rerouted | -- | 1,104 |
+| Tightest global-route area east of lane 2, routed again from scratch | 104% | 104% |
+| Routed nets across y = 1,440 um, x = 2,887 to 2,923 um | 83 | 84 |
+
+The stream outputs lose 0.13 ns to the ECO and keep +0.647 ns. New flops
+stay off the output flops' clock leaf and scan links, but three new leaf
+buffers hang on that leaf's parent net, clknet_4_0__f__00546_, whose driver
+then takes 0.245 ns against 0.160 ns (runs/chip_13.rst; Open).
 
 ### Project checks
 
@@ -188,7 +195,7 @@ all of them with `make eco-checks`. Their outputs go to build/eco/tile_crc.
 `make eco-ir-em` reads the whole sign-off run of wic_chip_tile_crc, so
 `make eco-signoff` must have run first. `make signoff` runs the lane's
 sign-off, the ECO (`make eco-gds`), that sign-off and these checks; in the
-release run chip_11 every one of them passed (runs/chip_11.rst).
+release runs chip_12 and chip_13 every one of them passed (runs/chip_13.rst).
 
 ### Closed
 
@@ -219,32 +226,37 @@ release run chip_11 every one of them passed (runs/chip_11.rst).
 - `make handoff` collects the hand-off views with their manifest, and
   `make board-timing` writes the board timing sheet's tables
   (doc/board_timing.rst).
-- Release 1.1, built: the tile check's RTL, model and bench as patches in
+- Release 1.1: the tile check's RTL, model and bench as patches in
   eco/tile_crc/ on a copy of release 1.0's sources; CI runs release 1.0's
   benches unchanged and the patched level's bench, coverage and mutants at
   the same bars; the ECO stage on release 1.0's routed chip
   (flow/wic_chip_tile_crc/); its sign-off configuration with the frozen
   comparison against release 1.0 and its own bounds; every project check
-  on its chip; its hand-off target. Its release run is open (Status).
+  on its chip; its release run (chip_13) and hand-off.
+- Design review case R7 in release 1.1: the sent count steps when the
+  formatter takes a tile's last nibble, and the patched bench's run
+  lnkreset aims twelve link resets at a trailer's last nibble; it fails on
+  the RTL without the fix. A race at that one edge stays (Open).
+- The hot spot east of lane 2 is no tighter after the ECO: 104% routed
+  again from scratch, as before it, and 84 routed nets across it against
+  83 (`make eco-congestion`).
 
 ### Open
 
-- Release 1.1's sign-off: the release run chip_11 failed on one clock
-  net's fanout, fixed since; the fixed ECO still needs its whole sign-off,
-  the release run and the hand-off (runs/chip_11.rst).
-- Release 1.1's ECO makes the tightest area of the chip's global route,
-  east of lane 2, a point tighter: routed again from scratch, 105% of what
-  detailed routing can fill against 104% before it, with 90 wires across it
-  against 85. Detailed routing leaves no marker there (signoff/pending,
-  runs/chip_10.rst).
-- Design review case R7: a link reset in the lnk_clk cycle after a tile's
-  last nibble clears lnk_valid before the formatter takes the nibble while
-  the sent count has stepped, so the tile is lost. Release 1.0 does this at
-  the last payload nibble and release 1.1 at the trailer's last nibble. The
-  patched bench's run lastnibble shows it and is kept out of the sign-off's
-  list of runs (signoff/pending).
-- Release 1.1's ECO takes 0.095 ns from the strip read of lanes 2 and 3 in
-  the flat timing (+0.246 ns against +0.341 ns); it passes.
+- Design review case R7, what is left of it: a link reset that arrives at
+  the edge where the formatter takes a tile's last nibble races with the
+  sent count's step, and can still lose the tile or send it twice. The
+  width of that race has not been measured (signoff/pending). Release 1.0
+  keeps the whole lnk_clk cycle after the last nibble's launch as its
+  window.
+- Release 1.1's stream outputs lose 0.133 ns to the ECO in the flat timing
+  (lnk_d +0.647 ns against +0.780 ns, lnk_valid +0.964 against +1.094):
+  three new leaf buffers hang on the parent of the output flops' clock
+  leaf. The ECO keeps new flops off that leaf, but not new leaf buffers off
+  its parent.
+- The patched bench's formatter takes each nibble 50 ps before the rising
+  edge of lnk_fclk; release 1.0's bench, kept unchanged, takes it at the
+  falling edge, so it sees only half of R7's window.
 - At commits after release 1.1's hand-off, doc/board_timing.rst holds
   release 1.1's tables, so release 1.0's hand-off is taken at commit
   0d810b3.
@@ -257,11 +269,15 @@ release run chip_11 every one of them passed (runs/chip_11.rst).
 - The sign-off's own extraction ignores fill shapes, so its slack is
   without fill; the flat timing carries it (fill costs 0.108 ns on the
   worst strip read).
-- The tightest spot of the chip's global route, Metal4 east of lane 2, is at
-  106% of what detailed routing can fill; detailed routing leaves no
+- The tightest spot of the chip's global route, Metal4 east of lane 2, read
+  105% of what detailed routing can fill in release 1.0's own global route
+  (as rebuilt in run chip_13),
+  and 104% when routed again from scratch; detailed routing leaves no
   marker there.
-- Two mutants survive at the chip and one in the lane; tb/README.rst gives
-  the reason each cannot change an output.
+- Mutants that survive the sign-off's draw: two in the lane (10 and 15),
+  two at release 1.0's chip (11 and 90) and three at release 1.1's (11, 90
+  and 95, run chip_13); tb/README.rst and the patched bench's README give
+  the reason each cannot change an output, 95 costing power only.
 - The scan capture check compares with the same simulator in zero delay and
   checks only direct flop-to-flop captures against the source's old value;
   memories read as X in it, and no input pin changes at the capture edge.
