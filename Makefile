@@ -16,9 +16,12 @@ include flow/wic_lane/flow.mk
 include flow/wic_chip/flow.mk
 include flow/eco_source.mk
 include flow/wic_chip_tile_crc/flow.mk
+include flow/eco_link_reset_source.mk
+include flow/wic_chip_link_reset/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/eco_checks.mk
+include flow/lr_checks.mk
 include flow/handoff.mk
 
 .PHONY: help model cases cases-check eco-model bench bench-lane bench-chip early ci signoff signal-layers
@@ -32,7 +35,10 @@ help:
 	@echo "make eco-source   release 1.1's patched sources in $(BUILD)/eco/tile_crc/src (eco-synth: their synthesis)"
 	@echo "make eco-checks   the project checks on release 1.1's chip (eco-pads, eco-scan-shift ...)"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level of release 1.1 from a clean checkout to GDS, and sign-off"
+	@echo "make lr-source    release 1.2's patched sources in $(BUILD)/eco/link_reset/src (lr-synth: their synthesis)"
+	@echo "make lr-checks    the project checks on release 1.2's chip (lr-pads, lr-scan-shift ...)"
+	@echo "make signoff      every level of release 1.2 from a clean checkout to GDS, and sign-off"
+	@echo "make signoff-1.1  release 1.1's chip signed off, with its project checks"
 	@echo "make signoff-1.0  release 1.0's chip signed off, with its project checks"
 	@echo "make handoff      the hand-off views of the signed-off layouts and their manifest (RUN=chip_NN)"
 	@echo "make board-timing the board timing sheet's tables from the flat timing (RUN=chip_NN)"
@@ -99,12 +105,14 @@ ci: model cases-check
 	$(MAKE) chip-early
 	$(MAKE) eco-early
 
-# Every level as release 1.1 ships it, from a clean checkout: the lane's layout and its whole
-# sign-off; release 1.0's chip, rebuilt as the ECO's start and held to release 1.0's final DEF;
-# the ECO, its whole sign-off and the project's own checks on its layout. make signoff-1.0 signs
-# off release 1.0's chip and runs the same checks on it. Every step runs even where an earlier
-# one failed; the target fails if any step did.
-SIGNOFF_STEPS = lane-signoff eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
+# Every level as release 1.2 ships it, from a clean checkout: the lane's layout and its whole
+# sign-off; release 1.0's chip and release 1.1's ECO, rebuilt as the next ECO's start and each
+# held to its release's final DEF; release 1.2's ECO, its whole sign-off, the project's own
+# checks on its layout. make signoff-1.1 and
+# signoff-1.0 sign off the earlier releases' chips with the same checks. Every step runs even
+# where an earlier one failed; the target fails if any step did.
+SIGNOFF_STEPS = lane-signoff eco-start-check eco-gds lr-start-check lr-gds lr-signoff $(LR_CHECK_STEPS)
+SIGNOFF_1_1_STEPS = lane-signoff eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
 SIGNOFF_1_0_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
                     flat-timing ir-em signal-layers
 
@@ -114,9 +122,12 @@ signoff_steps = @failed=; for step in $(1); do \
 	if [ -n "$$failed" ]; then echo "make $@: failed:$$failed" >&2; exit 1; fi; \
 	echo "make $@: every step ended without error"
 
-.PHONY: signoff-1.0
+.PHONY: signoff-1.0 signoff-1.1
 signoff:
 	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-1.1:
+	$(call signoff_steps,$(SIGNOFF_1_1_STEPS))
 
 signoff-1.0:
 	$(call signoff_steps,$(SIGNOFF_1_0_STEPS))

@@ -164,6 +164,25 @@ edge where the formatter takes its last nibble, so such a reset has the tile
 sent again; a reset that arrives at that edge itself races with it
 (specification, section 13).
 
+Release 1.2 takes the link reset on lnk_clk edges. Once ``CTRL.LNK_RST`` is
+set, the link is reset just after the second rising edge of lnk_clk that
+sees it, and it is released the same way after the bit is cleared. At the
+edge before the reset the formatter either takes the tile's last nibble,
+and the tile counts as sent, or the tile is sent again from word 0. The
+host must hold the bit until lnk_clk has given at least three rising edges.
+Two register writes, which take about 2.5 us over SPI, do so whenever
+lnk_clk runs. A formatter that stops lnk_clk changes what a reset does:
+
+* A pulse of ``CTRL.LNK_RST`` made while lnk_clk is stopped is ignored. When
+  lnk_clk starts again the link goes on with the tile where it stopped.
+* A bit that is still set when lnk_clk starts again resets the link at the
+  second rising edge after the restart, so at most two more nibbles of the
+  current tile are sent before lnk_valid falls. The tile is then sent again
+  from word 0.
+
+Release 1.1 reset the link in both cases, since it asserted the reset
+without lnk_clk (specification, section 14).
+
 SPI
 ---
 
@@ -207,7 +226,9 @@ Address Name         Bits   Reset   Meaning
 ======= ============ ====== ======= ==============================================
 0x00    ID           15-0   0x5743  read only
 0x01    CTRL         0      0       PIX_RST: hold the pixel receiver in reset
-\                    1      0       LNK_RST: hold the link transmitter in reset
+\                    1      0       LNK_RST: hold the link transmitter in reset;
+                                    release 1.2 takes it on lnk_clk edges
+                                    (Stream link)
 0x02    WIDTH        5-0    63      tiles per strip minus one; width is
                                     16 x (WIDTH + 1) pixels
 0x03    BUDGET       7-0    248     bytes per tile; taken as 16 below 16 and as
@@ -276,6 +297,12 @@ Release 1.1: link reset during a trailer     the tile is sent again from word
 Release 1.1: lnk_ready low during a trailer  the trailer waits as any nibble
                                              does, at most two more nibbles
                                              follow
+Release 1.2: CTRL.LNK_RST pulsed while       ignored; the tile goes on where
+lnk_clk is stopped                           it stopped
+Release 1.2: CTRL.LNK_RST held across a      the link is reset at the second
+restart of lnk_clk                           rising edge, after at most two
+                                             nibbles, and the tile is sent
+                                             again from word 0
 ============================================ ===================================
 
 Lane ports

@@ -890,3 +890,81 @@ into ``signoff/wic_chip_tile_crc.frozen.toml`` with a reason for each
 group, together with goals that bound the ECO's figures by the record's
 counts. ``make eco-frozen-check`` compares the committed list with the one
 that the ECO wrote.
+
+14. Release 1.2: synchronous link reset
+---------------------------------------
+
+Release 1.1 asserts the link reset from ``CTRL.LNK_RST`` asynchronously:
+the bit clears both stages of the soft link reset synchroniser at once, so
+the reset reaches the link's flops at any point of the lnk_clk cycle. When
+that point is the edge where the formatter takes a tile's last nibble, the
+sent count, lnk_valid and the reader can see the reset on different sides
+of the edge, and the tile is lost or sent twice (design review, case R7).
+Release 1.2 asserts the link reset on lnk_clk edges and delivers the fix as
+a metal-only ECO on release 1.1's routed chip. Nothing else changes, and the
+stream is release 1.1's.
+
+Function
+~~~~~~~~
+
+The soft link reset synchroniser keeps its two flops and its test-mode
+bypass. Its flops are reset by sys_rst_n alone, and the first stage samples
+sys_rst_n and (test_mode or not lnk_clear), which is not lnk_clear in the
+functional mode. The link is therefore reset just after the second lnk_clk
+edge that sees ``CTRL.LNK_RST`` and released the same way after the bit is
+cleared. Every soft-reset flop of the link takes its last clocked update at
+one edge and is cleared before the next. Either the formatter took the
+tile's last nibble at that edge and the sent count stepped with it, or
+neither happened and the tile starts again at word 0.
+
+The host rule and the two cases in which the formatter stops lnk_clk are
+given in the interface document (Stream link). sys_rst_n still resets every
+domain asynchronously. The pixel reset is not changed, since its receiver
+restarts at the next rising edge of pix_fval and the FIFO's sys_clk side is
+held clear for the whole pulse, so it has no tile boundary to race.
+
+Crossing and timing
+~~~~~~~~~~~~~~~~~~~
+
+``lnk_clear`` is a level from sys_clk into the first stage on lnk_clk, so
+its crossing scheme changes from reset to synchroniser. The path is held by
+the existing sys_clk to lnk_clk bound. In the capture mode test_mode is 1,
+which blocks lnk_clear at the gate, and the first stage samples sys_rst_n
+from the pad. No new timed path between the sys_clk and link branches is
+therefore made in capture, and the path from sys_rst_n has the tester's
+input budget of 5 ns behind it. The stages stay scan flops, with stage 2
+after stage 1 on the chain.
+
+The ECO
+~~~~~~~
+
+Release 1.1's sources and scripts stay as they are and ``make`` still
+builds its chip. The RTL change lives in ``eco/link_reset/`` and applies
+after ``eco/tile_crc/`` to a copy (``make lr-source``, synthesised by
+``make lr-synth``). The stage (``flow/wic_chip_link_reset/``) starts from
+release 1.1's final database, which ``make lr-start-check`` holds to release
+1.1's final DEF.
+
+The gate that forms sys_rst_n and (test_mode or not lnk_clear) already sits
+near the synchroniser, because it drives both stages' reset pins through two
+buffers that repair added. Its buffered net is the first stage's new D, and
+the two reset pins move to the sys_rst_n net that the link's own reset
+synchroniser's first stage takes. The first stage's old D, a tie-high net
+that other pins share, loses one load. Three pins are reconnected and three
+nets are rerouted. No cell is added, removed, moved or resized, and no spare
+is used, so fillers and metal fill stay as they were except where the new
+wires run. ``make lr-candidates`` routes and times each candidate on release
+1.1's database, one at a time. The gate's own output as D would leave the
+two buffers with no load and reroute a fourth net. Release 1.1's spare
+inverters stand in the channels, far from the configuration register and
+the synchroniser, and an inverter of lnk_clear would also open a timed path
+from sys_clk into the link branch in capture. The stage fails on overflow,
+on router markers and on any antenna violation, since a diode would be a
+base-layer cell.
+
+The sign-off of release 1.2 is ``signoff/wic_chip_link_reset.toml``, with
+the same locked limits. Its ``[frozen]`` table compares the result with
+release 1.1's final DEF and keeps the base layers, placement, clock tree,
+ports, pins, pin order and outline, with no exception. Its goals hold cells
+added, removed, moved and resized at zero and the nets rerouted at the
+record's three.
