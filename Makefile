@@ -23,6 +23,7 @@ include flow/signoff_checks.mk
 include flow/eco_checks.mk
 include flow/lr_checks.mk
 include flow/handoff.mk
+include flow/power.mk
 
 .PHONY: help model cases cases-check eco-model bench bench-lane bench-chip early ci signoff signal-layers
 
@@ -101,9 +102,12 @@ ci: model cases-check
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) eco-source eco-model
 	signoff run signoff/wic_chip_tile_crc.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-tile-crc
+	$(MAKE) lr-source
+	signoff run signoff/wic_chip_link_reset.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-link-reset
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 	$(MAKE) eco-early
+	$(MAKE) lr-early
 
 # Every level as release 1.2 ships it, from a clean checkout: the lane's layout and its whole
 # sign-off; release 1.0's chip and release 1.1's ECO, rebuilt as the next ECO's start and each

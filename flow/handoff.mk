@@ -2,10 +2,10 @@
 
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff board-timing eco-handoff eco-board-timing
+.PHONY: handoff board-timing eco-handoff eco-board-timing lr-handoff lr-board-timing
 
-# The chip's layout by level: release 1.0's (HANDOFF_LEVEL empty), or release 1.1's ECO
-# (tile_crc) with its own sign-off, fill and flat timing. The lane, the pad list and the
+# The chip's layout by level: release 1.0's (HANDOFF_LEVEL empty), release 1.1's ECO
+# (tile_crc) or release 1.2's (link_reset), each with its own sign-off, fill and flat timing. The lane, the pad list and the
 # constraints of every mode are release 1.0's in both.
 HANDOFF_LEVEL ?=
 
@@ -31,8 +31,19 @@ HANDOFF_FILL     = $(ECO_FILL_LIST)
 HANDOFF_FLAT     = $(ECO_BUILD)/flat
 BOARD_TIMING_ARGS = --chip-release 1.1 --level wic_chip_tile_crc
 HANDOFF_ARGS     = --signoff-name wic_chip=wic_chip_tile_crc $(BOARD_TIMING_ARGS)
+else ifeq ($(HANDOFF_LEVEL),link_reset)
+HANDOFF          = $(or $(BUILD),build)/handoff_link_reset
+HANDOFF_WORK     = $(or $(BUILD),build)/handoff_link_reset_work
+HANDOFF_CHIP_RUN ?= $(LR_CHECK_RUN)
+HANDOFF_CHIP_ODB = $(LR_RESULTS)/6_final.odb
+HANDOFF_CHIP_GDS = $(LR_GDS)
+HANDOFF_CHIP_DEF = $(LR_DEF)
+HANDOFF_FILL     = $(LR_FILL_LIST)
+HANDOFF_FLAT     = $(LR_BUILD)/flat
+BOARD_TIMING_ARGS = --chip-release 1.2 --level wic_chip_link_reset
+HANDOFF_ARGS     = --signoff-name wic_chip=wic_chip_link_reset $(BOARD_TIMING_ARGS)
 else
-$(error HANDOFF_LEVEL=$(HANDOFF_LEVEL): the chip's levels are release 1.0's (empty) and tile_crc)
+$(error HANDOFF_LEVEL=$(HANDOFF_LEVEL): the chip's levels are release 1.0's (empty), tile_crc and link_reset)
 endif
 
 HANDOFF_LANE_RUN ?= $(or $(BUILD),build)/signoff/wic_lane
@@ -132,8 +143,11 @@ board-timing:
 	  --corners $(FLAT_CORNERS) --pads $(CHIP_PADS) --signoff $(HANDOFF_CHIP_RUN)/report.json \
 	  --sheet $(BOARD_TIMING)$(if $(BOARD_TIMING_ARGS), $(BOARD_TIMING_ARGS))
 
-# Release 1.1's chip, as HANDOFF_LEVEL=tile_crc
+# Release 1.1's chip, as HANDOFF_LEVEL=tile_crc, and release 1.2's, as HANDOFF_LEVEL=link_reset
 eco-handoff eco-board-timing:
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) HANDOFF_LEVEL=tile_crc
+
+lr-handoff lr-board-timing:
+	$(MAKE) --no-print-directory $(patsubst lr-%,%,$@) HANDOFF_LEVEL=link_reset
 
 .DEFAULT_GOAL := $(handoff_default_goal)
