@@ -22,6 +22,7 @@ include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/eco_checks.mk
 include flow/lr_checks.mk
+include flow/race.mk
 include flow/handoff.mk
 include flow/power.mk
 

@@ -166,10 +166,12 @@ sent again; a reset that arrives at that edge itself races with it
 
 Release 1.2 takes the link reset on lnk_clk edges. Once ``CTRL.LNK_RST`` is
 set, the link is reset just after the second rising edge of lnk_clk that
-sees it, and it is released the same way after the bit is cleared. At the
-edge before the reset the formatter either takes the tile's last nibble,
-and the tile counts as sent, or the tile is sent again from word 0. The
-host must hold the bit until lnk_clk has given at least three rising edges.
+sees it, and it is released the same way after the bit is cleared. The
+nibble launched at that second edge is still offered, and lnk_valid falls
+at the next one. If that nibble is the tile's last, the formatter takes it
+and the tile counts as sent. Otherwise the tile is sent again from word 0.
+The host must hold the bit until lnk_clk has given at least three rising
+edges.
 Two register writes, which take about 2.5 us over SPI, do so whenever
 lnk_clk runs. A formatter that stops lnk_clk changes what a reset does:
 
@@ -177,8 +179,8 @@ lnk_clk runs. A formatter that stops lnk_clk changes what a reset does:
   lnk_clk starts again the link goes on with the tile where it stopped.
 * A bit that is still set when lnk_clk starts again resets the link at the
   second rising edge after the restart, so at most two more nibbles of the
-  current tile are sent before lnk_valid falls. The tile is then sent again
-  from word 0.
+  current tile are launched before lnk_valid falls. The tile is then sent
+  again from word 0 unless the second of them was its last.
 
 Release 1.1 reset the link in both cases, since it asserted the reset
 without lnk_clk (specification, section 14).

@@ -901,8 +901,7 @@ that point is the edge where the formatter takes a tile's last nibble, the
 sent count, lnk_valid and the reader can see the reset on different sides
 of the edge, and the tile is lost or sent twice (design review, case R7).
 Release 1.2 asserts the link reset on lnk_clk edges and delivers the fix as
-a metal-only ECO on release 1.1's routed chip. Nothing else changes, and the
-stream is release 1.1's.
+a metal-only ECO on release 1.1's routed chip. The stream is release 1.1's.
 
 Function
 ~~~~~~~~
@@ -913,9 +912,20 @@ sys_rst_n and (test_mode or not lnk_clear), which is not lnk_clear in the
 functional mode. The link is therefore reset just after the second lnk_clk
 edge that sees ``CTRL.LNK_RST`` and released the same way after the bit is
 cleared. Every soft-reset flop of the link takes its last clocked update at
-one edge and is cleared before the next. Either the formatter took the
-tile's last nibble at that edge and the sent count stepped with it, or
-neither happened and the tile starts again at word 0.
+that edge and is cleared before the next.
+
+The output flops (lnk_d, lnk_valid) and the flag that steps the sent count
+are not cleared by the link reset. They take it through their D pins at the
+next edge, where the cleared sender gives no launch, and only sys_rst_n
+resets them. The nibble launched at the edge before the reset is therefore
+still offered, and lnk_valid falls at the edge after it. Either that nibble
+was the tile's last, so the formatter takes it and the sent count steps
+with it, or the tile starts again at word 0. Cleared at once like the rest,
+lnk_valid would reach its pin through the output hold delays and the pad
+14 ns after lnk_fclk at the slow corner, 2 ns later than the interface
+allows, and a formatter could take the last nibble while the sent count no
+longer steps for it. The delay-annotated sweep of the reset's arrival
+showed this on the first version of the ECO (run chip_14).
 
 The host rule and the two cases in which the formatter stops lnk_clk are
 given in the interface document (Stream link). sys_rst_n still resets every
@@ -927,7 +937,11 @@ Crossing and timing
 ~~~~~~~~~~~~~~~~~~~
 
 ``lnk_clear`` is a level from sys_clk into the first stage on lnk_clk, so
-its crossing scheme changes from reset to synchroniser. The path is held by
+its crossing scheme changes from reset to synchroniser. The link reset now
+leaves the synchroniser on a lnk_clk edge, so its way through the reset
+pins of the sender's flops to the D pins of the output flops is a clocked
+path. Timing leaves reset-to-output arcs out unless asked, so the ECO stage
+times that path with them in. The path is held by
 the existing sys_clk to lnk_clk bound. In the capture mode test_mode is 1,
 which blocks lnk_clear at the gate, and the first stage samples sys_rst_n
 from the pad. No new timed path between the sys_clk and link branches is
@@ -950,10 +964,13 @@ near the synchroniser, because it drives both stages' reset pins through two
 buffers that repair added. Its buffered net is the first stage's new D, and
 the two reset pins move to the sys_rst_n net that the link's own reset
 synchroniser's first stage takes. The first stage's old D, a tie-high net
-that other pins share, loses one load. Three pins are reconnected and three
-nets are rerouted. No cell is added, removed, moved or resized, and no spare
-is used, so fillers and metal fill stay as they were except where the new
-wires run. ``make lr-candidates`` routes and times each candidate on release
+that other pins share, loses one load. The reset pins of the output flops
+and of the sent count's step flag move to the link's hard reset, at the
+net of the nearest flop on it. That is a 1.5 mm wire to the output flops
+at the west pads, since no flop there is on the hard reset. Nine pins are
+reconnected and seven nets are rerouted. No cell is added, removed, moved
+or resized, and no spare is used, so fillers and metal fill stay as they
+were except where the new wires run. ``make lr-candidates`` routes and times each candidate on release
 1.1's database, one at a time. The gate's own output as D would leave the
 two buffers with no load and reroute a fourth net. Release 1.1's spare
 inverters stand in the channels, far from the configuration register and
@@ -967,4 +984,4 @@ the same locked limits. Its ``[frozen]`` table compares the result with
 release 1.1's final DEF and keeps the base layers, placement, clock tree,
 ports, pins, pin order and outline, with no exception. Its goals hold cells
 added, removed, moved and resized at zero and the nets rerouted at the
-record's three.
+record's seven.

@@ -187,4 +187,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 10

@@ -75,3 +75,75 @@ index d209fc7..760f6a6 100644
      .test_mode   (test_mode),
      .test_rst_n  (sys_rst_n),
      .rst_n       (lnk_soft_rst_n)
+diff --git a/rtl/lnk_tx.sv b/rtl/lnk_tx.sv
+index db7a781..98ea01b 100644
+--- a/rtl/lnk_tx.sv
++++ b/rtl/lnk_tx.sv
+@@ -166,13 +166,9 @@ module lnk_tx (
+       shift_valid <= 1'b0;
+       shift_last  <= 1'b0;
+       nibble      <= '0;
+-      lnk_d       <= '0;
+-      lnk_valid   <= 1'b0;
+     end else begin
+-      ready_q   <= lnk_ready;
+-      lnk_valid <= launch;
++      ready_q <= lnk_ready;
+       if (launch) begin
+-        lnk_d  <= trailer ? crc[31:28] : shift[31:28];
+         shift  <= {shift[27:0], 4'b0000};
+         nibble <= nibble + 3'd1;
+       end
+@@ -186,6 +182,25 @@ module lnk_tx (
+     end
+   end
+ 
++  // Output
++  // A link reset reaches the output flops through their D pins, at the edge
++  // after the one that the reset follows. Cleared at once, lnk_valid would
++  // reach the pin after the pad's setup time, because of the output hold
++  // delays, and the formatter could take the nibble launched at that edge
++  // while the sent count does not step for it.
++
++  always_ff @(posedge lnk_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lnk_d     <= '0;
++      lnk_valid <= 1'b0;
++    end else begin
++      lnk_valid <= launch;
++      if (launch) begin
++        lnk_d <= trailer ? crc[31:28] : shift[31:28];
++      end
++    end
++  end
++
+   // Trailer
+   // The CRC is CRC-32/MPEG-2 over every nibble launched from word 0 on. The
+   // shift register holds the last payload word through the trailer, so the
+@@ -220,19 +235,18 @@ module lnk_tx (
+   // Sent count
+   // The tile's last nibble stands on lnk_d for the cycle after its launch,
+   // and the formatter takes it at the end of that cycle. The count steps at
+-  // that same edge, from a flag that a link reset clears: a link reset before
+-  // then leaves the tile unsent, and it starts again at word 0. The reader
+-  // follows the same flag, so that the tile it reads stays the sent count's
+-  // or the next one. The count is kept in Gray code so that a link reset
+-  // arriving in the cycle of a step leaves it either stepped or not, never a
+-  // mix of both.
++  // that same edge, from a flag that is set with the launch. Like the output
++  // flops, the flag takes a link reset only through its D pin, so a tile
++  // whose last nibble was launched before the reset is taken and counted,
++  // and any other tile starts again at word 0. The reader follows the same
++  // flag, so that the tile it reads stays the sent count's or the next one.
+ 
+   logic [3:0] sent_next;
+ 
+   assign sent_next = sent + 4'd1;
+ 
+-  always_ff @(posedge lnk_clk or negedge soft_rst_n) begin
+-    if (!soft_rst_n) begin
++  always_ff @(posedge lnk_clk or negedge rst_n) begin
++    if (!rst_n) begin
+       sent_step <= 1'b0;
+     end else begin
+       sent_step <= tile_end;

@@ -99,16 +99,112 @@ foreach net [list $data $reset] {
     [um [lindex [$source getLocation] 0]] [um [lindex [$source getLocation] 1]] um"
 }
 
+# The link's hard reset tree: the nets from its synchroniser's bypass mux through
+# the buffers that repair put in, each with the reset pins that it feeds
+proc reset_tree {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend nets [[pin $inst X] getNet]
+    }
+  }
+  return $nets
+}
+set hard_root [[pin [find_inst u_core.u_clkrst.u_lnk_rst_sync.u_bypass] X] getNet]
+set hard_sinks {}
+foreach net [reset_tree $hard_root] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend hard_sinks [list $net $x $y]
+    }
+  }
+}
+
+# The output flops and the sent count's step flag take the link reset through
+# their D pins only, so their reset pins move to the hard reset. The step flag
+# sits by the hard tree and joins the nearest net of it that has room under the
+# fanout of 8. No flop by the output pads is on the hard reset, and the tree
+# has room for one more load at most, so the output flops hang on a spare
+# buffer near them that the nearest such net drives.
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]
+}
+set added_loads {}
+proc nearest_hard_net {x y} {
+  set best ""
+  foreach sink $::hard_sinks {
+    lassign $sink net sx sy
+    set extra [expr {[dict exists $::added_loads [$net getName]] ? [dict get $::added_loads [$net getName]] : 0}]
+    if {[loads $net] + $extra >= 8} continue
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$best eq ""} { utl::error FLW 996 "ECO: no hard reset net has room for another load" }
+  dict incr ::added_loads [$nearest getName]
+  return [list $nearest $best]
+}
+
+set moves [list $stage1 D $data $stage1 RESET_B $reset $stage2 RESET_B $reset]
+
+set step_flag [find_inst {u_core.u_lnk_tx.sent_step$_DFF_PN0_}]
+lassign [nearest_hard_net {*}[$step_flag getLocation]] net distance
+puts $record "flop: [$step_flag getName] to [$net getName], nearest pin [um $distance] um away"
+lappend moves $step_flag RESET_B $net
+
+set output_flops [list [find_inst {u_core.u_lnk_tx.lnk_valid$_DFF_PN0_}]]
+foreach bit {0 1 2 3} {
+  lappend output_flops [find_inst "u_core.u_lnk_tx.lnk_d\[$bit\]\$_DFFE_PN0P_"]
+}
+set sum_x 0
+set sum_y 0
+foreach flop $output_flops {
+  lassign [$flop getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $output_flops]}]
+set centre_y [expr {$sum_y / [llength $output_flops]}]
+set spare ""
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$spare eq "" || $distance < $spare_distance} {
+    set spare $inst
+    set spare_distance $distance
+  }
+}
+if {$spare eq ""} { utl::error FLW 997 "ECO: no spare buffer" }
+lassign [nearest_hard_net {*}[$spare getLocation]] spare_input distance
+set spare_output [odb::dbNet_create $block lr_link_output_rst_n]
+puts $record "spare: [$spare getName] ([[$spare getMaster] getName]) [um $spare_distance] um from the output flops, input from [$spare_input getName], nearest pin [um $distance] um away"
+puts $record "spares used: 1 sg13g2_buf_1"
+lappend moves $spare A $spare_input $spare X $spare_output
+# Spares are held from repair until a fix takes them
+$spare setDoNotTouch 0
+foreach flop $output_flops {
+  puts $record "flop: [$flop getName] to [$spare_output getName]"
+  lappend moves $flop RESET_B $spare_output
+}
+
 # Rewire
 set touched {}
 global_route -start_incremental
-foreach {inst name net} [list $stage1 D $data $stage1 RESET_B $reset $stage2 RESET_B $reset] {
+foreach {inst name net} $moves {
   set iterm [pin $inst $name]
   set old [$iterm getNet]
-  $iterm disconnect
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    dict set touched [$old getName] $old
+  }
   $iterm connect $net
-  puts $record "reconnected: [$inst getName]/$name from [$old getName] to [$net getName]"
-  dict set touched [$old getName] $old
+  puts $record "reconnected: [$inst getName]/$name from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
   dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
@@ -150,6 +246,20 @@ set antennas [check_antennas -report_file $::env(LR_REPORTS)/lr_antennas.log]
 if {[info exists ::env(LR_RULES)]} {
   extract_parasitics -ext_model_file $::env(LR_RULES)
   report_new_paths route
+
+  # The link reset now leaves the synchroniser on a lnk_clk edge, so its way
+  # through the reset pins of the link's flops is a clocked path. Timing
+  # leaves such arcs out unless asked.
+  set sta_preset_clear_arcs_enabled 1
+  foreach {scene delay} {slow max fast min} {
+    foreach {kind to} [list outputs [get_ports {lnk_valid lnk_d[*]}] \
+                            flops [get_pins -of_objects [get_cells [lmap flop $output_flops { $flop getName }]] -filter "direction == input"]] {
+      set paths [find_timing_paths -scenes $scene -from [get_cells [list [$stage2 getName]]] -to $to -path_delay $delay]
+      set slack [expr {$paths eq "" ? "unconstrained" : [format "%.3f ns" [get_property [lindex $paths 0] slack]]}]
+      puts $record "timing: route $scene $delay from the link reset to the $kind: $slack"
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
 }
 
 foreach inst [$block getInsts] {
@@ -183,8 +293,7 @@ foreach name $rerouted {
   set wire [[$block findNet $name] getWire]
   puts $record "rerouted: $name [expr {$wire eq "NULL" ? 0 : [um [$wire getLength]]}] um"
 }
-puts $record "pins reconnected: 3"
-puts $record "spares used: 0"
+puts $record "pins reconnected: [expr {[llength $moves] / 3}]"
 puts $record "cells added: $added"
 puts $record "cells removed: $removed"
 puts $record "cells moved: $moved"
