@@ -5,10 +5,10 @@
 # The metal-only ECO keeps release 1.1's scan chains, so their report is release 1.1's.
 
 .PHONY: lr-checks lr-pads lr-utilisation lr-scan-shift lr-scan-capture lr-xcheck lr-flat-timing \
-        lr-ir-em lr-signal-layers
+        lr-ir-em lr-signal-layers lr-base-layers
 
 LR_CHECK_STEPS = lr-pads lr-utilisation lr-scan-shift lr-scan-capture lr-xcheck lr-flat-timing \
-                 lr-ir-em lr-signal-layers
+                 lr-ir-em lr-signal-layers lr-base-layers
 LR_CHECK_RUN   = $(or $(BUILD),build)/signoff/wic_chip_link_reset
 
 LR_CHECK_LAYOUT = CHECK_BUILD=$(LR_BUILD)/checks CHECK_CHIP_RESULTS=$(LR_RESULTS) \
@@ -46,3 +46,11 @@ lr-ir-em:
 
 lr-signal-layers:
 	$(MAKE) --no-print-directory signal-layers SIGNAL_LAYERS_DEF=$(LR_DEF)
+
+# Base layers of the final GDS against release 1.1's: the front-end fill, the seal ring and every
+# cell that draws below Metal1, beside the sign-off's comparison of the DEF
+lr-base-layers: $(LR_GDS) $(ECO_GDS)
+	$(TOOL_GDS_SCRIPT) $(LR_DIR)/base_layers.py -rd start=$(ECO_GDS) -rd final=$(LR_GDS) \
+	  -rd report=$(LR_LAYOUT)/base_layers.txt > $(call lr_log,base_layers) 2>&1 \
+	  || { tail -25 $(call lr_log,base_layers); exit 1; }
+	@cat $(LR_LAYOUT)/base_layers.txt

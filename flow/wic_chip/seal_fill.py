@@ -2,7 +2,8 @@
 #
 # Run in KLayout with the kit's technology (klayout -n sg13g2, KLAYOUT_PATH at
 # the kit's klayout folder), with -rd input, output, def_file (for the die and
-# the macros' places), lefs (for the macros' sizes) and report.
+# the macros' places), lefs (for the macros' sizes), report and, for a
+# metal-only ECO, outline_input.
 
 import re
 import time
@@ -111,9 +112,19 @@ report_lines = []
 
 # Cell outlines keep the front-end fill off every cell; the empty cells of a
 # macro without a layout have no extent, so the macros count by their places.
+# Vias are cells of the merged GDS too, so a metal-only ECO names the start's
+# merged GDS as outline_input, which keeps its front-end fill as it was.
+outline_layout = layout
+outline_top = top
+if "outline_input" in globals() and outline_input:
+    outline_layout = db.Layout()
+    outline_layout.read(outline_input)
+    outline_top = outline_layout.top_cell()
+    if outline_layout.dbu != dbu:
+        raise SystemExit("seal_fill: outline_input has another database unit")
 outlines = db.Region()
-for instance in top.each_inst():
-    if instance.cell_index != seal:
+for instance in outline_top.each_inst():
+    if outline_layout is not layout or instance.cell_index != seal:
         outlines.insert(instance.bbox())
 outlines = (outlines + srams + lanes).merged()
 

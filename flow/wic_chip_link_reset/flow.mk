@@ -88,7 +88,8 @@ $(LR_DEF): $(LR_RESULTS)/6_final.odb flow/wic_chip/write_def.tcl
 	CHIP_ODB=$< CHIP_DEF=$@ $(CHIP_SESSION) $(TOOL_PNR_RUN) flow/wic_chip/write_def.tcl \
 	  > $(call lr_log,write_def) 2>&1 || { tail -20 $(call lr_log,write_def); exit 1; }
 
-$(LR_STAMPS)/gds.stamp: $(LR_RESULTS)/6_final.def $(CHIP_ROUTE_INPUTS) flow/wic_chip/seal_fill.py $(CHIP_LANE_GDS)
+$(LR_STAMPS)/gds.stamp: $(LR_RESULTS)/6_final.def $(CHIP_ROUTE_INPUTS) flow/wic_chip/seal_fill.py $(CHIP_LANE_GDS) \
+                        $(ECO_GDS)
 $(LR_STAMPS)/gds.stamp: private STAMP_SETTINGS = $(CHIP_LANE_GDS)
 
 $(LR_GDS): $(LR_STAMPS)/gds.stamp
@@ -96,6 +97,7 @@ $(LR_GDS): $(LR_STAMPS)/gds.stamp
 	  do-klayout_tech do-klayout do-klayout_wrap do-gds-merged > $(call lr_log,gds) 2>&1 \
 	  || { tail -30 $(call lr_log,gds); exit 1; }
 	$(TOOL_GDS_SCRIPT) flow/wic_chip/seal_fill.py -rd input=$(LR_RESULTS)/6_1_merged.gds -rd output=$@ \
+	  -rd outline_input=$(ECO_RESULTS)/6_1_merged.gds \
 	  -rd def_file=$(LR_RESULTS)/6_final.def -rd lefs='$(abspath $(CHIP_LEFS))' \
 	  -rd report=$(LR_LAYOUT)/seal_fill.txt >> $(call lr_log,gds) 2>&1 \
 	  || { rm -f $@; tail -30 $(call lr_log,gds); exit 1; }
