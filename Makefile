@@ -98,11 +98,16 @@ early: lane-early chip-early
 # bench, which runs beside the plain one, so it adds little to the run.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
+# Release 1.1's RTL and bench are released and unchanged: CI runs its bench, and its coverage
+# and mutants are left to make signoff-1.1, so that the patched level of release 1.2 can take
+# them within CI's time
+CI_BENCH_CHECKS = lock,design,bench
+
 ci: model cases-check
 	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-lane
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) eco-source eco-model
-	signoff run signoff/wic_chip_tile_crc.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-tile-crc
+	signoff run signoff/wic_chip_tile_crc.toml --only $(CI_BENCH_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-tile-crc
 	$(MAKE) lr-source
 	signoff run signoff/wic_chip_link_reset.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip-link-reset
 	$(MAKE) ci-lane

@@ -14,6 +14,11 @@ same way against the requirements, its plan and release 1.0's RTL and
 documents, which gave cases 12 to 14. Case R7 came up while the change was
 designed. Their status is that of release 1.1's release run chip_13.
 
+The release 1.2 synchronous link reset (specification, section 14) was read
+in the same way against the requirements, its plan, release 1.1's RTL and
+constraints and its run records, which gave cases 17 to 20. Their status,
+and R7's, is that of the development run chip_14 on release 1.2's ECO.
+
 Findings
 --------
 
@@ -240,3 +245,88 @@ Findings
        without the fix (tile 36 cut after 7 trailer nibbles and not sent
        again) and on two mutants of the fix; release 1.0 keeps the window;
        the race at the edge is listed in signoff/pending
+   * - R7, 1.2
+     - Release 1.1 still asserts the link reset asynchronously. Landing on
+       the edge where the formatter takes a tile's last nibble, it reaches
+       the sent count, lnk_valid and the reader on different sides of that
+       edge, and the tile is lost or sent twice.
+     - loses data
+     - Release 1.2 takes the link reset on lnk_clk edges through the two
+       stages of its synchroniser, whose stages only sys_rst_n resets
+       (section 14).
+     - the delay-annotated sweep of the link reset's arrival on the routed
+       netlists of releases 1.1 and 1.2 at both corners (make race-sweep)
+     - release 1.1 fails over 20.4 ns of arrivals at the slow corner and
+       12.9 ns at the fast one (tile sent twice or a nibble taken wrong on
+       one side, an unknown sent count on the other). A first version of
+       release 1.2 still failed over 20.1 ns at the slow corner, because
+       lnk_valid's clear reached its pin 14 ns after lnk_fclk, so its
+       output flops and the step flag now take the reset at their D pins.
+       Release 1.2 then finds no failing arrival at either corner
+       (chip_14)
+   * - 17
+     - The host writes CTRL 0x0002 and then 0x0000 while the formatter holds
+       lnk_clk stopped. The first stage never samples the bit, the link is
+       not reset and resumes in the middle of a tile, and a formatter that
+       restarted itself gets a tile's tail without its header.
+     - loses data
+     - The interface states the host rule: hold CTRL bit 1 until lnk_clk has
+       given three rising edges. A pulse while lnk_clk is stopped is
+       ignored, and a bit held across the restart resets the link at the
+       second edge after it.
+     - patched chip bench: lnk_clk stopped across a pulse, and stopped with
+       the bit held across the restart
+     - met: the patched bench's run ready pulses the bit while lnk_clk is
+       stopped at six places of the stream (ignored, the stream is the
+       model's), and run pixreset holds it across the restart at seven
+       (the nibbles launched at the first three edges are taken, lnk_valid
+       falls at the fourth, and the tile restarts unless its last nibble
+       was among them). Both pass on release 1.2's RTL and fail on release
+       1.1's (chip_14)
+   * - 18
+     - The zero-delay bench takes each nibble at the falling edge of
+       lnk_fclk, while the formatter and R7's race use the rising edge at
+       the pins. At the slow corner lnk_d reaches the pin close to that
+       falling edge, and the window is of the order of the pad delays.
+     - misleads
+     - The sweep's formatter samples at the pins on the rising edge of
+       lnk_fclk with the interface's setup and hold; steps of about 100 ps,
+       then bisection at the window's edges.
+     - the sweep at both corners on releases 1.1 and 1.2, with the window's
+       width per corner in the record
+     - met: the sweep's formatter takes lnk_d and lnk_valid at the pins on
+       the rising edge of lnk_fclk, a pin that changes within 8 ns before or
+       2 ns after it both ways; on release 1.1 the window is 20.4 ns wide at
+       the slow corner against 16.1 ns for a formatter that samples at the
+       edge alone (chip_14)
+   * - 19
+     - The annotated simulation makes X on a timing check's violation. A
+       step that puts lnk_clear's edge inside stage 1's setup and hold
+       window makes the whole soft reset X, and the run fails although the
+       design is correct.
+     - blocks the test
+     - A step that violates a synchroniser first stage's check is run twice,
+       with the stage resolved once to 0 and once to 1. Checks stay on
+       everywhere else, and the stream decides.
+     - the same sweep, whose record lists the steps resolved both ways
+     - met: on release 1.2, 3 steps at the slow corner and 7 at the fast one
+       violated a synchroniser first stage and ran both ways, each giving a
+       tile sent once or restarted (chip_14)
+   * - 20
+     - Metal-only was promised before a route was tried. The top's flops
+       have no inverted output, the spare inverters stand far from the
+       synchroniser, a long new net may break the antenna rule and a new
+       path in capture may need hold buffers.
+     - blocks sign-off
+     - Each candidate connection is routed and timed on release 1.1's
+       database first (capture hold at the fast corner, slew, antenna).
+       Antennas are cured by layer changes and hold by spare buffers or
+       route length, and if none closes the ECO adds cells and says so.
+     - make lr-candidates on release 1.1's database, and the frozen check of
+       wic_chip_link_reset with base_layers kept
+     - met in chip_14: four candidates routed with no antenna and no router
+       marker. The chosen one reroutes three nets with no cell added,
+       removed, moved or resized. In capture, test_mode blocks lnk_clear at
+       the gate, so the first stage's only new path there is from sys_rst_n
+       (hold +4.49 ns at the fast corner, slew under 0.04 ns). The frozen
+       check with base_layers passes.

@@ -50,4 +50,5 @@ wic_lane lane_14 GDS, release 1.1  +0.295   0       +0.061   0        0     161,
 wic_chip chip_12 GDS, release 1.1  +0.338   0       +0.047   0        0     158,508     PASS, superseded
 wic_lane lane_15 GDS, release 1.1  +0.295   0       +0.061   0        0     161,890     PASS, release
 wic_chip chip_13 GDS, release 1.1  +0.465   0       +0.056   0        0     158,063     PASS, release
+wic_chip chip_14 GDS, ECO 1.2      +0.465   0       +0.056   0        --    158,063     partial, passed
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
