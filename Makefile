@@ -118,10 +118,12 @@ ci: model cases-check
 # Every level as release 1.2 ships it, from a clean checkout: the lane's layout and its whole
 # sign-off; release 1.0's chip and release 1.1's ECO, rebuilt as the next ECO's start and each
 # held to its release's final DEF; release 1.2's ECO, its whole sign-off, the project's own
-# checks on its layout. make signoff-1.1 and
+# checks on its layout, and the link reset race on both releases, which fails on release
+# 1.1 by design (its window is the measurement). make signoff-1.1 and
 # signoff-1.0 sign off the earlier releases' chips with the same checks. Every step runs even
 # where an earlier one failed; the target fails if any step did.
-SIGNOFF_STEPS = lane-signoff eco-start-check eco-gds lr-start-check lr-gds lr-signoff $(LR_CHECK_STEPS)
+SIGNOFF_STEPS = lane-signoff eco-start-check eco-gds lr-start-check lr-gds lr-signoff $(LR_CHECK_STEPS) \
+                race-sweeps
 SIGNOFF_1_1_STEPS = lane-signoff eco-start-check eco-gds eco-frozen-check eco-signoff $(ECO_CHECK_STEPS)
 SIGNOFF_1_0_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
                     flat-timing ir-em signal-layers

@@ -2,8 +2,8 @@
 
 .PHONY: power-breakdown
 
-POWER_CHIP_RUN ?= $(BUILD)/signoff/power-a
-POWER_LANE_RUN ?= $(BUILD)/signoff/power-b
+POWER_CHIP_RUN ?= $(BUILD)/signoff/wic_chip_link_reset
+POWER_LANE_RUN ?= $(BUILD)/signoff/wic_lane
 POWER_BREAKDOWN = $(BUILD)/power/breakdown.txt
 
 # Written beside the target first, so a failed read leaves no stale breakdown

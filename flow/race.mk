@@ -5,7 +5,7 @@ race_default_goal := $(.DEFAULT_GOAL)
 
 include tools/race.mk
 
-.PHONY: race-sdf race-sweep
+.PHONY: race-sdf race-sweep race-sweeps
 
 PYTHON ?= python3
 RACE_RELEASE ?= 1.1
@@ -69,5 +69,20 @@ race-sweep: race-sdf checks-models
 	  --sdf-dir $(RACE_SDF_DIR) --netlist $(RACE_SDF_DIR)/wic_chip.v --sim '$(RACE_SIM)' \
 	  --counts '$(call CHECK_SIM_ANNOTATION_COUNTS,)' --files $(RACE_FILES) --jobs $(RACE_JOBS) \
 	  --corners $(RACE_CORNERS) $(RACE_ARGS) 2>&1 | tee $(RACE_DIR)/sweep.log
+
+# Both releases: release 1.1's sweep must measure a failing window at each corner, since that
+# is the race that release 1.2 removes, and release 1.2's must find no failing arrival. A 1.1
+# sweep that ends without a summary of both corners fails the step like a 1.2 failure.
+race-sweeps:
+	@$(MAKE) --no-print-directory race-sweep RACE_RELEASE=1.1 && status=0 || status=$$?; \
+	summary=$(RACE_BUILD)/1.1/summary.txt; \
+	windows=$$(grep -c "^  failing window:" $$summary 2>/dev/null) || true; \
+	corners=$$(grep -c "^\(slow\|fast\) corner:" $$summary 2>/dev/null) || true; \
+	if [ "$$status" = 0 ] || ! grep -q "^RACE FAIL" $$summary 2>/dev/null || [ "$${corners:-0}" != 2 ] \
+	    || ! awk '/^(slow|fast) corner:/ {c = $$1} /^  failing window:/ {seen[c] = 1} \
+	              END {exit !(seen["slow"] && seen["fast"])}' $$summary; then \
+	  echo "race-sweeps: release 1.1's sweep did not measure a window at both corners" >&2; exit 1; fi; \
+	echo "race-sweeps: release 1.1 fails in $$windows windows, as measured"
+	$(MAKE) --no-print-directory race-sweep RACE_RELEASE=1.2
 
 .DEFAULT_GOAL := $(race_default_goal)
