@@ -136,3 +136,11 @@ lr-start-check: $(ECO_DEF)
 .PHONY: lr-early
 lr-early: $(LR_NETLIST)
 	signoff run $(LR_SIGNOFF) -j $(TOOL_THREADS) --early $<
+
+# Picture of the routed chip with the rewired cells marked, from the merged GDS before the fill
+lr-route-image: $(LR_GDS) $(LR_DEF)
+	GDS=$(LR_RESULTS)/6_1_merged.gds DEF=$(LR_DEF) RECORD=$(LR_LAYOUT)/record.txt \
+	  LAYER_PROPERTIES=$(FLOW_PLATFORM_DIR)/sg13g2.lyp IMAGE_SIZE=700 MARK_UM=40 \
+	  IMAGE=$(LR_LAYOUT)/wic_chip_link_reset_route.png $(TOOL_GDS_SCRIPT) $(LR_DIR)/lr_image.py \
+	  > $(LR_LAYOUT)/route_image.log 2>&1 || { tail -20 $(LR_LAYOUT)/route_image.log; exit 1; }
+	@grep "lr_image:" $(LR_LAYOUT)/route_image.log
