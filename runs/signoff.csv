@@ -14,6 +14,21 @@ wic_chip,setup_slack_ns,0.469798
 wic_chip,synth_cells,5559
 wic_chip,timed_endpoints,12876
 wic_chip,wire_length_um,1.22364e+06
+wic_chip_link_reset,bench_lane_tile_cycles,2124
+wic_chip_link_reset,bench_sustained_tiles,128
+wic_chip_link_reset,cell_area_um2,158063
+wic_chip_link_reset,core_area_um2,7.11464e+06
+wic_chip_link_reset,die_area_um2,1.17649e+07
+wic_chip_link_reset,excepted_endpoints,388
+wic_chip_link_reset,exceptions,20
+wic_chip_link_reset,hold_slack_ns,0.055725
+wic_chip_link_reset,max_delays_ns,35.264
+wic_chip_link_reset,period_ns,11.764
+wic_chip_link_reset,power_mw,47.7601
+wic_chip_link_reset,setup_slack_ns,0.464937
+wic_chip_link_reset,synth_cells,5830
+wic_chip_link_reset,timed_endpoints,13311
+wic_chip_link_reset,wire_length_um,1.28469e+06
 wic_chip_tile_crc,bench_lane_tile_cycles,2124
 wic_chip_tile_crc,bench_sustained_tiles,128
 wic_chip_tile_crc,cell_area_um2,158063

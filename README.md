@@ -26,6 +26,14 @@ link's output flops at the west pads, the link and CRC logic in the north
 band, the packer's flops east of the lanes and the spares in the three
 channels.
 
+Release 1.2's chip (`make lr-route-image` on the working build at 175ecdf,
+whose ECO inputs equal release 1.2's) is
+[doc/img/wic_chip_link_reset_layout.png](doc/img/wic_chip_link_reset_layout.png):
+release 1.1's layout with the nine cells whose pins its metal-only ECO
+rewired marked in white, the link reset synchroniser and the step flag by
+the clock and reset block, the spare buffer in the north band and the
+link's output flops at the west pads.
+
 The design is described in [doc/specification.rst](doc/specification.rst),
 its pins, registers and stream in [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
@@ -333,15 +341,27 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make lane-signoff     the lane from RTL to GDS, then its sign-off
     make chip-gds         the chip from RTL to GDS with seal ring and fill
     make chip-signoff     the chip's sign-off
-    make signoff          release 1.1 from RTL to GDS: the lane and its sign-off, release 1.0's
-                          chip as the ECO's start, the ECO, its sign-off and the project checks
+    make signoff          release 1.2 from RTL to GDS: the lane and its sign-off, release 1.0's
+                          chip and release 1.1's ECO as the next ECO's start, release 1.2's
+                          ECO, its sign-off, the project checks and the race sweep
+    make signoff-1.1      release 1.1's chip signed off, with its project checks
     make signoff-1.0      release 1.0's chip signed off, with its project checks
     make eco-source       release 1.0's sources with the patches of eco/tile_crc/, in build/eco/tile_crc/src
     make eco-gds          release 1.1's chip: the ECO on release 1.0's routed chip, to GDS
     make eco-signoff      release 1.1's chip's sign-off (signoff/wic_chip_tile_crc.toml)
     make eco-checks       the project checks on release 1.1's chip
+    make lr-source        release 1.1's patched sources with the patches of eco/link_reset/,
+                          in build/eco/link_reset/src
+    make lr-candidates    the candidate connections of release 1.2's ECO, routed and timed
+    make lr-gds           release 1.2's chip: the metal-only ECO on release 1.1's routed chip
+    make lr-signoff       release 1.2's chip's sign-off (signoff/wic_chip_link_reset.toml)
+    make lr-checks        the project checks on release 1.2's chip
+    make race-sweep RACE_RELEASE=1.1   the link reset race, delay-annotated, on a release's chip
+                                       (race-sweeps: both releases)
+    make power-breakdown  power by group, unit, pad, SRAM and lane from the sign-off runs
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
-                                    (HANDOFF_LEVEL=tile_crc for release 1.1's chip)
+                                    (HANDOFF_LEVEL=tile_crc for release 1.1's chip, link_reset
+                                    for release 1.2's)
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
 
 `make signoff` from a clean checkout took 83 minutes on 15 cores
