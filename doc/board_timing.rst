@@ -49,12 +49,12 @@ this sheet is timed through an SRAM.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 1.1's chip in run chip_13 (sign-off level wic_chip_tile_crc), at commit 48a2747d07fe, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 1.2's chip in run chip_15 (sign-off level wic_chip_link_reset), at commit 2914d86589db, in the modes func, shift, capture at the slow and fast corners.
 
-.. flat input wic_chip.v sha256 cfcc8a6ab90d1a224418ac1e61121b42ee6818f30eabb5bb35a96475100ca19e
+.. flat input wic_chip.v sha256 3025edaa409c8359eb211038d7426090e306cbe5e6b18f35b7b2868dff84b6b1
 .. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
-.. flat input wic_chip_slow.spef sha256 5e1700f88d9a73160ae9098f75bd977ab9bf5edcedaeab56aed1e6923c3bd6cc
-.. flat input wic_chip_fast.spef sha256 93fa900a29626e6c65f478ade745e12e01b138c1a8d40169c06e618de0be1b86
+.. flat input wic_chip_slow.spef sha256 1c1b33fcfab92abf4e5eb787929d7194d854e2aa27d9637ef039f0cdbc7a52d5
+.. flat input wic_chip_fast.spef sha256 68c714e3ac6487d872680f500baad6bd502e4788b31bcd0502f6acd7961a2f75
 .. flat input wic_lane_slow.spef sha256 1a3116ce6268a57c86b578d670ab66453c4e2434c7ba50a3f77b9bce48675733
 .. flat input wic_lane_fast.spef sha256 06cb4b9e09836ba30619c47d9632570f9e32d98d204cfa630064603b6ef1f400
 .. flat modes func shift capture
@@ -217,8 +217,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.12                      3.26    0.34         0.27        2.37                  9.14
-fast   0.48                      1.34    4.87         0.05        0.97                  10.70
+slow   1.12                      3.26    0.34         0.27        2.64                  8.79
+fast   0.48                      1.34    4.87         0.05        1.10                  10.54
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -313,8 +313,8 @@ Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
 shift   scan_in   slow   1.90             3.10   38.73         28.73
 shift   scan_in   fast   0.85             4.15   38.88         28.88
-shift   sys_rst_n slow   1.72             3.28   17.67         7.67
-shift   sys_rst_n fast   0.78             4.22   18.46         8.46
+shift   sys_rst_n slow   1.72             3.28   17.64         7.64
+shift   sys_rst_n fast   0.78             4.22   18.45         8.45
 shift   pix_d     slow   1.73             3.27   18.45         8.45
 shift   pix_d     fast   0.84             4.16   18.73         8.73
 shift   pix_lval  slow   1.61             3.39   39.04         29.04
@@ -329,8 +329,8 @@ shift   spi_mosi  slow   0.77             4.23   38.02         28.02
 shift   spi_mosi  fast   0.38             4.62   38.53         28.53
 capture scan_in   slow   1.90             3.10   38.73         28.73
 capture scan_in   fast   0.85             4.15   38.88         28.88
-capture sys_rst_n slow   1.72             3.28   17.67         7.67
-capture sys_rst_n fast   0.78             4.22   18.46         8.46
+capture sys_rst_n slow   1.72             3.28   17.64         7.64
+capture sys_rst_n fast   0.78             4.22   18.45         8.45
 capture pix_d     slow   1.73             3.27   18.45         8.45
 capture pix_d     fast   0.84             4.16   18.73         8.73
 capture pix_lval  slow   1.61             3.39   39.04         29.04
