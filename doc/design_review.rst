@@ -17,7 +17,8 @@ designed. Their status is that of release 1.1's release run chip_13.
 The release 1.2 synchronous link reset (specification, section 14) was read
 in the same way against the requirements, its plan, release 1.1's RTL and
 constraints and its run records, which gave cases 17 to 20. Their status,
-and R7's, is that of the development run chip_14 on release 1.2's ECO.
+and R7's, is that of the development run chip_14 on release 1.2's ECO,
+which release 1.2's release run chip_15 repeated with the same results.
 
 Findings
 --------

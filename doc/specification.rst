@@ -649,6 +649,72 @@ limits of the kit's technology LEF, and ``make ir-em`` checks the drops of
 both levels added and the current density together. No decap cells are
 used as fill, because they break rule M1.b.
 
+Breakdown
+~~~~~~~~~
+
+The figures below are those of release 1.2's release run chip_15, read
+from the whole sign-off runs of the chip and the lane by ``make
+power-breakdown``, at the typical corner on each run's own workload. The
+chip draws 47.76 mW. Its power check counts every lane copy with the power
+of the lane's own run (7.122 mW), so the lanes appear in the macro group
+and their split is the lane's.
+
+============= ============ ============
+Group         Chip (mW)    Lane (mW)
+============= ============ ============
+Clock         2.759        1.245
+Sequential    3.579        3.425
+Combinational 0.194        0.422
+Macro         29.666       2.030
+Pad           11.563       0
+Total         47.760       7.122
+============= ============ ============
+
+Without its lanes the top draws 19.27 mW: 9.75 mW internal, 9.51 mW
+switching and 0.01 mW leakage. A lane draws 6.06 mW internal, 1.06 mW
+switching and 0.002 mW leakage. Summed by unit from the per-instance power,
+with each lane at its run's figure, the chip splits as follows. Cells are
+counted by their instance names, so the buffers that repair put in at the
+top count under the rest.
+
+=============================================== ========
+Unit                                            mW
+=============================================== ========
+Pads                                            11.563
+Four lanes                                      28.488
+Top clock tree (379 cells)                      2.754
+Packer                                          1.680
+Strip read and write                            1.026
+Link transmitter                                0.339
+Strip SRAMs (four, 0.289 each)                  1.157
+Output SRAM                                     0.021
+Configuration, pixel FIFO and receiver, SPI     0.498
+Clock and reset block                           0.021
+ECO cells of release 1.1, repair buffers, rest  0.213
+=============================================== ========
+
+The output pads take 7.94 mW as switching power into the board's 10 pF,
+all but 0.01 mW of it on the link's pins and 5.45 mW on lnk_fclk alone,
+which toggles every cycle. Each pad cell adds its own internal power, 2.47 mW
+for lnk_fclk. The lane's tile SRAM is its macro group, 2.03 mW on the
+lane's run.
+
+A lane's own run keeps it busy 99.8% of its cycles. In the chip's workload
+(183,872 sys_clk cycles, 128 tiles) the lowest idle lane takes the next
+tile, so the lanes are busy from grant to done for very different shares.
+The last column scales the lane run's dynamic power by the busy shares and
+keeps its leakage. It is an estimate, since it takes an idle lane to draw
+no dynamic power, and the sign-off counts 7.122 mW for every lane.
+
+====== ===== =========== ========== ============
+Lane   Tiles Busy cycles Busy share Scaled (mW)
+====== ===== =========== ========== ============
+0      41    74,301      40.4%      2.886
+1      41    76,838      41.8%      2.984
+2      36    63,516      34.5%      2.467
+3      10    18,498      10.1%      0.720
+====== ===== =========== ========== ============
+
 12. Test and sign-off
 ---------------------
 

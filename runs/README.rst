@@ -51,4 +51,6 @@ wic_chip chip_12 GDS, release 1.1  +0.338   0       +0.047   0        0     158,
 wic_lane lane_15 GDS, release 1.1  +0.295   0       +0.061   0        0     161,890     PASS, release
 wic_chip chip_13 GDS, release 1.1  +0.465   0       +0.056   0        0     158,063     PASS, release
 wic_chip chip_14 GDS, ECO 1.2      +0.465   0       +0.056   0        --    158,063     partial, passed
+wic_lane lane_16 GDS, release 1.2  +0.295   0       +0.061   0        0     161,890     PASS, release
+wic_chip chip_15 GDS, release 1.2  +0.465   0       +0.056   0        0     158,063     PASS, release
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

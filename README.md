@@ -41,6 +41,45 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.2 is commit 2914d86, signed off: the lane and the chip
+(`wic_chip_link_reset`) SIGNOFF PASS as release runs, every project check
+passes, and the link reset race sweep finds no failing arrival at either
+corner** (run chip_15, runs/chip_15.rst). It asserts the link reset on
+lnk_clk edges (specification, section 14), as a metal-only ECO on release
+1.1's routed chip: eleven pins reconnected, ten nets rerouted, one of
+release 1.1's spare buffers used, and no cell added, removed, moved or
+resized. The sign-off's frozen comparison keeps base layers, placement,
+clock tree, ports, pins, pin order and outline against release 1.1's final
+DEF, and `make lr-base-layers` finds the base layers of both GDS files
+equal. Besides the synchroniser, the ECO moves the reset pins of the link's
+output flops and of the sent count's step flag to the link's hard reset,
+which the plan did not foresee: the race sweep of the first version showed
+that lnk_valid's clear reached its pin 14 ns after lnk_fclk at the slow
+corner, 2 ns past the interface's setup (design review, case R7;
+runs/chip_14.rst). From a clean checkout of that commit with the locked
+limits beside it and an empty build folder,
+
+    make signoff LANE_SIGNOFF_ARGS=--release LR_SIGNOFF_ARGS=--release
+    make board-timing HANDOFF_LEVEL=link_reset RUN=chip_15
+    make power-breakdown
+    make handoff RUN=chip_15 HANDOFF_LEVEL=link_reset HANDOFF_RELEASE=1
+
+(the hand-off at the commit that holds the sheet, f433722) rebuilt
+release 1.0's chip and release 1.1's ECO, each to its release's final DEF,
+ran release 1.2's ECO, both sign-offs, the project checks and the race
+sweep on both releases, and collected the hand-off. signoff/pending is
+empty. Release 1.1's race, as measured on its routed chip, fails over 20.4
+ns of arrivals at the slow corner and 12.9 ns at the fast one.
+
+Every release was signed off against the same locked limits,
+signoff/wic_chip.limits.toml (SHA-256 e014f8eced1d69ea...) and
+signoff/wic_lane.limits.toml (98be471de411b621...), as last copied from
+the locked copies at commit 603b913. The sign-off's lock check compared them with the locked copies
+inside the release runs of release 1.0 (chip_09) and release 1.2 (chip_15).
+In release 1.1's run (chip_13) the clone had no locked copies beside it and
+the check read not applicable; run alone on that clone with them in place,
+it passed for both levels.
+
 **Release 1.1 is commit 48a2747, signed off: the lane and the chip
 (`wic_chip_tile_crc`) SIGNOFF PASS as release runs, and every project check
 passes** (run chip_13, runs/chip_13.rst). It adds the tile check
@@ -56,9 +95,9 @@ empty build folder,
 (the hand-off at the commit that holds the sheet) rebuilt release 1.0's
 chip as the ECO's start, with its final DEF equal to chip_09's, ran the ECO and both sign-offs and the project checks, and
 collected the hand-off. The board timing sheet of that hand-off is
-committed at f245821. One item stands in signoff/pending: a link reset that
-arrives at the very edge where the formatter takes a tile's last nibble
-still races with the sent count's step (Open). An earlier release run of
+committed at f245821. One item stood in signoff/pending for it: a link
+reset that arrives at the very edge where the formatter takes a tile's last
+nibble still races with the sent count's step, which release 1.2 removes. An earlier release run of
 the ECO, chip_12 at 11d8759, passed as well and was superseded before its
 hand-off (runs/chip_12.rst). In chip_13 the sign-off's lock check read
 not applicable, since the fresh clone had no locked limits beside it to
@@ -166,6 +205,31 @@ stay off the output flops' clock leaf and scan links, but three new leaf
 buffers hang on that leaf's parent net, clknet_4_0__f__00546_, whose driver
 then takes 0.245 ns against 0.160 ns (runs/chip_13.rst; Open).
 
+### Release 1.2 against release 1.1
+
+Release 1.2 keeps every cell of release 1.1 in place; the rows above and
+the table before this one hold for it unless this table says otherwise. Its
+figures are those of the release run chip_15 at commit 2914d86
+(runs/chip_15.rst).
+
+| Figure | Release 1.1 (chip_13) | Release 1.2 (chip_15) |
+|---|---|---|
+| Sign-off of the chip | wic_chip_tile_crc PASS, 31 checks, release | wic_chip_link_reset PASS, 32 checks, release, lock included; frozen with base layers against chip_13 |
+| Setup, sign-off, slow | +0.465 ns | +0.465 ns |
+| Hold, sign-off, fast | +0.056 ns | +0.056 ns |
+| Setup, flat with fill, slow | +0.340 ns | +0.340 ns (strip read, lane 2) |
+| Hold, flat with fill, fast | +0.046 ns | +0.046 ns |
+| Stream outputs, flat (lnk_d) | +0.647 ns | +0.647 ns |
+| Link reset race, slow and fast corner | fails over 20.4 and 12.9 ns of arrivals | no failing arrival at either corner |
+| Scan chains | 1,835 to 1,869 shifts, 0 mismatches | 1,835 to 1,869 shifts, 0 mismatches |
+| Utilisation, as specified and flat | 53.3%, 43.6% | 53.3%, 43.6% |
+| Signal nets on Metal1 to Metal5 | 9,767 | 9,768 |
+| Routed wire | 1,283,166 um | 1,284,693 um |
+| Power on the workload | 47.76 mW | 47.76 mW |
+| ECO: pins reconnected, spares used | -- | 11, one sg13g2_buf_1 |
+| ECO: cells added, removed, moved, resized | 644, 129, 0, 0 | 0, 0, 0, 0 |
+| ECO: nets rerouted | 1,104 | 10, in the ECO's record and the sign-off |
+
 ### Project checks
 
 `make signoff-1.0` (at commit 0d810b3, `make signoff`) runs these on
@@ -194,6 +258,17 @@ does not count a diode smaller than 0.16 um2 as protection, found no marker
 in chip_05's GDS, and the kit's back-end deck run on each lane's window of
 chip_07's GDS, with nothing taken as a black box, found no marker inside a
 lane but the kit SRAM cell's off-grid Metal1 pins.
+
+Release 1.2's chip takes them the same way (`make lr-checks`: `lr-pads`,
+`lr-utilisation`, `lr-scan-shift`, `lr-scan-capture`, `lr-xcheck`,
+`lr-flat-timing`, `lr-ir-em`, `lr-signal-layers`), with outputs in
+build/eco/link_reset, and one more, `make lr-base-layers`, which compares
+the base layers of its final GDS with release 1.1's: every instance of a
+cell that draws below Metal1 and every base-layer shape of the top cell.
+`make race-sweeps` then runs the link reset race on both releases' routed
+chips at both corners; it passes when release 1.1's sweep measures a window
+at each corner and release 1.2's finds no failing arrival. In the release
+run chip_15 every one of them passed.
 
 Release 1.1's chip takes the same checks on the ECO's final database and
 DEF, its stitching report, its fill list and the patched RTL:
@@ -249,14 +324,50 @@ release runs chip_12 and chip_13 every one of them passed (runs/chip_13.rst).
   again from scratch, as before it, and 84 routed nets across it against
   83 (`make eco-congestion`).
 
+- Release 1.2: the synchronous link reset's RTL and bench as patches in
+  eco/link_reset/, applied after eco/tile_crc/; the metal-only ECO stage on
+  release 1.1's routed chip (flow/wic_chip_link_reset/) with its candidates
+  routed and timed first; its sign-off configuration with the frozen
+  comparison against release 1.1 and goals of zero cells added, removed,
+  moved or resized; the base layers of both GDS files compared; every
+  project check on its chip; its release run (chip_15) and hand-off.
+- Design review case R7: the delay-annotated sweep measures release 1.1's
+  race at both corners and finds no failing arrival on release 1.2, in
+  `make signoff`; cases 17 to 20 of release 1.2's review are met
+  (doc/design_review.rst).
+- Power broken down by the sign-off's groups and by unit, with the output
+  pads into the board's 10 pF, the top's clock tree, each SRAM and each lane
+  on its own run and by its busy share of the chip's workload
+  (specification, section 11; `make power-breakdown`).
+
 ### Open
 
-- Design review case R7, what is left of it: a link reset that arrives at
-  the edge where the formatter takes a tile's last nibble races with the
-  sent count's step, and can still lose the tile or send it twice. The
-  width of that race has not been measured (signoff/pending). Release 1.0
-  keeps the whole lnk_clk cycle after the last nibble's launch as its
-  window.
+- Release 1.1 and release 1.0 keep their link reset races: release 1.1
+  fails over 20.4 ns of arrivals at the slow corner and 12.9 ns at the fast
+  one (chip_14 and chip_15), and release 1.0 keeps the whole lnk_clk cycle
+  after the last nibble's launch as its window. Release 1.2 has none.
+- The race sweep covers one tile and one data pattern a step (byte budget
+  16, trailer on, lnk_ready high around the step), the typical corner is
+  not run, and the windows of a formatter that samples at the edge alone
+  are read at 100 ps without bisection. It compares the stream with the
+  chip's own tiles from the same run, not with the model. Its delays are
+  redone when a database is newer than the last SDF, by date and not by
+  content. While frames load in the 1.1 sweep, the annotated runs report
+  setup violations at u_core.u_strip_rd.strip_budget[1][3] at both
+  corners, which the tiles survive; the cause has not been looked into.
+- The sign-off and the flat timing leave reset-to-output arcs out. The ECO
+  stage times the link reset's way through the sender's reset pins with
+  them in; no other reset path is timed so.
+- Release 1.2's output flops take the hard reset through a spare buffer
+  whose input wire runs 732 um from the hard tree's root, and whose output
+  runs 931 um to the flops, since no flop near the output pads is on the
+  hard reset. The sign-off's slew, capacitance and recovery checks pass.
+- The patched bench's config run makes only one link reset on an idle link,
+  its latency checks see only resets that cut a tile in flight, and it
+  takes the CTRL write's delay to the register as a whole number of sys_clk
+  cycles, which holds in zero delay. Two passages of release 1.1's bench
+  text, on falling-edge sampling and on a variant of lnkreset kept out of
+  the list, are left as they were.
 - Release 1.1's stream outputs lose 0.133 ns to the ECO in the flat timing
   (lnk_d +0.647 ns against +0.780 ns, lnk_valid +0.964 against +1.094):
   three new leaf buffers hang on the parent of the output flops' clock
@@ -283,9 +394,10 @@ release runs chip_12 and chip_13 every one of them passed (runs/chip_13.rst).
   and 104% when routed again from scratch; detailed routing leaves no
   marker there.
 - Mutants that survive the sign-off's draw: two in the lane (10 and 15),
-  two at release 1.0's chip (11 and 90) and three at release 1.1's (11, 90
-  and 95, run chip_13); tb/README.rst and the patched bench's README give
-  the reason each cannot change an output, 95 costing power only.
+  two at release 1.0's chip (11 and 90), three at release 1.1's (11, 90
+  and 95, run chip_13) and two at release 1.2's (11 and 90, run chip_15);
+  tb/README.rst and the patched benches' READMEs give the reason each
+  cannot change an output, 95 costing power only.
 - The scan capture check compares with the same simulator in zero delay and
   checks only direct flop-to-flop captures against the source's old value;
   memories read as X in it, and no input pin changes at the capture edge.
@@ -392,12 +504,25 @@ floorplan, constraint and equivalence checks and its early sign-off. The
 chip's early sign-off runs on its synthesized netlist, which needs the
 lane's timing views, so the lane is also routed. For release 1.1 it then
 builds the patched copy (`make eco-source`), runs its model checks
-(`make eco-model`) and one sign-off run of `wic_chip_tile_crc` with the same
-checks and bars, and the early sign-off on the patched netlist. Release
-1.0's RTL keeps running release 1.0's benches unchanged.
+(`make eco-model`) and release 1.1's bench on its RTL
+(`wic_chip_tile_crc`: lock, design, bench). For release 1.2 it builds the
+patched copy (`make lr-source`) and runs one sign-off run of
+`wic_chip_link_reset` with the lock, design, bench, coverage and mutant
+checks at the same bars. Then come the early sign-offs on the patched
+netlists of both releases. Release 1.0's RTL keeps running release 1.0's
+benches unchanged. CI leaves release 1.1's coverage and mutants to `make
+signoff-1.1`, since its RTL and bench are released and unchanged, and
+leaves every layout, sign-off and race sweep to the release run.
 
-From a fresh clone at commit 38dfd59, with a whole sign-off running beside
-it, `.ci/run` took 20 minutes 33 seconds. The release 1.1 steps added
+From a fresh clone at commit b4052ec, with a whole sign-off running beside
+it, `.ci/run` took 11 minutes 6 seconds. The sign-off run of
+`wic_chip_link_reset` took about 4 minutes of it (mutants 233 s, the bench
+and coverage beside them), release 1.1's bench 28 s and release 1.0's chip
+run 3 minutes 30 seconds. An earlier measurement, from commit 38dfd59 with
+release 1.1's coverage and mutants in CI, follows.
+
+At commit 38dfd59, with a whole sign-off running beside it, `.ci/run` took
+20 minutes 33 seconds. The release 1.1 steps added
 about 7 minutes to the 13 minutes 10 seconds measured at commit 26b1bd6:
 
 | Step | Time |
