@@ -352,9 +352,15 @@ release runs chip_12 and chip_13 every one of them passed (runs/chip_13.rst).
   are read at 100 ps without bisection. It compares the stream with the
   chip's own tiles from the same run, not with the model. Its delays are
   redone when a database is newer than the last SDF, by date and not by
-  content. While frames load in the 1.1 sweep, the annotated runs report
+  content. While frames load, the annotated runs of both releases report
   setup violations at u_core.u_strip_rd.strip_budget[1][3] at both
-  corners, which the tiles survive; the cause has not been looked into.
+  corners. Its scan input comes from a pixel-domain flop on the chain
+  (u_pix_rx.high_bits[5]), and the kit's flop model checks the scan input's
+  setup and hold whether or not scan is enabled, so the check fires in the
+  functional mode, where scan_en is low and the pin is not sampled. The
+  sign-off gives that pin at least 9.47 ns of setup slack at the slow
+  corner (chip_15). The flagged flop
+  goes unknown in the simulation, and the tiles still come out whole.
 - The sign-off and the flat timing leave reset-to-output arcs out. The ECO
   stage times the link reset's way through the sender's reset pins with
   them in; no other reset path is timed so.
