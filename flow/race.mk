@@ -23,8 +23,8 @@ RACE_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 # The extraction and SDF steps are the scan capture check's, but the delays are computed in the
 # functional mode: the capture constraints hold test_mode at 1, which puts sys_clk on the link
 # and pixel branches of the clock muxes. The layouts are taken as they stand and never built
-# here, so they are no prerequisites, and the delays are redone when a database is newer than
-# the last SDF.
+# here, so they are no prerequisites, and the delays are redone when the content of a database,
+# the constraints or the scripts that write them differs from that of the last SDF.
 RACE_SDF_DIR = $(RACE_DIR)/sdf
 RACE_SDC     = constraints/wic_chip_func.sdc
 
@@ -34,8 +34,9 @@ race-sdf:
 	@for file in $(RACE_CHIP_ODB) $(RACE_LANE_ODB); do \
 	  test -f $$file || { echo "race: no routed layout $$file" >&2; exit 1; }; done
 	@test -n "$(FLAT_LANES)" || { echo "race: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
-	@if [ -f $(RACE_SDF_DIR)/done ] && [ $(RACE_SDF_DIR)/done -nt $(RACE_CHIP_ODB) ] \
-	    && [ $(RACE_SDF_DIR)/done -nt $(RACE_LANE_ODB) ] && [ $(RACE_SDF_DIR)/done -nt $(RACE_SDC) ]; then \
+	@inputs=$$(sha256sum $(RACE_CHIP_ODB) $(RACE_LANE_ODB) $(RACE_SDC) scripts/flat_timing.tcl scripts/write_sdf.tcl \
+	    | cut -c1-64 | sha256sum | cut -c1-64); \
+	if [ -f $(RACE_SDF_DIR)/done ] && [ "$$(cat $(RACE_SDF_DIR)/done)" = "$$inputs" ]; then \
 	  echo "race: delays of $(RACE_CHIP_ODB) are up to date"; exit 0; fi; \
 	rm -rf $(RACE_SDF_DIR) && mkdir -p $(RACE_SDF_DIR); \
 	echo "race: parasitics of $(RACE_LANE_ODB) and $(RACE_CHIP_ODB)"; \
@@ -50,7 +51,7 @@ race-sdf:
 	    || { grep -h "^sdf:" $(RACE_SDF_DIR)/sdf_$$corner.log || tail -20 $(RACE_SDF_DIR)/sdf_$$corner.log; exit 1; }; \
 	  grep -h "^sdf:" $(RACE_SDF_DIR)/sdf_$$corner.log; \
 	done; \
-	touch $(RACE_SDF_DIR)/done
+	echo "$$inputs" > $(RACE_SDF_DIR)/done
 
 # Sweep
 # scripts/race_sweep.py locates the failing arrivals in coarse steps, sweeps one lnk_clk period

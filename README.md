@@ -350,9 +350,7 @@ release runs chip_12 and chip_13 every one of them passed (runs/chip_13.rst).
   16, trailer on, lnk_ready high around the step), the typical corner is
   not run, and the windows of a formatter that samples at the edge alone
   are read at 100 ps without bisection. It compares the stream with the
-  chip's own tiles from the same run, not with the model. Its delays are
-  redone when a database is newer than the last SDF, by date and not by
-  content. While frames load, the annotated runs of both releases report
+  chip's own tiles from the same run, not with the model. While frames load, the annotated runs of both releases report
   setup violations at u_core.u_strip_rd.strip_budget[1][3] at both
   corners. Its scan input comes from a pixel-domain flop on the chain
   (u_pix_rx.high_bits[5]), and the kit's flop model checks the scan input's
