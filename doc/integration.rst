@@ -135,6 +135,17 @@ RUN=chip_NN``). The die LEF, the pad list, the constraints and the lane's
 views are release 1.0's, since the ECO keeps the ports, pins, outline and
 lanes. The manifest names the release and the chip's level.
 
+Release 1.2's hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff RUN=chip_NN HANDOFF_LEVEL=link_reset`` (or ``make
+lr-handoff``) collects release 1.2's hand-off into
+build/handoff_link_reset/ the same way, from its metal-only ECO's layout,
+its sign-off run (``wic_chip_link_reset``) and its flat timing. The pins,
+ports, outline and lanes are release 1.1's. The link reset now takes
+effect at lnk_clk edges, with the latency and the host rule that the
+interface document gives (Stream link).
+
 Bonding
 -------
 
