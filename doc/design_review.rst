@@ -20,6 +20,14 @@ constraints and its run records, which gave cases 17 to 20. Their status,
 and R7's, is that of the development run chip_14 on release 1.2's ECO,
 which release 1.2's release run chip_15 repeated with the same results.
 
+A first plan of the power respin was read before anything was locked and
+gave cases 15 and 16, which deferred it until release 1.2's breakdown was
+measured. The release 2.0 plan (specification, section 11) was then read
+against the requirements, the plan, release 1.2's RTL, benches,
+constraints, run records and breakdown, the kit's Liberty and the lock,
+which gave cases 21 to 24. Their status is that of the commit that holds
+this table.
+
 Findings
 --------
 
@@ -323,7 +331,7 @@ Findings
        database first (capture hold at the fast corner, slew, antenna).
        Antennas are cured by layer changes and hold by spare buffers or
        route length, and if none closes the ECO adds cells and says so.
-     - make lr-candidates on release 1.1's database, and the frozen check of
+     - make lr-candidates (at 2914d86) on release 1.1's database, and the frozen check of
        wic_chip_link_reset with base_layers kept
      - met in chip_14: four candidates routed with no antenna and no router
        marker. The chosen one reroutes three nets with no cell added,
@@ -331,3 +339,76 @@ Findings
        the gate, so the first stage's only new path there is from sys_rst_n
        (hold +4.49 ns at the fast corner, slew under 0.04 ns). The frozen
        check with base_layers passes.
+   * - 15
+     - An idle gate in the lane cannot lower the counted power: the sign-off
+       counts each lane copy by its own bench's first run, in which the lane
+       never waits, while in the chip's workload each lane waits about two
+       thirds of the run.
+     - misleads
+     - The power plan measures a lane both on its own run and where it
+       stands in the chip's workload, and the lock fixes which one counts:
+       the lane's run ``test=basic``, every copy at its power.
+     - the breakdown in release 1.2's record: lane power on its own run and
+       its busy cycles in the chip's workload
+     - met: 7.122 mW on the lane's run; lanes busy 40.4, 41.8, 34.5 and
+       10.1% of the chip's workload (chip_15)
+   * - 16
+     - The 43.0 mW goal had no breakdown behind it: the output pads take
+       about 12 mW into the board's 10 pF, and every SRAM was taken to be
+       strobed only when its data is used, so all of the saving would have
+       to come from register clock gating.
+     - misses a target
+     - No power goal was locked until the breakdown by group and unit was
+       measured.
+     - the breakdown by the sign-off's power groups and by unit
+     - met: specification, section 11, Breakdown (chip_15); the goal was
+       locked after it
+   * - 21
+     - The lane's flops were miscounted (about 950, 410 free, against 1,526,
+       427 of them free), so its gating headroom looked too large: the free
+       banks' duties give about 0.83 mW a lane, and the coder's table gate,
+       open for the whole coding phase, about 0.18 mW more, about 4.2 mW
+       counted against the 4.76 mW needed.
+     - misleads
+     - Counts and lever sizes corrected; the table gate split by update
+       event; the goal needs about 1.5 mW from the top too.
+     - the lane run's power by group before and after, with each bank's
+       duty, in the run record
+     - open: release 2.0's lane RTL and layout are not built yet
+   * - 22
+     - A gate at the lane's clock root saves little, since an idle lane
+       already has its ten gates closed, and it would put a second gate in
+       front of the strip capture flops, on the strip read.
+     - misleads
+     - No root gate. The specification's scaled column of lane power in the
+       chip's workload is replaced by each lane's power from a flat power
+       analysis of the routed chip on the chip's workload.
+     - the flat power analysis, per lane, in the release record
+     - open
+   * - 23
+     - A tree built for slew alone loses the strip read's hold-back: without
+       the strip SRAMs' clock 1.8 ns ahead the strip read loses about
+       0.5 ns, which takes release 1.2's flat +0.340 ns at lane 2 below
+       zero. The north band holds more than half of the top's sys_clk flops.
+     - misses a target
+     - The latency plan constrains the rebuilt tree (strip SRAM pins about
+       1.8 ns ahead, lane pins by the lane's insertion, other sinks within
+       the skew bound); the gates' delay counts toward it; the tree's power
+       budget is 0.3 mW.
+     - the clock arrival table at both corners and the flat strip read per
+       lane with fill
+     - open
+   * - 24
+     - The lock did not hold the counting, the run lists or one list of open
+       items: a configuration could add the lane's power as a fixed figure,
+       a run could be dropped from the unlocked design files, and a second
+       list of open items beside signoff/pending stops every run.
+     - misleads
+     - Every lane copy counts at the lane run's power with no fixed figure,
+       the run lists stay release 1.2's (12 chip runs, 6 lane runs), and
+       tb/pending is the one list of open items.
+     - the release run: both sign-offs as release runs, with the lane
+       copies' power and the run lists in the record
+     - open: design.json and designs/wic_lane.json keep release 1.2's run
+       lists, signoff/wic_chip.toml has no lane power entry, and
+       signoff/pending is gone

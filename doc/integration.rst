@@ -123,28 +123,16 @@ hand-off is extracted in the same way and carries the top's share of the
 fill. The lane's SPEF is extracted without fill, because the fill over each
 lane instance differs.
 
-Release 1.1's hand-off
-~~~~~~~~~~~~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-``make handoff RUN=chip_NN HANDOFF_LEVEL=tile_crc`` (or ``make
-eco-handoff``) collects release 1.1's hand-off into build/handoff_tile_crc/
-in the same way. The chip's GDS, netlist and SPEF come from the ECO's layout
-and its sign-off run (``wic_chip_tile_crc``), and the board timing sheet
-from that layout's flat timing (``make board-timing HANDOFF_LEVEL=tile_crc
-RUN=chip_NN``). The die LEF, the pad list, the constraints and the lane's
-views are release 1.0's, since the ECO keeps the ports, pins, outline and
-lanes. The manifest names the release and the chip's level.
-
-Release 1.2's hand-off
-~~~~~~~~~~~~~~~~~~~~~~
-
-``make handoff RUN=chip_NN HANDOFF_LEVEL=link_reset`` (or ``make
-lr-handoff``) collects release 1.2's hand-off into
-build/handoff_link_reset/ the same way, from its metal-only ECO's layout,
-its sign-off run (``wic_chip_link_reset``) and its flat timing. The pins,
-ports, outline and lanes are release 1.1's. The link reset now takes
-effect at lnk_clk edges, with the latency and the host rule that the
-interface document gives (Stream link).
+Releases 1.1 and 1.2 were ECOs on release 1.0's and release 1.1's routed
+chips, and their hand-offs are collected at their own commits, which the
+README names, with ``HANDOFF_LEVEL=tile_crc`` and ``HANDOFF_LEVEL=link_reset``.
+Release 1.2's link reset takes effect at lnk_clk edges, with the latency and
+the host rule that the interface document gives (Stream link). Release 2.0
+keeps release 1.2's function, pins, ports and outline and is laid out from
+its RTL, so its hand-off is the chip's own (``make handoff``).
 
 Bonding
 -------

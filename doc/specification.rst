@@ -753,8 +753,8 @@ floorplan and chains are stitched by location after global placement, with
 lockup latches where a chain changes clock branch, and no chain ends on a
 synchroniser's first stage.
 
-13. Release 1.1: tile check
----------------------------
+13. Tile check
+-------------
 
 A tile hit by a downlink error still decodes, into a wrong tile, because
 release 1.0's stream checks only its header. Release 1.1 ends each tile
@@ -877,88 +877,17 @@ its delay to the flag and its delay through the lnk_valid pad to the
 formatter can still have the tile lost or sent twice. That difference has
 not been measured.
 
-The ECO
-~~~~~~~
+Delivery
+~~~~~~~~
 
-Release 1.0's RTL, constraints and flow stay as they are, and ``make`` still
-builds its chip first. The change lives in ``eco/tile_crc/`` as patches that
-``make eco-source`` applies to a copy of the sources, which is synthesised
-by the chip's own synthesis (``make eco-synth``). The ECO stage
-(``flow/wic_chip_tile_crc/``) then works on release 1.0's final database.
-``make eco-start-check`` holds that database's DEF to release 1.0's
-checksum.
+Release 1.1 delivered the tile check as an ECO on release 1.0's routed
+chip, with the RTL change as a patch and its own sign-off level
+``wic_chip_tile_crc``. Its scripts and record stand at its own commit (the
+README names it, and runs/chip_13.rst holds the record). From release 2.0
+on the tile check is part of the RTL, and the chip is laid out from it.
 
-First the two netlists are compared endpoint by endpoint (``cones.py``).
-An endpoint is an input pin of a register, macro, pad or named cell of the
-RTL. Synthesis maps the whole top again, so about a quarter of the
-endpoints come out with another structure for the same logic. Their
-function is compared on 4,096 random values of every register output and
-port, and the solver proves the rest equal. What is left are the changed
-endpoints: the D and reset pins of the 48 new flops and the 47 registers
-listed above whose logic changed. Their new cones are written out down to
-registers, macros and pads, or down to a net of release 1.0's database
-that carries the same function, which the solver also proves. Those nets
-keep their wires, so the shared parts of the logic are not built twice.
-
-On the database the changed endpoints are cut from their nets, and the
-cells that fed nothing else go. Each new cell is placed at the weighted
-median, in x and in y, of the pins that it is wired to, the register whose
-cone it ends in pulling four times as hard, since the median is where the
-sum of its wire lengths is least. A macro's or pad's pin counts where it
-stands on the block's edge, not at the block's middle. At the mean, one far
-input had pulled gates of the packer's cones into the lanes, and their
-wires back to the packer crossed the tightest area east of lane 2. A gate that holds a register's value (its own output
-back through the enable mux) stands beside that register: the link's
-output flops sit at their pads, and a holding gate half a millimetre away
-loaded their pad nets and took 0.29 ns off the lnk_d output budget. Every
-cell of release 1.0 stays locked while the new ones are legalised; only
-fillers within a few microns of a new cell make room. Where new gates more
-than 60 um from a start net's driver and from each of its own loads load
-that net, they hang on a new buffer beside the driver's pin, so that the
-net's own loads keep their timing. A small gate of the strip read select
-loaded with two gates half a millimetre away had put lane 3's busy flag to
-grant_strip 0.19 ns short of setup in the flat timing. A new gate near one
-of the net's own loads only adds a short branch; given a buffer, a lane's
-output would have run a second wire from its pin to the packer.
-
-A new flop joins the nearest leaf net of its own clock that has room under
-the fanout of 8, clocks only flops and clocks no flop that drives an output
-pad. Where the leaves near it are full, a new leaf buffer of the same cell
-hangs on the parent net of the nearest leaf whose parent has room. Nets on
-the way to the lnk_fclk pad are never joined. Four CRC flops on the leaf of
-the link's output flops had delayed it and taken 0.11 ns from lnk_d's
-output budget. A new flop's reset comes
-from the reset net of the nearest flop on the same reset, a leaf of the
-tree that release 1.0's layout built, and pulls nothing in placement. Joined
-to the tree's root, it had drawn the CRC flops 400 um from the link's logic
-and stretched ten clock leaves from about 80 um to a millimetre. In the scan chain a new flop
-goes just ahead of the nearest flop of its own clock branch, never between
-the two stages of a synchroniser, so no lockup latch is needed, and never
-just after a flop that drives an output pad, whose net a scan branch would
-load. Spare gates
-(two NAND2, two NOR2, two inverters, a MUX2 and a buffer in each cluster,
-inputs tied low, outputs open) stand in four clusters in each of the strip
-channel, the channel west of the lanes and the band north of the strip
-block. No spare flop is added, since it would stand outside the chains.
-
-Setup and hold are then repaired in the three modes on global routes, with
-release 1.0's cells held, and the touched nets are routed incrementally and
-in detail. Fillers refill the gaps near the new cells, and release 1.0's
-final, GDS, seal ring and fill stages make the GDS. The stage fails on
-router markers, on antenna violations and on overflow left at the end of an
-incremental route.
-
-The sign-off of release 1.1 is ``signoff/wic_chip_tile_crc.toml``, with the
-same locked limits. Its ``[frozen]`` table compares the result with release
-1.0's final DEF. Ports, pins, pin order and the outline are kept, and no
-cell of release 1.0 moves. The exceptions are written from the ECO's record
-into ``signoff/wic_chip_tile_crc.frozen.toml`` with a reason for each
-group, together with goals that bound the ECO's figures by the record's
-counts. ``make eco-frozen-check`` compares the committed list with the one
-that the ECO wrote.
-
-14. Release 1.2: synchronous link reset
----------------------------------------
+14. Synchronous link reset
+--------------------------
 
 Release 1.1 asserts the link reset from ``CTRL.LNK_RST`` asynchronously:
 the bit clears both stages of the soft link reset synchroniser at once, so
@@ -1006,8 +935,8 @@ Crossing and timing
 its crossing scheme changes from reset to synchroniser. The link reset now
 leaves the synchroniser on a lnk_clk edge, so its way through the reset
 pins of the sender's flops to the D pins of the output flops is a clocked
-path. Timing leaves reset-to-output arcs out unless asked, so the ECO stage
-times that path with them in. The path is held by
+path. Timing leaves reset-to-output arcs out unless asked, so the flat
+timing times that path with them in. The path is held by
 the existing sys_clk to lnk_clk bound. In the capture mode test_mode is 1,
 which blocks lnk_clear at the gate, and the first stage samples sys_rst_n
 from the pad. No new timed path between the sys_clk and link branches is
@@ -1015,39 +944,10 @@ therefore made in capture, and the path from sys_rst_n has the tester's
 input budget of 5 ns behind it. The stages stay scan flops, with stage 2
 after stage 1 on the chain.
 
-The ECO
-~~~~~~~
+Delivery
+~~~~~~~~
 
-Release 1.1's sources and scripts stay as they are and ``make`` still
-builds its chip. The RTL change lives in ``eco/link_reset/`` and applies
-after ``eco/tile_crc/`` to a copy (``make lr-source``, synthesised by
-``make lr-synth``). The stage (``flow/wic_chip_link_reset/``) starts from
-release 1.1's final database, which ``make lr-start-check`` holds to release
-1.1's final DEF.
-
-The gate that forms sys_rst_n and (test_mode or not lnk_clear) already sits
-near the synchroniser, because it drives both stages' reset pins through two
-buffers that repair added. Its buffered net is the first stage's new D, and
-the two reset pins move to the sys_rst_n net that the link's own reset
-synchroniser's first stage takes. The first stage's old D, a tie-high net
-that other pins share, loses one load. The reset pins of the output flops
-and of the sent count's step flag move to the link's hard reset, at the
-net of the nearest flop on it. That is a 1.5 mm wire to the output flops
-at the west pads, since no flop there is on the hard reset. Nine pins are
-reconnected and seven nets are rerouted. No cell is added, removed, moved
-or resized, and no spare is used, so fillers and metal fill stay as they
-were except where the new wires run. ``make lr-candidates`` routes and times each candidate on release
-1.1's database, one at a time. The gate's own output as D would leave the
-two buffers with no load and reroute a fourth net. Release 1.1's spare
-inverters stand in the channels, far from the configuration register and
-the synchroniser, and an inverter of lnk_clear would also open a timed path
-from sys_clk into the link branch in capture. The stage fails on overflow,
-on router markers and on any antenna violation, since a diode would be a
-base-layer cell.
-
-The sign-off of release 1.2 is ``signoff/wic_chip_link_reset.toml``, with
-the same locked limits. Its ``[frozen]`` table compares the result with
-release 1.1's final DEF and keeps the base layers, placement, clock tree,
-ports, pins, pin order and outline, with no exception. Its goals hold cells
-added, removed, moved and resized at zero and the nets rerouted at the
-record's seven.
+Release 1.2 delivered the synchronous link reset as a metal-only ECO on
+release 1.1's routed chip, with its own sign-off level
+``wic_chip_link_reset`` (runs/chip_14.rst and runs/chip_15.rst). From
+release 2.0 on it is part of the RTL.

@@ -2,14 +2,10 @@
 
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: handoff board-timing eco-handoff eco-board-timing lr-handoff lr-board-timing
+.PHONY: handoff board-timing
 
-# The chip's layout by level: release 1.0's (HANDOFF_LEVEL empty), release 1.1's ECO
-# (tile_crc) or release 1.2's (link_reset), each with its own sign-off, fill and flat timing. The lane, the pad list and the
-# constraints of every mode are release 1.0's in both.
-HANDOFF_LEVEL ?=
-
-ifeq ($(HANDOFF_LEVEL),)
+# The chip's layout, its sign-off, fill and flat timing. HANDOFF_CHIP_RELEASE names the release
+# that the hand-off delivers.
 HANDOFF          = $(or $(BUILD),build)/handoff
 HANDOFF_WORK     = $(or $(BUILD),build)/handoff_work
 HANDOFF_CHIP_RUN ?= $(or $(BUILD),build)/signoff/wic_chip
@@ -18,33 +14,9 @@ HANDOFF_CHIP_GDS = $(CHIP_GDS)
 HANDOFF_CHIP_DEF = $(CHIP_BUILD)/wic_chip_6_final.def
 HANDOFF_FILL     = $(FLAT_FILL)
 HANDOFF_FLAT     = $(FLAT_BUILD)
-HANDOFF_ARGS     =
-BOARD_TIMING_ARGS =
-else ifeq ($(HANDOFF_LEVEL),tile_crc)
-HANDOFF          = $(or $(BUILD),build)/handoff_tile_crc
-HANDOFF_WORK     = $(or $(BUILD),build)/handoff_tile_crc_work
-HANDOFF_CHIP_RUN ?= $(ECO_CHECK_RUN)
-HANDOFF_CHIP_ODB = $(ECO_RESULTS)/6_final.odb
-HANDOFF_CHIP_GDS = $(ECO_GDS)
-HANDOFF_CHIP_DEF = $(ECO_DEF)
-HANDOFF_FILL     = $(ECO_FILL_LIST)
-HANDOFF_FLAT     = $(ECO_BUILD)/flat
-BOARD_TIMING_ARGS = --chip-release 1.1 --level wic_chip_tile_crc
-HANDOFF_ARGS     = --signoff-name wic_chip=wic_chip_tile_crc $(BOARD_TIMING_ARGS)
-else ifeq ($(HANDOFF_LEVEL),link_reset)
-HANDOFF          = $(or $(BUILD),build)/handoff_link_reset
-HANDOFF_WORK     = $(or $(BUILD),build)/handoff_link_reset_work
-HANDOFF_CHIP_RUN ?= $(LR_CHECK_RUN)
-HANDOFF_CHIP_ODB = $(LR_RESULTS)/6_final.odb
-HANDOFF_CHIP_GDS = $(LR_GDS)
-HANDOFF_CHIP_DEF = $(LR_DEF)
-HANDOFF_FILL     = $(LR_FILL_LIST)
-HANDOFF_FLAT     = $(LR_BUILD)/flat
-BOARD_TIMING_ARGS = --chip-release 1.2 --level wic_chip_link_reset
-HANDOFF_ARGS     = --signoff-name wic_chip=wic_chip_link_reset $(BOARD_TIMING_ARGS)
-else
-$(error HANDOFF_LEVEL=$(HANDOFF_LEVEL): the chip's levels are release 1.0's (empty), tile_crc and link_reset)
-endif
+HANDOFF_CHIP_RELEASE ?= 2.0
+BOARD_TIMING_ARGS = --chip-release $(HANDOFF_CHIP_RELEASE)
+HANDOFF_ARGS     = $(BOARD_TIMING_ARGS)
 
 HANDOFF_LANE_RUN ?= $(or $(BUILD),build)/signoff/wic_lane
 HANDOFF_CORNERS  = slow typ fast
@@ -142,12 +114,5 @@ board-timing:
 	$(PYTHON) scripts/board_timing.py --flat $(HANDOFF_FLAT) --run $(RUN) --modes $(FLAT_MODES) \
 	  --corners $(FLAT_CORNERS) --pads $(CHIP_PADS) --signoff $(HANDOFF_CHIP_RUN)/report.json \
 	  --sheet $(BOARD_TIMING)$(if $(BOARD_TIMING_ARGS), $(BOARD_TIMING_ARGS))
-
-# Release 1.1's chip, as HANDOFF_LEVEL=tile_crc, and release 1.2's, as HANDOFF_LEVEL=link_reset
-eco-handoff eco-board-timing:
-	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) HANDOFF_LEVEL=tile_crc
-
-lr-handoff lr-board-timing:
-	$(MAKE) --no-print-directory $(patsubst lr-%,%,$@) HANDOFF_LEVEL=link_reset
 
 .DEFAULT_GOAL := $(handoff_default_goal)

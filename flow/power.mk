@@ -2,7 +2,7 @@
 
 .PHONY: power-breakdown
 
-POWER_CHIP_RUN ?= $(BUILD)/signoff/wic_chip_link_reset
+POWER_CHIP_RUN ?= $(BUILD)/signoff/wic_chip
 POWER_LANE_RUN ?= $(BUILD)/signoff/wic_lane
 POWER_BREAKDOWN = $(BUILD)/power/breakdown.txt
 

@@ -1,22 +1,20 @@
-# Link reset race (design review, R7): the routed chip of a release, annotated at both corners,
-# with the link reset swept across the edge where the formatter takes a tile's last nibble
+# Link reset race (design review, R7): the routed chip, annotated at both corners, with the link
+# reset swept across the edge where the formatter takes a tile's last nibble
 
 race_default_goal := $(.DEFAULT_GOAL)
 
 include tools/race.mk
 
-.PHONY: race-sdf race-sweep race-sweeps
+.PHONY: race-sdf race-sweep
 
 PYTHON ?= python3
-RACE_RELEASE ?= 1.1
+RACE_RELEASE ?= 2.0
 RACE_BUILD    = $(or $(BUILD),build)/race
 RACE_DIR      = $(RACE_BUILD)/$(RACE_RELEASE)
 RACE_CORNERS ?= slow fast
 
-# Routed layouts of each release. The lanes are release 1.0's in both.
-race_chip_odb_1.1 = $(CHIP_ORFS)/results/ihp-sg13g2/wic_chip/tile_crc/6_final.odb
-race_chip_odb_1.2 = $(CHIP_ORFS)/results/ihp-sg13g2/wic_chip/link_reset/6_final.odb
-RACE_CHIP_ODB ?= $(race_chip_odb_$(RACE_RELEASE))
+# Routed layouts of both levels
+RACE_CHIP_ODB ?= $(CHIP_RESULTS)/6_final.odb
 RACE_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 
 # Netlists and delays
@@ -30,7 +28,6 @@ RACE_SDC     = constraints/wic_chip_func.sdc
 
 race-sdf: CHECK_CAPTURE = $(RACE_SDF_DIR)
 race-sdf:
-	@test -n "$(RACE_CHIP_ODB)" || { echo "race: no layout known for release $(RACE_RELEASE)" >&2; exit 1; }
 	@for file in $(RACE_CHIP_ODB) $(RACE_LANE_ODB); do \
 	  test -f $$file || { echo "race: no routed layout $$file" >&2; exit 1; }; done
 	@test -n "$(FLAT_LANES)" || { echo "race: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
@@ -57,7 +54,8 @@ race-sdf:
 # scripts/race_sweep.py locates the failing arrivals in coarse steps, sweeps one lnk_clk period
 # around them in fine steps, runs again every step that violated a synchroniser's first stage
 # with that stage resolved the other way, and bisects the window's edges. It fails where any
-# arrival fails, where a run cannot be judged, or where a run does not end.
+# arrival fails, where a run cannot be judged, or where a run does not end, so it must find no
+# failing arrival at either corner.
 RACE_JOBS  ?= 5
 RACE_NAME  ?= race_$(RACE_RELEASE)_$(shell date -u +%Y%m%d_%H%M)
 RACE_ARGS  ?=
@@ -70,20 +68,5 @@ race-sweep: race-sdf checks-models
 	  --sdf-dir $(RACE_SDF_DIR) --netlist $(RACE_SDF_DIR)/wic_chip.v --sim '$(RACE_SIM)' \
 	  --counts '$(call CHECK_SIM_ANNOTATION_COUNTS,)' --files $(RACE_FILES) --jobs $(RACE_JOBS) \
 	  --corners $(RACE_CORNERS) $(RACE_ARGS) 2>&1 | tee $(RACE_DIR)/sweep.log
-
-# Both releases: release 1.1's sweep must measure a failing window at each corner, since that
-# is the race that release 1.2 removes, and release 1.2's must find no failing arrival. A 1.1
-# sweep that ends without a summary of both corners fails the step like a 1.2 failure.
-race-sweeps:
-	@$(MAKE) --no-print-directory race-sweep RACE_RELEASE=1.1 && status=0 || status=$$?; \
-	summary=$(RACE_BUILD)/1.1/summary.txt; \
-	windows=$$(grep -c "^  failing window:" $$summary 2>/dev/null) || true; \
-	corners=$$(grep -c "^\(slow\|fast\) corner:" $$summary 2>/dev/null) || true; \
-	if [ "$$status" = 0 ] || ! grep -q "^RACE FAIL" $$summary 2>/dev/null || [ "$${corners:-0}" != 2 ] \
-	    || ! awk '/^(slow|fast) corner:/ {c = $$1} /^  failing window:/ {seen[c] = 1} \
-	              END {exit !(seen["slow"] && seen["fast"])}' $$summary; then \
-	  echo "race-sweeps: release 1.1's sweep did not measure a window at both corners" >&2; exit 1; fi; \
-	echo "race-sweeps: release 1.1 fails in $$windows windows, as measured"
-	$(MAKE) --no-print-directory race-sweep RACE_RELEASE=1.2
 
 .DEFAULT_GOAL := $(race_default_goal)

@@ -17,12 +17,35 @@ def read_hex(path):
         return [int(line, 16) for line in lines if line.strip()]
 
 
+def crc_bytes(data):
+    """CRC-32/MPEG-2 byte by byte, apart from the model's nibble-wise one."""
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte << 24
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x04C11DB7 if crc & 0x80000000 else crc << 1) & 0xFFFFFFFF
+    return crc
+
+
+def word_bytes(words):
+    return [(word >> shift) & 0xFF for word in words for shift in (24, 16, 8, 0)]
+
+
 def expected_tiles(frames_file, pixels):
     # cut straight from the frame pixels, so that the model's strip writer is not used
     count = frames_file[0]
     position = 0
+    tile_check = 0
     for index in range(count):
-        width, budget, height, _, _, reset, _, _ = frames_file[4 + 8 * index:12 + 8 * index]
+        width, budget, height, _, _, reset, _, write = frames_file[4 + 8 * index:12 + 8 * index]
+        # a TILE_CHECK write before the frame, or in the middle of a line, counts from the next strip opened
+        before, check_line = tile_check, None
+        if write & 0x8000:
+            if write & 0x3FFF == 0x3FFF:
+                before = tile_check = (write >> 14) & 1
+            else:
+                check_line = write & 0x3FFF
+                tile_check = (write >> 14) & 1
         columns = 16 * (width + 1)
         lines = [pixels[position + columns * y:position + columns * (y + 1)] for y in range(height)]
         position += columns * height
@@ -34,8 +57,9 @@ def expected_tiles(frames_file, pixels):
             last = int(reset == 0xFFFF and strip == strips - 1)
             for column in range(width + 1):
                 tile = [lines[16 * strip + min(r, rows - 1)][16 * column:16 * column + 16] for r in range(16)]
+                check = before if check_line is None or 16 * strip <= check_line else tile_check
                 yield {"frame": index & 0xFF, "strip": strip, "column": column, "last": int(last and column == width),
-                       "budget": model.clamp_budget(budget), "pixels": tile}
+                       "budget": model.clamp_budget(budget), "check": check, "pixels": tile}
     if position != len(pixels):
         raise ValueError("pixel file holds %d pixels, the frames %d" % (len(pixels), position))
 
@@ -80,14 +104,21 @@ def check_chip(name, plant):
         for shift in (24, 16, 8):
             check ^= (word1 >> shift) & 0xFF
         fields = {"sync": word0 >> 16, "frame": (word0 >> 8) & 0xFF, "strip": word0 & 0xFF,
-                  "column": word1 >> 24, "zero": (word1 >> 17) & 7, "last": (word1 >> 16) & 1, "check": word1 & 0xFF}
-        wanted = dict(tile, sync=model.SYNC, zero=0, check=check)
+                  "column": word1 >> 24, "zero": (word1 >> 18) & 3, "check": (word1 >> 17) & 1,
+                  "last": (word1 >> 16) & 1, "header check": word1 & 0xFF}
+        wanted = dict(tile, sync=model.SYNC, zero=0, **{"header check": check})
         for key, value in fields.items():
             if value != wanted[key]:
                 problems.append("%s: %s is %d, expected %d" % (where, key, value, wanted[key]))
         payload = stream[position + 2:position + 2 + (nbytes + 3) // 4]
         check_tile(problems, where, tile["pixels"], tile["budget"], (word1 >> 20) & 0xF, nbytes, payload)
-        position += 2 + (nbytes + 3) // 4
+        length = 2 + (nbytes + 3) // 4
+        if tile["check"]:
+            sent = stream[position:position + length + 1]
+            if len(sent) <= length or crc_bytes(word_bytes(sent[:length])) != sent[length]:
+                problems.append("%s: trailer is not the CRC of the tile" % where)
+            length += 1
+        position += length
     if position != len(stream):
         problems.append("%s: %d words left after the last tile" % (name, len(stream) - position))
     return len(tiles), problems

@@ -142,8 +142,12 @@ PIX_NS = 47.058
 SPI_NS = 8000
 
 
-def frame(width, budget, height, tile_at, gap=1, blank=0, reset_line=None, write=0):
-    """A scenario frame; tile_at(strip, column) gives the 16x16 pixels of each tile."""
+def frame(width, budget, height, tile_at, gap=1, blank=0, reset_line=None, write=0, check=None):
+    """A scenario frame; tile_at(strip, column) gives the 16x16 pixels of each tile.
+
+    check is None or (line, value): TILE_CHECK is written before the frame
+    (line None) or in the middle of that line.
+    """
     columns = 16 * (width + 1)
     lines = []
     for strip in range((height + 15) // 16):
@@ -153,7 +157,7 @@ def frame(width, budget, height, tile_at, gap=1, blank=0, reset_line=None, write
                 lines.append([p for pixels in tiles_of_strip for p in pixels[row]])
     assert all(len(line) == columns for line in lines)
     return {"width": width, "budget": budget, "height": height, "gap": gap, "blank": blank,
-            "reset_line": reset_line, "write": write, "lines": lines}
+            "reset_line": reset_line, "write": write, "check": check, "lines": lines}
 
 
 def spi_lines(width, gap):
@@ -293,6 +297,14 @@ def case_stall():
     return [frame(7, 220, 64, tile_at, gap=2)]
 
 
+def check_word(check):
+    """Frame word 7: bit 15 a TILE_CHECK write, bit 14 its value, bits 13-0 its line (0x3FFF before the frame)."""
+    if check is None:
+        return 0
+    line, value = check
+    return 0x8000 | (value << 14) | (0x3FFF if line is None else line)
+
+
 def chip_case(name, frames):
     found = timing.overruns(timing_frames(frames), blank_width="min")
     if found:
@@ -302,21 +314,70 @@ def chip_case(name, frames):
         problems = model.check_decoded(tile.coef, tile.words, tile.bytes, tile.plane, tile.complete)
         if problems:
             raise SystemExit("%s, frame %d strip %d tile %d: %s" % (name, tile.frame, tile.strip, tile.column, problems[0]))
+    received = model.split_stream(words)
+    failed = [t for t in received if t.failed]
+    if failed or len(received) != len(coded):
+        raise SystemExit("%s: the stream splits into %d tiles for %d coded, %d failing"
+                         % (name, len(received), len(coded), len(failed)))
+    lengths = [len(t.words) for t in received]
     described = [len(frames), len(coded), len(words), 0]
     for f in frames:
         reset = 0xFFFF if f["reset_line"] is None else f["reset_line"]
-        described += [f["width"], f["budget"], f["height"], f["gap"], f["blank"], reset, f["write"], 0]
+        described += [f["width"], f["budget"], f["height"], f["gap"], f["blank"], reset, f["write"],
+                      check_word(f.get("check"))]
     pixels = [p for f in frames for line in f["lines"] for p in line]
     write_hex(os.path.join(CASES, "%s.frames.hex" % name), described, 4)
     write_hex(os.path.join(CASES, "%s.pix.hex" % name), pixels, 3)
     write_hex(os.path.join(CASES, "%s.tiles.hex" % name), words, 8)
-    print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s"
-          % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames]))
+    trailers = sum(t.check for t in received)
+    print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s, %s"
+          % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames],
+             "%d trailers, tiles of %d to %d words" % (trailers, min(lengths), max(lengths)) if trailers
+             else "no trailer"))
 
 
 def case_fastpix():
     rng = random.Random(1212)
     return [frame(0, 248, 48, mixed_tile(rng), gap=16)]
+
+
+# Tile check cases
+
+def checked(frames, value=1):
+    """The frames with TILE_CHECK written before the first one."""
+    frames[0]["check"] = (None, value)
+    return frames
+
+
+def case_lnkreset():
+    """Noise and flat tiles as in case mixed, six frames of two strips, for two dozen link resets."""
+    rng = random.Random(1313)
+
+    def tile_at(strip, column):
+        return tiles.noise(rng) if (strip + column) % 2 == 0 else tiles.flat(rng.randint(0, 4095))
+    return [frame(7, 248, 32, tile_at) for _ in range(6)]
+
+
+def case_switch():
+    """The directed frames with TILE_CHECK written in the middle of a strip of each frame, then
+    five one-line frames of one tile with TILE_CHECK alternating.
+
+    Strips from frame 0 strip 1 to frame 1 strip 0 carry the trailer, then
+    frame 2 strip 1 again, so each write takes effect at the next strip opened,
+    in the same frame or the next one. The one-line strips close a few hundred
+    cycles apart, so each is granted while the lanes still code the strips
+    before it, and a header must take its flag from its own tile's strip.
+    """
+    frames = case_directed()
+    for f, value in zip(frames, (1, 0, 1)):
+        f["check"] = (8, value)
+    rng = random.Random(1414)
+    for index in range(5):
+        frames.append(frame(0, 248, 1, lambda strip, column: tiles.noise(rng), blank=spi_lines(0, 1),
+                            write=int(index == 0), check=(None, index % 2)))
+    frames[2]["blank"] = spi_lines(3, 1)
+    frames[-1]["blank"] = 0
+    return least_blanking(frames)
 
 
 CHIP_CASES = {
@@ -328,6 +389,12 @@ CHIP_CASES = {
     "mixed": case_mixed,
     "fastpix": case_fastpix,
     "stall": case_stall,
+    "crc_workload": lambda: checked(case_workload()),
+    "crc_frames": lambda: checked(case_frames()),
+    "crc_pixreset": lambda: checked(case_pixreset()),
+    "crc_mixed": lambda: checked(case_mixed()),
+    "crc_lnkreset": lambda: checked(case_lnkreset()),
+    "crc_switch": case_switch,
 }
 
 

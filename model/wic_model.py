@@ -3,6 +3,7 @@
 TILE = 16
 WORDS_PER_TILE = 64
 SYNC = 0xA5C3
+TRAILER = 1 << 17
 BUDGET_MIN = 16
 BUDGET_MAX = 248
 LIS_A = 1
@@ -449,15 +450,97 @@ def check_decoded(coef, words, nbytes, plane, complete=None):
     return problems
 
 
+# Tile check
+
+CRC_POLY = 0x04C11DB7
+CRC_INIT = 0xFFFFFFFF
+
+
+def crc_nibble(crc, nibble):
+    crc ^= (nibble & 0xF) << 28
+    for _ in range(4):
+        crc = ((crc << 1) ^ CRC_POLY if crc & 0x80000000 else crc << 1) & 0xFFFFFFFF
+    return crc
+
+
+def crc_words(words, crc=CRC_INIT):
+    """CRC-32/MPEG-2 over the words' nibbles, most significant first, as the link sends them."""
+    for word in words:
+        for shift in range(28, -4, -4):
+            crc = crc_nibble(crc, word >> shift)
+    return crc
+
+
+class StreamTile:
+    pass
+
+
+def header_check_holds(word0, word1):
+    check = 0
+    for shift in (24, 16, 8, 0):
+        check ^= (word0 >> shift) & 0xFF
+    for shift in (24, 16, 8):
+        check ^= (word1 >> shift) & 0xFF
+    return (word0 >> 16) == SYNC and (word1 & 0xFF) == check
+
+
+def split_stream(words):
+    """Cuts a link stream into tiles and checks each one's header and trailer.
+
+    A tile fails when its header check or its trailer does not hold. After a
+    bad header the length cannot be trusted, so the next tile is looked for
+    at the next word that starts a header whose check holds.
+    """
+    found = []
+    position = 0
+    while position < len(words):
+        tile = StreamTile()
+        tile.start = position
+        tile.failed = None
+        word0 = words[position]
+        word1 = words[position + 1] if position + 1 < len(words) else 0
+        if position + 1 >= len(words) or not header_check_holds(word0, word1):
+            tile.failed = "header"
+            tile.words = []
+            found.append(tile)
+            position += 1
+            while position + 1 < len(words) and not header_check_holds(words[position], words[position + 1]):
+                position += 1
+            if position + 1 >= len(words):
+                break
+            continue
+        tile.frame = (word0 >> 8) & 0xFF
+        tile.strip = word0 & 0xFF
+        tile.column = word1 >> 24
+        tile.plane = (word1 >> 20) & 0xF
+        tile.last = (word1 >> 16) & 1
+        tile.check = (word1 >> 17) & 1
+        tile.bytes = (word1 >> 8) & 0xFF
+        length = 2 + (tile.bytes + 3) // 4 + tile.check
+        tile.words = words[position:position + length]
+        tile.payload = words[position + 2:position + 2 + (tile.bytes + 3) // 4]
+        if len(tile.words) < length:
+            tile.failed = "stream ends in the tile"
+        elif (word1 >> 18) & 3:
+            tile.failed = "header word 1 bits 19-18 set"
+        elif tile.check and crc_words(tile.words[:-1]) != tile.words[-1]:
+            tile.failed = "trailer"
+        found.append(tile)
+        position += length
+    return found
+
+
 # Chip stream
 
 def clamp_budget(value):
     return min(max(value, BUDGET_MIN), BUDGET_MAX)
 
 
-def header(frame, strip, column, plane, last, nbytes):
+def header(frame, strip, column, plane, last, nbytes, trailer=0):
     word0 = (SYNC << 16) | ((frame & 0xFF) << 8) | (strip & 0xFF)
     word1 = ((column & 0xFF) << 24) | ((plane & 0xF) << 20) | ((last & 1) << 16) | ((nbytes & 0xFF) << 8)
+    if trailer:
+        word1 |= TRAILER
     check = 0
     for shift in (24, 16, 8, 0):
         check ^= (word0 >> shift) & 0xFF
@@ -488,6 +571,7 @@ class StripWriter:
         self.is_free = is_free or (lambda buffer: True)
         self.width = 63
         self.budget = 248
+        self.tile_check = 0
 
     def frame_start(self):
         if self.open is not None or self.discarding:
@@ -552,6 +636,7 @@ class StripWriter:
         strip.buffer = self.parity
         strip.tiles = self.width + 1
         strip.budget = clamp_budget(self.budget)
+        strip.check = self.tile_check
         strip.frame = self.frame
         strip.number = number
         strip.rows = 0
@@ -580,14 +665,26 @@ class StripWriter:
 
 
 def run_scenario(frames, is_free=None):
-    """Frames (width, budget, lines, reset_line) in; link words, coded tiles and the writer out."""
+    """Frames (width, budget, lines, reset_line, check) in; link words, coded tiles and the writer out.
+
+    check is None or (line, value): TILE_CHECK is written with value before
+    the frame when line is None, else in the middle of that line.
+    """
     writer = StripWriter(is_free)
     for frame in frames:
         writer.width = frame["width"]
         writer.budget = frame["budget"]
+        check = frame.get("check")
+        if check is not None and check[0] is None:
+            writer.tile_check = check[1]
         writer.frame_start()
         cut = frame.get("reset_line")
         for number, line in enumerate(frame["lines"]):
+            if check is not None and number == check[0]:
+                for value in line[:len(line) // 2]:
+                    writer.pixel(value)
+                writer.tile_check = check[1]
+                line = line[len(line) // 2:]
             if cut is not None and number == cut:
                 for value in line[:len(line) // 2]:
                     writer.pixel(value)
@@ -605,12 +702,16 @@ def run_scenario(frames, is_free=None):
         for column, strip_words in enumerate(strip.tile_words):
             coded = lane(strip_words, strip.budget)
             last = int(strip.last and column == strip.tiles - 1)
-            words.extend(header(strip.frame, strip.number, column, coded.plane, last, coded.bytes))
-            words.extend(coded.words)
+            sent = header(strip.frame, strip.number, column, coded.plane, last, coded.bytes, strip.check)
+            sent += coded.words
+            if strip.check:
+                sent.append(crc_words(sent))
+            words.extend(sent)
             coded.frame = strip.frame
             coded.strip = strip.number
             coded.column = column
             coded.last = last
+            coded.check = strip.check
             coded.strip_words = strip_words
             tiles.append(coded)
     return words, tiles, writer

@@ -3,8 +3,11 @@
 // one) from port B of the output memory into a one-word prefetch register,
 // and a shift register sends each word as eight nibbles, most significant
 // first, whenever lnk_ready was high at the previous edge. The tile length
-// comes from header word 1. A link reset clears the reader and the sender
-// but keeps the sent count, so the tile in progress starts again at word 0.
+// comes from header word 1. When its bit 17 is set, the eight nibbles of a
+// running CRC follow the last payload word as the tile's trailer. A link
+// reset clears the reader and the sender but keeps the sent count, so the
+// tile in progress starts again at word 0. The sent count steps in the cycle
+// after the tile's last nibble was launched, once the formatter has taken it.
 
 module lnk_tx (
   input  logic        lnk_clk,
@@ -22,6 +25,8 @@ module lnk_tx (
   output logic [3:0]  lnk_d,
   output logic        lnk_valid
 );
+
+  localparam logic [31:0] CRC_POLYNOMIAL = 32'h04C1_1DB7;
 
   // Published count
   logic [3:0] published_sync_gray;
@@ -52,6 +57,7 @@ module lnk_tx (
   logic       read_ahead;
   logic [5:0] read_word;
   logic [5:0] read_last;
+  logic       read_check;
   logic [3:0] read_tile;
   logic       read_issue;
   logic       read_issue_last;
@@ -72,6 +78,15 @@ module lnk_tx (
   logic        launch;
   logic        word_end;
   logic        tile_end;
+  logic        shift_done;
+
+  // Trailer
+  logic        trailer;
+  logic        trailer_start;
+  logic [31:0] crc;
+
+  // Tile end, a cycle late
+  logic        sent_step;
 
   assign read_tile       = sent + {3'b000, read_ahead};
   assign read_issue      = read_tile != published && !obuf_rd_en && !data_valid && !prefetch_valid;
@@ -79,7 +94,10 @@ module lnk_tx (
 
   assign launch   = ready_q && shift_valid;
   assign word_end = launch && nibble == 3'd7;
-  assign tile_end = word_end && shift_last;
+
+  assign trailer_start = word_end && shift_last && read_check && !trailer;
+  assign tile_end      = word_end && shift_last && !trailer_start;
+  assign shift_done    = word_end && !trailer_start;
 
   // Reader
 
@@ -97,9 +115,9 @@ module lnk_tx (
         fetch_last   <= read_issue_last;
         read_word    <= read_issue_last ? 6'd0 : read_word + 6'd1;
       end
-      if (read_issue && read_issue_last && !tile_end) begin
+      if (read_issue && read_issue_last && !sent_step) begin
         read_ahead <= 1'b1;
-      end else if (tile_end && !(read_issue && read_issue_last)) begin
+      end else if (sent_step && !(read_issue && read_issue_last)) begin
         read_ahead <= 1'b0;
       end
     end
@@ -116,6 +134,7 @@ module lnk_tx (
       data_valid     <= 1'b0;
       data_last      <= 1'b0;
       read_last      <= '0;
+      read_check     <= 1'b0;
       prefetch       <= '0;
       prefetch_valid <= 1'b0;
       prefetch_last  <= 1'b0;
@@ -126,12 +145,13 @@ module lnk_tx (
         prefetch      <= obuf_rd_data;
         prefetch_last <= data_last;
         if (read_word == 6'd2) begin
-          read_last <= 6'd1 + payload_words;
+          read_last  <= 6'd1 + payload_words;
+          read_check <= obuf_rd_data[17];
         end
       end
       if (data_valid) begin
         prefetch_valid <= 1'b1;
-      end else if (prefetch_valid && (!shift_valid || word_end)) begin
+      end else if (prefetch_valid && (!shift_valid || shift_done)) begin
         prefetch_valid <= 1'b0;
       end
     end
@@ -146,29 +166,80 @@ module lnk_tx (
       shift_valid <= 1'b0;
       shift_last  <= 1'b0;
       nibble      <= '0;
-      lnk_d       <= '0;
-      lnk_valid   <= 1'b0;
     end else begin
-      ready_q   <= lnk_ready;
-      lnk_valid <= launch;
+      ready_q <= lnk_ready;
       if (launch) begin
-        lnk_d  <= shift[31:28];
         shift  <= {shift[27:0], 4'b0000};
         nibble <= nibble + 3'd1;
       end
-      if (prefetch_valid && (!shift_valid || word_end)) begin
+      if (prefetch_valid && (!shift_valid || shift_done)) begin
         shift       <= prefetch;
         shift_valid <= 1'b1;
         shift_last  <= prefetch_last;
-      end else if (word_end) begin
+      end else if (shift_done) begin
         shift_valid <= 1'b0;
       end
     end
   end
 
+  // Output
+  // A link reset reaches the output flops through their D pins, at the edge
+  // after the one that the reset follows. Cleared at once, lnk_valid would
+  // reach the pin after the pad's setup time, because of the output hold
+  // delays, and the formatter could take the nibble launched at that edge
+  // while the sent count does not step for it.
+
+  always_ff @(posedge lnk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lnk_d     <= '0;
+      lnk_valid <= 1'b0;
+    end else begin
+      lnk_valid <= launch;
+      if (launch) begin
+        lnk_d <= trailer ? crc[31:28] : shift[31:28];
+      end
+    end
+  end
+
+  // Trailer
+  // The CRC is CRC-32/MPEG-2 over every nibble launched from word 0 on. The
+  // shift register holds the last payload word through the trailer, so the
+  // next word waits in the prefetch register. While the CRC goes out, each
+  // update is a plain shift and the register ends at zero.
+
+  function automatic logic [31:0] crc_nibble(logic [31:0] value, logic [3:0] data);
+    for (int i = 3; i >= 0; i--) begin
+      value = {value[30:0], 1'b0} ^ ((value[31] ^ data[i]) ? CRC_POLYNOMIAL : 32'd0);
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge lnk_clk or negedge soft_rst_n) begin
+    if (!soft_rst_n) begin
+      trailer <= 1'b0;
+      crc     <= '1;
+    end else begin
+      if (trailer_start) begin
+        trailer <= 1'b1;
+      end else if (tile_end) begin
+        trailer <= 1'b0;
+      end
+      if (tile_end) begin
+        crc <= '1;
+      end else if (launch) begin
+        crc <= trailer ? {crc[27:0], 4'b0000} : crc_nibble(crc, shift[31:28]);
+      end
+    end
+  end
+
   // Sent count
-  // It is kept in Gray code so that a link reset arriving in the cycle of a
-  // step leaves it either stepped or not, never a mix of both.
+  // The tile's last nibble stands on lnk_d for the cycle after its launch,
+  // and the formatter takes it at the end of that cycle. The count steps at
+  // that same edge, from a flag that is set with the launch. Like the output
+  // flops, the flag takes a link reset only through its D pin, so a tile
+  // whose last nibble was launched before the reset is taken and counted,
+  // and any other tile starts again at word 0. The reader follows the same
+  // flag, so that the tile it reads stays the sent count's or the next one.
 
   logic [3:0] sent_next;
 
@@ -176,8 +247,16 @@ module lnk_tx (
 
   always_ff @(posedge lnk_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sent_step <= 1'b0;
+    end else begin
+      sent_step <= tile_end;
+    end
+  end
+
+  always_ff @(posedge lnk_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sent_gray <= '0;
-    end else if (tile_end) begin
+    end else if (sent_step) begin
       sent_gray <= sent_next ^ (sent_next >> 1);
     end
   end

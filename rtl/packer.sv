@@ -19,6 +19,7 @@ module packer
   input  logic [7:0]             grant_strip,
   input  logic [5:0]             grant_column,
   input  logic                   grant_last,
+  input  logic                   grant_check,
 
   // Lanes
   input  logic [NUM_LANES-1:0]   cb_valid,
@@ -77,6 +78,7 @@ module packer
   // Slot state
   logic [7:0]  slot_complete;
   logic [7:0]  slot_last;
+  logic [7:0]  slot_check;
 
   // Header writer
   hdr_state_t  hdr_state;
@@ -123,9 +125,11 @@ module packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_last <= '0;
+      slot_last  <= '0;
+      slot_check <= '0;
     end else if (grant_valid) begin
-      slot_last[grant_slot] <= grant_last;
+      slot_last[grant_slot]  <= grant_last;
+      slot_check[grant_slot] <= grant_check;
     end
   end
 
@@ -283,7 +287,7 @@ module packer
   assign header_frame  = done_frame[hdr_lane];
   assign header_strip  = done_strip[hdr_lane];
   assign header_column = {2'b00, done_column[hdr_lane]};
-  assign header_flags  = {done_plane[hdr_lane], 3'b000, slot_last[header_slot]};
+  assign header_flags  = {done_plane[hdr_lane], 2'b00, slot_check[header_slot], slot_last[header_slot]};
   assign header_bytes  = done_bytes[hdr_lane];
   assign header_check  = SYNC_WORD[15:8] ^ SYNC_WORD[7:0] ^ header_frame ^ header_strip
                        ^ header_column ^ header_flags ^ header_bytes;

@@ -24,6 +24,7 @@ module strip_rd
   input  logic [4:0]           close_rows,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 close_last,
+  input  logic                 close_check,
   output logic [1:0]           buf_free,
 
   output logic                 rd_en,
@@ -48,6 +49,7 @@ module strip_rd
   output logic [7:0]           grant_strip,
   output logic [5:0]           grant_column,
   output logic                 grant_last,
+  output logic                 grant_check,
   output logic                 evt_slot_stall
 );
 
@@ -59,6 +61,7 @@ module strip_rd
   logic [7:0]           strip_number   [2];
   logic [3:0]           strip_rows_m1  [2];
   logic [1:0]           strip_last;
+  logic [1:0]           strip_check;
 
   // Grant position
   logic                 read_buf;
@@ -95,7 +98,8 @@ module strip_rd
         strip_number[p]   <= '0;
         strip_rows_m1[p]  <= '0;
       end
-      strip_last <= '0;
+      strip_last  <= '0;
+      strip_check <= '0;
     end else if (close_valid) begin
       strip_tiles_m1[close_buf] <= close_tiles_m1;
       strip_budget[close_buf]   <= close_budget;
@@ -103,6 +107,7 @@ module strip_rd
       strip_number[close_buf]   <= close_strip;
       strip_rows_m1[close_buf]  <= close_rows[3:0] - 4'd1;
       strip_last[close_buf]     <= close_last;
+      strip_check[close_buf]    <= close_check;
     end
   end
 
@@ -184,6 +189,7 @@ module strip_rd
       grant_strip  <= '0;
       grant_column <= '0;
       grant_last   <= 1'b0;
+      grant_check  <= 1'b0;
     end else if (grant) begin
       cfg_budget   <= strip_budget[read_buf];
       grant_lane   <= idle_index;
@@ -192,6 +198,7 @@ module strip_rd
       grant_strip  <= strip_number[read_buf];
       grant_column <= column;
       grant_last   <= strip_last[read_buf] & last_tile;
+      grant_check  <= strip_check[read_buf];
     end
   end
 

@@ -22,6 +22,7 @@ module strip_wr
 
   input  logic [5:0]  width_m1,
   input  logic [7:0]  budget,
+  input  logic        tile_check,
   input  logic        pix_clear,
   input  logic [1:0]  buf_free,
 
@@ -39,6 +40,7 @@ module strip_wr
   output logic [7:0]  close_strip,
   output logic [4:0]  close_rows,
   output logic        close_last,
+  output logic        close_check,
 
   output logic        evt_overrun,
   output logic        evt_line_len,
@@ -71,6 +73,7 @@ module strip_wr
   logic [7:0]  open_budget;
   logic [7:0]  open_frame;
   logic [7:0]  open_strip;
+  logic        open_check;
 
   // Decode
   logic        take;
@@ -171,11 +174,13 @@ module strip_wr
       open_budget   <= '0;
       open_frame    <= '0;
       open_strip    <= '0;
+      open_check    <= 1'b0;
     end else if (opening) begin
       open_tiles_m1 <= width_m1;
       open_budget   <= budget_clamped;
       open_frame    <= frame_number;
       open_strip    <= strip_number;
+      open_check    <= tile_check;
     end
   end
 
@@ -261,6 +266,7 @@ module strip_wr
   assign close_strip    = open_strip;
   assign close_rows     = {1'b0, row} + 5'd1;
   assign close_last     = frame_stop;
+  assign close_check    = open_check;
 
   // Events
   always_ff @(posedge clk or negedge rst_n) begin

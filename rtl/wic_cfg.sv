@@ -18,6 +18,7 @@ module wic_cfg
   output logic [7:0]  budget,
   output logic        pix_clear,
   output logic        lnk_clear,
+  output logic        tile_check,
 
   // Events and counts
   input  logic        evt_overrun,
@@ -50,6 +51,7 @@ module wic_cfg
   logic write_status;
   logic write_irq_enable;
   logic write_tile_cycles;
+  logic write_tile_check;
 
   assign write_ctrl        = reg_write && reg_write_addr == ADDR_CTRL;
   assign write_width       = reg_write && reg_write_addr == ADDR_WIDTH;
@@ -57,6 +59,7 @@ module wic_cfg
   assign write_status      = reg_write && reg_write_addr == ADDR_STATUS;
   assign write_irq_enable  = reg_write && reg_write_addr == ADDR_IRQ_EN;
   assign write_tile_cycles = reg_write && reg_write_addr == ADDR_TILE_CYCLES;
+  assign write_tile_check  = reg_write && reg_write_addr == ADDR_TILE_CHECK;
 
   // Control registers
 
@@ -67,6 +70,7 @@ module wic_cfg
       width_m1   <= 6'd63;
       budget     <= 8'd248;
       irq_enable <= '0;
+      tile_check <= 1'b0;
     end else begin
       if (write_ctrl) begin
         pix_clear <= reg_write_data[0];
@@ -80,6 +84,9 @@ module wic_cfg
       end
       if (write_irq_enable) begin
         irq_enable <= reg_write_data[1:0];
+      end
+      if (write_tile_check) begin
+        tile_check <= reg_write_data[0];
       end
     end
   end
@@ -150,6 +157,7 @@ module wic_cfg
       ADDR_DROPS:       reg_read_data = drops;
       ADDR_TILE_CYCLES: reg_read_data = tile_cycles_max;
       ADDR_LANES:       reg_read_data = 16'(NUM_LANES);
+      ADDR_TILE_CHECK:  reg_read_data = {15'd0, tile_check};
       default:          reg_read_data = '0;
     endcase
   end

@@ -52,12 +52,14 @@ module wic_clkrst (
   // Reset synchronisers
 
   logic pix_async_rst_n;
-  logic lnk_soft_async_rst_n;
+  logic lnk_soft_release_n;
 
   // The CTRL bits hold scan data while shifting, so test mode keeps them off
-  // the synchronisers' resets, which would otherwise clear part of a chain.
-  assign pix_async_rst_n      = sys_rst_n && (test_mode || !pix_clear);
-  assign lnk_soft_async_rst_n = sys_rst_n && (test_mode || !lnk_clear);
+  // the synchronisers, where the pixel one would otherwise clear part of a chain.
+  // The link reset is taken on lnk_clk edges, so that it never lands on the edge
+  // where the formatter takes a tile's last nibble.
+  assign pix_async_rst_n    = sys_rst_n && (test_mode || !pix_clear);
+  assign lnk_soft_release_n = sys_rst_n && (test_mode || !lnk_clear);
 
   wic_rst_sync u_sys_rst_sync (
     .clk         (clk),
@@ -83,9 +85,10 @@ module wic_clkrst (
     .rst_n       (lnk_rst_n)
   );
 
-  wic_rst_sync u_lnk_soft_rst_sync (
+  wic_soft_rst_sync u_lnk_soft_rst_sync (
     .clk         (lnk_clk),
-    .async_rst_n (lnk_soft_async_rst_n),
+    .rst_n_in    (sys_rst_n),
+    .release_n   (lnk_soft_release_n),
     .test_mode   (test_mode),
     .test_rst_n  (sys_rst_n),
     .rst_n       (lnk_soft_rst_n)

@@ -50,6 +50,7 @@ module wic_core
   logic [7:0] budget;
   logic       pix_clear;
   logic       lnk_clear;
+  logic       tile_check;
 
   // Pixel path
   logic        pix_push;
@@ -73,6 +74,7 @@ module wic_core
   logic [7:0]  close_strip;
   logic [4:0]  close_rows;
   logic        close_last;
+  logic        close_check;
   logic [1:0]  buf_free;
   logic        evt_overrun;
   logic        evt_line_len;
@@ -96,6 +98,7 @@ module wic_core
   logic [7:0]  grant_strip;
   logic [5:0]  grant_column;
   logic        grant_last;
+  logic        grant_check;
   logic        evt_slot_stall;
 
   // Lanes to packer
@@ -194,6 +197,7 @@ module wic_core
     .pop             (entry_pop),
     .width_m1        (width_m1),
     .budget          (budget),
+    .tile_check      (tile_check),
     .pix_clear       (pix_clear),
     .buf_free        (buf_free),
     .wr_en           (strip_wr_en),
@@ -209,6 +213,7 @@ module wic_core
     .close_strip     (close_strip),
     .close_rows      (close_rows),
     .close_last      (close_last),
+    .close_check     (close_check),
     .evt_overrun     (evt_overrun),
     .evt_line_len    (evt_line_len),
     .evt_frame_start (evt_frame_start)
@@ -240,6 +245,7 @@ module wic_core
     .close_strip    (close_strip),
     .close_rows     (close_rows),
     .close_last     (close_last),
+    .close_check    (close_check),
     .buf_free       (buf_free),
     .rd_en          (strip_rd_en),
     .rd_buf         (strip_rd_buf),
@@ -258,6 +264,7 @@ module wic_core
     .grant_strip    (grant_strip),
     .grant_column   (grant_column),
     .grant_last     (grant_last),
+    .grant_check    (grant_check),
     .evt_slot_stall (evt_slot_stall)
   );
 
@@ -302,6 +309,7 @@ module wic_core
     .grant_strip       (grant_strip),
     .grant_column      (grant_column),
     .grant_last        (grant_last),
+    .grant_check       (grant_check),
     .cb_valid          (cb_valid),
     .cb_data           (cb_data),
     .cb_ready          (cb_ready),
@@ -377,6 +385,7 @@ module wic_core
     .budget            (budget),
     .pix_clear         (pix_clear),
     .lnk_clear         (lnk_clear),
+    .tile_check        (tile_check),
     .evt_overrun       (evt_overrun),
     .evt_line_len      (evt_line_len),
     .overflow          (fifo_overflow),

@@ -33,4 +33,8 @@ package wic_pkg;
   localparam logic [6:0] ADDR_TILE_CYCLES = 7'h09;
   localparam logic [6:0] ADDR_LANES       = 7'h0A;
 
+  // Release 1.1. Release 1.0's testbench writes ones to 0x0B, 0x41 and 0x7F
+  // as undefined addresses, so TILE_CHECK takes the next free one.
+  localparam logic [6:0] ADDR_TILE_CHECK  = 7'h0C;
+
 endpackage

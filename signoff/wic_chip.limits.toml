@@ -31,6 +31,13 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# Power: the sustained workload's run at the typical corner, the basis of
+# every release's power figure (specification, section 11)
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
 # Clocks: setup uncertainty 3% of each period, hold uncertainty 50 ps.
 [[timing.clock]]
 name = ["sys_clk"]

@@ -133,9 +133,15 @@ reason = "The SPI side is reset straight from the pin, without a synchroniser: s
 
 [[crossing]]
 scheme = "reset"
-from = ["sys_rst_n", "u_core.u_cfg.pix_clear", "u_core.u_cfg.lnk_clear"]
+from = ["sys_rst_n", "u_core.u_cfg.pix_clear"]
 modes = ["func"]
-reason = "The reset pin and the pixel and link domain resets of CTRL, asserted asynchronously and released through each domain's two-stage reset synchroniser."
+reason = "The reset pin and the pixel domain reset of CTRL, asserted asynchronously and released through the domain's two-stage reset synchroniser."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg.lnk_clear"]
+modes = ["func"]
+reason = "The link domain reset of CTRL is a level that the link's soft reset synchroniser samples on lnk_clk through two stages, so that the link's flops are reset and released on one lnk_clk edge (specification section 2)."
 
 [[crossing]]
 scheme = "static"
@@ -155,3 +161,9 @@ reason = "The top's flops become scan flops after the floorplan and are stitched
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock branch to another (specification section 12)."
+
+# Power on the sustained workload at the typical corner, every lane copy counted
+# with the lane run's power (specification, section 11)
+[[goal]]
+figure = "power_mw"
+max = 43.0

@@ -25,6 +25,13 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# Power: the run that codes tiles back to back at the typical corner; the
+# chip counts every lane copy with this run's power
+[power]
+workload = "test=basic"
+mode = "func"
+corner = "typ_1p20V_25C"
+
 # The core clock: setup uncertainty 3% of the period, hold uncertainty 50 ps.
 [[timing.clock]]
 name = ["clk"]

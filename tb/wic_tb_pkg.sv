@@ -16,6 +16,7 @@ package wic_tb_pkg;
   localparam logic [6:0] REG_DROPS       = 7'h08;
   localparam logic [6:0] REG_TILE_CYCLES = 7'h09;
   localparam logic [6:0] REG_LANES       = 7'h0A;
+  localparam logic [6:0] REG_TILE_CHECK  = 7'h0C;
 
   localparam logic [15:0] CHIP_ID = 16'h5743;
   localparam int LANES = 4;
@@ -31,6 +32,17 @@ package wic_tb_pkg;
   localparam logic [15:0] ST_DONE_PIN   = 16'h0100;
 
   localparam logic [15:0] SYNC_WORD = 16'hA5C3;
+
+  // Tile trailer: CRC-32/MPEG-2, one nibble at a time, most significant first
+  localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
+  localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
+
+  function automatic logic [31:0] crc_nibble(input logic [31:0] crc, input logic [3:0] nibble);
+    crc = crc ^ {nibble, 28'h0};
+    for (int i = 0; i < 4; i++)
+      crc = crc[31] ? {crc[30:0], 1'b0} ^ CRC_POLY : {crc[30:0], 1'b0};
+    return crc;
+  endfunction
 
   // Error count of the whole run; the run stops after a handful so that the
   // first failure stays near the end of the log
