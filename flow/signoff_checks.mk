@@ -99,6 +99,8 @@ flat-timing: $(FLAT_FILL)
 	    FLAT_SDC=constraints/wic_chip_$$mode.sdc FLAT_PORTS=$(FLAT_BUILD)/ports.tcl \
 	    FLAT_STRIP_MODE=func FLAT_STRIP_FROM='u_core.u_strip_buf.u_strip_p*.u_macro/A_CLK' \
 	    FLAT_STRIP_THROUGH='sd_data[*]' FLAT_REPORT=$$run.rpt FLAT_RESULT=$$run.tsv \
+	    FLAT_LINK_SOFT_RESET='u_core.u_clkrst.u_lnk_soft_rst_sync.stage2*' \
+	    FLAT_LINK_OUTPUT_FLOPS='u_core.u_lnk_tx.lnk_valid* u_core.u_lnk_tx.lnk_d?*' \
 	    $(TOOL_FLAT_RUN) scripts/flat_timing.tcl > $$run.log 2>&1 || failed=1; \
 	  grep -h "^flat:" $$run.log || { tail -20 $$run.log; failed=1; }; \
 	  grep -q "^flat: PASS $$mode $$corner$$" $$run.log || failed=1; \

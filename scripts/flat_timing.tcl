@@ -450,6 +450,38 @@ if {$mode eq [setting FLAT_STRIP_MODE]} {
   }
 }
 
+# Link reset, in the functional mode. The soft reset leaves its synchroniser on a lnk_clk edge
+# and reaches the D pins of the output flops through the reset pins of the sender's flops, a
+# clocked path through reset-to-output arcs, which timing leaves out unless asked. The output
+# flops take only the hard reset on their own reset pins, so no path through a reset arc may
+# lead from the soft reset to the link's pins: where one does, lnk_valid can fall at any point
+# of the lnk_clk cycle (design review, case R7).
+if {$mode eq [setting FLAT_STRIP_MODE]} {
+  set stage [get_cells -quiet [setting FLAT_LINK_SOFT_RESET]]
+  set output_flops [get_cells -quiet [setting FLAT_LINK_OUTPUT_FLOPS]]
+  if {[llength $stage] != 1} {
+    fail "[llength $stage] cells match $::env(FLAT_LINK_SOFT_RESET), not one"
+  }
+  if {![llength $output_flops]} {
+    fail "no link output flops $::env(FLAT_LINK_OUTPUT_FLOPS)"
+  }
+  set output_data [get_pins -of_objects $output_flops -filter "direction == input && is_register_clock != 1"]
+  set sta_preset_clear_arcs_enabled 1
+  foreach {check delay} {setup max hold min} {
+    lassign [worst -from $stage -to $output_data -path_delay $delay] slack where
+    record "link_reset:flops" $check $slack $where
+  }
+  report_checks -from $stage -to $output_data -path_delay max >> $report
+  set pins [find_timing_paths -from $stage -to [get_ports {lnk_valid lnk_d[*]}] -path_delay max -unconstrained]
+  if {[llength $pins]} {
+    set end [lindex $pins 0]
+    record "link_reset:pins" setup -1 "the soft reset reaches [get_full_name [get_property $end endpoint]] through reset arcs"
+  } else {
+    record "link_reset:pins" setup 0 "the soft reset reaches no link pin through a reset arc"
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # Board figures: the worst path of each pin group in full, for the board timing sheet
 set board_report [file rootname $report]_board.rpt
 set fd [open $board_report w]
