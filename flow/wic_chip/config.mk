@@ -59,10 +59,11 @@ export PDN_TCL             = $(CHIP_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL        = $(CHIP_FLOW_DIR)/pad_supply.tcl
 export MAKE_TRACKS         = $(CHIP_FLOW_DIR)/make_tracks.tcl
 
-# Scan: flops swapped after the floorplan, chains stitched after global placement
+# Scan: flops swapped after the floorplan, chains stitched after global placement,
+# where the spare gates are placed too
 export CHIP_SCAN_CHAINS     = 4
 export POST_FLOORPLAN_TCL   = $(CHIP_FLOW_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/global_place_post.tcl
 
 # Placement
 export PLACE_DENSITY         = 0.60

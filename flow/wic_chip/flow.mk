@@ -57,7 +57,7 @@ CHIP_FLOW    = $(call TOOL_PNR_FLOW,$(CHIP_RESULTS)) DESIGN_CONFIG=$(abspath $(C
                CHIP_LANE_LIB_FAST=$(abspath $(CHIP_LANE_LIB_FAST)) CHIP_LANE_LIB_TYP=$(abspath $(CHIP_LANE_LIB_TYP))
 CHIP_FLOORPLAN_HOOKS = $(addprefix flow/wic_chip/,pad_ring.tcl floorplan.tcl power_grid.tcl pad_supply.tcl \
                        scan_replace.tcl)
-CHIP_PLACE_HOOKS     = flow/wic_chip/scan_stitch.tcl flow/wic_chip/place_repair.tcl
+CHIP_PLACE_HOOKS     = $(addprefix flow/wic_chip/,global_place_post.tcl scan_stitch.tcl spares.tcl place_repair.tcl)
 
 $(CHIP_STAMPS)/floorplan.stamp: $(CHIP_NETLIST) $(CHIP_SDC) $(CHIP_CONFIG) $(CHIP_FLOORPLAN_HOOKS) \
                                 $(CHIP_PADS) $(CHIP_LANE_VIEWS)
