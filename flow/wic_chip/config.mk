@@ -55,6 +55,9 @@ export CHIP_STRIP_CHANNEL  = 150
 # every lane's west pins, upright on Metal2 and Metal4 only. At a halo's 40 um
 # global routing overflowed there by 2,500 tracks; 80 um leave none.
 export CHIP_LANE_CHANNEL   = 80
+# In front of each lane's east pins, the reach and the cell density in percent
+export CHIP_LANE_PIN_REACH   = 60
+export CHIP_LANE_PIN_DENSITY = 30
 export PDN_TCL             = $(CHIP_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL        = $(CHIP_FLOW_DIR)/pad_supply.tcl
 export MAKE_TRACKS         = $(CHIP_FLOW_DIR)/make_tracks.tcl

@@ -132,3 +132,32 @@ foreach lower [lrange $lanes 0 end-1] upper [lrange $lanes 1 end] {
 if {$stack_y0 - $core_y0 > 0 && $stack_y0 - $core_y0 < 2 * $halo} {
   create_blockage -region [list $stack_x0 $core_y0 $stack_x1 $stack_y0] -soft
 }
+
+# East pin windows of the lanes
+# A lane's coded-word and status pins stand within 40 um at the foot of its
+# east edge. The packer's word select takes all four lanes' words, so the
+# placer packed it in front of the middle lane's pins, where their wires must
+# leave the edge, and global routing filled there. A partial blockage in front
+# of each lane's east pins caps the density where the pins escape.
+set pin_reach $::env(CHIP_LANE_PIN_REACH)
+set pin_density $::env(CHIP_LANE_PIN_DENSITY)
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set pin_y0 1e18
+  set pin_y1 -1e18
+  foreach mterm [[$lane getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin_box [$mterm getBBox]
+    if {[$pin_box xMax] < [[$lane getMaster] getWidth]} continue
+    set pin_y0 [expr {min($pin_y0, [$pin_box yMin])}]
+    set pin_y1 [expr {max($pin_y1, [$pin_box yMax])}]
+  }
+  if {$pin_y1 < $pin_y0} {
+    error "floorplan: [$lane getName] has no pin on its east edge"
+  }
+  set x0 [um [$box xMax]]
+  set y0 [expr {max($core_y0, [um [$box yMin]] + [um $pin_y0] - $pin_reach)}]
+  set y1 [expr {min($core_y1, [um [$box yMin]] + [um $pin_y1] + $pin_reach)}]
+  create_blockage -region [list $x0 $y0 [expr {min($core_x1, $x0 + $pin_reach)}] $y1] -max_density $pin_density
+  puts [format "floorplan: pin window of %s at %.1f %.1f to %.1f %.1f, density %d%%" [$lane getName] $x0 $y0 [expr {$x0 + $pin_reach}] $y1 $pin_density]
+}
