@@ -18,6 +18,9 @@ SRAM_CELL = re.compile(r"RM_IHPSG13_")
 PAD_CELL = re.compile(r"sg13g2_(IOPad|Corner|Filler\d+)|bondpad_")
 OUTPUT_PAD_CELL = re.compile(r"sg13g2_IOPadOut")
 CLOCK_TREE = re.compile(r"(eco_)?(clkbuf|clkinv|clkload|clknet)_")
+CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_")
+DEF_COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
+DEF_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -158,6 +161,81 @@ def unit(name, cell):
     return "rest"
 
 
+# Clock tree by stage: the cells of the tree that a clock gate drives, through
+# buffers and inverters, are below that gate; the rest of the tree is above
+# every gate. The connections come from the chip's DEF.
+
+def def_connections(path):
+    text = read_text(path)
+    components = {}
+    nets = {}
+    section = None
+    statement = ""
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and section is None:
+            section = words[0]
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section not in ("COMPONENTS", "NETS"):
+            continue
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        body = statement.strip()
+        statement = ""
+        if section == "COMPONENTS":
+            match = DEF_COMPONENT.match(body)
+            if not match:
+                raise Missing(f"{path}: unparsed component '{body[:80]}'")
+            components[match.group(1).replace("\\", "")] = match.group(2)
+        else:
+            name = body.split()[1].replace("\\", "")
+            nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in DEF_PIN.findall(body.split("+")[0])
+                          if inst != "PIN"]
+    if not components or not nets:
+        raise Missing(f"{path} has no components or no nets")
+    return components, nets
+
+
+def clock_stages(path, rows):
+    components, nets = def_connections(path)
+    outputs = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "GCLK"):
+                outputs[(inst, pin)] = net
+    loads = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            loads.setdefault(net, []).append(inst)
+    gates = sorted(name for name, cell in components.items() if CLOCK_GATE_CELL.match(cell))
+    below = set()
+    for gate in gates:
+        net = outputs.get((gate, "GCLK"))
+        pending = [net] if net else []
+        while pending:
+            for inst in loads.get(pending.pop(), []):
+                if CLOCK_TREE.match(inst) and inst not in below:
+                    below.add(inst)
+                    pending += [outputs[(inst, pin)] for pin in ("X", "Y") if (inst, pin) in outputs]
+    stages = {"above the gates": [0, 0.0], "clock gates": [0, 0.0], "below the gates": [0, 0.0]}
+    for name, (cell, internal, switching, leakage) in rows.items():
+        if CLOCK_GATE_CELL.match(cell) and not name.startswith("u_core.g_lane["):
+            stage = "clock gates"
+        elif CLOCK_TREE.match(name):
+            stage = "below the gates" if name in below else "above the gates"
+        else:
+            continue
+        stages[stage][0] += 1
+        stages[stage][1] += internal + switching + leakage
+    return stages
+
+
 # Text tables
 
 def table(title, header, rows):
@@ -193,6 +271,7 @@ def main():
     parser = argparse.ArgumentParser(description="Power breakdown from the chip's and the lane's sign-off folders.")
     parser.add_argument("--chip", type=Path, required=True, help="the chip's sign-off folder")
     parser.add_argument("--lane", type=Path, required=True, help="the lane's sign-off folder")
+    parser.add_argument("--chip-def", type=Path, help="the chip's final DEF, for the clock tree by stage")
     args = parser.parse_args()
 
     try:
@@ -256,6 +335,10 @@ def main():
         if tree is None:
             raise Missing("the chip's instances have no clock tree cell")
         lines += [f"Top clock tree: {tree[0]} cells, {mw(sum(tree[1:]))} mW", ""]
+        if args.chip_def:
+            stages = clock_stages(args.chip_def, rows)
+            lines += table(f"Top clock tree by stage ({args.chip_def})", ["Stage", "Cells", "mW"],
+                           [[stage, count, mw(power)] for stage, (count, power) in stages.items()])
         srams = [[key[5:], rows[key[5:]][0], mw(sum(sums[1:]))] for key, sums in sorted(units.items())
                  if key.startswith("SRAM ")]
         lines += table("SRAMs", ["Instance", "Macro", "mW"], srams)
