@@ -22,6 +22,8 @@ THROUGH = [
     (re.compile(r"sg13g2_IOPadIn$"), "pad", "p2c", "pad"),
     (re.compile(r"sg13g2_IOPadOut\w+$"), "c2p", "pad", "pad"),
 ]
+# An AND gate that passes the chain's bit to a scan output while scan_en is high
+SCAN_AND = re.compile(r"sg13g2_and2_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp\w*$")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\w+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
@@ -240,6 +242,10 @@ class Tracer:
                     found.append(("latch", name, inversions))
                 elif cell in self.macros and pin.startswith("scan_in["):
                     found.append(("macro", name, inversions, pin))
+                elif SCAN_AND.match(cell) and pin == "A" and "X" in pins:
+                    enable, inverted = self.source(pins.get("B"))
+                    if enable == "scan_en" and not inverted:
+                        stack.append((pins["X"], inversions))
                 else:
                     for pattern, input_pin, output_pin, kind in THROUGH:
                         if pattern.match(cell) and pin == input_pin and output_pin in pins:

@@ -222,6 +222,19 @@ set ::scan_block $block
 set ::scan_tie [$db findMaster sg13g2_tiehi]
 set ::scan_latch [$db findMaster sg13g2_dllrq_1]
 set ::scan_lockups 0
+set ::scan_and [$db findMaster sg13g2_and2_1]
+
+# The core side of the scan_en pad
+set scan_enable ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  set core_pin [[$iterm getInst] findITerm p2c]
+  if {$core_pin ne "NULL" && [$core_pin getNet] ne "NULL"} {
+    set scan_enable [$core_pin getNet]
+  }
+}
+if {$scan_enable eq ""} {
+  utl::error FLW 947 "no pad joins scan_en to the core"
+}
 
 # Lockup latch: open while the launching branch's clock is low, so the next
 # rising branch takes the bit half a cycle late however the two are skewed.
@@ -282,6 +295,17 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous_clock $clock_net
     set previous [lindex $flops end]
   }
+
+  # The chain's last flop toggles in the functional mode too, and its pad
+  # would drive the board's 10 pF with it, so the pad sees the bit only
+  # while scan_en is high.
+  set quiet [odb::dbInst_create $block $::scan_and "scan_out_enable_$k"]
+  [$quiet findITerm A] connect $data
+  [$quiet findITerm B] connect $scan_enable
+  set data [odb::dbNet_create $block "scan_out_enabled_$k"]
+  [$quiet findITerm X] connect $data
+  $quiet setLocation {*}[[lindex $flops end] getLocation]
+  $quiet setPlacementStatus PLACED
 
   $pad_pin disconnect
   $pad_pin connect $data
