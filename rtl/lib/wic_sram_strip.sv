@@ -9,12 +9,14 @@ module wic_sram_strip (
   output logic [63:0] read_data
 );
 
-  // A_DLY is tied high as the datasheet asks; BIST port unused
+  // A_DLY is tied high as the datasheet asks; BIST port unused.
+  // The read strobe follows the enable, because the macro draws clock power
+  // from a read strobe that is high while it is deselected.
   RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
