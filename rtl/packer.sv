@@ -10,6 +10,7 @@ module packer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Grant from read select
   input  logic                   grant_valid,
@@ -101,9 +102,65 @@ module packer
   logic [3:0]  sent_sync_gray;
   logic [3:0]  sent_sync;
 
+  // Clock gates
+  // Each enable covers every write of its bank, and the reset too. A
+  // simulation that starts with rst_n already low sees no falling edge, so a
+  // closed bank would keep its start values instead of its reset values.
+  logic grant_clk;
+  logic done_clk;
+  logic write_clk;
+  logic publish_clk;
+  logic sent_clk;
+  logic max_clk;
+  logic publish;
+  logic max_update;
+  logic sent_step;
+
+  wic_clkgate u_grant_gate (
+    .clk         (clk),
+    .enable      (!rst_n || grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  wic_clkgate u_done_gate (
+    .clk         (clk),
+    .enable      (!rst_n || |st_done || hdr_state == HDR_WORD1),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  wic_clkgate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || grant_valid || take || hdr_state != HDR_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  wic_clkgate u_publish_gate (
+    .clk         (clk),
+    .enable      (!rst_n || publish || hdr_state == HDR_WORD1),
+    .test_enable (scan_en),
+    .gated_clk   (publish_clk)
+  );
+
+  wic_clkgate u_sent_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sent_step),
+    .test_enable (scan_en),
+    .gated_clk   (sent_clk)
+  );
+
+  wic_clkgate u_max_gate (
+    .clk         (clk),
+    .enable      (!rst_n || tile_cycles_clear || max_update),
+    .test_enable (scan_en),
+    .gated_clk   (max_clk)
+  );
+
   // Grant fields per lane
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         lane_slot[i]   <= '0;
@@ -123,7 +180,7 @@ module packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_last  <= '0;
       slot_check <= '0;
@@ -182,7 +239,7 @@ module packer
 
   // Payload word position per lane, from word 2 of the slot
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         lane_word[i] <= 6'd2;
@@ -200,7 +257,7 @@ module packer
 
   // Ended tiles
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < N; i++) begin
         done_slot[i]   <= '0;
@@ -224,7 +281,7 @@ module packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_pending <= '0;
     end else begin
@@ -298,21 +355,24 @@ module packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      obuf_wr_en   <= 1'b0;
+      obuf_wr_en <= 1'b0;
+    end else begin
+      obuf_wr_en <= hdr_state == HDR_WORD0 || hdr_state == HDR_WORD1 || take;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       obuf_wr_addr <= '0;
       obuf_wr_data <= '0;
     end else begin
-      obuf_wr_en <= 1'b0;
       if (hdr_state == HDR_WORD0) begin
-        obuf_wr_en   <= 1'b1;
         obuf_wr_addr <= {header_slot, 6'd0};
         obuf_wr_data <= header_word0;
       end else if (hdr_state == HDR_WORD1) begin
-        obuf_wr_en   <= 1'b1;
         obuf_wr_addr <= {header_slot, 6'd1};
         obuf_wr_data <= header_word1;
       end else if (take) begin
-        obuf_wr_en   <= 1'b1;
         obuf_wr_addr <= {lane_slot[ready_lane], lane_word[ready_lane]};
         obuf_wr_data <= cb_data[32*ready_lane +: 32];
       end
@@ -321,13 +381,14 @@ module packer
 
   // Published count
 
-  assign published_next = slot_complete[published[2:0]] ? published + 4'd1 : published;
+  assign publish        = slot_complete[published[2:0]];
+  assign published_next = published + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge publish_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_complete <= '0;
     end else begin
-      if (slot_complete[published[2:0]]) begin
+      if (publish) begin
         slot_complete[published[2:0]] <= 1'b0;
       end
       if (hdr_state == HDR_WORD1) begin
@@ -336,11 +397,11 @@ module packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge publish_clk or negedge rst_n) begin
     if (!rst_n) begin
       published      <= '0;
       published_gray <= '0;
-    end else begin
+    end else if (publish) begin
       published      <= published_next;
       published_gray <= published_next ^ (published_next >> 1);
     end
@@ -363,13 +424,12 @@ module packer
   assign sent_sync[1] = ^sent_sync_gray[3:1];
   assign sent_sync[0] = ^sent_sync_gray[3:0];
 
-  logic sent_step;
   logic frame_sent;
 
   assign sent_step  = sent_sync != sent_tiles[3:0];
   assign frame_sent = sent_step && slot_last[sent_tiles[2:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sent_clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_tiles <= '0;
     end else if (sent_step) begin
@@ -420,20 +480,31 @@ module packer
   logic [15:0] group_max_q [2];
   logic [15:0] stage_max;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < N; i++) begin
-        lane_cycles[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < N; i++) begin
-        if (grant_valid && grant_lane == 3'(i)) begin
-          lane_cycles[i] <= 16'd1;
-        end else if (st_done[i]) begin
-          lane_cycles[i] <= 16'd0;
-        end else if (lane_cycles[i] != 16'd0 && lane_cycles[i] != 16'hFFFF) begin
-          lane_cycles[i] <= lane_cycles[i] + 16'd1;
-        end
+  // Each count has a gate of its own, open from the grant to the end of tile
+  for (genvar i = 0; i < N; i++) begin : g_count
+    logic        count_grant;
+    logic        count_clk;
+    logic [15:0] cycles;
+
+    assign count_grant    = grant_valid && grant_lane == 3'(i);
+    assign lane_cycles[i] = cycles;
+
+    wic_clkgate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || count_grant || st_done[i] || (cycles != 16'd0 && cycles != 16'hFFFF)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cycles <= '0;
+      end else if (count_grant) begin
+        cycles <= 16'd1;
+      end else if (st_done[i]) begin
+        cycles <= 16'd0;
+      end else if (cycles != 16'd0 && cycles != 16'hFFFF) begin
+        cycles <= cycles + 16'd1;
       end
     end
   end
@@ -462,18 +533,21 @@ module packer
     end
   end
 
-  assign stage_max = (group_max_q[0] > group_max_q[1]) ? group_max_q[0] : group_max_q[1];
+  assign stage_max  = (group_max_q[0] > group_max_q[1]) ? group_max_q[0] : group_max_q[1];
+  assign max_update = |st_done || |group_max_q[0] || |group_max_q[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stages hold zeros while no lane ends a tile, so they are written
+  // only in an end of tile and the cycle after it
+  always_ff @(posedge max_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_max_q[0]   <= '0;
-      group_max_q[1]   <= '0;
+      group_max_q[0]  <= '0;
+      group_max_q[1]  <= '0;
       tile_cycles_max <= '0;
     end else if (tile_cycles_clear) begin
-      group_max_q[0]   <= '0;
-      group_max_q[1]   <= '0;
+      group_max_q[0]  <= '0;
+      group_max_q[1]  <= '0;
       tile_cycles_max <= '0;
-    end else begin
+    end else if (max_update) begin
       group_max_q[0] <= group_max[0];
       group_max_q[1] <= group_max[1];
       if (stage_max > tile_cycles_max) begin

@@ -16,6 +16,7 @@ module pix_fifo (
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   output logic        entry_valid,
   output logic [13:0] entry_out,
   input  logic        pop,
@@ -98,7 +99,16 @@ module pix_fifo (
   assign entry_out   = slots[rd_bin[2:0]];
   assign rd_bin_next = rd_bin + 4'd1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  logic read_clk;
+
+  wic_clkgate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (!rd_rst_n || clear || (pop && entry_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;

@@ -12,6 +12,7 @@ module strip_rd
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 close_valid,
   input  logic                 close_buf,
@@ -88,8 +89,34 @@ module strip_rd
   logic [5:0]           word_next;
   logic [3:0]           row_next;
 
+  // Clock gates
+  logic strip_clk;
+  logic grant_clk;
+  logic load_clk;
+
+  wic_clkgate u_strip_gate (
+    .clk         (clk),
+    .enable      (!rst_n || close_valid),
+    .test_enable (scan_en),
+    .gated_clk   (strip_clk)
+  );
+
+  wic_clkgate u_grant_gate (
+    .clk         (clk),
+    .enable      (!rst_n || grant),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  wic_clkgate u_load_gate (
+    .clk         (clk),
+    .enable      (!rst_n || grant || rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
   // Closed strips
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strip_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         strip_tiles_m1[p] <= '0;
@@ -151,7 +178,7 @@ module strip_rd
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_buf   <= 1'b0;
       column     <= '0;
@@ -180,7 +207,7 @@ module strip_rd
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_budget   <= '0;
       grant_lane   <= '0;
@@ -209,7 +236,7 @@ module strip_rd
   assign word_next = load_word + 6'd1;
   assign row_next  = (word_next[5:2] > load_rows_m1) ? load_rows_m1 : word_next[5:2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_lane    <= '0;
       load_word    <= '0;

@@ -15,6 +15,7 @@ module strip_wr
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        entry_valid,
   input  logic [13:0] entry,
@@ -92,20 +93,61 @@ module strip_wr
   logic        last_column;
   logic [7:0]  budget_clamped;
 
+  // Clock gates
+  logic       entry_clk;
+  logic       descriptor_clk;
+  logic       line_clk;
+  logic [3:0] word_clk;
+
+  wic_clkgate u_entry_gate (
+    .clk         (clk),
+    .enable      (!rst_n || entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  wic_clkgate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (!rst_n || opening || is_frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  wic_clkgate u_line_gate (
+    .clk         (clk),
+    .enable      (!rst_n || pix_clear || line_done || is_pixel),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  // One gate a pixel of the word. The fourth also clocks the write address.
+  for (genvar k = 0; k < 4; k++) begin : g_word_gate
+    wic_clkgate u_word_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (accept && column[1:0] == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[k])
+    );
+  end
+
   // Entry register
   assign pop = entry_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_tag   <= '0;
-      in_pixel <= '0;
     end else begin
       in_valid <= entry_valid & ~pix_clear;
-      if (entry_valid) begin
-        in_tag   <= entry[13:12];
-        in_pixel <= entry[11:0];
-      end
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_tag   <= '0;
+      in_pixel <= '0;
+    end else if (entry_valid) begin
+      in_tag   <= entry[13:12];
+      in_pixel <= entry[11:0];
     end
   end
 
@@ -168,7 +210,7 @@ module strip_wr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_tiles_m1 <= '0;
       open_budget   <= '0;
@@ -186,7 +228,7 @@ module strip_wr
 
   // Frame and strip numbers
   // The first frame start after reset keeps frame number 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_seen   <= 1'b0;
       frame_number <= '0;
@@ -204,7 +246,7 @@ module strip_wr
 
   // Line state and pixel packing
   // Pixels past the width are dropped, with the column held on the last one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_active <= 1'b0;
       column      <= '0;
@@ -227,28 +269,36 @@ module strip_wr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        held[k] <= '0;
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    logic [11:0] pixel;
+
+    assign held[k] = pixel;
+
+    always_ff @(posedge word_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        pixel <= '0;
+      end else if (accept && column[1:0] == 2'(k)) begin
+        pixel <= in_pixel;
       end
-    end else if (accept) begin
-      held[column[1:0]] <= in_pixel;
     end
   end
 
   // Word write, one cycle after the fourth pixel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en   <= 1'b0;
-      wr_bank <= 1'b0;
-      wr_addr <= '0;
+      wr_en <= 1'b0;
     end else begin
       wr_en <= accept & (&column[1:0]) & ~discard;
-      if (accept && (&column[1:0])) begin
-        wr_bank <= row[3];
-        wr_addr <= {row[2:0], column[9:2]};
-      end
+    end
+  end
+
+  always_ff @(posedge word_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_bank <= 1'b0;
+      wr_addr <= '0;
+    end else if (accept && (&column[1:0])) begin
+      wr_bank <= row[3];
+      wr_addr <= {row[2:0], column[9:2]};
     end
   end
 

@@ -5,6 +5,7 @@ module wic_cfg
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Register access from the SPI slave
   input  logic        reg_write,
@@ -61,9 +62,27 @@ module wic_cfg
   assign write_tile_cycles = reg_write && reg_write_addr == ADDR_TILE_CYCLES;
   assign write_tile_check  = reg_write && reg_write_addr == ADDR_TILE_CHECK;
 
+  // Clock gates
+  logic control_clk;
+  logic count_clk;
+
+  wic_clkgate u_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_ctrl || write_width || write_budget || write_irq_enable || write_tile_check),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  wic_clkgate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || evt_frame_done || evt_overrun),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // Control registers
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_clear  <= 1'b0;
       lnk_clear  <= 1'b0;
@@ -106,7 +125,7 @@ module wic_cfg
 
   // Counters
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= '0;
       drops  <= '0;

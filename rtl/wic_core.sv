@@ -181,6 +181,7 @@ module wic_core
     .rd_clk      (clk),
     .rd_rst_n    (rst_n),
     .clear       (pix_clear),
+    .scan_en     (scan_en),
     .entry_valid (entry_valid),
     .entry_out   (entry),
     .pop         (entry_pop),
@@ -192,6 +193,7 @@ module wic_core
   strip_wr u_strip_wr (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_valid     (entry_valid),
     .entry           (entry),
     .pop             (entry_pop),
@@ -237,6 +239,7 @@ module wic_core
   strip_rd u_strip_rd (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .close_valid    (close_valid),
     .close_buf      (close_buf),
     .close_tiles_m1 (close_tiles_m1),
@@ -302,6 +305,7 @@ module wic_core
   packer u_packer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .grant_valid       (grant_valid),
     .grant_lane        (grant_lane),
     .grant_slot        (grant_slot),
@@ -376,6 +380,7 @@ module wic_core
   wic_cfg u_cfg (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reg_write         (reg_write),
     .reg_write_addr    (reg_write_addr),
     .reg_write_data    (reg_write_data),
