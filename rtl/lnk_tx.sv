@@ -13,6 +13,7 @@ module lnk_tx (
   input  logic        lnk_clk,
   input  logic        rst_n,
   input  logic        soft_rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  published_gray,
   output logic [3:0]  sent_gray,
@@ -99,17 +100,52 @@ module lnk_tx (
   assign tile_end      = word_end && shift_last && !trailer_start;
   assign shift_done    = word_end && !trailer_start;
 
+  // Clock gates
+  logic read_clk;
+  logic prefetch_clk;
+  logic shift_clk;
+  logic shift_load;
+
+  assign shift_load = prefetch_valid && (!shift_valid || shift_done);
+
+  wic_clkgate u_read_gate (
+    .clk         (lnk_clk),
+    .enable      (!soft_rst_n || read_issue || sent_step),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  wic_clkgate u_prefetch_gate (
+    .clk         (lnk_clk),
+    .enable      (!soft_rst_n || data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  wic_clkgate u_shift_gate (
+    .clk         (lnk_clk),
+    .enable      (!soft_rst_n || launch || shift_load),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
   // Reader
 
   always_ff @(posedge lnk_clk or negedge soft_rst_n) begin
     if (!soft_rst_n) begin
-      obuf_rd_en   <= 1'b0;
+      obuf_rd_en <= 1'b0;
+    end else begin
+      obuf_rd_en <= read_issue;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge soft_rst_n) begin
+    if (!soft_rst_n) begin
       obuf_rd_addr <= '0;
       fetch_last   <= 1'b0;
       read_word    <= '0;
       read_ahead   <= 1'b0;
     end else begin
-      obuf_rd_en <= read_issue;
       if (read_issue) begin
         obuf_rd_addr <= {read_tile[2:0], read_word};
         fetch_last   <= read_issue_last;
@@ -133,26 +169,30 @@ module lnk_tx (
     if (!soft_rst_n) begin
       data_valid     <= 1'b0;
       data_last      <= 1'b0;
-      read_last      <= '0;
-      read_check     <= 1'b0;
-      prefetch       <= '0;
       prefetch_valid <= 1'b0;
-      prefetch_last  <= 1'b0;
     end else begin
       data_valid <= obuf_rd_en;
       data_last  <= fetch_last;
       if (data_valid) begin
-        prefetch      <= obuf_rd_data;
-        prefetch_last <= data_last;
-        if (read_word == 6'd2) begin
-          read_last  <= 6'd1 + payload_words;
-          read_check <= obuf_rd_data[17];
-        end
-      end
-      if (data_valid) begin
         prefetch_valid <= 1'b1;
-      end else if (prefetch_valid && (!shift_valid || shift_done)) begin
+      end else if (shift_load) begin
         prefetch_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge prefetch_clk or negedge soft_rst_n) begin
+    if (!soft_rst_n) begin
+      read_last     <= '0;
+      read_check    <= 1'b0;
+      prefetch      <= '0;
+      prefetch_last <= 1'b0;
+    end else if (data_valid) begin
+      prefetch      <= obuf_rd_data;
+      prefetch_last <= data_last;
+      if (read_word == 6'd2) begin
+        read_last  <= 6'd1 + payload_words;
+        read_check <= obuf_rd_data[17];
       end
     end
   end
@@ -161,18 +201,24 @@ module lnk_tx (
 
   always_ff @(posedge lnk_clk or negedge soft_rst_n) begin
     if (!soft_rst_n) begin
-      ready_q     <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= lnk_ready;
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge soft_rst_n) begin
+    if (!soft_rst_n) begin
       shift       <= '0;
       shift_valid <= 1'b0;
       shift_last  <= 1'b0;
       nibble      <= '0;
     end else begin
-      ready_q <= lnk_ready;
       if (launch) begin
         shift  <= {shift[27:0], 4'b0000};
         nibble <= nibble + 3'd1;
       end
-      if (prefetch_valid && (!shift_valid || shift_done)) begin
+      if (shift_load) begin
         shift       <= prefetch;
         shift_valid <= 1'b1;
         shift_last  <= prefetch_last;
@@ -214,7 +260,7 @@ module lnk_tx (
     return value;
   endfunction
 
-  always_ff @(posedge lnk_clk or negedge soft_rst_n) begin
+  always_ff @(posedge shift_clk or negedge soft_rst_n) begin
     if (!soft_rst_n) begin
       trailer <= 1'b0;
       crc     <= '1;

@@ -350,6 +350,7 @@ module wic_core
     .lnk_clk        (lnk_clk_core),
     .rst_n          (lnk_rst_n),
     .soft_rst_n     (lnk_soft_rst_n),
+    .scan_en        (scan_en),
     .published_gray (published_gray),
     .sent_gray      (sent_gray),
     .obuf_rd_en     (obuf_rd_en),
