@@ -715,6 +715,85 @@ Lane   Tiles Busy cycles Busy share Scaled (mW)
 3      10    18,498      10.1%      0.720
 ====== ===== =========== ========== ============
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the top's registers change only on an event: a grant, an end of
+tile, a register write, a pixel or a link word. Release 2.0 clocks each such
+bank through a gate of its own (``wic_clkgate``, the kit's sg13g2_slgcp_1),
+with scan_en as the test enable. A gate's enable is the OR of every condition
+that writes a flop of its bank, synchronous clears included (pix_clear in the
+strip writer's line state and in the pixel FIFO's read pointer), so every
+flop holds the same value in every cycle as it did on the free clock. Where a
+register used to be written every cycle with a value that changes only on an
+event (the published count, the tile cycle stages), its RTL now names that
+event as the write condition.
+
+Asynchronous resets act through a closed gate. Each enable also holds its
+gate open while the bank's reset is asserted, because a zero-delay
+simulation that starts with the reset already low sees no falling edge, and
+a closed bank would then keep its start values instead of its reset values.
+
+The table gives each bank and the share of its clock's cycles in which the
+gate was open on the chip workload (183,872 sys_clk cycles).
+
+============ ============================ ===== ========================================= ======
+Unit         Gate                         Flops Enable (besides reset)                    Open
+============ ============================ ===== ========================================= ======
+wic_cfg      u_control_gate               19    write to CTRL, WIDTH, BUDGET, IRQ_EN,     0.05%
+                                                TILE_CHECK
+wic_cfg      u_count_gate                 32    frame done or overrun event               0.05%
+strip_wr     u_entry_gate                 14    FIFO entry valid                          17.9%
+strip_wr     u_line_gate                  13    pix_clear, line done or pixel             17.9%
+strip_wr     g_word_gate[0..2]            3x12  pixel accepted into word slot k           4.5%
+strip_wr     g_word_gate[3]               24    pixel accepted into slot 3, which also    4.5%
+                                                sets the write address
+strip_wr     u_descriptor_gate            48    strip opening or frame start              0.05%
+pix_fifo     u_read_gate                  8     pix_clear or pop                          17.9%
+strip_rd     u_strip_gate                 72    strip closing                             0.05%
+strip_rd     u_grant_gate                 49    grant                                     0.12%
+strip_rd     u_load_gate                  34    grant or strip read                       4.6%
+packer       u_grant_gate                 116   grant                                     0.12%
+packer       u_done_gate                  152   end of tile or header word 1              0.19%
+packer       u_write_gate                 65    grant, payload word or header word        3.9%
+packer       u_publish_gate               16    slot published or completed               0.19%
+packer       u_sent_gate                  16    sent count step                           0.12%
+packer       u_max_gate                   48    TILE_CYCLES clear, end of tile or a       0.19%
+                                                nonzero stage
+packer       g_count[0..3].u_count_gate   4x16  grant to the lane, its end of tile, or    10-42%
+                                                its count running
+lnk_tx       u_read_gate                  17    read issue or sent count step             6.4%
+lnk_tx       u_prefetch_gate              40    read data valid                           6.4%
+lnk_tx       u_shift_gate                 70    launch or shift register load             52%
+============ ============================ ===== ========================================= ======
+
+The following are left on the free clock on purpose.
+
+- Synchroniser and reset synchroniser stages. They must sample their
+  asynchronous input at every edge, and an enable would be a function of the
+  very signal that has not arrived yet.
+- The pixel capture flops in ``pix_rx``. They take pix_d on both edges of
+  pix_clk against a 2 ns input hold, which a gate's insertion delay would eat
+  into, and they are written in every cycle of a line.
+- The link's output flops and the lnk_fclk forwarding. The stream's output
+  budgets are timed to the forwarded clock, which must stay the output flops'
+  own clock without a gate's delay between them. lnk_valid also takes the
+  link reset at its D pin in every cycle.
+- The strip SRAMs' clock pins, and the strip buffer's read select flops.
+  The latency plan clocks the SRAMs about 1.8 ns ahead of the core's mean,
+  and the strip read from there to the lane flops is the chip's tightest
+  path, so no gate sits in its launch clock. The SRAMs' idle power is cut
+  instead by their read strobe, A_REN, which is high only in a read cycle.
+  While it is high on a deselected bank the macro takes 0.56 pJ at each
+  clock edge.
+- The SPI slave. spi_sclk runs only during a transfer, and its sys_clk side
+  holds synchronisers and the read value, which is taken once per read.
+- Registers written in every cycle, such as the packer's ready and header
+  state, the status bits, the event flags and the pin flops.
+
+No gate sits at a lane's clock root (design review, finding 22), and none in
+a strip SRAM's clock path.
+
 12. Test and sign-off
 ---------------------
 
@@ -751,7 +830,9 @@ scan_en and test_mode, with scan_out tied low until the layout stitches the
 segments. No memory is in a chain. Scan flops are swapped after the
 floorplan and chains are stitched by location after global placement, with
 lockup latches where a chain changes clock branch, and no chain ends on a
-synchroniser's first stage.
+synchroniser's first stage. The top's clock gates take scan_en as their
+test enable, so every flop shifts, and each gated bank is a clock branch of
+its own for the stitching. In capture the gated banks follow their enables.
 
 13. Tile check
 -------------
