@@ -131,9 +131,19 @@ foreach inst [$block getInsts] {
 
 # A synchroniser's first stage (stage1 in the wrappers) is followed by its
 # second stage in the chain, so that its output feeds nothing but that flop.
+# Synthesis may leave a buffer between the stages, which the chain passes.
 proc second_stage {inst} {
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D"} { return [$iterm getInst] }
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D"} { return $load }
+      if {[string match sg13g2_*buf_* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
   }
   utl::error FLW 942 "synchroniser stage [$inst getName] feeds no flop"
 }
