@@ -41,12 +41,18 @@ POWER_RELEASE  = $(POWER_BUILD)/release
 POWER_FLAT     = $(POWER_BUILD)/flat
 POWER_LANES    = $(FLAT_LANES)
 
+# The chip's layout, fill list and sign-off level: release 2.0's by default; release 1.2's
+# build takes POWER_CHIP_VARIANT=link_reset POWER_FILL_LIST=eco/link_reset/wic_chip_fill.txt
+# POWER_CHIP_LEVEL=wic_chip_link_reset
+POWER_CHIP_VARIANT ?= base
+POWER_FILL_LIST    ?= wic_chip/wic_chip_fill.txt
+POWER_CHIP_LEVEL   ?= wic_chip
 power_lane_results = wic_lane/orfs/results/ihp-sg13g2/wic_lane/base
-power_chip_results = wic_chip/orfs/results/ihp-sg13g2/wic_chip/link_reset
+power_chip_results = wic_chip/orfs/results/ihp-sg13g2/wic_chip/$(POWER_CHIP_VARIANT)
 POWER_RELEASE_FILES = $(power_lane_results)/6_final.odb $(power_chip_results)/6_final.odb \
-                      eco/link_reset/wic_chip_fill.txt \
+                      $(POWER_FILL_LIST) \
                       signoff/wic_lane/power/instances.tsv signoff/wic_lane/report.json \
-                      signoff/wic_chip_link_reset/power/instances.tsv signoff/wic_chip_link_reset/report.json
+                      signoff/$(POWER_CHIP_LEVEL)/power/instances.tsv signoff/$(POWER_CHIP_LEVEL)/report.json
 
 power_cells = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 power_srams = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -75,7 +81,7 @@ power-extract:
 	@test -n "$(POWER_LANES)" || { echo "power-extract: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
 	@rm -rf $(POWER_FLAT) && mkdir -p $(POWER_FLAT)
 	@$(call flat_level,$(POWER_RELEASE)/$(power_lane_results)/6_final.odb,wic_lane,)
-	@$(call flat_level,$(POWER_RELEASE)/$(power_chip_results)/6_final.odb,wic_chip,wic_lane $(POWER_FLAT)/wic_lane.outline,$(POWER_RELEASE)/eco/link_reset/wic_chip_fill.txt,$(POWER_FLAT)/wic_lane_fill)
+	@$(call flat_level,$(POWER_RELEASE)/$(power_chip_results)/6_final.odb,wic_chip,wic_lane $(POWER_FLAT)/wic_lane.outline,$(POWER_RELEASE)/$(POWER_FILL_LIST),$(POWER_FLAT)/wic_lane_fill)
 	@for index in $$(seq 0 $$(($(POWER_LANES) - 1))); do \
 	  $(call flat_level,$(POWER_RELEASE)/$(power_lane_results)/6_final.odb,wic_lane_$$index,,$(POWER_FLAT)/wic_lane_fill_$$index.txt); done
 
@@ -146,7 +152,7 @@ power-levers:
 	@$(PYTHON) scripts/power_levers.py --lane $(POWER_BUILD)/lane_duty.json --chip $(POWER_BUILD)/chip_duty.json \
 	  --lane-netlist $(POWER_FLAT)/wic_lane.v --cells $(word 1,$(POWER_CELL_LIBS)) --io $(word 2,$(POWER_CELL_LIBS)) \
 	  --srams $(POWER_SRAM_LIBS) --lane-power $(POWER_RELEASE)/signoff/wic_lane/power/instances.tsv \
-	  --chip-power $(POWER_RELEASE)/signoff/wic_chip_link_reset/power/instances.tsv --flat $(POWER_BUILD)/chip_power.json --lane-flat $(POWER_BUILD)/lane_power.json \
+	  --chip-power $(POWER_RELEASE)/signoff/$(POWER_CHIP_LEVEL)/power/instances.tsv --flat $(POWER_BUILD)/chip_power.json --lane-flat $(POWER_BUILD)/lane_power.json \
 	  --json $(POWER_BUILD)/levers.json > $(POWER_BUILD)/levers.rst
 	@cat $(POWER_BUILD)/levers.rst
 
