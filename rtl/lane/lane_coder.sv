@@ -41,6 +41,17 @@ module lane_coder (
   logic [1:0] pass;
   logic [3:0] plane;
 
+  // Coding clock. The visit pipeline stops with it, so its fields keep old values while
+  // idle, which nothing reads without their valid bits.
+  logic code_clk;
+
+  wic_clkgate u_code_gate (
+    .clk         (clk),
+    .enable      (start || (state != IDLE) || done),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
   // Tables: words in the lists, LIS type A and B
   logic [63:0] listed;
   logic [63:1] lis_a;
@@ -153,7 +164,7 @@ module lane_coder (
   logic       d_3;
   logic       l_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       pass_1  <= '0;
@@ -263,7 +274,7 @@ module lane_coder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_valid <= 1'b0;
       chunk       <= '0;
@@ -365,7 +376,7 @@ module lane_coder (
 
   assign pipe_empty = !valid_1 && !valid_2 && !valid_3 && !chunk_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       state  <= IDLE;
       pass   <= PASS_LIP;

@@ -32,7 +32,19 @@ module lane_load (
 
   assign pull_now = running && ((slot < 4'd4) || !slot[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control clock, from the grant to the last tile word
+  logic fresh;
+  logic second;
+  logic control_clk;
+
+  wic_clkgate u_control_gate (
+    .clk         (clk),
+    .enable      (start || running || sd_pull || sd_valid || fresh || second),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       pair    <= '0;
@@ -83,13 +95,11 @@ module lane_load (
     end
   end
 
-  logic fresh;
-  logic second;
   logic odd_row;
 
   assign odd_row = capture_index[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_count <= '0;
       fresh         <= 1'b0;

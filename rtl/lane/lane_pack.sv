@@ -8,6 +8,7 @@
 module lane_pack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [10:0] limit,
   input  logic        chunk_valid,
@@ -52,7 +53,17 @@ module lane_pack (
   assign flush_now = flush_wait && !payload_valid[2];
   assign push = (accept && sum[5]) || (flush_now && (fill != 5'd0));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Word clock
+  logic word_clk;
+
+  wic_clkgate u_word_gate (
+    .clk         (clk),
+    .enable      (start || accept || flush || flush_now),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending    <= '0;
       fill       <= '0;
@@ -97,6 +108,16 @@ module lane_pack (
 
   assign pop = payload_valid[0] && cb_ready;
 
+  // FIFO clock
+  logic payload_clk;
+
+  wic_clkgate u_payload_gate (
+    .clk         (clk),
+    .enable      (pop || push),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
   always_comb begin
     shift_data[0] = pop ? payload[1] : payload[0];
     shift_data[1] = pop ? payload[2] : payload[1];
@@ -106,7 +127,7 @@ module lane_pack (
     shift_valid[2] = pop ? 1'b0 : payload_valid[2];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload       <= '0;
       payload_valid <= '0;

@@ -32,7 +32,19 @@ module lane_significance (
   logic [2:0] position;
   logic [1:0] kind;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Unit clock, from the start to the last group sum
+  logic       valid_1;
+  logic       valid_2;
+  logic       unit_clk;
+
+  wic_clkgate u_unit_gate (
+    .clk         (clk),
+    .enable      (start || running || valid_1 || valid_2 || done),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
       tail     <= 1'b0;
@@ -77,14 +89,12 @@ module lane_significance (
   assign mem_read = running;
 
   // Tags follow the read by two cycles
-  logic       valid_1;
-  logic       valid_2;
   logic [1:0] kind_1;
   logic [1:0] kind_2;
   logic [1:0] node_1;
   logic [1:0] node_2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -136,7 +146,7 @@ module lane_significance (
   assign upper_event = valid_2 && (kind_2 == UPPER);
   assign parent_event = node_event && (node_2[1:0] == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       child_or  <= '0;
       parent_or <= '0;

@@ -49,7 +49,21 @@ module lane_wavelet (
   assign pass_end = write_window && (offset == {2'b00, half} - 6'd1);
   assign last_pair = ({1'b0, pair} == half - 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control clock, while a level runs and its lifting drains
+  logic load_q;
+  logic lift_run;
+  logic lift_issue;
+  logic inject;
+  logic control_clk;
+
+  wic_clkgate u_control_gate (
+    .clk         (clk),
+    .enable      (start || active || load_q || lift_run || lift_issue || inject || done),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       level  <= '0;
@@ -89,11 +103,10 @@ module lane_wavelet (
 
   // Reads in word order; a word enters place 0 the cycle after its read
   logic read_now;
-  logic load_q;
 
   assign read_now = active && (count < {2'b00, half});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_q <= 1'b0;
     end else begin
@@ -103,10 +116,8 @@ module lane_wavelet (
 
   // Lifting: step k meets element n in place 1 at count n + 3 + kL. The flags that steer
   // the operands are registered ahead, so the issue stage starts from flops.
-  logic       lift_run;
   logic [1:0] lift_step;
   logic [2:0] lift_element;
-  logic       lift_issue;
   logic       lift_predict;
   logic       lift_first;
   logic       lift_last;
@@ -135,7 +146,7 @@ module lane_wavelet (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       lift_run     <= 1'b0;
       lift_step    <= '0;
@@ -172,7 +183,6 @@ module lane_wavelet (
   entry_t       place0_next;
   entry_t       place3_next;
   entry_t       load_entry;
-  logic         inject;
   logic         inject_predict;
   logic [16:0]  result_a;
   logic [16:0]  result_b;
@@ -297,7 +307,7 @@ module lane_wavelet (
     .result    (result_b)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject         <= 1'b0;
       inject_predict <= 1'b0;

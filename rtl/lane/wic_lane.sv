@@ -49,7 +49,16 @@ module wic_lane (
   assign sd_req = !busy;
   assign tile_start = sd_start && !busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic status_clk;
+
+  wic_clkgate u_status_gate (
+    .clk         (clk),
+    .enable      (tile_start || st_done || sig_done || code_done || (closing && pack_ending)),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy     <= 1'b0;
       closing  <= 1'b0;
@@ -177,6 +186,7 @@ module wic_lane (
   lane_pack u_pack (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (tile_start),
     .limit       ({cfg_budget, 3'b000}),
     .chunk_valid (chunk_valid),
