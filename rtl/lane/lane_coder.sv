@@ -286,18 +286,17 @@ module lane_coder (
     end
   end
 
-  // Table clock, off outside coding
-  logic table_clk;
+  // A split node's children join the lists
+  logic list_clk;
 
-  wic_clkgate u_table_gate (
+  wic_clkgate u_list_gate (
     .clk         (clk),
-    .enable      (state != IDLE),
+    .enable      ((state == INIT) || (valid_3 && coded_children)),
     .test_enable (scan_en),
-    .gated_clk   (table_clk)
+    .gated_clk   (list_clk)
   );
 
-  // A split node's children join the lists
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       listed <= '0;
     end else if (state == INIT) begin
@@ -309,10 +308,20 @@ module lane_coder (
 
   // LIS table: splits at issue, nodes 16 to 63 leave at stage 2
   logic hi_clear;
+  logic set_hit;
+  logic set_clk;
 
   assign hi_clear = valid_3 && coded_children && !low_3;
+  assign set_hit = |(hit & (split | to_b));
 
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  wic_clkgate u_set_gate (
+    .clk         (clk),
+    .enable      ((state == INIT) || set_hit || hi_clear),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       lis_a <= '0;
       lis_b <= '0;
@@ -351,7 +360,16 @@ module lane_coder (
   assign plane_ready = (state == PLANE) && !valid_1 && !valid_2;
 
   // Plane masks and node significance, set as a plane starts
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  logic plane_clk;
+
+  wic_clkgate u_plane_gate (
+    .clk         (clk),
+    .enable      (plane_ready),
+    .test_enable (scan_en),
+    .gated_clk   (plane_clk)
+  );
+
+  always_ff @(posedge plane_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_significant <= '0;
       l_significant <= '0;
