@@ -212,7 +212,9 @@ module lane_coder (
     end
   end
 
-  assign mem_read = valid_1;
+  // A node of the low sixteen that is of type B, or whose S(D) is 0, codes from the tables
+  // alone, so its word is not read
+  assign mem_read = valid_1 && !((pass_1 == PASS_LIS) && low_1 && (!a_1 || !d_1));
   assign mem_address = index_1;
 
   // Stage 3: coefficient facts from the sign-magnitude word
