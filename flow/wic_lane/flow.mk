@@ -61,7 +61,7 @@ LANE_FLOW    = $(call TOOL_PNR_FLOW,$(LANE_RESULTS)) DESIGN_CONFIG=$(abspath $(L
                WORK_HOME=$(LANE_ORFS)
 LANE_FLOORPLAN_HOOKS = $(addprefix flow/wic_lane/,floorplan.tcl scan_swap.tcl rows.tcl \
                        tracks.tcl fastroute.tcl pdn.tcl)
-LANE_PLACE_HOOKS     = $(addprefix flow/wic_lane/,pins.tcl scan_stitch.tcl)
+LANE_PLACE_HOOKS     = $(addprefix flow/wic_lane/,pins.tcl pins_release_1_2.tcl scan_stitch.tcl)
 
 $(LANE_STAMPS)/floorplan.stamp: $(LANE_NETLIST) $(LANE_SDC) $(LANE_CONFIG) $(LANE_FLOORPLAN_HOOKS)
 

@@ -44,3 +44,12 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 931 "port [$bterm getName] has no side"
   }
 }
+
+# Release 1.2's positions, which the chip's routes to the lanes were built for
+source [file join [file dirname [info script]] pins_release_1_2.tcl]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] ne "FIRM"} {
+    utl::error FLW 932 "port [$bterm getName] has no position of release 1.2"
+  }
+}
