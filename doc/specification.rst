@@ -119,8 +119,9 @@ sys_clk through their own branches, so the crossings between them are paths
 of one clock whose hold must be met. The chip is timed in all three modes;
 the lane has no clock mux and is timed in ``func`` and ``shift``. The chip
 has full scan in four chains (section 12). Each lane gates the clocks of its
-phases with ten ``sg13g2_slgcp_1`` cells behind the ``wic_clkgate`` wrapper,
-whose test enable is scan_en. The top's units are not clock gated.
+register banks with nineteen ``sg13g2_slgcp_1`` cells behind the
+``wic_clkgate`` wrapper, whose test enable is scan_en (section 11). The top's
+units are not clock gated.
 
 Resets
 ~~~~~~
@@ -648,6 +649,46 @@ and via of both levels' grids must also stay within the DC current density
 limits of the kit's technology LEF, and ``make ir-em`` checks the drops of
 both levels added and the current density together. No decap cells are
 used as fill, because they break rule M1.b.
+
+Lane clock gating
+~~~~~~~~~~~~~~~~~
+
+Every lane register but read_pending sits behind one of nineteen clock
+gates. A gate's enable is the OR of every condition under which a flop of
+its bank can be written, synchronous clears included, so a bank takes the
+same values as it would on the free clock. There are three exceptions, and
+nothing reads them while they differ. The coder's visit fields and chunk
+stop with the coding clock, so they keep old values while their valid bits
+are low. lift_predict, lift_first and inject_predict keep their reset
+values until the first tile. The read register is not loaded for a coder
+visit that takes no bit of its word: a node of 1 to 15 of type B, or of
+type A with S(D) = 0, codes from the tables alone and is not read. The
+asynchronous reset reaches every flop through a closed gate.
+
+================================ =============================== ===== ===================================
+Gate                             Bank                            Flops Enable
+================================ =============================== ===== ===================================
+u_load.u_capture_gate            strip capture                   54    sd_valid
+u_load.u_control_gate            load control                    17    from the grant to the last word
+u_wavelet.u_low_gate             ring places 0 to 3              264   active, or a push or pop of the
+                                                                       loader
+u_wavelet.u_high_gate            ring places 4 to 7              264   active on the first level
+u_wavelet.u_control_gate         wavelet control                 27    active, until the lifting drains
+u_lift_a.u_issue_gate, u_lift_b  lifting issue stages            116   a lifting issue
+u_significance.u_unit_gate       read order, tags, group sums    69    from the start to the last sum
+u_significance d, l, upper gates code tables                     120   a node or upper word event
+u_read_gate                      read register                   64    a read in the cycle before
+u_coder.u_code_gate              state, visit pipeline, chunk    128   start, any state but IDLE, done
+u_coder.u_plane_gate             plane masks, node significance  75    a plane start
+u_coder.u_list_gate              listed words                    64    INIT, a split node's children
+u_coder.u_set_gate               LIS tables                      78    INIT, a set hit that splits or
+                                                                       turns a node, a node of 16 to 63
+                                                                       leaving
+u_pack.u_word_gate               word being filled               71    start, a chunk taken, a flush
+u_pack.u_payload_gate            payload FIFO                    99    a pop or a push
+u_status_gate                    tile status                     15    the grant, the ends of
+                                                                       significance and coding, st_done
+================================ =============================== ===== ===================================
 
 Breakdown
 ~~~~~~~~~
