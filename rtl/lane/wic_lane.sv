@@ -214,7 +214,7 @@ module wic_lane (
                      | ({6{wave_read || wave_write}} & wave_address)
                      | ({6{sig_read}} & sig_address)
                      | ({6{code_read}} & code_address);
-  assign mem_write_data = load_write ? load_data : wave_data;
+  assign mem_write_data = ({64{load_write}} & load_data) | ({64{wave_write}} & wave_data);
 
   wic_sram_tile u_tile (
     .clk        (clk),
