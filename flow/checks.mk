@@ -9,7 +9,7 @@ CHECK_BUILD = $(or $(BUILD),build)/checks
 CHECK_LANE  = $(CHECK_BUILD)/lane
 CHECK_CHIP  = $(CHECK_BUILD)/chip
 
-.PHONY: scan-shift scan-shift-lane scan-capture capture-sdf xcheck xcheck-rtl xcheck-netlist
+.PHONY: scan-shift scan-shift-lane scan-capture capture-sdf xcheck xcheck-rtl xcheck-netlist lane-match
 
 # Netlists: the latest stage of each level with its chains stitched, written with the scan
 # outputs that the equivalence copies drop. A later stage that is older than placement was
@@ -220,6 +220,35 @@ xcheck-netlist: checks-chip-netlist checks-lane-netlist checks-models
 	  $(CHECK_CHIP)/wic_chip.v $(CHECK_LANE)/wic_lane.v tb/xcheck/xcheck_chip_tb.sv $(CHECK_XCHECK_ARGS)) \
 	  $(call check_status,$(CHECK_BUILD)/xcheck/netlist.log)
 	$(call check_result,XCHECK,$(CHECK_BUILD)/xcheck/netlist.log)
+
+# The lane's RTL beside the lane of a reference commit (release 1.2 by default), every output
+# compared in every cycle. The reference's modules are renamed ref_*, so both stand in one run.
+CHECK_MATCH     = $(CHECK_BUILD)/lane_match
+LANE_MATCH_REF  ?= 2914d86
+LANE_MATCH_RTL  ?= $(wildcard $(call design_files,designs/wic_lane.json))
+LANE_MATCH_RUNS ?= tiles:1 tiles:2 random:3
+LANE_MATCH_ARGS ?=
+
+lane-match: checks-models
+	@test -n "$(strip $(LANE_MATCH_RTL))" || { echo "checks: no lane RTL from designs/wic_lane.json" >&2; exit 1; }
+	@rm -rf $(CHECK_MATCH) && mkdir -p $(CHECK_MATCH)/reference
+	@echo "checks: lane RTL against the lane of $(LANE_MATCH_REF)"
+	@for file in $(LANE_MATCH_RTL); do \
+	  git show $(LANE_MATCH_REF):$$file > $(CHECK_MATCH)/reference/$$(basename $$file) \
+	    || { echo "checks: no $$file at $(LANE_MATCH_REF)" >&2; exit 1; }; \
+	done
+	@modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(CHECK_MATCH)/reference/*.sv | paste -sd'|'); \
+	  test -n "$$modules" || { echo "checks: no module in the reference" >&2; exit 1; }; \
+	  sed -i -E "s/\b($$modules)\b/ref_\1/g" $(CHECK_MATCH)/reference/*.sv
+	@failed=0; for run in $(LANE_MATCH_RUNS); do \
+	  log=$(CHECK_MATCH)/$${run%%:*}_$${run##*:}.log; \
+	  status=0; $(call CHECK_SIM_RTL,lane_match_tb,$(LANE_MATCH_RTL) $(CHECK_MATCH)/reference/*.sv \
+	    $(CHECK_KIT_MODELS) tb/match/lane_match_tb.sv +run=$${run%%:*} +seed=$${run##*:} $(LANE_MATCH_ARGS)) > $$log 2>&1 || status=$$?; \
+	  grep -h -E "^(run |MATCH FAIL)" $$log | head -12; \
+	  if [ $$status = 0 ] && grep -q "^MATCH PASS$$" $$log; then :; \
+	  else echo "lane-match FAIL: run $$run, exit $$status, see $$log" >&2; failed=1; fi; \
+	done; \
+	test $$failed = 0 && echo "lane-match PASS ($(CHECK_MATCH))"
 
 .PHONY: checks-models
 
