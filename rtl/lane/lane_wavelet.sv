@@ -234,9 +234,11 @@ module lane_wavelet (
     .gated_clk   (low_clk)
   );
 
+  // Places 4 to 7 hold only the last pass's entries until the first word of a pass reaches
+  // place 4, which it does at the edge of count 5, so their clock starts there
   wic_clkgate u_high_gate (
     .clk         (clk),
-    .enable      (active && ring8),
+    .enable      (active && ring8 && (count >= 6'd5)),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
   );
