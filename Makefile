@@ -81,6 +81,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 ci: model cases-check
 	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-lane
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
+	$(MAKE) lane-match
 	$(MAKE) ci-lane
 	$(MAKE) chip-early
 

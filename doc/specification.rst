@@ -743,18 +743,57 @@ lane's run.
 A lane's own run keeps it busy 99.8% of its cycles. In the chip's workload
 (183,872 sys_clk cycles, 128 tiles) the lowest idle lane takes the next
 tile, so the lanes are busy from grant to done for very different shares.
-The last column scales the lane run's dynamic power by the busy shares and
-keeps its leakage. It is an estimate, since it takes an idle lane to draw
-no dynamic power, and the sign-off counts 7.122 mW for every lane.
+The last column is each lane's power in the chip's workload from our own
+flat power analysis of the routed chip (run power_1.2_20261223,
+runs/power_1.2.rst): the extracted netlists of both levels run the workload
+in zero delay, and the timer takes that activity on every net with each
+lane instance's own parasitics and fill. It is not the sign-off's figure,
+which counts 7.122 mW for every lane. The same analysis gives the top 17.86
+mW and the chip 29.72 mW, and the lane alone on its own run 5.88 mW, 1.24
+mW under the sign-off's lane figure, all of the difference in the flops.
 
-====== ===== =========== ========== ============
-Lane   Tiles Busy cycles Busy share Scaled (mW)
-====== ===== =========== ========== ============
-0      41    74,301      40.4%      2.886
-1      41    76,838      41.8%      2.984
-2      36    63,516      34.5%      2.467
-3      10    18,498      10.1%      0.720
-====== ===== =========== ========== ============
+====== ===== =========== ========== =========
+Lane   Tiles Busy cycles Busy share Flat (mW)
+====== ===== =========== ========== =========
+0      41    74,301      40.4%      3.411
+1      41    76,838      41.8%      3.443
+2      36    63,516      34.5%      3.073
+3      10    18,498      10.1%      1.932
+====== ===== =========== ========== =========
+
+Levers of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lever was measured on release 1.2 before it was built (run
+power_1.2_20261223, runs/power_1.2.rst): each register bank's duty, the
+share of its clock's edges at which any of its flops changes, on the lane's
+run and on the chip's workload; the coder's table gate by update event; the
+SRAMs' accesses; and the kit's typical-corner energies. A flop whose clock
+stops saves 27.2 fJ a cycle (its clock pin and its share of the leaf net,
+2.31 uW at 85 MHz), and a new gate costs 21.7 fJ a cycle plus 14.8 fJ in
+each cycle it is open. Counted as the sign-off counts, every lane lever
+counts four times.
+
+============================================ ========== ==========
+Lever, in order of expected gain             mW a copy  mW counted
+============================================ ========== ==========
+Lane free banks of 8 flops or more           0.568      2.272
+Top banks of 8 flops or more                 1.353      1.353
+Coder table gate split by update event       0.140      0.558
+Strip SRAM read strobe held low when idle    0.183      0.183
+Tile SRAM reads that no pass uses            0.053      0.211
+Sum                                                     4.577
+============================================ ========== ==========
+
+By these energies the levers came 0.18 mW short of the 4.76 mW needed.
+The sign-off, however, gives a quiet scan flop about twice the clock-pin
+power of the kit's table (3.70 against 1.80 uW in the lane), so every
+register lever counts for more there; the record gives the levers scaled
+by the sign-off's own flop figure. The table gate opens for 438.9 cycles a
+tile, while its 217 flops change at plane starts (8.5 cycles a tile),
+listings (32.5) and set hits (34.3). The tile SRAM takes 629.7 reads and
+232.0 writes a tile, 23.1 of the reads unused, and each strip SRAM 2,048
+reads, 2,048 writes and 177,728 idle read strobes on the workload.
 
 Clock gating at the top
 ~~~~~~~~~~~~~~~~~~~~~~~

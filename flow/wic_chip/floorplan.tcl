@@ -138,26 +138,39 @@ if {$stack_y0 - $core_y0 > 0 && $stack_y0 - $core_y0 < 2 * $halo} {
 # east edge. The packer's word select takes all four lanes' words, so the
 # placer packed it in front of the middle lane's pins, where their wires must
 # leave the edge, and global routing filled there. A partial blockage in front
-# of each lane's east pins caps the density where the pins escape.
+# of each group of a lane's east pins caps the density where the pins escape.
+# Pins closer than the reach to each other make one group.
 set pin_reach $::env(CHIP_LANE_PIN_REACH)
 set pin_density $::env(CHIP_LANE_PIN_DENSITY)
 foreach lane $lanes {
   set box [$lane getBBox]
-  set pin_y0 1e18
-  set pin_y1 -1e18
-  foreach mterm [[$lane getMaster] getMTerms] {
+  set master [$lane getMaster]
+  set spans {}
+  foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set pin_box [$mterm getBBox]
-    if {[$pin_box xMax] < [[$lane getMaster] getWidth]} continue
-    set pin_y0 [expr {min($pin_y0, [$pin_box yMin])}]
-    set pin_y1 [expr {max($pin_y1, [$pin_box yMax])}]
+    if {[$pin_box xMax] < [$master getWidth]} continue
+    lappend spans [list [um [$pin_box yMin]] [um [$pin_box yMax]]]
   }
-  if {$pin_y1 < $pin_y0} {
+  if {![llength $spans]} {
     error "floorplan: [$lane getName] has no pin on its east edge"
   }
+  set groups {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $groups] && $low - [lindex $groups end 1] < $pin_reach} {
+      lset groups end 1 [expr {max([lindex $groups end 1], $high)}]
+    } else {
+      lappend groups [list $low $high]
+    }
+  }
   set x0 [um [$box xMax]]
-  set y0 [expr {max($core_y0, [um [$box yMin]] + [um $pin_y0] - $pin_reach)}]
-  set y1 [expr {min($core_y1, [um [$box yMin]] + [um $pin_y1] + $pin_reach)}]
-  create_blockage -region [list $x0 $y0 [expr {min($core_x1, $x0 + $pin_reach)}] $y1] -max_density $pin_density
-  puts [format "floorplan: pin window of %s at %.1f %.1f to %.1f %.1f, density %d%%" [$lane getName] $x0 $y0 [expr {$x0 + $pin_reach}] $y1 $pin_density]
+  set x1 [expr {min($core_x1, $x0 + $pin_reach)}]
+  foreach group $groups {
+    lassign $group low high
+    set y0 [expr {max($core_y0, [um [$box yMin]] + $low - $pin_reach)}]
+    set y1 [expr {min($core_y1, [um [$box yMin]] + $high + $pin_reach)}]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $pin_density
+    puts [format "floorplan: pin window of %s at %.1f %.1f to %.1f %.1f, density %d%%" [$lane getName] $x0 $y0 $x1 $y1 $pin_density]
+  }
 }
