@@ -102,12 +102,18 @@ set_max_delay 23.5 -ignore_clock_latency -to [get_ports {sys_frame_done sys_erro
 set_false_path -hold -to [get_ports {sys_frame_done sys_error spi_irq}]
 
 # Scan ports
-# scan_in and scan_out carry nothing in functional mode and are timed
-# against sys_clk in shift mode. Here they are bounded like the status pins.
+# scan_in carries nothing in functional mode and is timed against sys_clk in
+# shift mode. Here it is bounded like the status pins. Each scan_out pad takes
+# its chain's bit through an AND with scan_en, which the case analysis above
+# holds low, so the pins are constant in this mode.
 set_max_delay 11.764 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 23.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+if {[info exists ::env(CHIP_SCAN_FREE)]} {
+  # With scan_en free in the layout flow the scan outputs switch, and they are
+  # bounded like the status pins.
+  set_max_delay 23.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # Propagated clocks once the tree exists
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -67,7 +67,11 @@ scan_in included, between 5 and 10 ns after each rising edge of sys_clk at
 the pins, and strobes the outputs (scan_out) at the end of the cycle; they
 are valid 10 ns after the rising edge. The 5 ns covers the clock tree's
 latency inside the chip, so that scan inputs meet hold and reset releases
-meet removal at every flop.
+meet removal at every flop. Each scan_out pin shows its chain's bit only
+while scan_en is high and reads 0 otherwise, so in the functional mode the
+scan outputs hold still. After a capture cycle with scan_en low, the
+tester raises scan_en in the same window, 5 to 10 ns after the capture
+edge, and the first bit of the unload is valid at the end of that cycle.
 
 Pixel port
 ----------

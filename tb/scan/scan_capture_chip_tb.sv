@@ -222,10 +222,11 @@ module scan_capture_chip_tb;
           $display("CAPTURE load %0d %0d %s", number[pattern], k, loaded[k]);
       end
       if (pattern < patterns) begin
+        // scan_en rises 5 ns after the capture edge, as the tester changes its inputs,
+        // since the scan outputs show a chain's bit only while scan_en is high
         @(posedge strobe);
         scan_en = 1'b0;
         @(posedge sys_clk);
-        @(negedge sys_clk);
         #(period / 8) scan_en = 1'b1;
       end
     end
