@@ -86,10 +86,11 @@ ci: model cases-check
 	$(MAKE) chip-early
 
 # Both levels from a clean checkout: the lane's layout and its whole sign-off, the chip's
-# layout and its whole sign-off, then the project's own checks on the chip. Every step runs
+# layout and its whole sign-off, then the project's own checks on the chip. The link reset
+# race sweep (make race-sweep) runs on the same layouts apart. Every step runs
 # even where an earlier one failed; the target fails if any step did.
 SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
-                flat-timing ir-em signal-layers race-sweep
+                flat-timing ir-em signal-layers
 
 .PHONY: signoff
 signoff:

@@ -1,19 +1,19 @@
 name,figure,value
 wic_chip,bench_lane_tile_cycles,2124
 wic_chip,bench_sustained_tiles,128
-wic_chip,cell_area_um2,150479
+wic_chip,cell_area_um2,162414
 wic_chip,core_area_um2,7.11464e+06
 wic_chip,die_area_um2,1.17649e+07
-wic_chip,excepted_endpoints,386
-wic_chip,exceptions,20
-wic_chip,hold_slack_ns,0.054828
+wic_chip,excepted_endpoints,384
+wic_chip,exceptions,18
+wic_chip,hold_slack_ns,0.076289
 wic_chip,max_delays_ns,35.264
 wic_chip,period_ns,11.764
-wic_chip,power_mw,47.4709
-wic_chip,setup_slack_ns,0.469798
-wic_chip,synth_cells,5559
-wic_chip,timed_endpoints,12876
-wic_chip,wire_length_um,1.22364e+06
+wic_chip,power_mw,34.6859
+wic_chip,setup_slack_ns,0.604544
+wic_chip,synth_cells,5904
+wic_chip,timed_endpoints,13463
+wic_chip,wire_length_um,1.33603e+06
 wic_chip_link_reset,bench_lane_tile_cycles,2124
 wic_chip_link_reset,bench_sustained_tiles,128
 wic_chip_link_reset,cell_area_um2,158063
@@ -45,15 +45,15 @@ wic_chip_tile_crc,synth_cells,5822
 wic_chip_tile_crc,timed_endpoints,13308
 wic_chip_tile_crc,wire_length_um,1.28317e+06
 wic_lane,bench_tile_cycles,2015
-wic_lane,cell_area_um2,161890
+wic_lane,cell_area_um2,162859
 wic_lane,core_area_um2,261216
 wic_lane,die_area_um2,379776
 wic_lane,excepted_endpoints,0
 wic_lane,exceptions,4
-wic_lane,hold_slack_ns,0.060996
+wic_lane,hold_slack_ns,0.070201
 wic_lane,period_ns,11.764
-wic_lane,power_mw,7.122
-wic_lane,setup_slack_ns,0.294615
-wic_lane,synth_cells,7458
-wic_lane,timed_endpoints,9446
-wic_lane,wire_length_um,407851
+wic_lane,power_mw,5.03916
+wic_lane,setup_slack_ns,0.258427
+wic_lane,synth_cells,7469
+wic_lane,timed_endpoints,9482
+wic_lane,wire_length_um,409817

@@ -755,6 +755,8 @@ def refined(steps, outside, inside):
     """The closest pair of steps around the edge between a passing and a failing sweep step"""
     if outside is None:
         return (None, inside)
+    if inside is None:
+        return (outside, None)
     low, high = min(outside, inside), max(outside, inside)
     between = sorted(offset for offset in steps if low <= offset <= high)
     pairs = [(a, b) for a, b in zip(between, between[1:]) if failing(steps[a]) != failing(steps[b])]
