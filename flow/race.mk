@@ -22,7 +22,11 @@ RACE_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 # functional mode: the capture constraints hold test_mode at 1, which puts sys_clk on the link
 # and pixel branches of the clock muxes. The layouts are taken as they stand and never built
 # here, so they are no prerequisites, and the delays are redone when the content of a database,
-# the constraints or the scripts that write them differs from that of the last SDF.
+# the constraints or the scripts that write them differs from that of the last SDF. The kit's
+# flop model checks a flop's scan input whether or not scan is enabled, and a violated check
+# makes the flop unknown. In the functional mode scan_en is low and no flop samples its scan
+# input, so those checks are dropped from the delays: where a chain passes from one domain to
+# another, the scan input of the next flop changes on the other domain's clock.
 RACE_SDF_DIR = $(RACE_DIR)/sdf
 RACE_SDC     = constraints/wic_chip_func.sdc
 
@@ -31,7 +35,7 @@ race-sdf:
 	@for file in $(RACE_CHIP_ODB) $(RACE_LANE_ODB); do \
 	  test -f $$file || { echo "race: no routed layout $$file" >&2; exit 1; }; done
 	@test -n "$(FLAT_LANES)" || { echo "race: no NUM_LANES in rtl/wic_pkg.sv" >&2; exit 1; }
-	@inputs=$$(sha256sum $(RACE_CHIP_ODB) $(RACE_LANE_ODB) $(RACE_SDC) scripts/flat_timing.tcl scripts/write_sdf.tcl \
+	@inputs=$$(sha256sum $(RACE_CHIP_ODB) $(RACE_LANE_ODB) $(RACE_SDC) scripts/flat_timing.tcl scripts/write_sdf.tcl flow/race.mk \
 	    | cut -c1-64 | sha256sum | cut -c1-64); \
 	if [ -f $(RACE_SDF_DIR)/done ] && [ "$$(cat $(RACE_SDF_DIR)/done)" = "$$inputs" ]; then \
 	  echo "race: delays of $(RACE_CHIP_ODB) are up to date"; exit 0; fi; \
@@ -47,6 +51,8 @@ race-sdf:
 	    SDF_SDC=$(RACE_SDC) SDF_OUT=$(RACE_SDF_DIR)/wic_chip_$$corner.sdf) > $(RACE_SDF_DIR)/sdf_$$corner.log 2>&1 \
 	    || { grep -h "^sdf:" $(RACE_SDF_DIR)/sdf_$$corner.log || tail -20 $(RACE_SDF_DIR)/sdf_$$corner.log; exit 1; }; \
 	  grep -h "^sdf:" $(RACE_SDF_DIR)/sdf_$$corner.log; \
+	  sed -i -E '/\((SETUP|HOLD|SETUPHOLD) \((pos|neg)edge SCD\)/d' $(RACE_SDF_DIR)/wic_chip_$$corner.sdf; \
+	  echo "race: scan input checks dropped from the $$corner corner's delays"; \
 	done; \
 	echo "$$inputs" > $(RACE_SDF_DIR)/done
 
