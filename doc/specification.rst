@@ -761,6 +761,23 @@ Lane   Tiles Busy cycles Busy share Flat (mW)
 3      10    18,498      10.1%      1.932
 ====== ===== =========== ========== =========
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0's first layouts (runs chip_16 and lane_17) draw 34.69 mW on
+the chip's workload, counted as for release 1.2: 11.56 mW of pads, 4 x 5.039
+mW of lanes and 2.97 mW for the rest of the top. The lane's clock falls
+from 1.245 to 0.769 mW, its registers from 3.425 to 2.021 mW and its tile
+SRAM from 2.030 to 1.878 mW. At the top the registers fall from 3.58 to
+0.86 mW, the clock tree from 2.75 to 1.77 mW (1.69 of it above the gates)
+and the strip SRAMs from 1.16 to 0.10 mW. The sign-off treats an SRAM's pin
+conditions as independent, so with the read strobe low on an idle bank it
+counts a strip SRAM at 0.024 mW where its accesses and the kit's energies
+give about 0.26 mW; with that and the lane's write data (about 0.08 mW a
+lane counted too low a saving) the chip comes to about 36.0 mW by our
+estimate. runs/chip_16.rst gives the breakdown by unit and the clock tree
+by stage.
+
 Levers of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~
 
