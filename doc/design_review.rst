@@ -374,7 +374,10 @@ Findings
        event; the goal needs about 1.5 mW from the top too.
      - the lane run's power by group before and after, with each bank's
        duty, in the run record
-     - open: release 2.0's lane RTL and layout are not built yet
+     - met: the lane's run gives 7.122 mW on release 1.2 and 5.039 mW on
+       release 2.0 (clock 1.245 to 0.769, registers 3.425 to 2.021), with
+       each bank's duty in runs/power_1.2.rst and the gated banks in the
+       specification, section 11 (lane_17, runs/chip_16.rst)
    * - 22
      - A gate at the lane's clock root saves little, since an idle lane
        already has its ten gates closed, and it would put a second gate in
@@ -384,7 +387,10 @@ Findings
        chip's workload is replaced by each lane's power from a flat power
        analysis of the routed chip on the chip's workload.
      - the flat power analysis, per lane, in the release record
-     - open
+     - met: no gate at a lane's clock root; by our flat analysis the lanes
+       draw 2.053, 2.091, 1.731 and 0.646 mW in the chip's workload on
+       release 2.0's layouts, against 3.411, 3.443, 3.073 and 1.932 mW on
+       release 1.2's (specification, section 11; runs/chip_16.rst)
    * - 23
      - A tree built for slew alone loses the strip read's hold-back: without
        the strip SRAMs' clock 1.8 ns ahead the strip read loses about
@@ -397,7 +403,10 @@ Findings
        budget is 0.3 mW.
      - the clock arrival table at both corners and the flat strip read per
        lane with fill
-     - open
+     - met: the strip SRAMs' clock pins stand 1.77 ns ahead of the core's
+       mean at the slow corner, the flat strip read with fill has +1.596 to
+       +1.730 ns per lane, and the tree draws 1.773 mW against 2.754
+       (chip_16, runs/chip_16.rst)
    * - 24
      - The lock did not hold the counting, the run lists or one list of open
        items: a configuration could add the lane's power as a fixed figure,

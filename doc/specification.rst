@@ -776,7 +776,9 @@ counts a strip SRAM at 0.024 mW where its accesses and the kit's energies
 give about 0.26 mW; with that and the lane's write data (about 0.08 mW a
 lane counted too low a saving) the chip comes to about 36.0 mW by our
 estimate. runs/chip_16.rst gives the breakdown by unit and the clock tree
-by stage.
+by stage. By our flat analysis of release 2.0's routed chip on the chip's
+workload the lanes draw 2.053, 2.091, 1.731 and 0.646 mW, the top 14.27 mW
+and the chip 20.79 mW, and the lane alone on its own run 4.41 mW.
 
 Levers of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~

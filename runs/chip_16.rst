@@ -158,5 +158,41 @@ Routed wire, chip (um)                 1,284,693     1,336,033
 Mutants, chip (all, control)           29, 19        28, 17
 ====================================== ============= =============
 
-Not run here: the hand-off, the board timing sheet and the flat power
-analysis of this layout, which belong to the release run.
+Each lane in the chip's workload
+--------------------------------
+
+Our own flat power analysis (``make power-inputs power-extract
+power-activity flat-power POWER_RELEASE_BUILD=BUILD``, as in
+runs/power_1.2.rst, on these layouts; the gate-level workload run passed the
+bench) gives, in mW at the typical corner:
+
+======================= ========= =========
+Part                    1.2       2.0
+======================= ========= =========
+u_core.g_lane[0].u_lane 3.411     2.053
+u_core.g_lane[1].u_lane 3.443     2.091
+u_core.g_lane[2].u_lane 3.073     1.731
+u_core.g_lane[3].u_lane 1.932     0.646
+Top, pads included      17.863    14.265
+Chip                    29.721    20.785
+Lane alone on its run   5.882     4.411
+======================= ========= =========
+
+The same analysis reads its SRAMs' pin conditions as the sign-off does, so
+its strip SRAM figure (0.117 mW for the top's SRAMs) carries the same
+undercount.
+
+The link reset race
+-------------------
+
+``make race-sweep`` on these layouts, with the scan input checks dropped
+(run race_2.0_20261223_0342), finds no failing arrival at either corner::
+
+    slow corner: 200 sweep steps from -72500 to -52600 ps, 80 locating and 0 bisection steps; 0 failing, 0 undecided
+      no failing arrival
+    fast corner: 200 sweep steps from -71500 to -51600 ps, 80 locating and 0 bisection steps; 0 failing, 0 undecided
+      no failing arrival
+    RACE PASS
+
+Not run here: the hand-off and the board timing sheet, which belong to the
+release run.
