@@ -153,8 +153,8 @@ gates at the top counted apart.
   u_core.u_pix_fifo.wr_gray[2] unknown on its scan input's setup check in
   the functional mode, where a chain passes into it from another domain,
   and the pixel FIFO then lost a frame's start. The sweep now drops the
-  scan inputs' checks from its delays; its result on the 2.0 layout is in
-  runs/chip_16.rst. It covers one tile and one data pattern a step, no
+  scan inputs' checks from its delays, and on the 2.0 layout it finds no
+  failing arrival at either corner (runs/chip_16.rst). It covers one tile and one data pattern a step, no
   typical corner, and compares the stream with the chip's own tiles.
 - The sign-off's power check counts an SRAM's pin conditions as
   independent. With A_REN now low when a bank is idle it books a strip
