@@ -11,11 +11,11 @@ SG13G2 for 85 MHz, with nine SRAMs, about 36,000 cells and 64 pads in a
 <img src="doc/img/wic_chip_layout.png" width="420" alt="Routed chip: strip SRAMs west, output SRAM north-west, four lanes east, pad ring">
 
 The picture is release 2.0's routed chip of run chip_16 (`make
-chip-route-image`, drawn at 560 pixels): the four strip SRAMs in two rows
+chip-route-image IMAGE_SIZE=560`): the four strip SRAMs in two rows
 on the west, the output SRAM in the north-west corner, the four lanes
 stacked on the east, and the ring of 64 pads with their bond pads. The
-lane's own layout (run lane_17, `make lane-route-image`, drawn at 1000
-pixels) is [doc/img/wic_lane_layout.png](doc/img/wic_lane_layout.png): its
+lane's own layout (run lane_17, `make lane-route-image IMAGE_SIZE=1000`)
+is [doc/img/wic_lane_layout.png](doc/img/wic_lane_layout.png): its
 tile SRAM along the north edge and the coder's logic below it.
 
 Release 1.1's chip (run chip_13, drawn by `make eco-route-image` at its
