@@ -75,7 +75,9 @@ early: lane-early chip-early
 # One sign-off run a level for the checks on the RTL. Coverage builds its own instrumented
 # bench, which runs beside the plain one, so it adds little to the run. Then the lane's flow
 # to placement with its checks and the equivalence of its placed netlist, and the early
-# checks of both levels (the chip's on its netlist, which needs the lane's timing views).
+# checks of both levels on their placed layouts. The chip's placement needs the lane's
+# timing views, and its early check needs the layout's scan stitch: synthesis's netlist
+# drives the scan outputs from the lanes, where the layout holds them with scan_en.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci: model cases-check
@@ -83,6 +85,7 @@ ci: model cases-check
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) lane-match
 	$(MAKE) ci-lane
+	$(MAKE) chip-def
 	$(MAKE) chip-early
 
 # Both levels from a clean checkout: the lane's layout and its whole sign-off, the chip's

@@ -238,6 +238,8 @@ At each level, one sign-off run then takes the lock, design, bench,
 coverage and mutant checks, and the lane's outputs are compared with release
 1.2's lane (`make lane-match`). The lane is taken through placement with its
 floorplan, constraint and equivalence checks and its early sign-off. The
-chip's early sign-off runs on its synthesized netlist, which needs the
-lane's timing views, so the lane is also routed. CI leaves every whole
+chip is laid out through placement, which needs the lane's timing views,
+so the lane is also routed, and its early sign-off runs on the placed
+layout: on synthesis's netlist the scan outputs still follow the lanes'
+chains, which the layout's stitch holds with scan_en. CI leaves every whole
 sign-off, the chip's layout and the project checks to `make signoff`.
