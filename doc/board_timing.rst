@@ -49,14 +49,14 @@ this sheet is timed through an SRAM.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 1.2's chip in run chip_15 (sign-off level wic_chip_link_reset), at commit 2914d86589db, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 2.0's chip in run chip_17, at commit 24769c619a26, in the modes func, shift, capture at the slow and fast corners.
 
-.. flat input wic_chip.v sha256 3025edaa409c8359eb211038d7426090e306cbe5e6b18f35b7b2868dff84b6b1
-.. flat input wic_lane.v sha256 e08da4f298c03982166be00f62b20efa2d5588d59c1af64870c2f4484363cd1e
-.. flat input wic_chip_slow.spef sha256 1c1b33fcfab92abf4e5eb787929d7194d854e2aa27d9637ef039f0cdbc7a52d5
-.. flat input wic_chip_fast.spef sha256 68c714e3ac6487d872680f500baad6bd502e4788b31bcd0502f6acd7961a2f75
-.. flat input wic_lane_slow.spef sha256 1a3116ce6268a57c86b578d670ab66453c4e2434c7ba50a3f77b9bce48675733
-.. flat input wic_lane_fast.spef sha256 06cb4b9e09836ba30619c47d9632570f9e32d98d204cfa630064603b6ef1f400
+.. flat input wic_chip.v sha256 49c55c8fe5f7587cbdaa2b78d9c55c6918db93011bed7c8f331de9ac7c69b206
+.. flat input wic_lane.v sha256 dfda9967e76e943d861660a9f7ac92cc67fbca7711ccd7ff9d51ebd835795782
+.. flat input wic_chip_slow.spef sha256 ef5144ccca53a82522a897dac8ab4a72745655fe4334f4dcf9650cf3134a90ec
+.. flat input wic_chip_fast.spef sha256 26a7308db439e223f34d0a8a58620b6e6b6998e6430039e087f71d80e7f328e6
+.. flat input wic_lane_slow.spef sha256 de16f540f442164f784f49a16e7b31e69240a97137c23bbf745f39e6a2d70d18
+.. flat input wic_lane_fast.spef sha256 bff0ee2ff1013495717e4ebe19b185968dee6df6939bee07ddb2db84d99db779
 .. flat modes func shift capture
 
 .. end generated source
@@ -76,14 +76,14 @@ input change between 2 ns and 9 ns after either edge, which leaves a DDR bit
 =================== ====== ========== ====== ========= ======
 Pin, capturing edge Corner Setup (ns) Margin Hold (ns) Margin
 =================== ====== ========== ====== ========= ======
-pix_d, rising edge  slow   2.07       12.46  1.01      0.99
-pix_d, falling edge slow   2.40       12.13  0.75      1.25
-pix_lval            slow   1.83       36.23  0.89      1.11
-pix_fval            slow   2.02       36.04  0.67      1.33
-pix_d, rising edge  fast   1.64       12.88  0.51      1.49
-pix_d, falling edge fast   1.78       12.75  0.39      1.61
-pix_lval            fast   1.56       36.50  0.41      1.59
-pix_fval            fast   1.62       36.44  0.35      1.65
+pix_d, rising edge  slow   1.89       12.64  1.07      0.93
+pix_d, falling edge slow   2.09       12.44  1.10      0.90
+pix_lval            slow   1.58       36.48  1.09      0.91
+pix_fval            slow   1.58       36.48  1.04      0.96
+pix_d, rising edge  fast   1.58       12.95  0.53      1.47
+pix_d, falling edge fast   1.66       12.87  0.53      1.47
+pix_lval            fast   1.45       36.61  0.50      1.50
+pix_fval            fast   1.43       36.63  0.50      1.50
 =================== ====== ========== ====== ========= ======
 
 .. end generated pixel
@@ -109,8 +109,8 @@ and 2 ns of hold.
 ====== =============== ============= =============== ====== ============== ======
 Corner Earliest change Latest change Formatter setup Margin Formatter hold Margin
 ====== =============== ============= =============== ====== ============== ======
-slow   8.35            11.35         8.65            0.65   8.35           6.35
-fast   3.21            5.11          14.89           6.89   3.21           1.21
+slow   7.96            10.57         9.43            1.43   7.96           5.96
+fast   3.00            4.78          15.22           7.22   3.00           1.00
 ====== =============== ============= =============== ====== ============== ======
 
 .. end generated stream
@@ -123,8 +123,8 @@ the 30 mA output pad. Its delay from lnk_clk at the pins is:
 ====== ============= ============
 Corner Shortest (ns) Longest (ns)
 ====== ============= ============
-slow   5.37          6.00
-fast   2.30          2.57
+slow   5.53          6.18
+fast   2.39          2.67
 ====== ============= ============
 
 .. end generated forwarded
@@ -137,8 +137,8 @@ after the edge before it:
 ========= ====== ========== ====== ========= ======
 Pin       Corner Setup (ns) Margin Hold (ns) Margin
 ========= ====== ========== ====== ========= ======
-lnk_ready slow   2.65       8.35   -0.62     0.62
-lnk_ready fast   1.46       9.54   -0.28     0.28
+lnk_ready slow   2.65       8.35   -0.60     0.60
+lnk_ready fast   1.44       9.56   -0.24     0.24
 ========= ====== ========== ====== ========= ======
 
 .. end generated ready
@@ -174,10 +174,10 @@ of the SPI bit counter, which spi_cs_n resets while it is high.
 ======== ====== ========== ====== ========= ======
 Pin      Corner Setup (ns) Margin Hold (ns) Margin
 ======== ====== ========== ====== ========= ======
-spi_mosi slow   5.13       54.87  -0.73     0.73
-spi_cs_n slow   5.78       54.22  -1.67     1.67
-spi_mosi fast   3.86       56.14  -0.27     0.27
-spi_cs_n fast   4.11       55.89  -0.63     0.63
+spi_mosi slow   4.95       55.05  -0.42     0.42
+spi_cs_n slow   4.42       55.58  -0.78     0.78
+spi_mosi fast   3.78       56.22  -0.14     0.14
+spi_cs_n fast   3.55       56.45  -0.27     0.27
 ======== ====== ========== ====== ========= ======
 
 .. end generated spi
@@ -191,8 +191,8 @@ after the launching edge and the setup that the host is left with.
 ====== =============== ============= ========== ======
 Corner Earliest change Latest change Host setup Margin
 ====== =============== ============= ========== ======
-slow   10.45           15.18         84.82      34.82
-fast   4.28            8.11          91.89      41.89
+slow   10.42           15.12         84.88      34.88
+fast   4.27            8.09          91.91      41.91
 ====== =============== ============= ========== ======
 
 .. end generated miso
@@ -217,8 +217,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.12                      3.26    0.34         0.27        2.64                  8.79
-fast   0.48                      1.34    4.87         0.05        1.10                  10.54
+slow   1.50                      3.75    1.10         0.28        2.21                  9.17
+fast   0.63                      1.54    4.30         0.07        0.92                  10.70
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -244,12 +244,12 @@ flop's clock pin.
 ============== ====== =============== ============= ===== ======
 Pin            Corner Earliest change Latest change Bound Margin
 ============== ====== =============== ============= ===== ======
-sys_frame_done slow   12.25           13.77         23.50 12.91
-sys_error      slow   12.56           14.23         23.50 12.34
-spi_irq        slow   11.84           13.41         23.50 13.15
-sys_frame_done fast   5.07            5.81          23.50 19.02
-sys_error      fast   5.14            5.93          23.50 18.83
-spi_irq        fast   4.89            5.66          23.50 19.11
+sys_frame_done slow   13.06           14.75         23.50 12.26
+sys_error      slow   12.62           14.58         23.50 12.32
+spi_irq        slow   12.15           13.99         23.50 12.89
+sys_frame_done fast   5.34            6.14          23.50 18.82
+sys_error      fast   5.23            6.12          23.50 18.82
+spi_irq        fast   5.06            5.91          23.50 19.02
 ============== ====== =============== ============= ===== ======
 
 .. end generated status
@@ -272,7 +272,7 @@ VDD    8    E02, E15, N05, N11, N15, S04, S08, S13
 VSS    8    E01, E16, N04, N12, N16, S03, S06, S14
 ====== ==== ======================================
 
-The sign-off's power on its workload at the typical corner is 47.76 mW, of which 11.56 mW is in the pad cells.
+The sign-off's power on its workload at the typical corner is 34.69 mW, of which 11.56 mW is in the pad cells.
 
 .. end generated supplies
 
@@ -311,38 +311,38 @@ tester's 5 ns and 10 ns.
 ======= ========= ====== ================ ====== ============= ======
 Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
-shift   scan_in   slow   1.90             3.10   38.73         28.73
-shift   scan_in   fast   0.85             4.15   38.88         28.88
-shift   sys_rst_n slow   1.72             3.28   17.64         7.64
-shift   sys_rst_n fast   0.78             4.22   18.45         8.45
-shift   pix_d     slow   1.73             3.27   18.45         8.45
-shift   pix_d     fast   0.84             4.16   18.73         8.73
-shift   pix_lval  slow   1.61             3.39   39.04         29.04
-shift   pix_lval  fast   0.74             4.26   38.95         28.95
-shift   pix_fval  slow   1.39             3.61   38.84         28.84
-shift   pix_fval  fast   0.67             4.33   38.89         28.89
-shift   lnk_ready slow   0.63             4.37   37.87         27.87
-shift   lnk_ready fast   0.29             4.71   38.45         28.45
+shift   scan_in   slow   2.06             2.94   38.26         28.26
+shift   scan_in   fast   0.96             4.04   38.78         28.78
+shift   sys_rst_n slow   2.04             2.96   18.49         8.49
+shift   sys_rst_n fast   0.90             4.10   18.78         8.78
+shift   pix_d     slow   2.31             2.69   19.23         9.22
+shift   pix_d     fast   1.08             3.92   19.04         9.04
+shift   pix_lval  slow   2.34             2.66   39.76         29.76
+shift   pix_lval  fast   1.05             3.95   39.26         29.26
+shift   pix_fval  slow   2.28             2.72   39.75         29.75
+shift   pix_fval  fast   1.05             3.95   39.28         29.28
+shift   lnk_ready slow   0.88             4.12   38.09         28.09
+shift   lnk_ready fast   0.41             4.59   38.56         28.56
 shift   spi_cs_n  slow   held by the mode
 shift   spi_cs_n  fast   held by the mode
-shift   spi_mosi  slow   0.77             4.23   38.02         28.02
-shift   spi_mosi  fast   0.38             4.62   38.53         28.53
-capture scan_in   slow   1.90             3.10   38.73         28.73
-capture scan_in   fast   0.85             4.15   38.88         28.88
-capture sys_rst_n slow   1.72             3.28   17.64         7.64
-capture sys_rst_n fast   0.78             4.22   18.45         8.45
-capture pix_d     slow   1.73             3.27   18.45         8.45
-capture pix_d     fast   0.84             4.16   18.73         8.73
-capture pix_lval  slow   1.61             3.39   39.04         29.04
-capture pix_lval  fast   0.74             4.26   38.95         28.95
-capture pix_fval  slow   1.39             3.61   38.84         28.84
-capture pix_fval  fast   0.67             4.33   38.89         28.89
-capture lnk_ready slow   0.63             4.37   37.87         27.87
-capture lnk_ready fast   0.29             4.71   38.45         28.45
+shift   spi_mosi  slow   1.57             3.43   38.65         28.65
+shift   spi_mosi  fast   0.72             4.28   38.80         28.80
+capture scan_in   slow   2.06             2.94   38.26         28.26
+capture scan_in   fast   0.96             4.04   38.78         28.78
+capture sys_rst_n slow   2.04             2.96   18.49         8.49
+capture sys_rst_n fast   0.90             4.10   18.78         8.78
+capture pix_d     slow   2.31             2.69   19.23         9.22
+capture pix_d     fast   1.08             3.92   19.04         9.04
+capture pix_lval  slow   2.34             2.66   39.76         29.76
+capture pix_lval  fast   1.05             3.95   39.26         29.26
+capture pix_fval  slow   2.28             2.72   39.75         29.75
+capture pix_fval  fast   1.05             3.95   39.28         29.28
+capture lnk_ready slow   0.88             4.12   38.09         28.09
+capture lnk_ready fast   0.41             4.59   38.56         28.56
 capture spi_cs_n  slow   held by the mode
 capture spi_cs_n  fast   held by the mode
-capture spi_mosi  slow   0.77             4.23   38.02         28.02
-capture spi_mosi  fast   0.38             4.62   38.53         28.53
+capture spi_mosi  slow   1.57             3.43   38.65         28.65
+capture spi_mosi  fast   0.72             4.28   38.80         28.80
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_inputs
@@ -354,29 +354,29 @@ latest change is the falling edge of sys_clk passed through the pads.
 
 .. begin generated tester_outputs
 
-======= ========= ====== =============== ====== ============= ======
-Mode    Pin       Corner Earliest change Margin Latest change Margin
-======= ========= ====== =============== ====== ============= ======
-shift   scan_out  slow   7.09            7.09   11.11         18.89
-shift   scan_out  fast   2.75            2.75   5.19          24.81
-shift   lnk_d     slow   15.32           15.32  18.75         11.25
-shift   lnk_d     fast   6.21            6.21   8.64          21.36
-shift   lnk_valid slow   15.29           15.29  18.43         11.57
-shift   lnk_valid fast   6.24            6.24   8.49          21.51
-shift   lnk_fclk  slow   6.45            6.45   28.93         1.07
-shift   lnk_fclk  fast   2.76            2.76   24.25         5.75
-shift   spi_miso  slow   11.80           11.80  14.87         15.13
-shift   spi_miso  fast   4.87            4.87   6.96          23.04
-capture scan_out  slow   7.09            7.09   11.11         18.89
-capture scan_out  fast   2.75            2.75   5.19          24.81
-capture lnk_d     slow   15.32           15.32  18.75         11.25
-capture lnk_d     fast   6.21            6.21   8.64          21.36
-capture lnk_valid slow   15.29           15.29  18.43         11.57
-capture lnk_valid fast   6.24            6.24   8.49          21.51
-capture lnk_fclk  slow   6.45            6.45   28.93         1.07
-capture lnk_fclk  fast   2.76            2.76   24.25         5.75
-capture spi_miso  slow   11.80           11.80  14.87         15.13
-capture spi_miso  fast   4.87            4.87   6.96          23.04
-======= ========= ====== =============== ====== ============= ======
+======= ========= ====== ================ ====== ============= ======
+Mode    Pin       Corner Earliest change  Margin Latest change Margin
+======= ========= ====== ================ ====== ============= ======
+shift   scan_out  slow   7.75             7.75   12.94         17.06
+shift   scan_out  fast   3.03             3.03   5.89          24.11
+shift   lnk_d     slow   15.26            15.26  18.39         11.61
+shift   lnk_d     fast   6.18             6.18   8.51          21.49
+shift   lnk_valid slow   15.30            15.30  18.36         11.64
+shift   lnk_valid fast   6.21             6.21   8.49          21.51
+shift   lnk_fclk  slow   6.82             6.82   29.37         0.63
+shift   lnk_fclk  fast   2.94             2.94   24.45         5.55
+shift   spi_miso  slow   12.22            12.22  15.31         14.69
+shift   spi_miso  fast   5.05             5.05   7.15          22.85
+capture scan_out  slow   held by the mode
+capture scan_out  fast   held by the mode
+capture lnk_d     slow   15.26            15.26  18.39         11.61
+capture lnk_d     fast   6.18             6.18   8.51          21.49
+capture lnk_valid slow   15.30            15.30  18.36         11.64
+capture lnk_valid fast   6.21             6.21   8.49          21.51
+capture lnk_fclk  slow   6.82             6.82   29.37         0.63
+capture lnk_fclk  fast   2.94             2.94   24.45         5.55
+capture spi_miso  slow   12.22            12.22  15.31         14.69
+capture spi_miso  fast   5.05             5.05   7.15          22.85
+======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_outputs
