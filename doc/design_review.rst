@@ -25,8 +25,8 @@ gave cases 15 and 16, which deferred it until release 1.2's breakdown was
 measured. The release 2.0 plan (specification, section 11) was then read
 against the requirements, the plan, release 1.2's RTL, benches,
 constraints, run records and breakdown, the kit's Liberty and the lock,
-which gave cases 21 to 24. Their status is that of the commit that holds
-this table.
+which gave cases 21 to 24. Their status is that of release 2.0's release
+run chip_17 and of chip_16, whose layouts it equals.
 
 Findings
 --------
@@ -418,6 +418,7 @@ Findings
        tb/pending is the one list of open items.
      - the release run: both sign-offs as release runs, with the lane
        copies' power and the run lists in the record
-     - open: design.json and designs/wic_lane.json keep release 1.2's run
-       lists, signoff/wic_chip.toml has no lane power entry, and
-       signoff/pending is gone
+     - met: in the release run chip_17 both sign-offs ran as release runs
+       with release 1.2's 12 chip runs and 6 lane runs, each lane copy
+       counted at the lane run's 5.039 mW with no fixed entry, and tb/pending
+       as the one list of open items, holding none

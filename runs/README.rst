@@ -55,4 +55,6 @@ wic_lane lane_16 GDS, release 1.2  +0.295   0       +0.061   0        0     161,
 wic_chip chip_15 GDS, release 1.2  +0.465   0       +0.056   0        0     158,063     PASS, release
 wic_lane lane_17 GDS, release 2.0  +0.258   0       +0.070   0        0     162,859     PASS
 wic_chip chip_16 GDS, release 2.0  +0.605   0       +0.076   0        0     162,414     FAIL (goals)
+wic_lane lane_18 GDS, release 2.0  +0.258   0       +0.070   0        0     162,859     PASS, release
+wic_chip chip_17 GDS, release 2.0  +0.605   0       +0.076   0        0     162,414     PASS, release
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============

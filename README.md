@@ -41,24 +41,30 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Main is the line of release 2.0, a power respin of release 1.2 from RTL:
-release 1.2's function bit for bit, the same outline, pad ring, floorplan,
-lane outline and pins, clocks, modes and limits, at 43.0 mW or less on the
-chip's workload at the typical corner (specification, section 11). Both
-levels are laid out again from the RTL, and in their first whole sign-offs
-at commit 24769c6 (runs chip_16 and lane_17, runs/chip_16.rst) **the chip
-draws 34.69 mW against release 1.2's 47.76 mW**: each lane 5.039 mW on its
-own run against 7.122, and the top 14.53 mW against 19.27. The lane is
-SIGNOFF PASS, and the chip passed every check but its goals, whose only
-miss was the pending row of power_mw with nothing left under it; that row is
-gone and tb/pending lists no item. Every project check passed on the same
-layouts. Release 2.0's release run from a clean checkout of 24769c6 is
-recorded in runs/chip_17.rst when it has ended; until then no release 2.0
-is named.
+**Release 2.0 is commit 24769c6, signed off: the lane and the chip SIGNOFF
+PASS as release runs, the chip at 34.69 mW on the workload against at most
+43.0, and every project check passes** (run chip_17, runs/chip_17.rst). It
+is a power respin of release 1.2 from RTL: release 1.2's function bit for
+bit, the same outline, pad ring, floorplan, lane outline and pins, clocks,
+modes and limits, against release 1.2's 47.76 mW (specification, section
+11). Each lane draws 5.039 mW on its own run against 7.122, and the top
+14.53 mW with its pads against 19.27. From a clean checkout of that commit
+with the lock beside it and an empty build folder,
+
+    make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
+    make board-timing RUN=chip_17
+    make power-breakdown
+    make handoff RUN=chip_17 HANDOFF_RELEASE=1
+
+(the hand-off at the commit that holds the sheet, e71e68f) rebuilt both
+levels, signed them off, ran every project check and collected the
+hand-off in 48 minutes and 14 s. tb/pending lists no item. Later commits
+change documents, CI's early check and the race sweep, which `make signoff`
+does not run.
 
 | Release | Commit | Contents | Signed off in | Lock |
 |---|---|---|---|---|
-| 2.0 | (release run open) | power respin of 1.2 from RTL: clock gates in both levels, strip SRAM read strobe, both levels laid out again | chip_16 and lane_17 at 24769c6 (not a release run) | the lock of release 2.0: both limits files with their [power] tables, both benches, the cases and tb/pending |
+| 2.0 | 24769c6 | power respin of 1.2 from RTL: clock gates in both levels, strip SRAM read strobe, both levels laid out again | chip_17 (wic_chip and wic_lane, release runs) | the lock of release 2.0: both limits files with their [power] tables, both benches, the cases and tb/pending |
 | 1.2 | 2914d86 | 1.1 with the link reset asserted on lnk_clk edges, a metal-only ECO on 1.1's routed chip | chip_15 (wic_chip_link_reset and wic_lane, release runs) | the two limits files of commit 603b913 |
 | 1.1 | 48a2747 | 1.0 with the tile check (trailer CRC, TILE_CHECK), an ECO on 1.0's routed chip | chip_13 (wic_chip_tile_crc and wic_lane) | the two limits files of commit 603b913 |
 | 1.0 | 0d810b3 | the chip | chip_09 (wic_chip and wic_lane) | the two limits files of commit 603b913 |
@@ -83,16 +89,17 @@ patches or sign-off levels. Release 2.0 is built at main with
 
 ### Targets
 
-The figures are those of commit 24769c6, runs chip_16 and lane_17 with the
-project checks on the same layouts, and those of release 1.2 (chip_15) for
-comparison. Setup is timed at the slow corner (1.08 V, 125 C, maximum RC)
+The figures are those of commit 24769c6: its release run chip_17 (lane_18),
+whose layouts and figures equal those of chip_16 and lane_17, where the
+breakdown, the clock arrivals, the flat power and the race sweep were taken
+(runs/chip_16.rst); and those of release 1.2 (chip_15) for comparison. Setup is timed at the slow corner (1.08 V, 125 C, maximum RC)
 and hold at both it and the fast corner (1.32 V, -40 C, minimum RC), with
 5% on-chip variation in every mode; "flat" is the chip flat with its four
 lanes, pad cells and metal fill.
 
-| Target (requirements) | Limit | Release 2.0 (chip_16, lane_17) | Release 1.2 (chip_15) |
+| Target (requirements) | Limit | Release 2.0 (chip_17, as chip_16) | Release 1.2 (chip_15) |
 |---|---|---|---|
-| Chip-level sign-off with seal ring and fill | SIGNOFF PASS, no DRC waiver | lane PASS, 29 checks; chip: every check passed, DRC and LVS with no waiver, but goals, for a pending row left with nothing under it | PASS, release runs |
+| Chip-level sign-off with seal ring and fill | SIGNOFF PASS, no DRC waiver | PASS as release runs: chip with 31 checks, lane with 30; DRC and LVS with no waiver | PASS, release runs |
 | Power on the workload, typical corner | at most 43.0 mW | 34.69 mW: pads 11.56, four lanes at 5.039, rest of the top 2.97 | 47.76 mW |
 | Pad ring against the pad list and the inherited west edge | 0 misses | 64 pads, 4 corners, 308 fillers, 0 misses | the same |
 | Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.258 ns; chip +1.533 ns in func (+0.605 ns in shift, sign-off); flat +1.104 ns | lane +0.295, chip +0.465, flat +0.340 ns |
@@ -116,6 +123,7 @@ lanes, pad cells and metal fill.
 | Square die, outline never grows | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2; the lane's LEF pins equal release 1.2's | the same |
 | Utilisation at RTL freeze | 53% | 53.1% as specified, 43.5% flat | 53.3%, 43.6% |
 | Global route, tightest area | no area above 100% | 93% east of lane 2, no overflow | 104% east of lane 2 |
+| Hand-off | GDS with seal ring and fill, pad list with ring positions and bond order, board timing sheet | 20 files with their manifest, from both release sign-offs | the same (chip_15) |
 | Coverage, both levels | 90% of lines and branches | lane 99.7% and 98.9%; chip 99.6% and 96.5% | lane 99.7, 99.6; chip 99.6, 99.5 |
 | Mutants, both levels | 26 of 30, 14 of 20 in control | lane 29 and 20 (19 by the locked bench alone); chip 28 and 17 | 29 and 19 |
 
@@ -143,11 +151,13 @@ gates at the top counted apart.
   plan.
 - The flat timing times the link reset through the reset arcs of the
   link's flops; the check fails on release 1.1's routed chip.
-- Review cases 15, 16 and 21 to 24 are in the review table.
+- Release 2.0's release run chip_17 (both levels SIGNOFF PASS as release
+  runs, power_mw 34.686 at most 43.0, every project check), its board timing
+  sheet and its hand-off of 20 files.
+- Review cases 15, 16 and 21 to 24 are in the review table, all met.
 
 ### Open
 
-- Release 2.0's release run and hand-off (runs/chip_17.rst).
 - The link reset race sweep (`make race-sweep`) no longer runs in `make
   signoff`: on the first 2.0 layout the kit's flop model made
   u_core.u_pix_fifo.wr_gray[2] unknown on its scan input's setup check in
