@@ -79,6 +79,15 @@ Rest, repair buffers and spares     0.213     0.214
 Total                               47.760    34.686
 =================================== ========= =========
 
+Before the packer was gated its 1.68 mW was read from the per-instance
+power of the folded RTL's layout: 1.672 mW of it was the internal power of
+its 505 scan flops, about 3.3 uW a flop whether it toggles or not (a flop
+that never changes, slot_last, drew 3.66 uW), led by the four lanes' cycle
+counts (64 flops, 0.230 mW) and the 32-flop frame, strip, maximum and
+column fields. Its grant and end-of-tile fields, 268 flops, are written 128
+times in the workload's 183,872 cycles, so gating them by their write
+events took the packer to 0.216 mW.
+
 The lane by group, 1.2 against 2.0: clock 1.245 and 0.769, sequential 3.425
 and 2.021, combinational 0.422 and 0.371, tile SRAM 2.030 and 1.878. The
 strip SRAMs' and the lane's SRAM figures rest on the sign-off's treatment of
