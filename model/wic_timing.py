@@ -1,6 +1,10 @@
 """Timing of the strip writer, read select, lanes and link in sys_clk cycles, for overrun."""
 
+import math
+
+# Core periods of the two speed grades; the pixel clock is PIXEL core cycles
 SYS_NS = 11.764
+SPEED_GRADES = (11.764, 10.0)
 LNK_NS = 20.0
 PIXEL = 4
 LANE_CYCLES = 4096
@@ -26,11 +30,12 @@ class StripTiming:
 
 class Timing:
     def __init__(self, lanes=4, lane_cycles=LANE_CYCLES, read_cycles=READ_CYCLES, link_words=LINK_WORDS,
-                 blank_width="min"):
+                 blank_width="min", sys_ns=SYS_NS):
         self.lane_free = [0] * lanes
         self.lane_cycles = lane_cycles
         self.read_cycles = read_cycles
-        self.link_cycles = link_words * 8 * LNK_NS / SYS_NS
+        self.sys_ns = sys_ns
+        self.link_cycles = link_words * 8 * LNK_NS / sys_ns
         self.blank_width = blank_width
         self.read_free = 0
         self.sent = []
@@ -105,10 +110,27 @@ class Timing:
                 following = frames[index + 1]
                 widths = {"own": width, "next": 16 * following.tiles,
                           "min": min(width, 16 * following.tiles), "max": max(width, 16 * following.tiles)}
-                low = max(2, frame.gap + frame.blank * (widths[self.blank_width] + frame.gap))
+                gap = min(frame.gap, following.gap) if self.blank_width == "min" else frame.gap
+                low = max(2, frame.gap + frame.blank * (widths[self.blank_width] + gap))
                 time = last_pixel + (low + 1) * PIXEL
         return self
 
 
 def overruns(frames, **options):
     return Timing(**options).run(frames).overruns
+
+
+def tile_words(budget, check):
+    """Largest tile on the link at a clamped budget, header and trailer included."""
+    return 2 + (budget + 3) // 4 + int(check)
+
+
+def line_gap(tiles, sys_ns=SYS_NS, link_words=LINK_WORDS):
+    """Least pixel cycles with pix_lval low between lines for the link to keep up with a tall frame.
+
+    Where a tile takes longer on the link than its 256 pixels take to arrive,
+    every strip leaves the link further behind, and only the line gaps of the
+    strip's 16 lines can win that time back.
+    """
+    behind = tiles * (link_words * 8 * LNK_NS / sys_ns - 256 * PIXEL)
+    return max(1, math.ceil(behind / (16 * PIXEL) - 1e-6))
