@@ -138,7 +138,8 @@ def lane_case(name, chosen):
 
 # Chip cases
 
-PIX_NS = 47.058
+# SPI writes are fitted at the faster camera, whose lines are shorter
+PIX_NS = timing.PIXEL * min(timing.SPEED_GRADES)
 SPI_NS = 8000
 
 
@@ -170,11 +171,50 @@ def timing_frames(frames):
     return [timing.Frame(f["width"] + 1, f["height"], f["gap"], f["blank"], f["reset_line"]) for f in frames]
 
 
+def overrun(frames):
+    """The first strip that overruns at either core clock, or None."""
+    for sys_ns in timing.SPEED_GRADES:
+        found = timing.overruns(timing_frames(frames), blank_width="min", sys_ns=sys_ns)
+        if found:
+            return sys_ns, found[0]
+    return None
+
+
 def least_blanking(frames):
-    """Raise each frame's blanking until no strip overruns at the worst lane time."""
+    """Raise each frame's blanking until no strip overruns at the worst lane time, at both core clocks."""
     for index in range(len(frames) - 1):
-        while timing.overruns(timing_frames(frames[:index + 2]), blank_width="min"):
+        while overrun(frames[:index + 2]):
             frames[index]["blank"] += 1
+    return frames
+
+
+def trailer_frames(frames):
+    """For each frame, whether any of its strips is opened with TILE_CHECK set."""
+    value = 0
+    found = []
+    for f in frames:
+        check = f.get("check")
+        if check is None:
+            found.append(bool(value))
+        elif check[0] is None:
+            value = check[1]
+            found.append(bool(value))
+        else:
+            later = 16 * (check[0] // 16 + 1) < f["height"]
+            found.append(bool(value) or bool(check[1] and later))
+            value = check[1]
+    return found
+
+
+def least_gap(f, trailer):
+    words = timing.tile_words(model.clamp_budget(f["budget"]), trailer)
+    return max(timing.line_gap(f["width"] + 1, sys_ns, words) for sys_ns in timing.SPEED_GRADES)
+
+
+def line_gaps(frames):
+    """Raise the line gap of each frame with the trailer and a budget above 244 to W/64."""
+    for f, trailer in zip(frames, trailer_frames(frames)):
+        f["gap"] = max(f["gap"], least_gap(f, trailer))
     return frames
 
 
@@ -210,7 +250,8 @@ def case_config():
         frame(15, 200, 32, content, write=1),
     ]
     for index in range(len(frames) - 1):
-        frames[index]["blank"] = spi_lines(frames[index]["width"], frames[index]["gap"])
+        shorter = min(frames[index:index + 2], key=lambda f: 16 * f["width"] + f["gap"])
+        frames[index]["blank"] = spi_lines(shorter["width"], shorter["gap"])
     return least_blanking(frames)
 
 
@@ -306,9 +347,12 @@ def check_word(check):
 
 
 def chip_case(name, frames):
-    found = timing.overruns(timing_frames(frames), blank_width="min")
+    found = overrun(frames)
     if found:
-        raise SystemExit("%s: frame %d strip %d overruns" % (name, found[0].frame, found[0].number))
+        raise SystemExit("%s: frame %d strip %d overruns at %.3f ns" % (name, found[1].frame, found[1].number, found[0]))
+    for index, (f, trailer) in enumerate(zip(frames, trailer_frames(frames))):
+        if f["gap"] < least_gap(f, trailer):
+            raise SystemExit("%s: frame %d has a line gap of %d, under %d" % (name, index, f["gap"], least_gap(f, trailer)))
     words, coded, _ = model.run_scenario(frames)
     for tile in coded:
         problems = model.check_decoded(tile.coef, tile.words, tile.bytes, tile.plane, tile.complete)
@@ -330,8 +374,9 @@ def chip_case(name, frames):
     write_hex(os.path.join(CASES, "%s.pix.hex" % name), pixels, 3)
     write_hex(os.path.join(CASES, "%s.tiles.hex" % name), words, 8)
     trailers = sum(t.check for t in received)
-    print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s, %s"
+    print("%s: %d frames, %d tiles, %d words, %d pixels, blanking %s, line gaps %s, %s"
           % (name, len(frames), len(coded), len(words), len(pixels), [f["blank"] for f in frames],
+             [f["gap"] for f in frames],
              "%d trailers, tiles of %d to %d words" % (trailers, min(lengths), max(lengths)) if trailers
              else "no trailer"))
 
@@ -346,7 +391,7 @@ def case_fastpix():
 def checked(frames, value=1):
     """The frames with TILE_CHECK written before the first one."""
     frames[0]["check"] = (None, value)
-    return frames
+    return line_gaps(frames)
 
 
 def case_lnkreset():
@@ -375,9 +420,10 @@ def case_switch():
     for index in range(5):
         frames.append(frame(0, 248, 1, lambda strip, column: tiles.noise(rng), blank=spi_lines(0, 1),
                             write=int(index == 0), check=(None, index % 2)))
-    frames[2]["blank"] = spi_lines(3, 1)
+    # A blank line lasts as long as a line of the next frame, here one tile wide
+    frames[2]["blank"] = spi_lines(0, 1)
     frames[-1]["blank"] = 0
-    return least_blanking(frames)
+    return least_blanking(line_gaps(frames))
 
 
 CHIP_CASES = {
