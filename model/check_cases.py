@@ -7,9 +7,13 @@ import os
 import sys
 
 import wic_model as model
+import wic_timing as timing
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
+
+# Room for WIDTH, BUDGET and TILE_CHECK over SPI at 10 MHz
+SPI_NS = 8000
 
 
 def read_hex(path):
@@ -77,9 +81,9 @@ def check_tile(problems, where, pixels, budget, plane, nbytes, payload):
     problems.extend("%s: %s" % (where, text) for text in found[:1])
 
 
-def check_chip(name, plant):
-    problems = []
+def check_chip(name, plant, plant_blanking=False):
     frames_file = read_hex(os.path.join(CASES, name + ".frames.hex"))
+    problems = check_blanking(name, frames_file, plant_blanking)
     pixels = read_hex(os.path.join(CASES, name + ".pix.hex"))
     stream = read_hex(os.path.join(CASES, name + ".tiles.hex"))
     if plant:
@@ -124,6 +128,62 @@ def check_chip(name, plant):
     return len(tiles), problems
 
 
+def frame_fields(frames_file):
+    count = frames_file[0]
+    names = ("width", "budget", "height", "gap", "blank", "reset", "write", "check")
+    return [dict(zip(names, frames_file[4 + 8 * index:12 + 8 * index])) for index in range(count)]
+
+
+def trailers(frames):
+    """For each frame, whether a strip of it is opened with TILE_CHECK set."""
+    value = 0
+    found = []
+    for f in frames:
+        on = value
+        if f["check"] & 0x8000:
+            line = f["check"] & 0x3FFF
+            if line == 0x3FFF:
+                on = value = (f["check"] >> 14) & 1
+            else:
+                value = (f["check"] >> 14) & 1
+                on = on or (value and 16 * (line // 16 + 1) < f["height"])
+        found.append(bool(on))
+    return found
+
+
+def check_blanking(name, frames_file, plant):
+    """Line gaps, SPI room and overrun at both core clocks, with blank lines as the bench plays them."""
+    problems = []
+    frames = frame_fields(frames_file)
+    if plant:
+        for f in frames:
+            f["blank"] = max(0, f["blank"] - 1)
+            f["gap"] = max(1, f["gap"] - 1) if f["gap"] > 1 else f["gap"]
+    for index, (f, trailer) in enumerate(zip(frames, trailers(frames))):
+        words = timing.tile_words(model.clamp_budget(f["budget"]), trailer)
+        for sys_ns in timing.SPEED_GRADES:
+            least = timing.line_gap(f["width"] + 1, sys_ns, words)
+            if f["gap"] < least:
+                problems.append("%s frame %d: line gap %d under %d at %.3f ns with %d-word tiles"
+                                % (name, index, f["gap"], least, sys_ns, words))
+        if index + 1 < len(frames):
+            following = frames[index + 1]
+            before = following["check"] & 0x8000 and following["check"] & 0x3FFF == 0x3FFF
+            writes = following["write"] or before or f["reset"] != 0xFFFF
+            line = 16 * (following["width"] + 1) + following["gap"]
+            pixel_ns = timing.PIXEL * min(timing.SPEED_GRADES)
+            if writes and f["blank"] * line * pixel_ns < SPI_NS:
+                problems.append("%s frame %d: %d blank lines take %.0f ns at %.0f ns a pixel, under %d ns for SPI"
+                                % (name, index, f["blank"], f["blank"] * line * pixel_ns, pixel_ns, SPI_NS))
+    scenario = [timing.Frame(f["width"] + 1, f["height"], f["gap"], f["blank"],
+                             None if f["reset"] == 0xFFFF else f["reset"]) for f in frames]
+    for sys_ns in timing.SPEED_GRADES:
+        found = timing.overruns(scenario, blank_width="min", sys_ns=sys_ns)
+        if found:
+            problems.append("%s: frame %d strip %d overruns at %.3f ns" % (name, found[0].frame, found[0].number, sys_ns))
+    return problems
+
+
 def check_lane(name, plant):
     problems = []
     count = read_hex(os.path.join(CASES, "lane_%s.count.hex" % name))[0]
@@ -150,6 +210,8 @@ def check_lane(name, plant):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plant", action="store_true", help="flip one bit in the middle of each expected file")
+    parser.add_argument("--plant-blanking", action="store_true",
+                        help="take one line off every frame's blanking and one cycle off every line gap above 1")
     args = parser.parse_args()
     failed = False
     lanes = sorted(os.path.basename(p)[5:-10] for p in glob.glob(os.path.join(CASES, "lane_*.count.hex")))
@@ -157,14 +219,18 @@ def main():
     if not lanes or not chips:
         print("FAIL: no case files in %s" % CASES)
         return 1
-    for kind, names, checker in (("lane", lanes, check_lane), ("chip", chips, check_chip)):
+    def chip(name, plant):
+        return check_chip(name, plant, args.plant_blanking)
+
+    for kind, names, checker in (("lane", lanes, check_lane), ("chip", chips, chip)):
         for name in names:
             count, problems = checker(name, args.plant)
             print("%s case %-10s %4d tiles, %s" % (kind, name, count, "%d problems" % len(problems) if problems else "ok"))
             for text in problems[:3]:
                 print("  " + text)
             failed = failed or bool(problems)
-    print("FAIL" if failed else "PASS: every case file agrees with its scenario")
+    print("FAIL" if failed else "PASS: every case file agrees with its scenario, and every chip case keeps to the "
+          "blanking rules at %s ns" % " and ".join(str(ns) for ns in timing.SPEED_GRADES))
     return 1 if failed else 0
 
 
