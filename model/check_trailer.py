@@ -9,8 +9,6 @@ import gen_cases
 import wic_model as model
 import wic_timing as timing
 
-PIXEL_RATE = 21.25e6
-
 
 def crc_table():
     table = []
@@ -128,25 +126,37 @@ def check_flips(problems, words, found):
 
 def check_link(problems):
     largest = 2 + (model.BUDGET_MAX + 3) // 4 + 1
-    link_us = largest * 8 * timing.LNK_NS / 1000
-    tile_us = 256 / PIXEL_RATE * 1e6
-    load = link_us / tile_us
-    print("largest tile %d words, %d nibbles, %.2f us on the link against %.2f us a tile at 21.25 Mpixel/s: %.0f%%"
-          % (largest, 8 * largest, link_us, tile_us, 100 * load))
-    print("timing model: %d words a tile, %.0f sys_clk cycles" % (timing.LINK_WORDS, timing.Timing().link_cycles))
+    print("link load of the largest tile, without and with the trailer:")
+    print("  core clock  pixel rate      tile period  words  link time  load    lnk_clk left  sys_clk  line gap")
+    for sys_ns in timing.SPEED_GRADES:
+        rate = 1e3 / (timing.PIXEL * sys_ns)
+        tile_us = 256 / rate
+        for words in (largest - 1, largest):
+            link_us = words * 8 * timing.LNK_NS / 1000
+            load = link_us / tile_us
+            left = (tile_us - link_us) * 1000 / timing.LNK_NS
+            cycles = timing.Timing(sys_ns=sys_ns, link_words=words).link_cycles
+            gap = timing.line_gap(64, sys_ns, words)
+            print("  %6.3f ns   %5.2f Mpixel/s  %5.2f us     %2d     %5.2f us   %5.1f%%  %4.0f          %4.0f     %s"
+                  % (sys_ns, rate, tile_us, words, link_us, 100 * load, left, cycles, "W/64" if gap > 1 else "1"))
+            if (load > 1) != (gap > 1):
+                problems.append("at %.3f ns the link is %.1f%% busy with %d-word tiles, but the line gap rule is %d "
+                                "at 1,024 columns" % (sys_ns, 100 * load, words, gap))
+            if sys_ns == timing.SYS_NS and load >= 1:
+                problems.append("the link is %.0f%% busy at %.3f ns" % (100 * load, sys_ns))
     if timing.LINK_WORDS != largest:
         problems.append("the timing model counts %d words a tile, the largest is %d" % (timing.LINK_WORDS, largest))
-    if load >= 1:
-        problems.append("the link is %.0f%% busy" % (100 * load))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--plant", choices=("init", "decoder"),
-                        help="start the CRC from 0, or let the decoder take every trailer as good")
+    parser.add_argument("--plant", choices=("init", "decoder", "link"),
+                        help="start the CRC from 0, let the decoder take every trailer as good, or run the link at 40 MHz")
     args = parser.parse_args()
     if args.plant == "init":
         model.CRC_INIT = 0
+    elif args.plant == "link":
+        timing.LNK_NS = 25.0
     elif args.plant == "decoder":
         split_stream = model.split_stream
 
