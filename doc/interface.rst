@@ -87,15 +87,38 @@ pixel in the cycle of the rise is dropped (the line then comes out one pixel
 short and sets LINE_LEN).
 
 The width is configured (``WIDTH``); the height is not, and any number of
-lines is allowed. At the full rate, one pixel each 4 sys_clk cycles, a frame
-of width W and height H followed by a frame of width W' needs blanking of at
-least (16 - H mod 16) mod 16 lines of width W, plus 16 lines of the width
-difference W - W' when the next frame is narrower. For example, a 40-line
-frame needs 8 lines of blanking before a frame of the same width, and a
-32-line frame of width 1,024 needs 8 lines of width 1,024 before a 512-wide
-frame. With less, a strip of the next frame can be discarded (OVERRUN).
-Holding lnk_ready low for long has the same effect, since tiles then wait
-for their output slots.
+lines is allowed. At the full rate of one pixel every four sys_clk cycles,
+the camera must keep to the blanking below after a frame of width W and
+height H that is followed by a frame of width W'. Blank lines are counted at
+width W.
+
+=================================== ======================== ========================
+Rule                                sys_clk 11.764 ns,       sys_clk 10.0 ns,
+                                    21.25 Mpixel/s           25 Mpixel/s
+=================================== ======================== ========================
+pix_fval low after the frame        (16 - H mod 16) mod 16   (16 - H mod 16) mod 16
+                                    lines                    lines
+Added when W' is less than W        16 lines of W - W'       16 lines of W - W'
+                                    pixels                   pixels
+pix_lval low between lines          1 cycle                  1 cycle, and W/64 cycles
+                                                             rounded up while
+                                                             ``TILE_CHECK`` is set with
+                                                             a budget above 244 bytes
+=================================== ======================== ========================
+
+For example, a 40-line frame needs 8 lines of blanking before a frame of the
+same width, and a 32-line frame of width 1,024 needs 8 lines of width 1,024
+before a 512-wide frame. At 25 Mpixel/s a 1,024-wide frame with the tile
+check on at budget 248 needs pix_lval low for 16 cycles between lines. The
+line rule is needed because a tile of 65 words takes 10.40 us on the link
+against 10.24 us for its 256 pixels, so every 1,024-wide strip would leave
+the link 1,024 sys_clk cycles further behind, and frame blanking cannot win
+that back inside a tall frame. Without the trailer a tile has at most 64
+words and the link just keeps up. With less blanking, a strip of the next
+frame can be discarded (OVERRUN). Holding lnk_ready low for long has the
+same effect, since tiles then wait for their output slots. The reference
+model checks these rules at both core clocks (model/README.rst, section
+Blanking).
 
 Stream link
 -----------

@@ -1020,24 +1020,32 @@ address 0x0C.
 Link load
 ~~~~~~~~~
 
-A tile is 256 pixels, so at 21.25 Mpixel/s one tile is due every 12.05 us,
-602 lnk_clk cycles at 50 MHz. The link sends one nibble a cycle while
-lnk_ready is high.
+A tile is 256 pixels, so one is due every 12.05 us (602 lnk_clk cycles) at
+21.25 Mpixel/s and every 10.24 us (512 cycles) at 25 Mpixel/s. The link runs
+at 50 MHz in both speed grades and sends one nibble a cycle while lnk_ready
+is high. The largest tile has 64 words with the trailer off and 65 with it
+on.
 
-=================================== =========== ===========================
-Largest tile                        Release 1.0 Release 1.1, trailer on
-=================================== =========== ===========================
-Words                               64          65
-Nibbles                             512         520
-Time at 50 MHz                      10.24 us    10.40 us
-Share of 12.05 us                   85%         86%
-lnk_clk cycles left per tile        90          82
-=================================== =========== ===========================
+============================= =========== ========== =========== ==========
+Pixel rate                    21.25 Mpixel/s         25 Mpixel/s
+----------------------------- ---------------------- ----------------------
+Largest tile                  64 words    65 words   64 words    65 words
+============================= =========== ========== =========== ==========
+Tile period                   12.05 us    12.05 us   10.24 us    10.24 us
+Time on the link              10.24 us    10.40 us   10.24 us    10.40 us
+Link occupancy                85.0%       86.3%      100.0%      101.6%
+lnk_clk cycles left per tile  90          82         0           -8
+============================= =========== ========== =========== ==========
 
-The cycles left are the formatter's room for throttling: it may hold
-lnk_ready low for about 82 cycles a tile on average, at the largest budget
-and the full pixel rate, before tiles wait for their slots. The interface
-bounds neither the load nor the throttling.
+The cycles left are the formatter's room for throttling. At 21.25 Mpixel/s
+it may hold lnk_ready low for about 82 cycles a tile on average, at the
+largest budget and the full pixel rate, before tiles wait for their slots.
+At 25 Mpixel/s there is no room, and with the trailer on at a budget above
+244 bytes the link falls 8 cycles a tile behind the pixels. The line gap
+rule of the interface document (section Pixel port) gives that time back,
+16 lines of W/64 pixel cycles for each strip of W/16 tiles. The interface
+bounds neither the load nor the throttling. The table is printed by the
+model's ``check_trailer.py``.
 
 Link reset at a tile's last nibble
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
