@@ -19,6 +19,7 @@ include flow/signoff_checks.mk
 include flow/race.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/window.mk
 
 .PHONY: help model cases cases-check bench bench-lane bench-chip early ci signoff signal-layers
 
