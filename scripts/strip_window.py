@@ -151,6 +151,11 @@ def tables(folder):
     out.append("\nHold bounds of the lead at the fast corner, ns (fast-corner L)\n")
     out.append(table(["Lane", "L today", "Strip read hold", "L at most", "SRAM input hold", "L at least"], rows))
 
+    # Period-derived bounds
+    rows = [[row[0], row[1], short(row[2]).split("$")[0], short(row[3]).split("$")[0]] for row in pick(slow, "bound")]
+    out.append("\nBounds derived from the period, setup at the slow corner, ns\n")
+    out.append(table(["Bound", "Slack", "From", "To"], rows))
+
     # Lane alone at its derived budgets
     rows = []
     for corner in ("slow", "fast"):

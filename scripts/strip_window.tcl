@@ -220,7 +220,11 @@ if {$level eq "chip"} {
 }
 set_propagated_clock [all_clocks]
 
-foreach {name expected} [list $core_clock [setting WINDOW_PERIOD]] {
+set periods [list $core_clock [setting WINDOW_PERIOD]]
+if {$level eq "chip"} {
+  lappend periods pix_clk [setting WINDOW_PIXEL_PERIOD]
+}
+foreach {name expected} $periods {
   if {abs([get_property [get_clocks $name] period] - $expected) > 1e-6} {
     fail "$name has period [get_property [get_clocks $name] period], not $expected"
   }
@@ -229,6 +233,23 @@ emit clock $core_clock [ns $period] [ns $setup_uncertainty]
 
 set fd [open $report w]
 close $fd
+
+# The bounds derived again, by their worst setup slack
+if {$level eq "chip"} {
+  set bounds {}
+  foreach {launch capture} {pix_clk sys_clk sys_clk pix_clk lnk_clk sys_clk sys_clk lnk_clk spi_sclk sys_clk sys_clk spi_sclk} {
+    lappend bounds "$launch to $capture" [list -from [get_clocks $launch] -to [get_clocks $capture]]
+  }
+  lappend bounds sys_rst_n [list -from [get_ports sys_rst_n]] scan_in [list -from [get_ports {scan_in[*]}]] \
+    status [list -to [get_ports {sys_frame_done sys_error spi_irq}]]
+  foreach {name paths} $bounds {
+    lassign [worst {*}$paths -path_delay max] slack end
+    if {$slack eq ""} {
+      fail "the bound $name times no path"
+    }
+    emit bound $name [ns $slack] [ends_of $end]
+  }
+}
 proc show {title args} {
   global report
   set fd [open $report a]
