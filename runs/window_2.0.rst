@@ -8,8 +8,8 @@ flows equal 24769c6's (``git diff 24769c6 ecca6a0 --stat -- rtl constraints
 flow/wic_chip flow/wic_lane`` is empty). The netlists that we wrote again
 from both routed databases were byte for byte those of the flat timing.
 
-``make strip-window TOOL_THREADS=3`` ran the four timing sessions in 5 s
-(5.8 s with the tables) and wrote ``build/window/``. Every figure below
+``make strip-window TOOL_THREADS=3`` ran the four timing sessions in 4 s
+(4.2 s with the tables) and wrote ``build/window/``. Every figure below
 comes from that run.
 
 Method
@@ -252,9 +252,25 @@ Nothing else at the top comes within 0.5 ns: the strip writer, the link
 transmitter, the SPI slave, the configuration's own registers, the pixel
 receiver and FIFO, the chip's ports, the crossings, the reset and status bounds at 10.0 and 20.0 ns, and the scan
 data inputs, which are timed in func with scan_en held low. The clock gate
-enables inside the lanes keep more than 0.5 ns. Hold within 0.1 ns at the
-fast corner is where release 2.0 already had it: the tile SRAM's A_DIN and
-A_ADDR in every lane (+0.069 to +0.092 ns), the output SRAM's B_REN and
+enables inside the lanes keep more than 0.5 ns. The bounds that were derived
+again from 10.0 ns all keep over 6 ns (setup at the slow corner, ns):
+
+=================== ========= ====== ==========================================================
+Bound               Bound, ns Slack  Worst path
+=================== ========= ====== ==========================================================
+pix_clk to sys_clk  10.0      +6.960 ``u_pix_rx.high_bits[4]`` to ``u_packer.done_plane[0][0]``
+sys_clk to pix_clk  10.0      +8.544 ``u_pix_fifo.rd_gray[2]`` to its synchroniser
+lnk_clk to sys_clk  10.0      +7.930 a scan lockup latch to ``u_cfg.width_m1[2]``
+sys_clk to lnk_clk  10.0      +8.620 ``u_cfg.lnk_clear`` to its synchroniser
+spi_sclk to sys_clk 10.0      +6.689 ``u_spi_slave.command[6]`` to ``read_hold[12]``
+sys_clk to spi_sclk 10.0      +8.926 ``u_spi_slave.read_hold[12]`` to ``read_shift[13]``
+sys_rst_n           10.0      +7.404 to the link's soft reset synchroniser
+scan_in             10.0      +6.364 ``scan_in[1]`` to lane 0's ``u_significance``
+Status levels       20.0      +8.756 ``u_packer.frame_done`` to sys_frame_done
+=================== ========= ====== ==========================================================
+
+Hold within 0.1 ns at the fast corner is where release 2.0 already had it:
+the tile SRAM's A_DIN and A_ADDR in every lane (+0.069 to +0.092 ns), the output SRAM's B_REN and
 B_MEN (+0.071, +0.082) and one strip writer flop (+0.099). Hold does not
 depend on the period, so these stand as in release 2.0.
 
