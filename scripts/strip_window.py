@@ -151,6 +151,11 @@ def tables(folder):
     out.append("\nHold bounds of the lead at the fast corner, ns (fast-corner L)\n")
     out.append(table(["Lane", "L today", "Strip read hold", "L at most", "SRAM input hold", "L at least"], rows))
 
+    # The read strobe's output budget per lane
+    rows = [[short(row[0]), row[1], row[2], short(row[3]), short(row[5])] for row in pick(slow, "strobe_budget")]
+    out.append("\nRead strobe: the lane's output budget that the top leaves, slow, ns\n")
+    out.append(table(["Lane", "Budget", "Flat slack", "Last lane cell", "To"], rows))
+
     # Period-derived bounds
     rows = [[row[0], row[1], short(row[2]).split("$")[0], short(row[3]).split("$")[0]] for row in pick(slow, "bound")]
     out.append("\nBounds derived from the period, setup at the slow corner, ns\n")

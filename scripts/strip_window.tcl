@@ -372,13 +372,35 @@ if {$level eq "chip"} {
     }
     show "read strobe from the lanes into $sram" -through $strobe_pins -to $sram_class($sram,from_lanes) -path_delay max
   }
+
+  # The read strobe's output budget that the top leaves each lane: the time after the lane's
+  # mean clock by which sd_pull must leave its last cell, as the lane's constraints count it
+  set strobe_targets {}
+  foreach sram $srams {
+    lappend strobe_targets {*}$sram_class($sram,from_lanes)
+  }
+  foreach lane $lanes {
+    lassign [worst -through [get_pins $lane/[setting WINDOW_STROBE_PIN]] -to $strobe_targets -path_delay max] slack end
+    if {$slack eq ""} {
+      fail "no timed path from the read strobe of $lane"
+    }
+    set last ""
+    foreach point [get_property $end points] {
+      if {[string first "$lane/" [get_full_name [get_property $point pin]]] == 0} {
+        set last $point
+      }
+    }
+    set required [expr {[get_property $last arrival] + $slack}]
+    set budget [expr {$period + $register_late($lane) - $setup_uncertainty - $required}]
+    emit strobe_budget $lane [ns $budget] [ns $slack] [get_full_name [get_property $last pin]] [ends_of $end]
+  }
 }
 
 # The lane's ports by budget, the strip data apart
 if {$level eq "lane"} {
   foreach {group side ports} [list strip_data -from [get_ports {sd_data[*]}] \
       registered_inputs -from [get_ports {rst_n sd_start cfg_budget[*] sd_valid cb_ready}] \
-      outputs -to [all_outputs]] {
+      outputs -to [all_outputs] sd_pull -to [get_ports sd_pull]] {
     foreach {check delay} {setup max hold min} {
       lassign [worst $side $ports -path_delay $delay] slack end
       emit lane_port $group $check [ns $slack] [ends_of $end]
