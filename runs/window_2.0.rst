@@ -9,7 +9,7 @@ flow/wic_chip flow/wic_lane`` is empty). The netlists that we wrote again
 from both routed databases were byte for byte those of the flat timing.
 
 ``make strip-window TOOL_THREADS=3`` ran the four timing sessions in 4 s
-(4.2 s with the tables) and wrote ``build/window/``. Every figure below
+(4.4 s with the tables) and wrote ``build/window/``. Every figure below
 comes from that run.
 
 Method
@@ -190,15 +190,14 @@ registers are only 1.749 ns after the SRAMs, so the lane's input delay is
 10.810 - 1.749 = 9.061 ns. With one lead L for every lane the budget would be
 10.860 - L, or 8.46 ns at L = 2.4 ns.
 
-=================== ===== ============ ============ =======================
-Ports               Delay Setup, slow  Hold, fast   Worst setup path
-=================== ===== ============ ============ =======================
-sd_data             9.061 +0.075       +0.230       sd_data[6] to
-                                                    u_load.capture[6]
-Registered inputs   4.0   +1.889       +0.374       sd_start to
-                                                    u_load.pair[2]
-Outputs             4.0   +4.418       +0.115       busy to sd_req
-=================== ===== ============ ============ =======================
+================= ===== =========== ========== ===============================
+Ports             Delay Setup, slow Hold, fast Worst setup path
+================= ===== =========== ========== ===============================
+sd_data           9.061 +0.075      +0.230     sd_data[6] to u_load.capture[6]
+Registered inputs 4.0   +1.889      +0.374     sd_start to u_load.pair[2]
+Outputs           4.0   +4.418      +0.115     busy to sd_req
+sd_pull           4.0   +4.794      +0.195     u_load.sd_pull to sd_pull
+================= ===== =========== ========== ===============================
 
 The strip data close in the lane alone down to a lead of 1.674 ns at lane 0.
 The flat read of the same lane fails by 0.115 ns at that same budget, so the
@@ -207,6 +206,16 @@ the early derate over the top's tree as well (3.070 ns early against 3.451
 ns late at lane 0), and only 0.157 ns of it comes back as common path
 credit. The lane's strip data budget for release 3.0 must carry that
 difference, or the lead must be checked flat at each lane.
+
+The read strobe leaves the lane from ``u_load.sd_pull`` through one output
+buffer. Counted back from the SRAMs' strobe pins, the top leaves the lane an
+output budget of 7.628 ns (lane 0) to 7.885 ns (lane 3) after the lane's
+registers' mean clock at today's lead, set in every lane by A_MEN of p1b0
+(flat slack +0.805 to +1.112 ns). The budget grows one for one with L. The
+lane alone keeps +4.794 ns on sd_pull at 4.0 ns, so it would keep +1.166 ns
+at lane 0's 7.628 ns and about +0.49 ns with 0.67 ns more lead. The lane's
+own part of the strobe is short. What limits the strobe is the top's mux
+chain.
 
 Failing classes
 ---------------
@@ -294,9 +303,12 @@ What release 3.0 needs
   today's common path. Lanes 1 to 3 already stand 0.12 to 0.17 ns further
   from the SRAMs than lane 0. The fast-corner bounds (0.32 to 3.40 ns) leave
   room at any lead in that range.
-- **The lane's strip data budget.** Use 10.860 ns less the lead that the lane
-  assumes, and carry the 0.190 ns by which the lane alone reads better than
-  the flat path. Alternatively, hold the lead flat at each lane.
+- **The lane's budgets.** For the strip data, use 10.860 ns less the lead
+  that the lane assumes, and carry the 0.190 ns by which the lane alone reads
+  better than the flat path, or hold the lead flat at each lane. For
+  sd_pull, take the top's measured share (7.628 ns at today's lead, plus the
+  added lead) once the strobe has been shortened, since that share changes
+  with it.
 - **Wavelet.** Pipeline the lift step. The path ``lift_predict`` to
   ``u_lift_b.seven_q`` spends 2.34 ns in eight buf_1 and inv_1 stages that
   fan the select out, then runs through two carry chains in series. Cutting
@@ -324,7 +336,4 @@ Not measured
 - Hold into the SRAMs at -40 C. The fast views are characterised at -55 C,
   where an SRAM is faster, so hold into the SRAMs is timed optimistically
   (specification, section 2).
-- ``sd_pull``'s output budget for release 3.0 (L plus A_MEN's setup plus the
-  top's wire). Here it had the 40% split (4.0 ns), and only the flat strobe
-  paths above were measured.
 - No sign-off run was made.
