@@ -250,6 +250,7 @@ if {$level eq "chip"} {
     emit bound $name [ns $slack] [ends_of $end]
   }
 }
+
 proc show {title args} {
   global report
   set fd [open $report a]
@@ -295,8 +296,8 @@ if {$level eq "chip"} {
     set register_late($lane) [mean [arrivals $lane_registers max]]
     emit arrival lane_registers $lane [ns $register_late($lane)] [ns [mean [arrivals $lane_registers min]]] [llength $lane_registers]
 
-    # Latest strip data at the lane's pins, after the launching SRAM's clock
-    # The zero bits above each 12-bit pixel carry no path
+    # Latest strip data at the lane's pins, after the launching SRAM's clock. The zero bits
+    # above each 12-bit pixel carry no path.
     set latest ""
     set unread 0
     foreach pin $strip_pins($lane) {
