@@ -7,6 +7,10 @@ module wic_lane_tb;
   localparam int MAX_TILES = 1024;
   localparam string CASES = "tests/cases/";
 
+  // Coding stops as soon as the budget is full, so a tile that spends its budget has only
+  // the close left once its last word is taken, and the close takes at most 50 cycles.
+  localparam int CLOSE_CYCLES = 50;
+
   logic        clk;
   logic        rst_n;
   logic        test_mode;
@@ -111,7 +115,10 @@ module wic_lane_tb;
   int pulls = 0;
   int taken = 0;
   longint start_cycle = 0;
+  longint last_taken = 0;
   int most_cycles = 0;
+  int spent_tiles = 0;
+  int most_close = 0;
   int grant_wait = 0;
   bit req_seen = 1'b0;
   bit pull_last = 1'b0;
@@ -181,6 +188,14 @@ module wic_lane_tb;
           fail($sformatf("tile %0d: st_done after %0d payload words, expected %0d", tile, taken, words));
         if (pulls != 64)
           fail($sformatf("tile %0d: %0d pulls, 64 expected", tile, pulls));
+        if (expect_header[7:0] == in_words[65 * tile][7:0]) begin
+          spent_tiles++;
+          if (cycle - last_taken > most_close)
+            most_close = int'(cycle - last_taken);
+          if (cycle - last_taken > CLOSE_CYCLES)
+            fail($sformatf("tile %0d spent its %0d bytes, st_done %0d cycles after its last word",
+                           tile, expect_header[7:0], cycle - last_taken));
+        end
         if (req === 1'b1)
           fail("sd_req high in the cycle of st_done");
         if (valid === 1'b1)
@@ -221,6 +236,7 @@ module wic_lane_tb;
         fail($sformatf("tile %0d payload word %0d: seen 0x%08h, expected 0x%08h",
                        tile, taken, word, exp_words[exp_first[tile] + 1 + taken]));
       taken++;
+      last_taken = cycle;
     end
     hold_last = (valid === 1'b1) && in_tile && !cb_ready;
     data_last = word;
@@ -349,6 +365,10 @@ module wic_lane_tb;
     if (test == "reset" && resets != 2)
       fail($sformatf("%0d resets made, 2 planned", resets));
     $display("%0d tiles compared, most cycles from sd_start to st_done %0d", tile, most_cycles);
+    $display("%0d tiles spent their budget, most cycles from the last word to st_done %0d", spent_tiles,
+             most_close);
+    if (spent_tiles == 0)
+      fail("no tile spent its budget, so the close went unchecked");
     if (test == "basic")
       $display("FIGURE tile_cycles %0d", most_cycles);
     if (errors == 0)
