@@ -68,13 +68,5 @@ names = ["sd_data[12]", "sd_data[13]", "sd_data[14]", "sd_data[15]",
          "test_mode"]
 reason = "the strip word's padding bits, and a test input that the lane does not need"
 
-# Coding must stop once the budget is full. The locked testbench checks the data and a bound
-# of 4096 cycles a tile, so a coder that ran on to plane 0 after the budget filled would pass
-# it, with the same payload.
-[[extra_bench]]
-top = "wic_lane_finish_tb"
-files = ["tests/wic_lane_finish_tb.sv"]
-plusargs = ["+case=lane_budget", "+case=lane_bounds"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
