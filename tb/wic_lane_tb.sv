@@ -108,6 +108,7 @@ module wic_lane_tb;
   int trickle = 0;
   int reset_tile = 0;
   int reset_after = 0;
+  int reset_words = 0;
 
   // Lane state as the bench sees it
   bit in_tile = 1'b0;
@@ -292,12 +293,15 @@ module wic_lane_tb;
     int last_tile = -1;
     while (tile < tile_count) begin
       @(negedge clk);
-      if (tile == reset_tile && in_tile && cycle - start_cycle == reset_after) begin
-        $display("reset in tile %0d at %0d cycles after its grant, %0d pulls", tile, reset_after, pulls);
+      if (tile == reset_tile && in_tile &&
+          (reset_words > 0 ? taken == reset_words : cycle - start_cycle == reset_after)) begin
+        $display("reset in tile %0d at %0d cycles after its grant, %0d pulls, %0d payload words taken",
+                 tile, cycle - start_cycle, pulls, taken);
         reset_lane(3);
         resets++;
-        reset_tile = (resets == 1) ? reset_tile + 2 : -1;
+        reset_tile = (resets < 3) ? reset_tile + 2 : -1;
         reset_after = 20;
+        reset_words = (resets == 2) ? 8 : 0;
         continue;
       end
       lane_cycle();
@@ -362,8 +366,8 @@ module wic_lane_tb;
     rst_n = 1'b1;
     grant_wait = 1;
     run();
-    if (test == "reset" && resets != 2)
-      fail($sformatf("%0d resets made, 2 planned", resets));
+    if (test == "reset" && resets != 3)
+      fail($sformatf("%0d resets made, 3 planned", resets));
     $display("%0d tiles compared, most cycles from sd_start to st_done %0d", tile, most_cycles);
     $display("%0d tiles spent their budget, most cycles from the last word to st_done %0d", spent_tiles,
              most_close);
