@@ -1,4 +1,4 @@
-// Camera for the chip testbench: DDR pixel port, 21.25 MHz unless a run sets period
+// Camera for the chip testbench: DDR pixel port at the period the bench sets
 
 `timescale 1ns/1ps
 
@@ -16,9 +16,9 @@ module wic_camera (
   logic [15:0] pixels [0:MAX_PIXELS-1];
   int next_pixel = 0;
 
-  // The period is read at every half cycle, so a run may change it between
-  // frames
-  realtime period = 47.058;
+  // The bench sets the period before the first edge. It is read at every
+  // half cycle, so a run may change it between frames.
+  realtime period = 0.0;
 
   longint edges = 0;
   realtime last_edge = 0.0;
@@ -30,6 +30,7 @@ module wic_camera (
     pix_lval = 1'b0;
     pix_fval = 1'b0;
     #(7.1);
+    wait (period > 0.0);
     forever #(period / 2) pix_clk = ~pix_clk;
   end
 

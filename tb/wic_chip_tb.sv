@@ -6,9 +6,7 @@ module wic_chip_tb;
 
   import wic_tb_pkg::*;
 
-  localparam realtime PIX_PERIOD = 47.058;
   localparam realtime LNK_PERIOD = 20.0;
-  localparam realtime FAST_PIX_PERIOD = 10.5;
   localparam realtime SPI_WRITE_NS = 2450.0;
   localparam realtime SPI_GAP_NS = 100.0;
   localparam int MAX_FRAMES = 64;
@@ -99,12 +97,20 @@ module wic_chip_tb;
     .spi_miso (spi_miso)
   );
 
-  // System clock from +period_ns, the first clock of the design
+  // Clock periods
+  // sys_clk comes from +period_ns, the first clock of the design. pix_clk is
+  // four sys_clk periods and 2 ps, so the camera keeps the full pixel rate of
+  // either speed grade and still drifts slowly against the core, as it did at
+  // 47.058 ns against 11.764 ns. Run fastpix scales its 10.5 ns camera of the
+  // 85 MHz grade with the core, to stay faster than sys_clk at any period.
+  localparam realtime PIX_OFFSET = 0.002;
+  localparam realtime FAST_PIX_RATIO = 10.5 / 11.764;
+
   realtime sys_period;
+  realtime pix_period;
+  realtime fast_period;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", sys_period))
-      sys_period = 11.764;
     sys_clk = 1'b0;
     #(1.3);
     forever #(sys_period / 2) sys_clk = ~sys_clk;
@@ -309,7 +315,7 @@ module wic_chip_tb;
   endfunction
 
   function automatic longint cycles_for(input realtime ns);
-    return longint'($ceil(ns / PIX_PERIOD));
+    return longint'($ceil(ns / u_camera.period));
   endfunction
 
   task automatic plan_case(input bit use_spi);
@@ -430,7 +436,7 @@ module wic_chip_tb;
             #(at - $realtime);
           u_spi.write(action_address[a], action_data[a]);
           if (action_frame[a] < frame_count
-              && $realtime > u_camera.edge_time(origin + frame_start[action_frame[a]]) - PIX_PERIOD)
+              && $realtime > u_camera.edge_time(origin + frame_start[action_frame[a]]) - u_camera.period)
             fail($sformatf("bench: the configuration of frame %0d was written after it started",
                            action_frame[a]));
         end
@@ -600,6 +606,7 @@ module wic_chip_tb;
       logic [15:0] drops;
       u_spi.read(REG_STATUS, status);
       u_spi.read(REG_DROPS, drops);
+      $display("workload: STATUS 0x%04h, DROPS %0d; SLOT_STALL may be set at the full rate", status, drops);
       $display("FIGURE lane_tile_cycles %0d", cycles);
       $display("FIGURE sustained_tiles %0d", (status[0] == 1'b0 && drops == 0) ? u_link.matched : 0);
     end
@@ -644,9 +651,12 @@ module wic_chip_tb;
           #(LNK_PERIOD);
         if (playing)
           link_reset(CUT_PAYLOAD, 0.0, 1'b0);
-        sweep(SWEEP_PAYLOAD, SWEEP);
+        // The held and idle resets come first, in the frames of small
+        // budgets, and the payload resets, which need long tiles, in the last
+        // frame and after it
         sweep(SWEEP_HELD, SWEEP);
         sweep(SWEEP_IDLE, SWEEP / 2);
+        sweep(SWEEP_PAYLOAD, SWEEP);
       end
     join
     ctrl = 16'h0000;
@@ -786,6 +796,9 @@ module wic_chip_tb;
     link_reset(where, write_end, held);
     sweep_resets++;
     if (!latency_fixed) begin
+      // lnk_ready held low, or an idle link, shows no edge at the pins
+      if (held || where == CUT_NONE)
+        return;
       if (!held_partial || held_valid_fall < write_end - LAST_SCLK || !same_time(held_valid_fall, held_taken_edge)) begin
         fail($sformatf("%s: reset at lnk_clk phase %0.2f ns did not cut a tile with lnk_valid falling at an edge (fall %0.3f ns, last sample %0.3f ns)",
                        test, lnk_phase(write_end + WRITE_LEAD), held_valid_fall, held_taken_edge));
@@ -840,7 +853,7 @@ module wic_chip_tb;
         cycles = m;
       end
     $display("%s: %0d resets put CTRL.LNK_RST on sys_clk %0.3f to %0.3f ns after the write, %0d whole cycles fit",
-             test, sweep_resets, latency_low, latency_high, fits);
+             test, sweep_done[SWEEP_PAYLOAD], latency_low, latency_high, fits);
     if (fits != 1) begin
       fail($sformatf("%s: no single sys_clk delay of CTRL.LNK_RST fits the link's reset edges", test));
     end else begin
@@ -872,7 +885,8 @@ module wic_chip_tb;
   endtask
 
   // Sweeps: payloads to fix the delay, then trailers, lnk_ready held low,
-  // or an idle link
+  // or an idle link. A sweep goes on after the last pixel while tiles are
+  // still to come from the output memory.
   localparam int SWEEP_PAYLOAD = 0;
   localparam int SWEEP_TRAILER = 1;
   localparam int SWEEP_HELD = 2;
@@ -880,22 +894,28 @@ module wic_chip_tb;
 
   task automatic sweep(input int kind, input int count);
     int after = u_link.tiles;
-    for (int n = 0; n < count && playing; n++) begin
+    for (int n = 0; n < count && traffic(); n++) begin
       realtime phase = (n + 0.5) * LNK_PERIOD / count;
       case (kind)
         SWEEP_TRAILER:
-          while (playing && !(u_link.word_in_tile == 2 && u_link.nibble_in_word == 0 && u_link.trailer
+          while (traffic() && !(u_link.word_in_tile == 2 && u_link.nibble_in_word == 0 && u_link.trailer
                               && u_link.tile_words >= 24 && stop_free(after)))
             #(LNK_PERIOD / 4);
         SWEEP_IDLE:
-          while (playing && (u_link.mid_tile() || $realtime - u_link.last_nibble < 400.0 || !link_free_for(after)))
+          while (traffic() && (u_link.mid_tile() || $realtime - u_link.last_nibble < 400.0 || !link_spare_for(after)))
+            #(LNK_PERIOD);
+        // With lnk_ready low the tile stops at word 2, so a short one will do,
+        // and the sweep can use the frames of small budgets, where the link
+        // has time to spare at either pixel rate
+        SWEEP_HELD:
+          while (traffic() && !(u_link.word_in_tile == 2 && u_link.tile_words >= 6 && link_spare_for(after)))
             #(LNK_PERIOD);
         default:
-          while (playing && !(u_link.word_in_tile == 2 && u_link.tile_words >= 32 && link_free_for(after)))
+          while (traffic() && !(u_link.word_in_tile == 2 && u_link.tile_words >= 32 && link_free_for(after)))
             #(LNK_PERIOD);
       endcase
       after = u_link.tiles + 2;
-      if (!playing)
+      if (!traffic())
         break;
       case (kind)
         SWEEP_TRAILER: trailer_reset(phase);
@@ -1100,6 +1120,37 @@ module wic_chip_tb;
 
   function automatic bit link_free_for(input int after);
     return u_link.tiles >= after && $realtime + 9000.0 < next_action_start();
+  endfunction
+
+  // A reset holds the link for several microseconds, which the case's blanking
+  // does not allow for. At 25 Mpixel/s a frame of 64-word tiles leaves the
+  // link almost no time to spare, so the sweeps that can use any frame also
+  // wait until no more tiles wait for the link than the output memory's eight
+  // slots hold.
+  localparam int SLOTS = 8;
+
+  function automatic bit link_spare_for(input int after);
+    return link_free_for(after) && tiles_waiting() <= SLOTS;
+  endfunction
+
+  // Tiles of the strips that the camera has sent and the link has not
+  function automatic int tiles_waiting();
+    longint now = u_camera.edges - origin;
+    longint into;
+    int lines;
+    int strips;
+    int ready = 0;
+    for (int f = 0; f < frame_count && now > frame_start[f]; f++) begin
+      into = now - frame_start[f] - frame_gap[f];
+      lines = (into < 0) ? 0 : int'((into + frame_gap[f]) / (width_px(f) + frame_gap[f]));
+      if (lines > frame_height[f])
+        lines = frame_height[f];
+      strips = (lines == frame_height[f]) ? (lines + 15) / 16 : lines / 16;
+      if (frame_cut[f] >= 0 && lines > frame_cut[f])
+        strips = frame_cut[f] / 16;
+      ready += strips * (frame_width[f] + 1);
+    end
+    return ready - u_link.tiles;
   endfunction
 
   task automatic link_resets_thread();
@@ -1464,7 +1515,7 @@ module wic_chip_tb;
     fork
       own_frame(32, 16 * 8, -1, 0, 300);
       begin
-        #(6.5 * 16 * 34 * PIX_PERIOD);
+        #(6.5 * 16 * 34 * u_camera.period);
         u_link.ready_mode = 0;
       end
     join
@@ -1525,10 +1576,11 @@ module wic_chip_tb;
   endtask
 
   // Pixel clock above sys_clk
-  // Lines of 16 pixels at 10.5 ns with 16 idle cycles between them: the FIFO
-  // gains about one entry in nine, and the writer sees at most six in flight
-  // behind the pointer crossings, so none may be dropped and the stream is
-  // exact. A long line at 0.7 sys_clk periods must then overflow the FIFO.
+  // Lines of 16 pixels at 0.89 sys_clk periods (10.5 ns at 85 MHz) with 16
+  // idle cycles between them: the FIFO gains about one entry in nine, and the
+  // writer sees at most six in flight behind the pointer crossings, so none
+  // may be dropped and the stream is exact. A long line at 0.7 sys_clk periods
+  // must then overflow the FIFO.
   task automatic run_fastpix();
     logic [15:0] status;
     load_case("fastpix");
@@ -1541,7 +1593,7 @@ module wic_chip_tb;
     u_link.compare = 1'b0;
     u_camera.period = 0.7 * sys_period;
     own_frame(16 * (frame_width[0] + 1), 16, 5, 200, 900);
-    u_camera.period = FAST_PIX_PERIOD;
+    u_camera.period = fast_period;
     u_camera.idle(20, 1'b0);
     u_spi.read(REG_STATUS, status);
     $display("fastpix: STATUS 0x%04h after a frame with pix_clk at %0.3f ns", status, 0.7 * sys_period);
@@ -1769,8 +1821,11 @@ module wic_chip_tb;
       "errors": limit_ns = 3.0e6;
       default: limit_ns = 4.0e6;
     endcase
-    if (test == "fastpix")
-      u_camera.period = FAST_PIX_PERIOD;
+    if (!$value$plusargs("period_ns=%f", sys_period))
+      sys_period = 11.764;
+    pix_period = 4 * sys_period + PIX_OFFSET;
+    fast_period = FAST_PIX_RATIO * sys_period;
+    u_camera.period = (test == "fastpix") ? fast_period : pix_period;
     $display("run %s, sys_clk period %0.3f ns, pix_clk period %0.3f ns", test, sys_period, u_camera.period);
     bring_up();
     case (test)
