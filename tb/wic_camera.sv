@@ -102,4 +102,18 @@ module wic_camera (
     end
   endtask
 
+  // A line of flat tiles but one, which holds noise. The noise depends only
+  // on the seed, so the tile is the same wherever it is placed.
+  task automatic line_one_busy(input int width, input int busy_tile, input int seed);
+    int unsigned state = seed;
+    for (int i = 0; i < width; i++) begin
+      if (i / 16 == busy_tile) begin
+        state = state * 1103515245 + 12345;
+        drive(1'b1, 1'b1, state[27:16]);
+      end else begin
+        drive(1'b1, 1'b1, 12'h800);
+      end
+    end
+  endtask
+
 endmodule

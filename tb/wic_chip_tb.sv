@@ -1782,6 +1782,45 @@ module wic_chip_tb;
     u_spi.expect_reg(REG_STATUS, ST_FRAME_DONE | ST_DONE_PIN, 16'hFFFF, "spi: STATUS after three frames");
     expect_pin("spi_irq after three frames", spi_irq, 1'b1);
     check_trailers("spi");
+    lane_cycles_check();
+  endtask
+
+  // TILE_CYCLES by lane
+  // Tiles go to the lowest-numbered free lane, so in a one-strip frame of four
+  // tiles that starts with every lane idle, tile n is coded by lane n. A noise
+  // tile among flat ones is the strip's slowest, and the lane that codes it
+  // must count the same cycles in each of the four places, give or take the
+  // packer's back-pressure.
+  localparam int CYCLES_SPREAD = 64;
+
+  task automatic lane_cycles_check();
+    int cycles [LANES];
+    int first;
+    logic [15:0] value;
+    u_spi.write(REG_WIDTH, 16'd3);
+    u_spi.write(REG_BUDGET, 16'd248);
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = u_link.tiles;
+      u_spi.write(REG_TILE_CYCLES, 16'h0);
+      u_camera.drive(1'b0, 1'b0, 12'h0);
+      u_camera.idle(2, 1'b1);
+      for (int y = 0; y < 16; y++) begin
+        u_camera.line_one_busy(64, lane, 1000 + y);
+        u_camera.idle(2, 1'b1);
+      end
+      u_camera.idle(4, 1'b0);
+      wait_tiles(first + 4, 400000.0, "spi: strip with one noise tile");
+      wait_link_idle(5000.0);
+      u_spi.read(REG_TILE_CYCLES, value);
+      cycles[lane] = value;
+    end
+    $display("spi: TILE_CYCLES %0d, %0d, %0d and %0d with the noise tile coded by lanes 0 to 3",
+             cycles[0], cycles[1], cycles[2], cycles[3]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (cycles[lane] == 0 || cycles[lane] > 4096
+          || cycles[lane] > cycles[0] + CYCLES_SPREAD || cycles[lane] + CYCLES_SPREAD < cycles[0])
+        fail($sformatf("spi: TILE_CYCLES %0d with the noise tile on lane %0d, %0d on lane 0; expected within %0d",
+                       cycles[lane], lane, cycles[0], CYCLES_SPREAD));
   endtask
 
   task automatic foreach_read_only(input logic [15:0] value);
