@@ -150,13 +150,16 @@ def check_link(problems):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--plant", choices=("init", "decoder", "link"),
-                        help="start the CRC from 0, let the decoder take every trailer as good, or run the link at 40 MHz")
+    parser.add_argument("--plant", choices=("init", "decoder", "link", "gap"),
+                        help="start the CRC from 0, let the decoder take every trailer as good, run the link at 40 MHz, "
+                             "or keep the line gap rule at one cycle")
     args = parser.parse_args()
     if args.plant == "init":
         model.CRC_INIT = 0
     elif args.plant == "link":
         timing.LNK_NS = 25.0
+    elif args.plant == "gap":
+        timing.line_gap = lambda tiles, sys_ns, link_words: 1
     elif args.plant == "decoder":
         split_stream = model.split_stream
 
