@@ -28,6 +28,16 @@ constraints, run records and breakdown, the kit's Liberty and the lock,
 which gave cases 21 to 24. Their status is that of release 2.0's release
 run chip_17 and of chip_16, whose layouts it equals.
 
+The plan of the 100 MHz speed grade, release 3.0 (sys_clk 10.0 ns, pix_clk
+up to 25 MHz), was read against the requirements, the plan, release 2.0's
+RTL, benches, model, constraints and run records, the kit's SRAM Liberty and
+the draft limits, which gave cases 25 to 29. The speed grade's benches,
+model and cases come first, on release 2.0's design, and the respin follows
+with them. Their status is that of the whole sign-off chip_18 (lane_19) on
+release 2.0's design with the new benches, of the benches' trial at 10.0 ns
+(runs/chip_18.rst) and of the measurement of release 2.0's layouts at 10.0 ns
+(runs/window_2.0.rst).
+
 Findings
 --------
 
@@ -422,3 +432,84 @@ Findings
        with release 1.2's 12 chip runs and 6 lane runs, each lane copy
        counted at the lane run's 5.039 mW with no fixed entry, and tb/pending
        as the one list of open items, holding none
+   * - 25
+     - The lane's strip data budget ignores the strip SRAMs' clock lead. At
+       10.0 ns with 0.30 ns uncertainty, 10.6 ns of input delay from the
+       lane's own mean clock fails all 48 capture flops by about 1.4 ns, and
+       ``sd_pull`` keeps about 1.2 ns for 2 mm and four gates.
+     - misses a target
+     - The lead L goes into both lane budgets: the strip data's input delay
+       is the time from the SRAM clock to the lane pin less L, and
+       ``sd_pull``'s output budget is L plus A_MEN's setup plus the top's
+       wire. Every constant derived from the period is derived again.
+     - the lane's sign-off at 10.0 ns with the strip class apart, and a
+       project check that the measured lead at each lane is at least what
+       the lane's constraints assume
+     - measured on release 2.0: 10.810 ns from the SRAM clock to lane 0's
+       pins less its 1.749 ns lead gives 9.061 ns, at which the lane alone
+       keeps +0.075 ns; the lane alone reads 0.190 ns better than the flat
+       path; the top leaves ``sd_pull`` 7.63 to 7.89 ns
+       (runs/window_2.0.rst). Open for the respin.
+   * - 26
+     - The lead's floor was set too low and its window is narrow: at 10.0 ns
+       lane 0 needs a lead of about 1.885 ns, while A_MEN and A_WEN have
+       positive setup, so the paths into the SRAMs close only up to about
+       2.87 ns on release 2.0's layout.
+     - misses a target
+     - Both edges are measured on release 2.0's routed chip at 10.0 ns per
+       lane and per SRAM pin class before the tree changes, L is set in the
+       middle of the window (about 2.4 ns), and the strobe path is shortened
+       at its cause if the window is too narrow.
+     - the clock arrival table with L at each lane at both corners, and the
+       flat strip read and SRAM input classes per lane with fill at 10.0 ns
+     - measured on release 2.0: the strip read needs L of at least 1.849 ns
+       (lane 0) and A_MEN of p1b0 allows 1.797 ns, so the window is empty by
+       0.053 ns; every A_MEN and A_REN path starts at read select's
+       ``load_lane`` register, so the strobe must be shortened first
+       (runs/window_2.0.rst). Open for the respin.
+   * - 27
+     - The link cannot keep up with the largest budget at 25 Mpixel/s, and
+       the cases' blanking is the 85 MHz rate's. A 65-word tile takes 1,040
+       core cycles on the link against 1,024 for its pixels, so a
+       1,024-wide strip falls 1,024 cycles behind; the config case's
+       blanking would change at 10.0 ns.
+     - breaks function
+     - The interface's per-line rule: pix_lval low for at least W/64 pixel
+       cycles between lines with the tile check on and a budget above 244
+       bytes at 25 Mpixel/s. The model takes the core period as a
+       parameter, checks both rates for 64 and 65 words, and the cases keep
+       to the rules at both rates.
+     - make model (check_blanking, check_cases, check_trailer) and make
+       cases-check in CI; a full-rate chip run at 248 bytes with the tile
+       check on and a W/64 line gap
+     - met: the checks pass at 11.764 and 10.0 ns in CI; the cases'
+       blanking and line gaps were raised (tests/cases/README.rst); run
+       workload plays crc_workload with a 16-cycle line gap and gives 128
+       sustained tiles at both rates (chip_18 and its 100 MHz trial)
+   * - 28
+     - "No slot stall" cannot judge a full-rate run, and the bench cannot
+       apply 25 MHz: its camera period was a constant 47.058 ns in twelve
+       runs, the bench's limit, so the bench check fails with pix_clk at
+       40.0 ns.
+     - misleads
+     - A full-rate run is judged by OVERRUN, LINE_LEN and FIFO_OVF clear,
+       no dropped pixels, the stream equal to the model and every tile
+       within 4,096 cycles, with SLOT_STALL allowed. The camera follows the
+       core clock (four periods and 2 ps).
+     - the sign-off's bench check at both grades, and the chip bench's
+       cases at 100 MHz on release 2.0's RTL
+     - met: the bench check passes at 11.764 ns in chip_18 and at 10.0 ns
+       with pix_clk at 40.0 ns in its trial; the workload reads STATUS 0x0118
+       (SLOT_STALL set, OVERRUN, LINE_LEN and FIFO_OVF clear) and DROPS 0 at
+       both rates
+   * - 29
+     - The lane's cycle-exact comparison with release 1.2's lane blocks the
+       lane's pipelining: one stage added to the wavelet moves ``st_done``
+       and every ``cb_valid`` by a cycle.
+     - blocks work
+     - The comparison becomes one per tile against release 2.0's lane:
+       strip pulls, payload words, plane and byte counts and the 4,096-cycle
+       bound.
+     - the revised comparison on the first pipelined commit
+     - open: release 2.0's RTL is unchanged, so make lane-match still
+       compares every cycle with release 1.2's lane and passes
