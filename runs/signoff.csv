@@ -9,7 +9,7 @@ wic_chip,exceptions,18
 wic_chip,hold_slack_ns,0.076289
 wic_chip,max_delays_ns,35.264
 wic_chip,period_ns,11.764
-wic_chip,power_mw,34.6859
+wic_chip,power_mw,34.6426
 wic_chip,setup_slack_ns,0.604544
 wic_chip,synth_cells,5904
 wic_chip,timed_endpoints,13463
