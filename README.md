@@ -58,9 +58,22 @@ with the lock beside it and an empty build folder,
 
 (the hand-off at the commit that holds the sheet, e71e68f) rebuilt both
 levels, signed them off, ran every project check and collected the
-hand-off in 48 minutes and 14 s. tb/pending lists no item. Later commits
-change documents, CI's early check and the race sweep, which `make signoff`
-does not run.
+hand-off in 48 minutes and 14 s. tb/pending lists no item.
+
+**Main is release 2.0's design with the benches, model and cases of the
+100 MHz speed grade** (release 3.0, sys_clk 10.0 ns, pix_clk up to 25 MHz,
+the link at 50 MHz; specification, section 13, Link load). Main's RTL,
+constraints and layout flow are release 2.0's; its later commits change the benches, the
+model, the cases, the documents, CI's early check and the race sweep, and
+add the strip read window measurement. The whole `make signoff` at main,
+a5218d1, built both levels from RTL to the same layouts (the chip's final
+DEF equals chip_17's byte for byte) and signed them off at 85 MHz with the
+new benches: SIGNOFF PASS at both levels, not as release runs, and every
+project check passes (run chip_18, lane_19; runs/chip_18.rst). The same
+benches and cases with the clocks at 10.0 and 40.0 ns, in a scratch copy,
+pass the sign-off's design and bench checks at both levels on release 2.0's
+RTL (the 100 MHz trial in runs/chip_18.rst). The respin of the RTL,
+constraints and layouts for 100 MHz is not started.
 
 | Release | Commit | Contents | Signed off in | Lock |
 |---|---|---|---|---|
@@ -83,9 +96,14 @@ rebuild each release from RTL through its ECOs and sign it off, and `make
 handoff RUN=chip_NN HANDOFF_RELEASE=1`, with `HANDOFF_LEVEL=link_reset` or
 `tile_crc` for releases 1.2 and 1.1, collects its hand-off (runs/chip_15.rst,
 runs/chip_13.rst, runs/chip_09.rst). Main keeps none of their ECO stages,
-patches or sign-off levels. Release 2.0 is built at main with
+patches or sign-off levels. Release 2.0 is built the same way from its own
+commit 24769c6, whose lock is both limits files with their [power] tables,
+both benches, the cases and tb/pending as that commit holds them:
 
     make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
+
+At main, whose lock is release 2.0's two limits files alone, `make signoff`
+builds the same layouts and signs them off with the speed grade's benches.
 
 ### Targets
 
@@ -127,6 +145,11 @@ lanes, pad cells and metal fill.
 | Coverage, both levels | 90% of lines and branches | lane 99.7% and 98.9%; chip 99.6% and 96.5% | lane 99.7, 99.6; chip 99.6, 99.5 |
 | Mutants, both levels | 26 of 30, 14 of 20 in control | lane 29 and 20 (19 by the locked bench alone); chip 28 and 17 | 29 and 19 |
 
+At main, the whole sign-off chip_18 (lane_19) with the speed grade's benches
+gives the same layouts and figures, but for the chip's power, 34.64 mW on a
+workload whose line gaps grew from 2 to 16 pixel cycles, and the chip's
+mutants in control logic, 18 of 20 (runs/chip_18.rst).
+
 Cells: 5,493 logic cells at the top and 7,133 in each lane, 34,025 at all
 levels (sign-off's count); 5,904 and 7,469 as synthesised, with 108 spare
 gates at the top counted apart.
@@ -155,6 +178,23 @@ gates at the top counted apart.
   runs, power_mw 34.686 at most 43.0, every project check), its board timing
   sheet and its hand-off of 20 files.
 - Review cases 15, 16 and 21 to 24 are in the review table, all met.
+- The speed grade's benches on release 2.0's design (chip_18, lane_19;
+  runs/chip_18.rst): the chip bench's camera follows the core clock (four
+  sys_clk periods and 2 ps; fastpix at 10.5/11.764 of a sys_clk period),
+  so every run but fastpix applies 47.058 ns at 11.764 ns and 40.0 ns at
+  10.0 ns; a full-rate run is judged with SLOT_STALL allowed and OVERRUN,
+  LINE_LEN, FIFO_OVF and drops checked (review case 28). The twelve chip
+  runs and six lane runs keep their names and checks.
+- The model takes the core period; the blanking check runs at 11.764 and
+  10.0 ns for 64- and 65-word tiles with the interface's per-line rule, the
+  cases keep to the rules at both rates and CI compares them with a fresh
+  generation (review case 27; model/README.rst, tests/cases/README.rst).
+- Mutants: run spi checks TILE_CYCLES lane by lane and catches lane 3's
+  tile count; the lane bench bounds the close of a tile that spends its
+  budget and catches lane mutant 100, so the lane's extra bench is gone.
+- The strip read window and the failing path classes of release 2.0's
+  routed layouts at 10.0 ns (`make strip-window`, runs/window_2.0.rst;
+  review cases 25 and 26 measured).
 
 ### Open
 
@@ -174,10 +214,25 @@ gates at the top counted apart.
   near 36.0 mW by our estimate, still under 43.0. The sign-off also gives a
   quiet scan flop about twice the clock-pin power of the kit's table
   (runs/power_1.2.rst); this was not traced.
-- Mutants that survive the sign-off's draw and that the locked benches
-  cannot reach: lane 13 and chip 6, 12, 90, 92 and 96 (tb/README.rst). Lane
-  mutant 100 is caught only by the extra bench tests/wic_lane_finish_tb.sv,
-  which a release run leaves out; the bars are met without it.
+- Mutants that survive the sign-off's draw in chip_18 (tb/README.rst):
+  lane 13 and chip 12, 90 and 92, each argued unreachable; and chip 6, lane
+  2's `u_pack.shift_data[50]` stuck at 0, which shows only when a lane's
+  payload FIFO holds three words. No chip input was found that does that
+  (a search of about 4,700 runs held two words in many and three in none),
+  and no argument holds for every input, so it stays a survivor. The lane
+  bench's bound on a tile's close is the specification's 50 cycles, looser
+  than the 24 of the extra bench it replaces.
+- Release 3.0's respin, measured on release 2.0 at 10.0 ns
+  (runs/window_2.0.rst): the strip read window is empty by 0.053 ns, since
+  every A_MEN and A_REN worst path starts at read select's `load_lane`, so
+  the strobe must be shortened first (review case 26); the wavelet's
+  lift_predict into `u_lift_b.seven_q` fails by 0.607 ns flat at 16
+  endpoints, the strip read by 0.115 ns (lane 0), and the packer's
+  `group_max_q` into `tile_cycles_max` by 0.018 ns; the lane timed alone
+  reads 0.190 ns better than flat, and the lane's strip data budget must
+  carry the SRAMs' clock lead (review case 25). `make lane-match` still
+  compares every cycle with release 1.2's lane, which a pipelined lane
+  cannot pass (review case 29).
 - The scan capture check compares with the same simulator in zero delay and
   checks only direct flop-to-flop captures; memories read as X in it.
 - Neither the flat timing nor the sign-off counts a bond pad's own
@@ -234,6 +289,7 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make power-breakdown  power by group, unit, pad, SRAM and lane from the sign-off runs
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
+    make strip-window     the strip read window and failing classes of the routed layouts at 10.0 ns
 
 Stages are redone when the content of their inputs changes, so a second
 call repeats only the sign-offs and checks.
