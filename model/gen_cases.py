@@ -319,10 +319,22 @@ def case_stall():
     packer busy, and its payload FIFO keeps that word (bit 18 set) through a
     cycle in which the packer takes neither. Few draws line the lanes up like
     this, and this seed is kept because it does.
+
+    Strip 3's tile 2 is then a fixed checkerboard instead of its draw. Lane 2
+    codes it while lane 3 ends its tile and lane 1 and two headers hold the
+    packer for seven cycles, and its LIS pass at the plane where the
+    checkerboard's detail becomes significant gives 9-bit chunks in a row,
+    so its three-word payload FIFO fills while coding (rtl/lane/lane_pack.sv).
     """
     rng = random.Random(5113)
 
     def tile_at(strip, column):
+        drawn = drawn_tile(strip, column)
+        if (strip, column) == (3, 2):
+            return tiles.checkerboard(1, 1723, 2928, 0)
+        return drawn
+
+    def drawn_tile(strip, column):
         kind = rng.random()
         low = rng.randint(0, 1800)
         high = rng.randint(low + 200, tiles.FULL)
