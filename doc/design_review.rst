@@ -33,10 +33,10 @@ up to 25 MHz), was read against the requirements, the plan, release 2.0's
 RTL, benches, model, constraints and run records, the kit's SRAM Liberty and
 the draft limits, which gave cases 25 to 29. The speed grade's benches,
 model and cases come first, on release 2.0's design, and the respin follows
-with them. Their status is that of the whole sign-off chip_18 (lane_19) on
-release 2.0's design with the new benches, of the benches' trial at 10.0 ns
-(runs/chip_18.rst) and of the measurement of release 2.0's layouts at 10.0 ns
-(runs/window_2.0.rst).
+with them. Their status is that of the whole sign-offs chip_18 and chip_19
+on release 2.0's design with the new benches, of the benches' trials at
+10.0 ns (runs/chip_18.rst, runs/chip_19.rst) and of the measurement of
+release 2.0's layouts at 10.0 ns (runs/window_2.0.rst).
 
 Findings
 --------
@@ -485,7 +485,7 @@ Findings
      - met: the checks pass at 11.764 and 10.0 ns in CI; the cases'
        blanking and line gaps were raised (tests/cases/README.rst); run
        workload plays crc_workload with a 16-cycle line gap and gives 128
-       sustained tiles at both rates (chip_18 and its 100 MHz trial)
+       sustained tiles at both rates (chip_19 and its 100 MHz trial)
    * - 28
      - "No slot stall" cannot judge a full-rate run, and the bench cannot
        apply 25 MHz: its camera period was a constant 47.058 ns in twelve
@@ -498,7 +498,7 @@ Findings
        core clock (four periods and 2 ps).
      - the sign-off's bench check at both grades, and the chip bench's
        cases at 100 MHz on release 2.0's RTL
-     - met: the bench check passes at 11.764 ns in chip_18 and at 10.0 ns
+     - met: the bench check passes at 11.764 ns in chip_19 and at 10.0 ns
        with pix_clk at 40.0 ns in its trial; the workload reads STATUS 0x0118
        (SLOT_STALL set, OVERRUN, LINE_LEN and FIFO_OVF clear) and DROPS 0 at
        both rates
