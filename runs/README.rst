@@ -59,9 +59,12 @@ wic_lane lane_18 GDS, release 2.0  +0.258   0       +0.070   0        0     162,
 wic_chip chip_17 GDS, release 2.0  +0.605   0       +0.076   0        0     162,414     PASS, release
 wic_lane lane_19 GDS, 3.0 benches  +0.258   0       +0.070   0        0     162,859     PASS
 wic_chip chip_18 GDS, 3.0 benches  +0.605   0       +0.076   0        0     162,414     PASS
+wic_lane lane_20 GDS, 3.0 benches  +0.258   0       +0.070   0        0     162,859     PASS
+wic_chip chip_19 GDS, 3.0 benches  +0.605   0       +0.076   0        0     162,414     PASS
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
 
-lane_19 and chip_18 are release 2.0's layouts, built again from its RTL at
-main, signed off with the 100 MHz speed grade's benches and cases at
-85 MHz (runs/chip_18.rst). runs/window_2.0.rst times release 2.0's routed
+lane_19 and chip_18, and lane_20 and chip_19, are release 2.0's layouts,
+built again from its RTL at main and signed off with the 100 MHz speed
+grade's benches and cases at 85 MHz (runs/chip_18.rst, runs/chip_19.rst);
+chip_19's case stall differs in one tile. runs/window_2.0.rst times release 2.0's routed
 layouts at 10.0 ns; it is a measurement, not a layout run.

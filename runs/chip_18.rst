@@ -1,6 +1,10 @@
 chip_18: release 2.0's design with the 100 MHz grade's benches
 ===============================================================
 
+Run chip_19 (runs/chip_19.rst) repeats this run with one tile of case
+stall changed, which catches chip mutant 6; its figures are this run's
+but for the chip's mutants and coverage.
+
 This run signs off release 2.0's design (RTL, constraints and layout flow
 unchanged since commit 24769c6) with the benches, model and cases of the
 100 MHz speed grade, at 85 MHz. It is not a release run: release 2.0 stays
