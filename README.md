@@ -66,14 +66,15 @@ the link at 50 MHz; specification, section 13, Link load). Main's RTL,
 constraints and layout flow are release 2.0's; its later commits change the benches, the
 model, the cases, the documents, CI's early check and the race sweep, and
 add the strip read window measurement. The whole `make signoff` at main,
-a5218d1, built both levels from RTL to the same layouts (the chip's final
+c9147e7, built both levels from RTL to the same layouts (the chip's final
 DEF equals chip_17's byte for byte) and signed them off at 85 MHz with the
-new benches: SIGNOFF PASS at both levels, not as release runs, and every
-project check passes (run chip_18, lane_19; runs/chip_18.rst). The same
-benches and cases with the clocks at 10.0 and 40.0 ns, in a scratch copy,
-pass the sign-off's design and bench checks at both levels on release 2.0's
-RTL (the 100 MHz trial in runs/chip_18.rst). The respin of the RTL,
-constraints and layouts for 100 MHz is not started.
+new benches: SIGNOFF PASS at both levels, not as release runs, every
+figure equal to the record, and every project check passes (run chip_19,
+lane_20; runs/chip_19.rst, after chip_18 at a5218d1 in runs/chip_18.rst).
+The same benches and cases with the clocks at 10.0 and 40.0 ns, in a
+scratch copy, pass the sign-off's design and bench checks at both levels
+on release 2.0's RTL (the 100 MHz trials in both records). The respin of
+the RTL, constraints and layouts for 100 MHz is not started.
 
 | Release | Commit | Contents | Signed off in | Lock |
 |---|---|---|---|---|
@@ -145,10 +146,11 @@ lanes, pad cells and metal fill.
 | Coverage, both levels | 90% of lines and branches | lane 99.7% and 98.9%; chip 99.6% and 96.5% | lane 99.7, 99.6; chip 99.6, 99.5 |
 | Mutants, both levels | 26 of 30, 14 of 20 in control | lane 29 and 20 (19 by the locked bench alone); chip 28 and 17 | 29 and 19 |
 
-At main, the whole sign-off chip_18 (lane_19) with the speed grade's benches
+At main, the whole sign-off chip_19 (lane_20) with the speed grade's benches
 gives the same layouts and figures, but for the chip's power, 34.64 mW on a
-workload whose line gaps grew from 2 to 16 pixel cycles, and the chip's
-mutants in control logic, 18 of 20 (runs/chip_18.rst).
+workload whose line gaps grew from 2 to 16 pixel cycles, the chip's
+mutants, 29 of 30 and 18 of 20 in control logic, and the chip's coverage,
+99.8% of lines and 96.6% of branches (runs/chip_18.rst, runs/chip_19.rst).
 
 Cells: 5,493 logic cells at the top and 7,133 in each lane, 34,025 at all
 levels (sign-off's count); 5,904 and 7,469 as synthesised, with 108 spare
@@ -178,10 +180,10 @@ gates at the top counted apart.
   runs, power_mw 34.686 at most 43.0, every project check), its board timing
   sheet and its hand-off of 20 files.
 - Review cases 15, 16 and 21 to 24 are in the review table, all met.
-- The speed grade's benches on release 2.0's design (chip_18, lane_19;
-  runs/chip_18.rst): the chip bench's camera follows the core clock (four
-  sys_clk periods and 2 ps; fastpix at 10.5/11.764 of a sys_clk period),
-  so every run but fastpix applies 47.058 ns at 11.764 ns and 40.0 ns at
+- The speed grade's benches on release 2.0's design (chip_19, lane_20;
+  runs/chip_18.rst, runs/chip_19.rst): the chip bench's camera follows the
+  core clock (four sys_clk periods and 2 ps; fastpix at 10.5/11.764 of a
+  sys_clk period), so every run but fastpix applies 47.058 ns at 11.764 ns and 40.0 ns at
   10.0 ns; a full-rate run is judged with SLOT_STALL allowed and OVERRUN,
   LINE_LEN, FIFO_OVF and drops checked (review case 28). The twelve chip
   runs and six lane runs keep their names and checks.
@@ -190,8 +192,10 @@ gates at the top counted apart.
   cases keep to the rules at both rates and CI compares them with a fresh
   generation (review case 27; model/README.rst, tests/cases/README.rst).
 - Mutants: run spi checks TILE_CYCLES lane by lane and catches lane 3's
-  tile count; the lane bench bounds the close of a tile that spends its
-  budget and catches lane mutant 100, so the lane's extra bench is gone.
+  tile count; case stall fills lane 2's payload FIFO with three words and
+  catches lane 2's `u_pack.shift_data[50]`; the lane bench bounds the close
+  of a tile that spends its budget and catches lane mutant 100, so the
+  lane's extra bench is gone.
 - The strip read window and the failing path classes of release 2.0's
   routed layouts at 10.0 ns (`make strip-window`, runs/window_2.0.rst;
   review cases 25 and 26 measured).
@@ -214,14 +218,13 @@ gates at the top counted apart.
   near 36.0 mW by our estimate, still under 43.0. The sign-off also gives a
   quiet scan flop about twice the clock-pin power of the kit's table
   (runs/power_1.2.rst); this was not traced.
-- Mutants that survive the sign-off's draw in chip_18 (tb/README.rst):
-  lane 13 and chip 12, 90 and 92, each argued unreachable; and chip 6, lane
-  2's `u_pack.shift_data[50]` stuck at 0, which shows only when a lane's
-  payload FIFO holds three words. No chip input was found that does that
-  (a search of about 4,700 runs held two words in many and three in none),
-  and no argument holds for every input, so it stays a survivor. The lane
-  bench's bound on a tile's close is the specification's 50 cycles, looser
-  than the 24 of the extra bench it replaces.
+- Mutants that survive the sign-off's draw in chip_19: lane 13 and chip
+  12, 90 and 92, each argued unreachable (tb/README.rst). Draws with other
+  seeds leave survivors listed there, of which lane mutant 1
+  (`lift_issue` never reset) and chip mutant 25 (the link's soft reset
+  bypass in test mode) are not argued. The lane bench's bound on a tile's
+  close is the specification's 50 cycles, looser than the 24 of the extra
+  bench it replaces.
 - Release 3.0's respin, measured on release 2.0 at 10.0 ns
   (runs/window_2.0.rst): the strip read window is empty by 0.053 ns, since
   every A_MEN and A_REN worst path starts at read select's `load_lane`, so
