@@ -5,8 +5,10 @@ This is a measurement of release 2.0's layouts at the 100 MHz grade, not a
 layout run: nothing was placed, routed or extracted again. The layouts are
 those built from commit ecca6a0, whose RTL, constraints and both layout
 flows equal 24769c6's (``git diff 24769c6 ecca6a0 --stat -- rtl constraints
-flow/wic_chip flow/wic_lane`` is empty). The netlists that we wrote again
+flow/wic_chip flow/wic_lane`` is empty). The netlists written again
 from both routed databases were byte for byte those of the flat timing.
+The same command on the build of the whole sign-off chip_18 gave the same
+tables (runs/chip_18.rst).
 
 ``make strip-window TOOL_THREADS=3`` ran the four timing sessions in 4 s
 (4.4 s with the tables) and wrote ``build/window/``. Every figure below
