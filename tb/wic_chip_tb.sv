@@ -522,13 +522,19 @@ module wic_chip_tb;
   // Registers after a case that had neither overrun nor line error
   task automatic check_after_case(input string name);
     logic [15:0] status;
+    logic [15:0] irq_enable;
     u_spi.read(REG_STATUS, status);
+    u_spi.read(REG_IRQ_EN, irq_enable);
     if (status[2:0] !== 3'b000)
       fail($sformatf("%s: STATUS 0x%04h, OVERRUN, LINE_LEN and FIFO_OVF expected 0", name, status));
     if (status[4] !== (frames_sent() > 0))
       fail($sformatf("%s: STATUS.FRAME_DONE is %b after %0d frames", name, status[4], frames_sent()));
-    if (sys_error !== |status[3:0])
+    // SLOT_STALL is a load indication, set in normal running at the full rate, so
+    // neither the error pin nor the error interrupt follows it
+    if (sys_error !== |status[2:0])
       fail($sformatf("%s: sys_error is %b with STATUS 0x%04h", name, sys_error, status));
+    if (spi_irq !== ((status[4] && irq_enable[0]) || (|status[2:0] && irq_enable[1])))
+      fail($sformatf("%s: spi_irq is %b with STATUS 0x%04h and IRQ_EN 0x%04h", name, spi_irq, status, irq_enable));
     u_spi.expect_reg(REG_DROPS, 16'h0, 16'hFFFF, {name, ": DROPS"});
     u_spi.expect_reg(REG_FRAMES, 16'(frames_sent()), 16'hFFFF, {name, ": FRAMES"});
     u_spi.expect_reg(REG_TILES, 16'(case_tiles), 16'hFFFF, {name, ": TILES"});
@@ -591,6 +597,7 @@ module wic_chip_tb;
   task automatic run_plain(input string name, input string case_name, input bit held_stops = 1'b0);
     int cycles;
     load_case(case_name);
+    u_spi.write(REG_IRQ_EN, 16'h0002);
     configure_first();
     fork
       play_case(1'b1);
