@@ -31,7 +31,8 @@ spi_irq         out N10     async      interrupt, high active
 sys_clk         in  S07     sys_clk    core clock, 85 MHz (25 MHz in shift)
 sys_rst_n       in  S05     async      reset, low active
 sys_frame_done  out S09     async      a frame has been sent
-sys_error       out S10     async      OR of the error status bits
+sys_error       out S10     async      OR of STATUS bits 2-0 (OVERRUN,
+                                       LINE_LEN, FIFO_OVF)
 test_mode       in  S11     static     1 in test modes
 scan_en         in  S12     sys_clk    1 while shifting
 scan_in[3:0]    in  E05-E08 sys_clk    scan chain inputs
@@ -271,7 +272,7 @@ Address Name         Bits   Reset   Meaning
 \                    4      0       FRAME_DONE, W1C: a frame has been sent
 \                    8      0       level of sys_frame_done, read only
 0x05    IRQ_EN       0      0       spi_irq follows FRAME_DONE
-\                    1      0       spi_irq follows any of STATUS bits 3-0
+\                    1      0       spi_irq follows any of STATUS bits 2-0
 0x06    FRAMES       15-0   0       frames sent, read only
 0x07    TILES        15-0   0       tiles sent, read only
 0x08    DROPS        15-0   0       strips discarded, read only
@@ -289,8 +290,9 @@ and rewrites the whole of CTRL to pulse a reset. Such a host never turns the
 trailer on, and its stream stays release 1.0's bit for bit. Address 0x0B
 stays unused.
 
-sys_error is the OR of STATUS bits 3 to 0. spi_irq is (FRAME_DONE and
-IRQ_EN[0]) or (sys_error and IRQ_EN[1]).
+sys_error is the OR of STATUS bits 2 to 0. SLOT_STALL is a load
+indication and sets neither sys_error nor the error interrupt. spi_irq is
+(FRAME_DONE and IRQ_EN[0]) or (sys_error and IRQ_EN[1]).
 
 Where requests meet
 -------------------

@@ -147,15 +147,17 @@ module wic_cfg
     end
   end
 
-  // Pins, from flops so that they never glitch
+  // Pins, from flops so that they never glitch. The error pin and the error
+  // interrupt follow OVERRUN, LINE_LEN and FIFO_OVF; SLOT_STALL is a load
+  // indication and only a status bit.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sys_error <= 1'b0;
       spi_irq   <= 1'b0;
     end else begin
-      sys_error <= |status[3:0];
-      spi_irq   <= (status[4] && irq_enable[0]) || (|status[3:0] && irq_enable[1]);
+      sys_error <= |status[2:0];
+      spi_irq   <= (status[4] && irq_enable[0]) || (|status[2:0] && irq_enable[1]);
     end
   end
 
