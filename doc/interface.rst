@@ -63,16 +63,16 @@ Test timing
 ~~~~~~~~~~~
 
 In the shift mode test_mode and scan_en are held high and sys_clk runs at
-40 ns from the tester. The tester changes every input, sys_rst_n and
-scan_in included, between 5 and 10 ns after each rising edge of sys_clk at
-the pins, and strobes the outputs (scan_out) at the end of the cycle; they
-are valid 10 ns after the rising edge. The 5 ns covers the clock tree's
-latency inside the chip, so that scan inputs meet hold and reset releases
-meet removal at every flop. Each scan_out pin shows its chain's bit only
-while scan_en is high and reads 0 otherwise, so in the functional mode the
-scan outputs hold still. After a capture cycle with scan_en low, the
-tester raises scan_en in the same window, 5 to 10 ns after the capture
-edge, and the first bit of the unload is valid at the end of that cycle.
+40 ns from the tester. The tester changes every input, sys_rst_n and scan_in
+included, between 5 and 10 ns after each rising edge of sys_clk at the pins,
+and strobes the outputs (scan_out) at the end of the cycle; they are valid
+from 10 ns before the next rising edge. The 5 ns covers the clock tree's
+latency inside the chip, so that scan inputs meet hold and reset releases meet
+removal at every flop. Each scan_out pin shows its chain's bit only while
+scan_en is high and reads 0 otherwise, so in the functional mode the scan
+outputs hold still. After a capture cycle with scan_en low, the tester raises
+scan_en in the same window, 5 to 10 ns after the capture edge, and the first
+bit of the unload is valid at the end of that cycle.
 
 Pixel port
 ----------
@@ -85,7 +85,9 @@ between lines and pix_fval for at least two between frames. A frame begins
 with the rise of pix_fval and ends with its fall. pix_fval must rise at least
 one rising edge of pix_clk before the first pixel of the frame, because a
 pixel in the cycle of the rise is dropped (the line then comes out one pixel
-short and sets LINE_LEN).
+short and sets LINE_LEN). pix_clk may stop after giving two rising edges
+with pix_fval low at the end of a frame, and that frame is then coded and
+sent as usual.
 
 The width is configured (``WIDTH``); the height is not, and any number of
 lines is allowed. At the full rate of one pixel every four sys_clk cycles,
@@ -203,8 +205,10 @@ edges.
 Two register writes, which take about 2.5 us over SPI, do so whenever
 lnk_clk runs. A formatter that stops lnk_clk changes what a reset does:
 
-* A pulse of ``CTRL.LNK_RST`` made while lnk_clk is stopped is ignored. When
-  lnk_clk starts again the link goes on with the tile where it stopped.
+* A pulse of ``CTRL.LNK_RST`` made while lnk_clk is stopped, with the
+  clearing write ending at least 12 sys_clk cycles before lnk_clk starts
+  again, is ignored. When lnk_clk starts again the link goes on with the
+  tile where it stopped.
 * A bit that is still set when lnk_clk starts again resets the link at the
   second rising edge after the restart, so at most two more nibbles of the
   current tile are launched before lnk_valid falls. The tile is then sent
@@ -264,18 +268,21 @@ Address Name         Bits   Reset   Meaning
 0x03    BUDGET       7-0    248     bytes per tile; taken as 16 below 16 and as
                                     248 above 248 when a strip opens
 0x04    STATUS       0      0       OVERRUN, W1C: a strip was discarded
+                                    because its buffer was not free
 \                    1      0       LINE_LEN, W1C: a line of another length than
                                     the width
 \                    2      0       FIFO_OVF, W1C: the pixel FIFO was full
 \                    3      0       SLOT_STALL, W1C: a tile waited for its slot
-                                    while a lane was idle
+                                    while a lane was idle; set in normal
+                                    running at the full rate
 \                    4      0       FRAME_DONE, W1C: a frame has been sent
 \                    8      0       level of sys_frame_done, read only
 0x05    IRQ_EN       0      0       spi_irq follows FRAME_DONE
 \                    1      0       spi_irq follows any of STATUS bits 2-0
 0x06    FRAMES       15-0   0       frames sent, read only
 0x07    TILES        15-0   0       tiles sent, read only
-0x08    DROPS        15-0   0       strips discarded, read only
+0x08    DROPS        15-0   0       strips discarded because their buffer
+                                    was not free, read only
 0x09    TILE_CYCLES  15-0   0       most cycles a lane spent on one tile; a
                                     write clears it
 0x0A    LANES        3-0    4       NUM_LANES, read only

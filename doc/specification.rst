@@ -121,7 +121,7 @@ the lane has no clock mux and is timed in ``func`` and ``shift``. The chip
 has full scan in four chains (section 12). Each lane gates the clocks of its
 register banks with nineteen ``sg13g2_slgcp_1`` cells behind the
 ``wic_clkgate`` wrapper, whose test enable is scan_en (section 11). The top's
-units are not clock gated.
+event-driven banks are clock gated too (section 11).
 
 Resets
 ~~~~~~
@@ -144,6 +144,7 @@ CTRL.PIX_RST  The pixel receiver and both sides of the pixel FIFO are cleared.
               strips are coded and sent as usual. The frame that was cut raises
               no frame done. On release the receiver waits for the next rising
               edge of pix_fval and ignores the rest of the frame in progress.
+              A pixel reset sets no OVERRUN and adds nothing to DROPS.
 CTRL.LNK_RST  The link transmitter stops, lnk_valid falls, and the nibble and
               word position are cleared. The published and sent tile counts
               are kept. On release the transmitter sends the tile it was
@@ -154,12 +155,15 @@ spi_cs_n high The SPI bit counter and shift register are reset asynchronously
               sys_rst_n alone.
 ============= =================================================================
 
-A write to CTRL takes effect in the sys_clk domain at most 12 sys_clk cycles
-after the rising edge of spi_cs_n that ends it. A domain reset is released
-two cycles of that domain's clock later. So a rising edge of pix_fval that
-is sampled 4 pix_clk cycles or more after the releasing write ends starts a
-frame, and the link sends its first nibble at most 8 lnk_clk cycles after the
-release if lnk_ready is high.
+A write to any register takes effect in the sys_clk domain at most 12 sys_clk
+cycles after the rising edge of spi_cs_n that ends it. A domain reset is
+released two cycles of that domain's clock later. So a rising edge of pix_fval
+that is sampled 4 pix_clk cycles or more after the releasing write ends starts
+a frame, and the link sends its first nibble at most 8 lnk_clk cycles after
+the release if lnk_ready is high. After sys_rst_n rises, a rising edge of
+pix_fval sampled at the fifth rising edge of pix_clk or later, with pix_fval
+sampled low at the edge before, starts a frame. A frame whose pix_fval rises
+earlier may be ignored, and then is ignored whole.
 
 3. Pixel receiver and FIFO
 --------------------------
@@ -183,14 +187,14 @@ Tag   Name         When
 3     frame end    pix_fval falls (a line end is implied)
 ===== ============ =========================================================
 
-A frame start is seen only when the receiver saw pix_fval low before, so
-after a reset the frame in progress is ignored. The frame start takes the
-cycle in which pix_fval is first seen high, so a pixel in that cycle is
-dropped, and the interface asks the camera to raise pix_fval at least one
-cycle before the first pixel. A line end is sent when pix_lval falls after
-at least one valid pixel while pix_fval stays high. A frame end implies the
-line end, and a frame start during a line ends that line too. The data bits
-of entries other than pixels are not used.
+A frame start is seen only when the receiver saw pix_fval low before, so after
+a reset the frame in progress is ignored. The frame start takes the cycle in
+which pix_fval is first seen high, so a pixel in that cycle is dropped, and
+the interface asks the camera to raise pix_fval at least one cycle before the
+first pixel. A line end is sent when pix_lval falls after at least one valid
+pixel while pix_fval stays high. A frame end implies the line end of a line
+that has a valid pixel and has not ended, and a frame start during a line ends
+that line too. The data bits of entries other than pixels are not used.
 
 The FIFO has eight entries and Gray-coded pointers crossing through
 two-stage synchronisers. It is written at most once per pix_clk cycle and
@@ -1037,15 +1041,15 @@ Link occupancy                85.0%       86.3%      100.0%      101.6%
 lnk_clk cycles left per tile  90          82         0           -8
 ============================= =========== ========== =========== ==========
 
-The cycles left are the formatter's room for throttling. At 21.25 Mpixel/s
-it may hold lnk_ready low for about 82 cycles a tile on average, at the
-largest budget and the full pixel rate, before tiles wait for their slots.
-At 25 Mpixel/s there is no room, and with the trailer on at a budget above
-244 bytes the link falls 8 cycles a tile behind the pixels. The line gap
-rule of the interface document (section Pixel port) gives that time back,
-16 lines of W/64 pixel cycles for each strip of W/16 tiles. The interface
-bounds neither the load nor the throttling. The table is printed by the
-model's ``check_trailer.py``.
+The cycles left are the formatter's room for throttling. At 21.25 Mpixel/s it
+may hold lnk_ready low for about 82 cycles a tile on average, at the largest
+budget and the full pixel rate, before the link falls behind the pixels. At
+25 Mpixel/s there is no room, and with the trailer on at a budget above
+244 bytes the link falls 8 cycles a tile behind the pixels. The line gap rule
+of the interface document (section Pixel port) gives that time back, 16 lines
+of W/64 pixel cycles for each strip of W/16 tiles. The interface bounds
+neither the load nor the throttling. The table is printed by the model's
+``check_trailer.py``.
 
 Link reset at a tile's last nibble
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
