@@ -4,6 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/lane_diodes_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

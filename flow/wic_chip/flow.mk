@@ -144,14 +144,15 @@ chip_log = $(CHIP_BUILD)/$(1).log
 
 # Global route with timing repair and antenna diodes
 $(CHIP_STAMPS)/grt.stamp: $(CHIP_RESULTS)/4_cts.odb $(CHIP_ROUTE_INPUTS) flow/wic_chip/global_route_setup.tcl \
-                          flow/wic_chip/fastroute.tcl flow/wic_chip/lane_diodes.tcl
+                          flow/wic_chip/fastroute.tcl flow/wic_chip/lane_diodes.tcl flow/wic_chip/lane_diodes_post.tcl
 
 # The router need not stop where a route ends with overflow, but it then writes
 # that route's congestion report: the first route's, and one after each repair's
 # incremental route. The stage fails on any of them, so that detailed routing
 # starts from routes without overflow. Reports of an earlier run are removed first.
 CHIP_GRT_REPORTS = $(addprefix $(CHIP_ORFS)/reports/ihp-sg13g2/wic_chip/base/congestion, \
-                   .rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt)
+                   .rpt _post_repair_design.rpt _post_repair_timing.rpt _post_recover_power.rpt \
+                   _post_lane_diodes.rpt)
 
 $(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_STAMPS)/grt.stamp
 	rm -f $(CHIP_GRT_REPORTS)
