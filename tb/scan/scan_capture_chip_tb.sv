@@ -195,10 +195,16 @@ module scan_capture_chip_tb;
     // The reset is released 5 ns after a rising edge, as the tester changes its inputs
     // (interface document, "Test timing"). Released at a falling edge, it would meet the
     // pixel port's falling-edge flops inside their recovery window.
+    // test_mode is set at time zero, the reset, scan_en and the scan inputs 5 ns later,
+    // as the tester changes its inputs. Asserted at time zero, the reset would clear the
+    // flops ahead of the pixel port's falling-edge flops in their chain together with
+    // the edge that test_mode's clock mux makes at their inverted clock as it leaves the
+    // unknown state, and break their setup check before any clock has run.
     test_mode = 1'b1;
+    #5ns;
+    sys_rst_n = 1'b0;
     scan_en = 1'b1;
     scan_in = '0;
-    sys_rst_n = 1'b0;
     repeat (4) @(posedge sys_clk);
     #(period / 8) sys_rst_n = 1'b1;
     repeat (2) @(negedge sys_clk);
