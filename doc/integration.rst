@@ -132,7 +132,11 @@ README names, with ``HANDOFF_LEVEL=tile_crc`` and ``HANDOFF_LEVEL=link_reset``.
 Release 1.2's link reset takes effect at lnk_clk edges, with the latency and
 the host rule that the interface document gives (Stream link). Release 2.0
 keeps release 1.2's function, pins, ports and outline and is laid out from
-its RTL, so its hand-off is the chip's own (``make handoff``).
+its RTL, so its hand-off is the chip's own (``make handoff``). Release 2.1
+is release 2.0 with sys_error and the error interrupt formed from STATUS
+bits 2 to 0 alone (interface document, register table), laid out again from
+its RTL with release 2.0's floorplan, pins and outline; its hand-off is the
+chip's own too.
 
 Bonding
 -------

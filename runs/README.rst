@@ -61,6 +61,10 @@ wic_lane lane_19 GDS, 3.0 benches  +0.258   0       +0.070   0        0     162,
 wic_chip chip_18 GDS, 3.0 benches  +0.605   0       +0.076   0        0     162,414     PASS
 wic_lane lane_20 GDS, 3.0 benches  +0.258   0       +0.070   0        0     162,859     PASS
 wic_chip chip_19 GDS, 3.0 benches  +0.605   0       +0.076   0        0     162,414     PASS
+wic_lane lane_21 GDS, error pin    +0.258   0       +0.070   0        0     162,859     PASS
+wic_chip chip_20 GDS, error pin    +0.135   0       +0.024   0        0     163,580     FAIL (antenna)
+wic_lane lane_22 GDS, release 2.1  +0.258   0       +0.070   0        0     162,859     PASS
+wic_chip chip_21 GDS, release 2.1  +0.147   0       +0.030   0        0     165,227     PASS
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
 
 lane_19 and chip_18, and lane_20 and chip_19, are release 2.0's layouts,
@@ -68,3 +72,9 @@ built again from its RTL at main and signed off with the 100 MHz speed
 grade's benches and cases at 85 MHz (runs/chip_18.rst, runs/chip_19.rst);
 chip_19's case stall differs in one tile. runs/window_2.0.rst times release 2.0's routed
 layouts at 10.0 ns; it is a measurement, not a layout run.
+
+lane_21 and chip_20 laid out the error pin's mend (release 2.1's RTL) from
+RTL; the chip failed the antenna check and the project's scan capture check
+(runs/chip_20.rst). lane_22 and chip_21 are release 2.1's layouts with both
+fixed, recorded (runs/chip_21.rst). Their rows give the worst setup and
+hold over the modes, as chip_16's to chip_19's do.

@@ -1,19 +1,19 @@
 name,figure,value
 wic_chip,bench_lane_tile_cycles,2124
 wic_chip,bench_sustained_tiles,128
-wic_chip,cell_area_um2,162414
+wic_chip,cell_area_um2,165227
 wic_chip,core_area_um2,7.11464e+06
 wic_chip,die_area_um2,1.17649e+07
-wic_chip,excepted_endpoints,384
+wic_chip,excepted_endpoints,382
 wic_chip,exceptions,18
-wic_chip,hold_slack_ns,0.076289
+wic_chip,hold_slack_ns,0.030277
 wic_chip,max_delays_ns,35.264
 wic_chip,period_ns,11.764
-wic_chip,power_mw,34.6426
-wic_chip,setup_slack_ns,0.604544
-wic_chip,synth_cells,5904
-wic_chip,timed_endpoints,13463
-wic_chip,wire_length_um,1.33603e+06
+wic_chip,power_mw,34.8076
+wic_chip,setup_slack_ns,0.147395
+wic_chip,synth_cells,5901
+wic_chip,timed_endpoints,13462
+wic_chip,wire_length_um,1.39128e+06
 wic_chip_link_reset,bench_lane_tile_cycles,2124
 wic_chip_link_reset,bench_sustained_tiles,128
 wic_chip_link_reset,cell_area_um2,158063
