@@ -421,6 +421,9 @@ module race_chip_tb;
       limit_ns = 400000.0 + 30000.0 * event_count;
     if (!$value$plusargs("reference=%d", reference))
       reference = (lines / 16) * (width_m1 + 1);
+    // The camera starts once its period is set: four sys_clk periods and 2 ps, as in the
+    // chip bench, 47.058 ns at 85 MHz
+    u_camera.period = 4.0 * sys_period + 0.002;
     $display("race START events %0d width %0d budget %0d lines %0d resolve %0d sys_period %0.3f",
              event_count, width_m1, budget, lines, resolve, sys_period);
 
