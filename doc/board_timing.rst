@@ -49,12 +49,12 @@ this sheet is timed through an SRAM.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 2.0's chip in run chip_17, at commit 24769c619a26, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 2.1's chip in run chip_22, at commit 177ea7b9e9ea, in the modes func, shift, capture at the slow and fast corners.
 
-.. flat input wic_chip.v sha256 49c55c8fe5f7587cbdaa2b78d9c55c6918db93011bed7c8f331de9ac7c69b206
+.. flat input wic_chip.v sha256 33a6600012c53aea89161053749d28d73086a59053488b11c0961eadf9406286
 .. flat input wic_lane.v sha256 dfda9967e76e943d861660a9f7ac92cc67fbca7711ccd7ff9d51ebd835795782
-.. flat input wic_chip_slow.spef sha256 ef5144ccca53a82522a897dac8ab4a72745655fe4334f4dcf9650cf3134a90ec
-.. flat input wic_chip_fast.spef sha256 26a7308db439e223f34d0a8a58620b6e6b6998e6430039e087f71d80e7f328e6
+.. flat input wic_chip_slow.spef sha256 d615dd58a80ac4891a916a4bd55d1ac4ef378f0b1523e573a7cb0a4cda8f3764
+.. flat input wic_chip_fast.spef sha256 e0ba9318566278cce49fca4ecc8f4a6153400190e36d143d78ab1959143c0d14
 .. flat input wic_lane_slow.spef sha256 de16f540f442164f784f49a16e7b31e69240a97137c23bbf745f39e6a2d70d18
 .. flat input wic_lane_fast.spef sha256 bff0ee2ff1013495717e4ebe19b185968dee6df6939bee07ddb2db84d99db779
 .. flat modes func shift capture
@@ -76,14 +76,14 @@ input change between 2 ns and 9 ns after either edge, which leaves a DDR bit
 =================== ====== ========== ====== ========= ======
 Pin, capturing edge Corner Setup (ns) Margin Hold (ns) Margin
 =================== ====== ========== ====== ========= ======
-pix_d, rising edge  slow   1.89       12.64  1.07      0.93
-pix_d, falling edge slow   2.09       12.44  1.10      0.90
-pix_lval            slow   1.58       36.48  1.09      0.91
-pix_fval            slow   1.58       36.48  1.04      0.96
-pix_d, rising edge  fast   1.58       12.95  0.53      1.47
-pix_d, falling edge fast   1.66       12.87  0.53      1.47
-pix_lval            fast   1.45       36.61  0.50      1.50
-pix_fval            fast   1.43       36.63  0.50      1.50
+pix_d, rising edge  slow   1.90       12.63  0.99      1.01
+pix_d, falling edge slow   2.05       12.48  1.00      1.00
+pix_lval            slow   1.80       36.26  0.90      1.10
+pix_fval            slow   1.50       36.56  1.11      0.89
+pix_d, rising edge  fast   1.58       12.95  0.51      1.49
+pix_d, falling edge fast   1.64       12.89  0.50      1.50
+pix_lval            fast   1.54       36.52  0.42      1.58
+pix_fval            fast   1.40       36.66  0.53      1.47
 =================== ====== ========== ====== ========= ======
 
 .. end generated pixel
@@ -109,8 +109,8 @@ and 2 ns of hold.
 ====== =============== ============= =============== ====== ============== ======
 Corner Earliest change Latest change Formatter setup Margin Formatter hold Margin
 ====== =============== ============= =============== ====== ============== ======
-slow   7.96            10.57         9.43            1.43   7.96           5.96
-fast   3.00            4.78          15.22           7.22   3.00           1.00
+slow   8.29            11.29         8.71            0.71   8.29           6.29
+fast   3.19            5.06          14.94           6.94   3.19           1.19
 ====== =============== ============= =============== ====== ============== ======
 
 .. end generated stream
@@ -123,8 +123,8 @@ the 30 mA output pad. Its delay from lnk_clk at the pins is:
 ====== ============= ============
 Corner Shortest (ns) Longest (ns)
 ====== ============= ============
-slow   5.53          6.18
-fast   2.39          2.67
+slow   5.65          6.31
+fast   2.43          2.71
 ====== ============= ============
 
 .. end generated forwarded
@@ -137,7 +137,7 @@ after the edge before it:
 ========= ====== ========== ====== ========= ======
 Pin       Corner Setup (ns) Margin Hold (ns) Margin
 ========= ====== ========== ====== ========= ======
-lnk_ready slow   2.65       8.35   -0.60     0.60
+lnk_ready slow   2.61       8.39   -0.55     0.55
 lnk_ready fast   1.44       9.56   -0.24     0.24
 ========= ====== ========== ====== ========= ======
 
@@ -174,10 +174,10 @@ of the SPI bit counter, which spi_cs_n resets while it is high.
 ======== ====== ========== ====== ========= ======
 Pin      Corner Setup (ns) Margin Hold (ns) Margin
 ======== ====== ========== ====== ========= ======
-spi_mosi slow   4.95       55.05  -0.42     0.42
-spi_cs_n slow   4.42       55.58  -0.78     0.78
-spi_mosi fast   3.78       56.22  -0.14     0.14
-spi_cs_n fast   3.55       56.45  -0.27     0.27
+spi_mosi slow   4.83       55.17  -0.40     0.40
+spi_cs_n slow   4.54       55.46  -0.89     0.89
+spi_mosi fast   3.76       56.24  -0.17     0.17
+spi_cs_n fast   3.61       56.39  -0.33     0.33
 ======== ====== ========== ====== ========= ======
 
 .. end generated spi
@@ -191,8 +191,8 @@ after the launching edge and the setup that the host is left with.
 ====== =============== ============= ========== ======
 Corner Earliest change Latest change Host setup Margin
 ====== =============== ============= ========== ======
-slow   10.42           15.12         84.88      34.88
-fast   4.27            8.09          91.91      41.91
+slow   10.66           15.35         84.65      34.65
+fast   4.34            8.16          91.84      41.84
 ====== =============== ============= ========== ======
 
 .. end generated miso
@@ -217,8 +217,8 @@ resets directly.
 ====== ========================= ======= ============ =========== ===================== ======
 Corner Clock insertion, shortest Longest Setup margin Hold margin Reset arrival, latest Margin
 ====== ========================= ======= ============ =========== ===================== ======
-slow   1.50                      3.75    1.10         0.28        2.21                  9.17
-fast   0.63                      1.54    4.30         0.07        0.92                  10.70
+slow   1.72                      4.14    0.43         0.28        2.44                  9.07
+fast   0.72                      1.69    4.34         0.07        0.98                  10.69
 ====== ========================= ======= ============ =========== ===================== ======
 
 .. end generated core
@@ -244,12 +244,12 @@ flop's clock pin.
 ============== ====== =============== ============= ===== ======
 Pin            Corner Earliest change Latest change Bound Margin
 ============== ====== =============== ============= ===== ======
-sys_frame_done slow   13.06           14.75         23.50 12.26
-sys_error      slow   12.62           14.58         23.50 12.32
-spi_irq        slow   12.15           13.99         23.50 12.89
-sys_frame_done fast   5.34            6.14          23.50 18.82
-sys_error      fast   5.23            6.12          23.50 18.82
-spi_irq        fast   5.06            5.91          23.50 19.02
+sys_frame_done slow   14.18           15.96         23.50 11.58
+sys_error      slow   13.24           15.30         23.50 12.20
+spi_irq        slow   12.65           14.28         23.50 13.23
+sys_frame_done fast   5.75            6.59          23.50 18.58
+sys_error      fast   5.45            6.37          23.50 18.79
+spi_irq        fast   5.24            6.03          23.50 19.13
 ============== ====== =============== ============= ===== ======
 
 .. end generated status
@@ -272,7 +272,7 @@ VDD    8    E02, E15, N05, N11, N15, S04, S08, S13
 VSS    8    E01, E16, N04, N12, N16, S03, S06, S14
 ====== ==== ======================================
 
-The sign-off's power on its workload at the typical corner is 34.69 mW, of which 11.56 mW is in the pad cells.
+The sign-off's power on its workload at the typical corner is 34.81 mW, of which 11.51 mW is in the pad cells.
 
 .. end generated supplies
 
@@ -311,38 +311,38 @@ tester's 5 ns and 10 ns.
 ======= ========= ====== ================ ====== ============= ======
 Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
-shift   scan_in   slow   2.06             2.94   38.26         28.26
-shift   scan_in   fast   0.96             4.04   38.78         28.78
-shift   sys_rst_n slow   2.04             2.96   18.49         8.49
-shift   sys_rst_n fast   0.90             4.10   18.78         8.78
-shift   pix_d     slow   2.31             2.69   19.23         9.22
-shift   pix_d     fast   1.08             3.92   19.04         9.04
-shift   pix_lval  slow   2.34             2.66   39.76         29.76
-shift   pix_lval  fast   1.05             3.95   39.26         29.26
-shift   pix_fval  slow   2.28             2.72   39.75         29.75
-shift   pix_fval  fast   1.05             3.95   39.28         29.28
-shift   lnk_ready slow   0.88             4.12   38.09         28.09
-shift   lnk_ready fast   0.41             4.59   38.56         28.56
+shift   scan_in   slow   2.48             2.52   38.77         28.77
+shift   scan_in   fast   1.13             3.87   38.99         28.99
+shift   sys_rst_n slow   2.64             2.36   19.13         9.13
+shift   sys_rst_n fast   1.11             3.89   19.05         9.05
+shift   pix_d     slow   2.58             2.42   19.60         9.60
+shift   pix_d     fast   1.21             3.79   19.21         9.21
+shift   pix_lval  slow   2.49             2.51   39.86         29.86
+shift   pix_lval  fast   1.12             3.88   39.30         29.30
+shift   pix_fval  slow   2.70             2.30   40.15         30.15
+shift   pix_fval  fast   1.23             3.77   39.45         29.45
+shift   lnk_ready slow   1.36             3.64   38.52         28.52
+shift   lnk_ready fast   0.59             4.41   38.71         28.71
 shift   spi_cs_n  slow   held by the mode
 shift   spi_cs_n  fast   held by the mode
-shift   spi_mosi  slow   1.57             3.43   38.65         28.65
-shift   spi_mosi  fast   0.72             4.28   38.80         28.80
-capture scan_in   slow   2.06             2.94   38.26         28.26
-capture scan_in   fast   0.96             4.04   38.78         28.78
-capture sys_rst_n slow   2.04             2.96   18.49         8.49
-capture sys_rst_n fast   0.90             4.10   18.78         8.78
-capture pix_d     slow   2.31             2.69   19.23         9.22
-capture pix_d     fast   1.08             3.92   19.04         9.04
-capture pix_lval  slow   2.34             2.66   39.76         29.76
-capture pix_lval  fast   1.05             3.95   39.26         29.26
-capture pix_fval  slow   2.28             2.72   39.75         29.75
-capture pix_fval  fast   1.05             3.95   39.28         29.28
-capture lnk_ready slow   0.88             4.12   38.09         28.09
-capture lnk_ready fast   0.41             4.59   38.56         28.56
+shift   spi_mosi  slow   1.81             3.19   38.97         28.97
+shift   spi_mosi  fast   0.78             4.22   38.90         28.90
+capture scan_in   slow   2.48             2.52   38.77         28.77
+capture scan_in   fast   1.13             3.87   38.99         28.99
+capture sys_rst_n slow   2.64             2.36   19.13         9.13
+capture sys_rst_n fast   1.11             3.89   19.05         9.05
+capture pix_d     slow   2.58             2.42   19.60         9.60
+capture pix_d     fast   1.21             3.79   19.21         9.21
+capture pix_lval  slow   2.49             2.51   39.86         29.86
+capture pix_lval  fast   1.12             3.88   39.30         29.30
+capture pix_fval  slow   2.70             2.30   40.15         30.15
+capture pix_fval  fast   1.23             3.77   39.45         29.45
+capture lnk_ready slow   1.36             3.64   38.52         28.52
+capture lnk_ready fast   0.59             4.41   38.71         28.71
 capture spi_cs_n  slow   held by the mode
 capture spi_cs_n  fast   held by the mode
-capture spi_mosi  slow   1.57             3.43   38.65         28.65
-capture spi_mosi  fast   0.72             4.28   38.80         28.80
+capture spi_mosi  slow   1.81             3.19   38.97         28.97
+capture spi_mosi  fast   0.78             4.22   38.90         28.90
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_inputs
@@ -357,26 +357,26 @@ latest change is the falling edge of sys_clk passed through the pads.
 ======= ========= ====== ================ ====== ============= ======
 Mode    Pin       Corner Earliest change  Margin Latest change Margin
 ======= ========= ====== ================ ====== ============= ======
-shift   scan_out  slow   7.75             7.75   12.94         17.06
-shift   scan_out  fast   3.03             3.03   5.89          24.11
-shift   lnk_d     slow   15.26            15.26  18.39         11.61
-shift   lnk_d     fast   6.18             6.18   8.51          21.49
-shift   lnk_valid slow   15.30            15.30  18.36         11.64
-shift   lnk_valid fast   6.21             6.21   8.49          21.51
-shift   lnk_fclk  slow   6.82             6.82   29.37         0.63
-shift   lnk_fclk  fast   2.94             2.94   24.45         5.55
-shift   spi_miso  slow   12.22            12.22  15.31         14.69
-shift   spi_miso  fast   5.05             5.05   7.15          22.85
+shift   scan_out  slow   8.01             8.01   11.88         18.12
+shift   scan_out  fast   3.14             3.14   5.55          24.45
+shift   lnk_d     slow   16.16            16.16  19.61         10.39
+shift   lnk_d     fast   6.59             6.59   8.98          21.02
+shift   lnk_valid slow   16.37            16.37  19.57         10.43
+shift   lnk_valid fast   6.65             6.65   8.97          21.03
+shift   lnk_fclk  slow   7.33             7.33   29.84         0.16
+shift   lnk_fclk  fast   3.13             3.13   24.62         5.38
+shift   spi_miso  slow   12.66            12.66  15.76         14.24
+shift   spi_miso  fast   5.20             5.20   7.31          22.69
 capture scan_out  slow   held by the mode
 capture scan_out  fast   held by the mode
-capture lnk_d     slow   15.26            15.26  18.39         11.61
-capture lnk_d     fast   6.18             6.18   8.51          21.49
-capture lnk_valid slow   15.30            15.30  18.36         11.64
-capture lnk_valid fast   6.21             6.21   8.49          21.51
-capture lnk_fclk  slow   6.82             6.82   29.37         0.63
-capture lnk_fclk  fast   2.94             2.94   24.45         5.55
-capture spi_miso  slow   12.22            12.22  15.31         14.69
-capture spi_miso  fast   5.05             5.05   7.15          22.85
+capture lnk_d     slow   16.16            16.16  19.61         10.39
+capture lnk_d     fast   6.59             6.59   8.98          21.02
+capture lnk_valid slow   16.37            16.37  19.57         10.43
+capture lnk_valid fast   6.65             6.65   8.97          21.03
+capture lnk_fclk  slow   7.33             7.33   29.84         0.16
+capture lnk_fclk  fast   3.13             3.13   24.62         5.38
+capture spi_miso  slow   12.66            12.66  15.76         14.24
+capture spi_miso  fast   5.20             5.20   7.31          22.69
 ======= ========= ====== ================ ====== ============= ======
 
 .. end generated tester_outputs
