@@ -10,11 +10,11 @@ SG13G2 for 85 MHz, with nine SRAMs, about 36,000 cells and 64 pads in a
 
 <img src="doc/img/wic_chip_layout.png" width="420" alt="Routed chip: strip SRAMs west, output SRAM north-west, four lanes east, pad ring">
 
-The picture is release 2.0's routed chip of run chip_16 (`make
+The picture is release 2.1's routed chip of run chip_22 (`make
 chip-route-image IMAGE_SIZE=560`): the four strip SRAMs in two rows
 on the west, the output SRAM in the north-west corner, the four lanes
 stacked on the east, and the ring of 64 pads with their bond pads. The
-lane's own layout (run lane_17, `make lane-route-image IMAGE_SIZE=1000`)
+lane's own layout (run lane_17, as lane_23, `make lane-route-image IMAGE_SIZE=1000`)
 is [doc/img/wic_lane_layout.png](doc/img/wic_lane_layout.png): its
 tile SRAM along the north edge and the coder's logic below it.
 
@@ -41,43 +41,44 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.0 is commit 24769c6, signed off: the lane and the chip SIGNOFF
-PASS as release runs, the chip at 34.69 mW on the workload against at most
-43.0, and every project check passes** (run chip_17, runs/chip_17.rst). It
-is a power respin of release 1.2 from RTL: release 1.2's function bit for
-bit, the same outline, pad ring, floorplan, lane outline and pins, clocks,
-modes and limits, against release 1.2's 47.76 mW (specification, section
-11). Each lane draws 5.039 mW on its own run against 7.122, and the top
-14.53 mW with its pads against 19.27. From a clean checkout of that commit
-with the lock beside it and an empty build folder,
+**Release 2.1 is commit 177ea7b, signed off: the lane and the chip SIGNOFF
+PASS as release runs, the chip at 34.81 mW on the workload against at most
+43.0, and every project check passes** (run chip_22, lane_23;
+runs/chip_22.rst). It is release 2.0 with the error pin mended: sys_error
+and the IRQ_EN[1] term of spi_irq are formed from STATUS bits 2 to 0
+(OVERRUN, LINE_LEN, FIFO_OVF), and SLOT_STALL, which is set in every strip
+at the full rate with large budgets, is a status bit alone (interface
+document, register table). The locked chip bench checks both pins after
+every case run. The chip is laid out again from RTL with release 2.0's
+floorplan, pad ring, lane, constraints and settings, and with two fixes that
+its first layout needed: every lane input keeps its antenna diode, and the
+scan capture bench asserts the reset 5 ns after time zero (runs/chip_20.rst,
+runs/chip_21.rst). The lane is release 2.0's. From a clean checkout of that
+commit with the lock beside it and an empty build folder,
 
     make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
-    make board-timing RUN=chip_17
+    make board-timing RUN=chip_22
     make power-breakdown
-    make handoff RUN=chip_17 HANDOFF_RELEASE=1
+    make handoff RUN=chip_22 HANDOFF_RELEASE=1
 
-(the hand-off at the commit that holds the sheet, e71e68f) rebuilt both
-levels, signed them off, ran every project check and collected the
-hand-off in 48 minutes and 14 s. tb/pending lists no item.
+rebuilt both levels to the layouts of chip_21, signed them off, ran every
+project check and wrote the sheet's tables and the power breakdown in 54
+minutes; the hand-off of 20 files was collected at the commit that holds
+the sheet, 16721a7, in 15 s. tb/pending lists no item.
 
-**Main is release 2.0's design with the benches, model and cases of the
-100 MHz speed grade** (release 3.0, sys_clk 10.0 ns, pix_clk up to 25 MHz,
-the link at 50 MHz; specification, section 13, Link load). Main's RTL,
-constraints and layout flow are release 2.0's; its later commits change the benches, the
-model, the cases, the documents, CI's early check and the race sweep, and
-add the strip read window measurement. The whole `make signoff` at main,
-c9147e7, built both levels from RTL to the same layouts (the chip's final
-DEF equals chip_17's byte for byte) and signed them off at 85 MHz with the
-new benches: SIGNOFF PASS at both levels, not as release runs, every
-figure equal to the record, and every project check passes (run chip_19,
-lane_20; runs/chip_19.rst, after chip_18 at a5218d1 in runs/chip_18.rst).
-The same benches and cases with the clocks at 10.0 and 40.0 ns, in a
-scratch copy, pass the sign-off's design and bench checks at both levels
-on release 2.0's RTL (the 100 MHz trials in both records). The respin of
-the RTL, constraints and layouts for 100 MHz is not started.
+Main is release 2.1 with its run records, its board timing sheet and the
+link reset race bench mended (63afae2; `make race-sweep`, which is not part
+of `make signoff`, needs that commit or a later one). Its benches,
+model and cases are those of the 100 MHz speed grade (release 3.0, sys_clk
+10.0 ns, pix_clk up to 25 MHz, the link at 50 MHz; specification, section
+13, Link load), run at 85 MHz; with the clocks at 10.0 and 40.0 ns, in a
+scratch copy, they passed the sign-off's design and bench checks at both
+levels on release 2.0's RTL (runs/chip_18.rst, runs/chip_19.rst). The
+respin of the RTL, constraints and layouts for 100 MHz is not started.
 
 | Release | Commit | Contents | Signed off in | Lock |
 |---|---|---|---|---|
+| 2.1 | 177ea7b | 2.0 with sys_error and the error interrupt formed from STATUS bits 2 to 0, the chip laid out again from RTL | chip_22 (wic_chip and wic_lane, release runs) | the lock of release 2.1: both limits files, both benches (the chip's checking the error pin), the cases and a tb/pending of four rows, which the commit's tb/pending drops |
 | 2.0 | 24769c6 | power respin of 1.2 from RTL: clock gates in both levels, strip SRAM read strobe, both levels laid out again | chip_17 (wic_chip and wic_lane, release runs) | the lock of release 2.0: both limits files with their [power] tables, both benches, the cases and tb/pending |
 | 1.2 | 2914d86 | 1.1 with the link reset asserted on lnk_clk edges, a metal-only ECO on 1.1's routed chip | chip_15 (wic_chip_link_reset and wic_lane, release runs) | the two limits files of commit 603b913 |
 | 1.1 | 48a2747 | 1.0 with the tile check (trailer CRC, TILE_CHECK), an ECO on 1.0's routed chip | chip_13 (wic_chip_tile_crc and wic_lane) | the two limits files of commit 603b913 |
@@ -97,63 +98,61 @@ rebuild each release from RTL through its ECOs and sign it off, and `make
 handoff RUN=chip_NN HANDOFF_RELEASE=1`, with `HANDOFF_LEVEL=link_reset` or
 `tile_crc` for releases 1.2 and 1.1, collects its hand-off (runs/chip_15.rst,
 runs/chip_13.rst, runs/chip_09.rst). Main keeps none of their ECO stages,
-patches or sign-off levels. Release 2.0 is built the same way from its own
-commit 24769c6, whose lock is both limits files with their [power] tables,
-both benches, the cases and tb/pending as that commit holds them:
+patches or sign-off levels: they run at the commits above. Releases 2.0
+and 2.1 are built the same way from their own commits, 24769c6 and
+177ea7b, each with the lock of its time (for 2.0 both limits files with
+their [power] tables, both benches, the cases and tb/pending as that commit
+holds them):
 
     make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
 
-At main, whose lock is release 2.0's two limits files alone, `make signoff`
-builds the same layouts and signs them off with the speed grade's benches.
+Release 2.0's figures are in runs/chip_16.rst and runs/chip_17.rst; it was
+signed off at 34.69 mW, and its hand-off is collected at e71e68f.
 
 ### Targets
 
-The figures are those of commit 24769c6: its release run chip_17 (lane_18),
-whose layouts and figures equal those of chip_16 and lane_17, where the
-breakdown, the clock arrivals, the flat power and the race sweep were taken
-(runs/chip_16.rst); and those of release 1.2 (chip_15) for comparison. Setup is timed at the slow corner (1.08 V, 125 C, maximum RC)
-and hold at both it and the fast corner (1.32 V, -40 C, minimum RC), with
-5% on-chip variation in every mode; "flat" is the chip flat with its four
-lanes, pad cells and metal fill.
+The figures are those of commit 177ea7b: its release run chip_22 (lane_23),
+whose layouts and figures equal those of chip_21 and lane_22, where the
+clock arrivals were taken (runs/chip_21.rst), and the link reset race sweep
+on chip_21's layout; and those of release 2.0 (chip_17) for comparison.
+Setup is timed at the slow corner (1.08 V, 125 C, maximum RC) and hold at
+both it and the fast corner (1.32 V, -40 C, minimum RC), with 5% on-chip
+variation in every mode; "flat" is the chip flat with its four lanes, pad
+cells and metal fill.
 
-| Target (requirements) | Limit | Release 2.0 (chip_17, as chip_16) | Release 1.2 (chip_15) |
+| Target (requirements) | Limit | Release 2.1 (chip_22, as chip_21) | Release 2.0 (chip_17) |
 |---|---|---|---|
 | Chip-level sign-off with seal ring and fill | SIGNOFF PASS, no DRC waiver | PASS as release runs: chip with 31 checks, lane with 30; DRC and LVS with no waiver | PASS, release runs |
-| Power on the workload, typical corner | at most 43.0 mW | 34.69 mW: pads 11.56, four lanes at 5.039, rest of the top 2.97 | 47.76 mW |
+| Power on the workload, typical corner | at most 43.0 mW | 34.81 mW: pads 11.51, four lanes at 5.039, rest of the top 3.14 | 34.69 mW: pads 11.56, four lanes at 5.039, rest of the top 2.97 |
 | Pad ring against the pad list and the inherited west edge | 0 misses | 64 pads, 4 corners, 308 fillers, 0 misses | the same |
-| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.258 ns; chip +1.533 ns in func (+0.605 ns in shift, sign-off); flat +1.104 ns | lane +0.295, chip +0.465, flat +0.340 ns |
-| Hold, slow and fast corners, every mode | slack >= 0 | lane +0.070 ns; chip +0.076 ns (sign-off), +0.069 ns flat (fast) | +0.056, +0.046 ns |
-| Strip read, one cycle, flat with fill | slack >= 0 | +1.596, +1.730, +1.716, +1.701 ns, lanes 0 to 3 | +0.911 to +0.340 ns |
-| Strip SRAM clocks ahead of the core's mean, after the tree | about 1.8 ns | 1.77 ns slow (SRAMs 1.80, core 3.57 ns), 0.79 ns fast | planned the same |
-| Pixel inputs, both corners, flat | 9 ns max, 2 ns min | +12.438 ns setup, +0.902 ns hold | +12.384, +0.985 ns |
-| Stream outputs into 10 pF, flat | 8 ns to lnk_fclk, held 2 ns | lnk_d +1.430 ns setup, +0.999 ns hold | +0.647, +1.188 ns |
-| lnk_ready, flat | input delay 9 ns | +8.352 ns setup, +0.242 ns hold | +8.317, +0.288 ns |
-| SPI, flat | 40 ns in, 50 ns out | inputs +55.052 ns setup, +0.139 ns hold; spi_miso +34.882 ns | +54.219, +0.230, +34.823 ns |
-| Link reset through reset arcs, flat, func | slack >= 0, no reset arc to a link pin | +13.775 ns setup, +0.729 ns hold (fast); no arc to a pin | +10.282, +1.521 ns (slow) |
+| Core clock 85 MHz, setup, slow corner | slack >= 0 at 11.764 ns | lane +0.258 ns; chip +0.544 ns in func (+0.147 ns in shift, sign-off); flat +0.432 ns | lane +0.258, chip +1.533 (+0.605 in shift), flat +1.104 ns |
+| Hold, slow and fast corners, every mode | slack >= 0 | lane +0.070 ns; chip +0.030 ns (sign-off, shift), +0.058 ns flat (fast, shift) | +0.070, +0.076, +0.069 ns |
+| Strip read, one cycle, flat with fill | slack >= 0 | +0.432, +0.561, +0.733, +0.641 ns, lanes 0 to 3 | +1.596, +1.730, +1.716, +1.701 ns |
+| Strip SRAM clocks ahead of the core's mean, after the tree | about 1.8 ns | 1.94 ns slow (SRAMs 2.06, core 3.99 ns), 0.86 ns fast | 1.77 ns slow, 0.79 ns fast |
+| Pixel inputs, both corners, flat | 9 ns max, 2 ns min | +12.480 ns setup, +1.003 ns hold | +12.438, +0.902 ns |
+| Stream outputs into 10 pF, flat | 8 ns to lnk_fclk, held 2 ns | lnk_d +0.713 ns setup, +1.193 ns hold | +1.430, +0.999 ns |
+| lnk_ready, flat | input delay 9 ns | +8.392 ns setup, +0.240 ns hold | +8.352, +0.242 ns |
+| SPI, flat | 40 ns in, 50 ns out | inputs +55.171 ns setup, +0.168 ns hold; spi_miso +34.651 ns | +55.052, +0.139, +34.882 ns |
+| Link reset through reset arcs, flat, func | slack >= 0, no reset arc to a link pin | +15.116 ns setup, +0.774 ns hold (fast); no arc to a pin | +13.775, +0.729 ns |
 | Flat timing, every budget, both corners | pass | passes in the func, shift and capture modes | passes |
-| Scan shift at 25 MHz | every chain shifts | shift setup +0.605 ns (sign-off), +0.634 ns flat; four chains of 1,845 to 1,850 shifts, 0 mismatches | 1,835 to 1,869 |
-| Full scan and clock gating | every register on a chain | 7,391 registers on four chains; 19 clock gates in each lane, 26 at the top | ten in each lane, none at the top |
-| Scan capture between domains | capture equals zero delay | 93 crossing flops, 0 bits differ at both corners | the same |
+| Scan shift at 25 MHz | every chain shifts | shift setup +0.147 ns (sign-off), +0.160 ns flat; four chains of 1,845 to 1,850 shifts, 0 mismatches | +0.605, +0.634 ns; the same chains |
+| Full scan and clock gating | every register on a chain | 7,391 registers on four chains; 19 clock gates in each lane, 26 at the top | the same |
+| Scan capture between domains | capture equals zero delay | 93 crossing flops, 0 bits differ and 0 timing check violations at both corners | the same |
+| Error pin and interrupt in legal running | low unless OVERRUN, LINE_LEN or FIFO_OVF | every chip case run checks both pins against STATUS bits 2 to 0 with IRQ_EN[1] set | high at the full rate (SLOT_STALL) |
 | Sustained rate and tiles | at most 4,096 cycles a tile, at least 128 tiles | 2,124 cycles, 128 tiles | the same |
 | Stream against the model | bit for bit | every chip and lane run, RTL and gate netlists; the lane's outputs equal release 1.2's lane every cycle (make lane-match) | the same |
-| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.21%, VSS 0.21%, both levels added | 0.32%, 0.33% |
-| Supply grid current density | the technology LEF's DC limits | at most 0.45 of the limit (Metal4 and Metal5 at a pad's strap) | at most 0.69 |
-| Signal layers | Metal1 to Metal5 | 9,991 signal nets; 36 signal ports on Metal5 | 9,768 |
+| Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.21%, VSS 0.21%, both levels added | 0.21%, 0.21% |
+| Supply grid current density | the technology LEF's DC limits | at most 0.45 of the limit (Metal2 to Metal5 at a pad's strap) | at most 0.45 |
+| Signal layers | Metal1 to Metal5 | 10,424 signal nets; 36 signal ports on Metal5 | 9,991 |
 | Square die, outline never grows | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2; the lane's LEF pins equal release 1.2's | the same |
-| Utilisation at RTL freeze | 53% | 53.1% as specified, 43.5% flat | 53.3%, 43.6% |
-| Global route, tightest area | no area above 100% | 93% east of lane 2, no overflow | 104% east of lane 2 |
-| Hand-off | GDS with seal ring and fill, pad list with ring positions and bond order, board timing sheet | 20 files with their manifest, from both release sign-offs | the same (chip_15) |
-| Coverage, both levels | 90% of lines and branches | lane 99.7% and 98.9%; chip 99.6% and 96.5% | lane 99.7, 99.6; chip 99.6, 99.5 |
-| Mutants, both levels | 26 of 30, 14 of 20 in control | lane 29 and 20 (19 by the locked bench alone); chip 28 and 17 | 29 and 19 |
+| Utilisation at RTL freeze | 53% | 53.2% as specified, 43.5% flat | 53.1%, 43.5% |
+| Global route, tightest area | no area above 100% | **107% east of lane 2 (open)**, no overflow, detailed routing clean | 93% |
+| Hand-off | GDS with seal ring and fill, pad list with ring positions and bond order, board timing sheet | 20 files with their manifest, from both release sign-offs | 20 files (chip_17) |
+| Coverage, both levels | 90% of lines and branches | lane 99.7% and 98.9%; chip 99.8% and 96.6% | lane the same; chip 99.6, 96.5 |
+| Mutants, both levels | 26 of 30, 14 of 20 in control | lane 29 and 20 (19 by the locked bench alone); chip 29 and 18 | 29 and 20; 28 and 17 |
 
-At main, the whole sign-off chip_19 (lane_20) with the speed grade's benches
-gives the same layouts and figures, but for the chip's power, 34.64 mW on a
-workload whose line gaps grew from 2 to 16 pixel cycles, the chip's
-mutants, 29 of 30 and 18 of 20 in control logic, and the chip's coverage,
-99.8% of lines and 96.6% of branches (runs/chip_18.rst, runs/chip_19.rst).
-
-Cells: 5,493 logic cells at the top and 7,133 in each lane, 34,025 at all
-levels (sign-off's count); 5,904 and 7,469 as synthesised, with 108 spare
+Cells: 5,488 logic cells at the top and 7,133 in each lane, 34,020 at all
+levels (sign-off's count); 5,901 and 7,469 as synthesised, with 108 spare
 gates at the top counted apart.
 
 ### Closed
@@ -199,17 +198,49 @@ gates at the top counted apart.
 - The strip read window and the failing path classes of release 2.0's
   routed layouts at 10.0 ns (`make strip-window`, runs/window_2.0.rst;
   review cases 25 and 26 measured).
+- The error pin: sys_error and the IRQ_EN[1] term of spi_irq follow
+  OVERRUN, LINE_LEN and FIFO_OVF alone, so both stay low in legal running at
+  the full rate, where SLOT_STALL is set in every strip. The locked chip
+  bench checks both pins after every case run with IRQ_EN[1] set; its runs
+  workload, config, lnkreset and ready failed on release 2.0's RTL and pass
+  on the RTL and on both netlists (release 2.1, chip_22).
+- Release 2.1's layout from RTL: the lane diodes are legalised with the
+  channel's soft blockages lifted and joined again to their pins' nets after
+  the repairs at global route (10 of 574 left out, where 130 were), which
+  cleared the sign-off's antenna failure on lane 2's sd_data[21]; the scan
+  capture bench no longer asserts the reset at time zero, where it broke
+  two setup checks before any clock ran (runs/chip_20.rst).
+- The documents: the scan outputs' strobe, the top's clock gating, what
+  OVERRUN and DROPS count, SLOT_STALL in normal running, the implied line
+  end, the write delay of every register, the link reset pulse while
+  lnk_clk stands, pix_clk stopping between frames and the pixel port's
+  first frame after sys_rst_n (specification, sections 2, 3 and 13;
+  interface document, Test timing, Pixel port, Stream link, register table).
 
 ### Open
 
-- The link reset race sweep (`make race-sweep`) no longer runs in `make
+- Release 2.1's margins are thinner than release 2.0's, though every limit
+  holds: the chip's worst setup is +0.147 ns (shift mode, lnk_fclk; +0.605),
+  its hold +0.030 ns (shift mode, fast corner, the SPI write toggle into its
+  synchroniser; +0.076), and the flat strip read +0.432 to +0.733 ns (+1.596
+  to +1.730). The new netlist placed differently: the core registers'
+  clock arrives 0.42 ns later on average at the slow corner, the SRAMs' not
+  (runs/chip_21.rst).
+- The global route's tightest area is back east of lane 2, at 107% of what
+  detailed routing can fill (93% in release 2.0), where the packer's cells
+  cover 80 to 95% of the area after the repairs. The route ends with no
+  overflow and detailed routing leaves no marker. A 50% density cap over
+  the column east of the lanes made it 224% in the lanes' channels and was
+  not kept (runs/chip_20.rst); no cure is in place.
+- The link reset race sweep (`make race-sweep`) does not run in `make
   signoff`: on the first 2.0 layout the kit's flop model made
   u_core.u_pix_fifo.wr_gray[2] unknown on its scan input's setup check in
   the functional mode, where a chain passes into it from another domain,
-  and the pixel FIFO then lost a frame's start. The sweep now drops the
-  scan inputs' checks from its delays, and on the 2.0 layout it finds no
-  failing arrival at either corner (runs/chip_16.rst). It covers one tile and one data pattern a step, no
-  typical corner, and compares the stream with the chip's own tiles.
+  and the pixel FIFO then lost a frame's start. The sweep drops the scan
+  inputs' checks from its delays, and on release 2.1's layout (chip_21)
+  it finds no failing arrival at either corner (runs/chip_22.rst). It covers one tile and one data
+  pattern a step, no typical corner, and compares the stream with the
+  chip's own tiles.
 - The sign-off's power check counts an SRAM's pin conditions as
   independent. With A_REN now low when a bank is idle it books a strip
   SRAM at 0.024 mW, where the kit's energies and the access counts give
@@ -218,7 +249,7 @@ gates at the top counted apart.
   near 36.0 mW by our estimate, still under 43.0. The sign-off also gives a
   quiet scan flop about twice the clock-pin power of the kit's table
   (runs/power_1.2.rst); this was not traced.
-- Mutants that survive the sign-off's draw in chip_19: lane 13 and chip
+- Mutants that survive the sign-off's draw in chip_22: lane 13 and chip
   12, 90 and 92, each argued unreachable (tb/README.rst). Draws with other
   seeds leave survivors listed there, of which lane mutant 1
   (`lift_issue` never reset) and chip mutant 25 (the link's soft reset
@@ -253,7 +284,8 @@ Release 1.0's RTL was frozen at commit 9f47b59, with the die derived from
 cells, the top's SRAMs and the lanes' outlines over the core): 3.43 mm
 square, with a core of 2,669.76 x 2,664.90 um. The outline does not grow.
 Release 2.0's RTL is frozen at commit 095c233, the last commit that
-changed rtl/, after its first full pass (chip_16 and lane_17).
+changed rtl/, after its first full pass (chip_16 and lane_17). Release
+2.1's RTL is frozen at commit db92fac, the error pin's mend.
 
 ## Layout of the repository
 
