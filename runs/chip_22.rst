@@ -82,3 +82,13 @@ either corner::
     fast corner: 200 sweep steps from -71500 to -51600 ps, 80 locating and 0 bisection steps; 0 failing, 0 undecided
       no failing arrival
     RACE PASS
+
+The test command
+----------------
+
+``.ci/run`` (``make ci TOOL_THREADS=4``) ran in a fresh clone of 83e4e50
+with the lock beside it, an empty build folder and an empty HOME, from
+21:40:18 to 21:49:00 UTC, and passed: the model checks, the cases against
+a fresh generation, the lock, design, bench, coverage and mutant checks of
+both levels, the lane's match with release 1.2's lane, and both levels'
+early sign-off on their placed layouts.
