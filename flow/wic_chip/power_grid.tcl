@@ -14,9 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The ring on TopMetal1 and TopMetal2 is fed by the eight VDD and eight VSS
 # pads, whose straps pad_supply.tcl draws once the grid stands. Straps on
-# both top metals cross the core; Metal1 rails follow the rows.
+# both top metals cross the core; Metal1 rails follow the rows. The ring's
+# lines are 12 um wide: on TopMetal2 (south and north sides) they are 5 um
+# apart, as the kit's rule TM2.bR asks beside a line wider than 5 um over a
+# run of more than 50 um; TopMetal1 (west and east sides) has no such rule
+# and keeps 3 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 3.0 -core_offsets 6.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings {3.0 5.0} -core_offsets 6.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
