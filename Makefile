@@ -70,6 +70,33 @@ SIGNAL_LAYERS_DEF ?= $(CHIP_BUILD)/wic_chip_6_final.def
 signal-layers: $(SIGNAL_LAYERS_DEF)
 	$(PYTHON) scripts/check_signal_layers.py $< --die-um $(SIGNAL_DIE_UM)
 
+# TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR) on the chip's GDS,
+# and the small cases that the check must pass or fail
+TM2_SPACE_GDS   ?= $(CHIP_GDS)
+TM2_SPACE_BUILD  = $(BUILD)/checks/tm2_space
+TM2_CASES_BUILD  = $(BUILD)/checks/tm2_space_cases
+
+.PHONY: tm2-space tm2-space-cases
+tm2-space:
+	@test -f "$(TM2_SPACE_GDS)" || { echo "tm2-space: no chip GDS $(TM2_SPACE_GDS)" >&2; exit 1; }
+	@mkdir -p $(TM2_SPACE_BUILD)
+	$(TOOL_GDS_SCRIPT) scripts/check_tm2_space.py -rd gds=$(TM2_SPACE_GDS) -rd cell=wic_chip \
+	  -rd report=$(TM2_SPACE_BUILD)/markers.tsv
+
+tm2-space-cases:
+	@rm -rf $(TM2_CASES_BUILD) && mkdir -p $(TM2_CASES_BUILD)
+	@$(TOOL_GDS_SCRIPT) scripts/tm2_space_cases.py -rd out=$(TM2_CASES_BUILD)
+	@failed=0; while IFS=$$'\t' read -r name verdict markers; do \
+	  status=0; $(TOOL_GDS_SCRIPT) scripts/check_tm2_space.py -rd gds=$(TM2_CASES_BUILD)/$$name.gds \
+	    -rd cell=case -rd report=$(TM2_CASES_BUILD)/$$name.tsv > $(TM2_CASES_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  found=$$(grep -c '^TM2.bR' $(TM2_CASES_BUILD)/$$name.tsv || true); \
+	  if [ $$verdict = pass ]; then want=0; else want=1; fi; \
+	  if [ $$status = $$want ] && [ "$$found" = $$markers ]; then echo "tm2-space case $$name: $$verdict as expected"; \
+	  else echo "tm2-space case $$name: exit $$status with $$found marker(s), expected $$verdict with $$markers" >&2; \
+	    cat $(TM2_CASES_BUILD)/$$name.log >&2; failed=1; fi; \
+	done < $(TM2_CASES_BUILD)/cases.tsv; \
+	test $$failed = 0 && echo "tm2-space-cases PASS"
+
 # Sign-off: constraints early at every level, then whole runs
 early: lane-early chip-early
 
@@ -81,7 +108,7 @@ early: lane-early chip-early
 # drives the scan outputs from the lanes, where the layout holds them with scan_en.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-ci: model cases-check
+ci: model cases-check tm2-space-cases
 	signoff run signoff/wic_lane.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-lane
 	signoff run signoff/wic_chip.toml --only $(CI_CHECKS) -j $(TOOL_THREADS) --out $(BUILD)/signoff/ci-chip
 	$(MAKE) lane-match
@@ -94,7 +121,7 @@ ci: model cases-check
 # race sweep (make race-sweep) runs on the same layouts apart. Every step runs
 # even where an earlier one failed; the target fails if any step did.
 SIGNOFF_STEPS = lane-signoff chip-signoff chip-pads chip-utilisation scan-shift scan-capture xcheck \
-                flat-timing ir-em signal-layers
+                flat-timing ir-em signal-layers tm2-space
 
 .PHONY: signoff
 signoff:
