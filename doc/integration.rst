@@ -136,7 +136,9 @@ its RTL, so its hand-off is the chip's own (``make handoff``). Release 2.1
 is release 2.0 with sys_error and the error interrupt formed from STATUS
 bits 2 to 0 alone (interface document, register table), laid out again from
 its RTL with release 2.0's floorplan, pins and outline; its hand-off is the
-chip's own too.
+chip's own too. Release 2.2 is release 2.1 with the core supply ring's
+TopMetal2 lines 5 um apart (kit rule TM2.bR); its cells, signal wiring,
+pins and outline are release 2.1's.
 
 Bonding
 -------

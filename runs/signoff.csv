@@ -6,11 +6,11 @@ wic_chip,core_area_um2,7.11464e+06
 wic_chip,die_area_um2,1.17649e+07
 wic_chip,excepted_endpoints,382
 wic_chip,exceptions,18
-wic_chip,hold_slack_ns,0.030277
+wic_chip,hold_slack_ns,0.030276
 wic_chip,max_delays_ns,35.264
 wic_chip,period_ns,11.764
 wic_chip,power_mw,34.8076
-wic_chip,setup_slack_ns,0.147395
+wic_chip,setup_slack_ns,0.147386
 wic_chip,synth_cells,5901
 wic_chip,timed_endpoints,13462
 wic_chip,wire_length_um,1.39128e+06
