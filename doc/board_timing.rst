@@ -49,12 +49,12 @@ this sheet is timed through an SRAM.
 
 .. begin generated source
 
-The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 2.1's chip in run chip_22, at commit 177ea7b9e9ea, in the modes func, shift, capture at the slow and fast corners.
+The tables of this sheet were written by scripts/board_timing.py (make board-timing) from the flat timing of release 2.2's chip in run chip_24, at commit 799989100fa6, in the modes func, shift, capture at the slow and fast corners.
 
 .. flat input wic_chip.v sha256 33a6600012c53aea89161053749d28d73086a59053488b11c0961eadf9406286
 .. flat input wic_lane.v sha256 dfda9967e76e943d861660a9f7ac92cc67fbca7711ccd7ff9d51ebd835795782
-.. flat input wic_chip_slow.spef sha256 d615dd58a80ac4891a916a4bd55d1ac4ef378f0b1523e573a7cb0a4cda8f3764
-.. flat input wic_chip_fast.spef sha256 e0ba9318566278cce49fca4ecc8f4a6153400190e36d143d78ab1959143c0d14
+.. flat input wic_chip_slow.spef sha256 c8f71e01323595ee318b59b2cebc752945720af285e38d81423686a31985021d
+.. flat input wic_chip_fast.spef sha256 f4816ea788013153a99b58fdaaec5f79fb567f77fec6e70ba18d4472452d8965
 .. flat input wic_lane_slow.spef sha256 de16f540f442164f784f49a16e7b31e69240a97137c23bbf745f39e6a2d70d18
 .. flat input wic_lane_fast.spef sha256 bff0ee2ff1013495717e4ebe19b185968dee6df6939bee07ddb2db84d99db779
 .. flat modes func shift capture
@@ -248,7 +248,7 @@ sys_frame_done slow   14.18           15.96         23.50 11.58
 sys_error      slow   13.24           15.30         23.50 12.20
 spi_irq        slow   12.65           14.28         23.50 13.23
 sys_frame_done fast   5.75            6.59          23.50 18.58
-sys_error      fast   5.45            6.37          23.50 18.79
+sys_error      fast   5.45            6.37          23.50 18.78
 spi_irq        fast   5.24            6.03          23.50 19.13
 ============== ====== =============== ============= ===== ======
 
