@@ -69,6 +69,8 @@ wic_lane lane_23 GDS, release 2.1  +0.258   0       +0.070   0        0     162,
 wic_chip chip_22 GDS, release 2.1  +0.147   0       +0.030   0        0     165,227     PASS, release
 wic_lane lane_24 GDS, as lane_22   +0.258   0       +0.070   0        0     162,859     PASS
 wic_chip chip_23 GDS, TM2 ring     +0.147   0       +0.030   0        0     165,227     PASS
+wic_lane lane_25 GDS, release 2.2  +0.258   0       +0.070   0        0     162,859     PASS, release
+wic_chip chip_24 GDS, release 2.2  +0.147   0       +0.030   0        0     165,227     PASS, release
 ======== ======= ================= ======== ======= ======== ======== ===== =========== =============
 
 lane_19 and chip_18, and lane_20 and chip_19, are release 2.0's layouts,
@@ -83,5 +85,6 @@ RTL; the chip failed the antenna check and the project's scan capture check
 fixed, recorded (runs/chip_21.rst), and lane_23 and chip_22 the same
 layouts in release 2.1's release run (runs/chip_22.rst). lane_24 and
 chip_23 are release 2.2's layouts, with the supply ring's TopMetal2 lines 5
-um apart, recorded (runs/chip_23.rst). Their rows give
+um apart, recorded (runs/chip_23.rst), and lane_25 and chip_24 the same
+layouts in release 2.2's release run (runs/chip_24.rst). Their rows give
 the worst setup and hold over the modes, as chip_16's to chip_19's do.

@@ -10,7 +10,7 @@ SG13G2 for 85 MHz, with nine SRAMs, about 36,000 cells and 64 pads in a
 
 <img src="doc/img/wic_chip_layout.png" width="420" alt="Routed chip: strip SRAMs west, output SRAM north-west, four lanes east, pad ring">
 
-The picture is release 2.1's routed chip of run chip_22 (`make
+The picture is release 2.2's routed chip of run chip_24 (`make
 chip-route-image IMAGE_SIZE=560`): the four strip SRAMs in two rows
 on the west, the output SRAM in the north-west corner, the four lanes
 stacked on the east, and the ring of 64 pads with their bond pads. The
@@ -41,34 +41,43 @@ hand-off in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.1 is commit 177ea7b, signed off: the lane and the chip SIGNOFF
+**Release 2.2 is commit 7999891, signed off: the lane and the chip SIGNOFF
 PASS as release runs, the chip at 34.81 mW on the workload against at most
-43.0, and every project check passes** (run chip_22, lane_23;
-runs/chip_22.rst). It is release 2.0 with the error pin mended: sys_error
+43.0, and every project check passes** (run chip_24, lane_25;
+runs/chip_24.rst). It is release 2.1 with the core supply ring's TopMetal2
+lines 5 um apart, as the kit's recommended rule TM2.bR asks beside a line
+wider than 5 um over a run of more than 50 um; the ring's TopMetal1 lines
+stay 3 um apart. The sign-off's DRC does not report TM2.bR on the ring, so
+`make tm2-space`, a step of `make signoff`, checks the rule on the chip's
+GDS (runs/chip_23.rst). The cells, signal wiring, timing and power are
+release 2.1's, and the lane is release 2.0's. From a clean checkout of that
+commit with the lock beside it and an empty build folder,
+
+    make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
+    make board-timing RUN=chip_24
+    make power-breakdown
+    make handoff RUN=chip_24 HANDOFF_RELEASE=1
+
+rebuilt both levels to the layouts of chip_23, signed them off, ran every
+project check and wrote the sheet's tables and the power breakdown in
+70 minutes; the hand-off of 20 files was collected at the commit
+that holds the sheet, ec40fd2. tb/pending lists no item.
+
+Release 2.1 (177ea7b) is release 2.0 with the error pin mended: sys_error
 and the IRQ_EN[1] term of spi_irq are formed from STATUS bits 2 to 0
 (OVERRUN, LINE_LEN, FIFO_OVF), and SLOT_STALL, which is set in every strip
 at the full rate with large budgets, is a status bit alone (interface
 document, register table). The locked chip bench checks both pins after
-every case run. The chip is laid out again from RTL with release 2.0's
+every case run. Its chip was laid out again from RTL with release 2.0's
 floorplan, pad ring, lane, constraints and settings, and with two fixes that
 its first layout needed: every lane input keeps its antenna diode, and the
 scan capture bench asserts the reset 5 ns after time zero (runs/chip_20.rst,
-runs/chip_21.rst). The lane is release 2.0's. From a clean checkout of that
-commit with the lock beside it and an empty build folder,
+runs/chip_21.rst). It was signed off in chip_22 (runs/chip_22.rst).
 
-    make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
-    make board-timing RUN=chip_22
-    make power-breakdown
-    make handoff RUN=chip_22 HANDOFF_RELEASE=1
-
-rebuilt both levels to the layouts of chip_21, signed them off, ran every
-project check and wrote the sheet's tables and the power breakdown in 54
-minutes; the hand-off of 20 files was collected at the commit that holds
-the sheet, 16721a7, in 15 s. tb/pending lists no item.
-
-Main is release 2.1 with its run records, its board timing sheet and the
-link reset race bench mended (63afae2; `make race-sweep`, which is not part
-of `make signoff`, needs that commit or a later one). Its benches,
+Main is release 2.2 with its run records and its board timing sheet. The
+link reset race bench was mended after release 2.1 (63afae2; `make
+race-sweep`, which is not part of `make signoff`, needs that commit or a
+later one). Its benches,
 model and cases are those of the 100 MHz speed grade (release 3.0, sys_clk
 10.0 ns, pix_clk up to 25 MHz, the link at 50 MHz; specification, section
 13, Link load), run at 85 MHz; with the clocks at 10.0 and 40.0 ns, in a
@@ -78,6 +87,7 @@ respin of the RTL, constraints and layouts for 100 MHz is not started.
 
 | Release | Commit | Contents | Signed off in | Lock |
 |---|---|---|---|---|
+| 2.2 | 7999891 | 2.1 with the core supply ring's TopMetal2 lines 5 um apart (kit rule TM2.bR) and the check `make tm2-space` | chip_24 (wic_chip and wic_lane, release runs) | the lock of release 2.1, unchanged |
 | 2.1 | 177ea7b | 2.0 with sys_error and the error interrupt formed from STATUS bits 2 to 0, the chip laid out again from RTL | chip_22 (wic_chip and wic_lane, release runs) | the lock of release 2.1: both limits files, both benches (the chip's checking the error pin), the cases and a tb/pending of four rows, which the commit's tb/pending drops |
 | 2.0 | 24769c6 | power respin of 1.2 from RTL: clock gates in both levels, strip SRAM read strobe, both levels laid out again | chip_17 (wic_chip and wic_lane, release runs) | the lock of release 2.0: both limits files with their [power] tables, both benches, the cases and tb/pending |
 | 1.2 | 2914d86 | 1.1 with the link reset asserted on lnk_clk edges, a metal-only ECO on 1.1's routed chip | chip_15 (wic_chip_link_reset and wic_lane, release runs) | the two limits files of commit 603b913 |
@@ -107,20 +117,23 @@ holds them):
     make signoff LANE_SIGNOFF_ARGS=--release CHIP_SIGNOFF_ARGS=--release
 
 Release 2.0's figures are in runs/chip_16.rst and runs/chip_17.rst; it was
-signed off at 34.69 mW, and its hand-off is collected at e71e68f.
+signed off at 34.69 mW, and its hand-off is collected at e71e68f. Release
+2.1's hand-off is collected at 16721a7.
 
 ### Targets
 
-The figures are those of commit 177ea7b: its release run chip_22 (lane_23),
-whose layouts and figures equal those of chip_21 and lane_22, where the
-clock arrivals were taken (runs/chip_21.rst), and the link reset race sweep
-on chip_21's layout; and those of release 2.0 (chip_17) for comparison.
+The figures are those of commit 7999891: its release run chip_24 (lane_25),
+whose layouts equal those of chip_23 and lane_24. Apart from the TM2.bR
+row, they equal release 2.1's (chip_22), whose layouts differ from them only
+on the top metals: the clock arrivals are those taken in chip_21
+(runs/chip_21.rst) and the link reset race sweep ran on chip_21's layout.
+Release 2.0's (chip_17) are given for comparison.
 Setup is timed at the slow corner (1.08 V, 125 C, maximum RC) and hold at
 both it and the fast corner (1.32 V, -40 C, minimum RC), with 5% on-chip
 variation in every mode; "flat" is the chip flat with its four lanes, pad
 cells and metal fill.
 
-| Target (requirements) | Limit | Release 2.1 (chip_22, as chip_21) | Release 2.0 (chip_17) |
+| Target (requirements) | Limit | Release 2.2 (chip_24) | Release 2.0 (chip_17) |
 |---|---|---|---|
 | Chip-level sign-off with seal ring and fill | SIGNOFF PASS, no DRC waiver | PASS as release runs: chip with 31 checks, lane with 30; DRC and LVS with no waiver | PASS, release runs |
 | Power on the workload, typical corner | at most 43.0 mW | 34.81 mW: pads 11.51, four lanes at 5.039, rest of the top 3.14 | 34.69 mW: pads 11.56, four lanes at 5.039, rest of the top 2.97 |
@@ -143,6 +156,7 @@ cells and metal fill.
 | Stream against the model | bit for bit | every chip and lane run, RTL and gate netlists; the lane's outputs equal release 1.2's lane every cycle (make lane-match) | the same |
 | Static IR drop, per rail | 3% (2% top, 1% lane) | VDD 0.21%, VSS 0.21%, both levels added | 0.21%, 0.21% |
 | Supply grid current density | the technology LEF's DC limits | at most 0.45 of the limit (Metal2 to Metal5 at a pad's strap) | at most 0.45 |
+| Kit rule TM2.bR: TopMetal2 space beside a line wider than 5 um over more than 50 um | at least 5 um | 0 markers (`make tm2-space`); the ring's TopMetal2 lines are 5 um apart | the ring's TopMetal2 lines 3 um apart, as in every release before 2.2; 2 markers on release 2.1's GDS |
 | Signal layers | Metal1 to Metal5 | 10,424 signal nets; 36 signal ports on Metal5 | 9,991 |
 | Square die, outline never grows | 3,430 um die; 810.24 x 468.72 um lane | 11,764,900 um2; 379,776 um2; the lane's LEF pins equal release 1.2's | the same |
 | Utilisation at RTL freeze | 53% | 53.2% as specified, 43.5% flat | 53.1%, 43.5% |
@@ -210,6 +224,13 @@ gates at the top counted apart.
   cleared the sign-off's antenna failure on lane 2's sd_data[21]; the scan
   capture bench no longer asserts the reset at time zero, where it broke
   two setup checks before any clock ran (runs/chip_20.rst).
+- Kit rule TM2.bR: the core supply ring's TopMetal2 lines (south and north
+  sides, 12 um wide) are 5 um apart, so the chip's GDS has no TopMetal2
+  line within 5 um of a line wider than 5 um over a run of more than 50 um.
+  `make tm2-space` checks it in `make signoff`: it fails with the two
+  markers at (1715.04, 362.28) and (1715.04, 3066.18) on release 2.1's GDS,
+  and passes on release 2.2's (runs/chip_23.rst, runs/chip_24.rst). Its
+  eight small cases run in CI.
 - The documents: the scan outputs' strobe, the top's clock gating, what
   OVERRUN and DROPS count, SLOT_STALL in normal running, the implied line
   end, the write delay of every register, the link reset pulse while
@@ -219,7 +240,7 @@ gates at the top counted apart.
 
 ### Open
 
-- Release 2.1's margins are thinner than release 2.0's, though every limit
+- The margins of releases 2.1 and 2.2 are thinner than release 2.0's, though every limit
   holds: the chip's worst setup is +0.147 ns (shift mode, lnk_fclk; +0.605),
   its hold +0.030 ns (shift mode, fast corner, the SPI write toggle into its
   synchroniser; +0.076), and the flat strip read +0.432 to +0.733 ns (+1.596
@@ -238,7 +259,9 @@ gates at the top counted apart.
   the functional mode, where a chain passes into it from another domain,
   and the pixel FIFO then lost a frame's start. The sweep drops the scan
   inputs' checks from its delays, and on release 2.1's layout (chip_21)
-  it finds no failing arrival at either corner (runs/chip_22.rst). It covers one tile and one data
+  it finds no failing arrival at either corner (runs/chip_22.rst). It has
+  not been run on release 2.2's layout, whose cells and signal wiring are
+  release 2.1's. It covers one tile and one data
   pattern a step, no typical corner, and compares the stream with the
   chip's own tiles.
 - The sign-off's power check counts an SRAM's pin conditions as
@@ -249,7 +272,7 @@ gates at the top counted apart.
   near 36.0 mW by our estimate, still under 43.0. The sign-off also gives a
   quiet scan flop about twice the clock-pin power of the kit's table
   (runs/power_1.2.rst); this was not traced.
-- Mutants that survive the sign-off's draw in chip_22: lane 13 and chip
+- Mutants that survive the sign-off's draw in chip_24 (as in chip_22): lane 13 and chip
   12, 90 and 92, each argued unreachable (tb/README.rst). Draws with other
   seeds leave survivors listed there, of which lane mutant 1
   (`lift_issue` never reset) and chip mutant 25 (the link's soft reset
@@ -285,7 +308,8 @@ cells, the top's SRAMs and the lanes' outlines over the core): 3.43 mm
 square, with a core of 2,669.76 x 2,664.90 um. The outline does not grow.
 Release 2.0's RTL is frozen at commit 095c233, the last commit that
 changed rtl/, after its first full pass (chip_16 and lane_17). Release
-2.1's RTL is frozen at commit db92fac, the error pin's mend.
+2.1's RTL is frozen at commit db92fac, the error pin's mend, and release
+2.2 keeps it.
 
 ## Layout of the repository
 
@@ -325,6 +349,7 @@ are taken from the installation ($FLOW_HOME, $PDK_ROOT).
     make handoff RUN=chip_NN        the hand-off views and their manifest, from the signed-off layouts
     make board-timing RUN=chip_NN   the board timing sheet's tables, from the flat timing
     make strip-window     the strip read window and failing classes of the routed layouts at 10.0 ns
+    make tm2-space        the chip's GDS against the kit's rule TM2.bR (a step of make signoff)
 
 Stages are redone when the content of their inputs changes, so a second
 call repeats only the sign-offs and checks.
@@ -334,7 +359,8 @@ call repeats only the sign-offs and checks.
     make ci
 
 This is what `.ci/run` calls, with four threads (TOOL_THREADS=4). It runs
-the model checks and compares the committed cases with a fresh generation.
+the model checks, compares the committed cases with a fresh generation and
+runs the TM2.bR check on its eight small layouts (`make tm2-space-cases`).
 At each level, one sign-off run then takes the lock, design, bench,
 coverage and mutant checks, and the lane's outputs are compared with release
 1.2's lane (`make lane-match`). The lane is taken through placement with its
