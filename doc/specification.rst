@@ -656,8 +656,8 @@ used as fill, because they break rule M1.b. The ring's lines are 12 um
 wide, 3 um apart on TopMetal1 (west and east) and 5 um apart on TopMetal2
 (south and north), since the kit's recommended rule TM2.bR asks 5 um beside
 a TopMetal2 line wider than 5 um over a run of more than 50 um. The sign-off's
-DRC does not report that rule, so ``make tm2-space`` holds the chip's GDS to
-it, and ``make tm2-space-cases`` runs that check on small layouts that must
+DRC passed a ring that broke that rule (3 um apart), so ``make tm2-space``
+holds the chip's GDS to it, and ``make tm2-space-cases`` runs that check on small layouts that must
 pass or fail.
 
 Lane clock gating

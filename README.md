@@ -47,9 +47,9 @@ PASS as release runs, the chip at 34.81 mW on the workload against at most
 runs/chip_24.rst). It is release 2.1 with the core supply ring's TopMetal2
 lines 5 um apart, as the kit's recommended rule TM2.bR asks beside a line
 wider than 5 um over a run of more than 50 um; the ring's TopMetal1 lines
-stay 3 um apart. The sign-off's DRC does not report TM2.bR on the ring, so
-`make tm2-space`, a step of `make signoff`, checks the rule on the chip's
-GDS (runs/chip_23.rst). The cells, signal wiring, timing and power are
+stay 3 um apart. The sign-off's DRC passed release 2.1's ring, which broke
+TM2.bR, so `make tm2-space`, a step of `make signoff`, checks the rule on
+the chip's GDS (runs/chip_23.rst). The cells, signal wiring, timing and power are
 release 2.1's, and the lane is release 2.0's. From a clean checkout of that
 commit with the lock beside it and an empty build folder,
 
