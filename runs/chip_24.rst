@@ -67,3 +67,5 @@ The test command
 with the lock beside it, an empty build folder and an empty HOME, from
 16:36:32 to 16:48:43 UTC, and passed, ``make tm2-space-cases`` with its
 eight cases among its steps.
+It passed again in a fresh clone of 24e128c, whose changes after 7999891
+are the sheet, the records and the documents, from 18:08:01 to 18:19:31 UTC.
